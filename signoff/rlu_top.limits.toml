@@ -1,0 +1,85 @@
+# Route lookup top level, with the four partitions as hardened blocks
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 28000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal2"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 8.503
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "axi_clk"
+modes = ["func"]
+period_ns = 17.006
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "axi_clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+# West: port-quad header interfaces
+[[timing.port]]
+name = "hdr*"
+modes = ["func"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# East: dequeue interfaces to the output scheduler
+[[timing.port]]
+name = "deq*"
+modes = ["func"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# East: discard interfaces to the buffer manager
+[[timing.port]]
+name = "dsc*"
+modes = ["func"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# North in, south out: packet buffer read bus
+[[timing.port]]
+name = "rbus*"
+modes = ["func"]
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# South-east corner: AXI4-Lite register port on axi_clk
+[[timing.port]]
+name = "s_axi_*"
+modes = ["func"]
+input_ns = [0.0, 7.7]
+output_ns = [0.0, 7.7]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Sustained lookup rate of the workload run, lookups per cycle of clk
+[[goal]]
+figure = "bench_lookup_rate"
+min = 1.8
