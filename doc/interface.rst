@@ -360,7 +360,8 @@ Level-1 entry (15 bits, plus parity):
 Each stored word is 16 bits: the entry in bits 14:0 and, in bit 15, the
 parity bit that makes the 16 bits hold an even number of ones. A lookup that
 reads a word with odd parity ends with a table error, and the first such
-error is recorded in ``TBL_ERR``.
+error is recorded in ``TBL_ERR``. When two are found in one cycle, the older
+lookup is recorded, and between two lookups of one age the one on lane 0.
 
 Two lanes serve lookups, lane 0 reading level-0 copy 0 and lane 1 copy 1. At
 most two lookups start in a cycle, never two whose destination IDs have equal
@@ -579,14 +580,16 @@ Partition registers (register number r):
      - RW
      - 0
      - Bits 5:0: link check bits to flip. Bit 6: flip them in the next link
-       write. Bit 8: flip the parity bit of the next timestamp write. Bits 6
-       and 8 clear when used.
+       write. Bit 8: flip the parity bit of the next timestamp that header
+       capture writes (sweep rewrites are never altered). Bits 6 and 8 clear
+       when used.
    * - 5
      - ``ERR_STAT``
      - RO
      - 0
-     - Bits 15:0: corrected link errors, saturating. Bits 31:16: timestamp
-       parity errors found, saturating.
+     - Bits 15:0: corrected link errors met by reads that remove an entry
+       (dequeue, purge, free-list refill), saturating. Bits 31:16: timestamp
+       parity errors found by the scanner at a queue head, saturating.
    * - 6
      - ``QSTOP``
      - RO

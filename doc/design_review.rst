@@ -1,0 +1,191 @@
+Youngberry-RLU design review
+============================
+
+The plan was reviewed by reading it against the requirements alone, working
+concrete cases through it and recomputing its budgets. Each row gives the
+failing case, its severity, the fix made to the plan or the reason for none,
+and the testbench run or flow check that covers it. Rows R1 to R12 come from
+the first reading. Rows S1 to S5 come from a second reading of the revised
+plan. A check marked pending runs when the flow reaches it. The fixes are
+described in *Youngberry-RLU specification* and, where they show at the
+ports, in *Youngberry-RLU interface*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 35 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two head operations on one queue overlap. With A alone in a queue, a
+       dequeue reads A, the enqueue of B rewrites A's next pointer in the
+       following cycle, and the dequeue then commits the old next pointer, so
+       B is lost. Two dequeues one cycle apart, or a dequeue and a purge, both
+       remove A and free it twice.
+     - serious
+     - Enqueues, dequeues and purges commit in order in one queue-state
+       stage. A queue is busy from its head read to the commit. Removing the
+       last entry empties the queue by its count, and an enqueue that meets
+       this removal makes the new descriptor head and tail. A purge names the
+       descriptor it checked and is dropped when the head has changed. A read
+       waits for an earlier write to the same address.
+     - ``+test=queues`` (one-entry queue with enqueue and dequeue in adjacent
+       cycles, back-to-back dequeues, dequeue against purge), and the check at
+       the end of each run that each descriptor has one owner.
+   * - R2
+     - Nothing on the east ports tells the output scheduler which queues hold
+       packets. Polling the 16 queues serves each one 0.0625 times per cycle
+       while up to 0.1125 packets per cycle arrive in it, so the descriptors
+       run out and the quad refuses all headers. The reply to a command for
+       an empty queue is not defined.
+     - serious
+     - Status events on ``deq_stat_*`` report each change of a queue between
+       empty and non-empty, and an empty queue is answered with status 1.
+     - ``+test=queues``
+   * - R3
+     - With the core in reset alone, the AXI4-Lite slave accepts a write that
+       the core drops, and BVALID never comes. With the slave in reset alone,
+       the data of a read issued before the reset is returned for a new read.
+     - serious
+     - The slave holds its ready outputs low while either reset is asserted.
+       A transfer accepted before the core reset is answered with SLVERR. The
+       core drops the response of any request from before an AXI reset.
+     - ``+test=core_reset`` and ``+test=axi_reset`` (each reset alone during
+       a write and a read, and an access in the first cycle after it ends)
+   * - R4
+     - After the ECO a maintenance-type head is never purged. Because only
+       heads are checked, the packets behind it are not aged while it stays,
+       and their 15-bit ages can wrap.
+     - serious
+     - The scanner decides a purge from one term on the head's decoded link
+       entry, so the ECO changes that term alone. The specification states
+       that an exempt head holds the aging of its queue, and the timestamp
+       sweep (S4) keeps the ages behind it from wrapping.
+     - ``+test=aging`` and ``+test=sweep``
+   * - R5
+     - With the partitions flush against the west die edge there is no room
+       for the 256 header port buffers and antenna cells that sign-off and
+       the kit require.
+     - serious
+     - A 20 um strip of top rows runs along the west edge, and the column
+       moves east inside the same outline.
+     - Floorplan check script (port buffers in the strip, header pins on the
+       west edge)
+   * - R6
+     - The request and grant budgets add up to more than a period. The
+       partition may launch ``lkq_*`` at 1.75 ns, the top needs 4.4 ns, and
+       the partition uses 2.5 ns after ``lkq_ready``, which is 8.65 ns against
+       8.503 ns.
+     - serious
+     - ``lkq_*`` outputs get 7.0 ns outside and ``lkq_ready`` 6.3 ns outside.
+       The memory-enable setup of up to 0.97 ns is counted in the request
+       path, which then totals 6.7 ns.
+     - Partition sign-off with these budgets, and flat timing from
+       ``u_quad0`` and ``u_quad3`` to the arbiter and back (pending)
+   * - R7
+     - Table accesses stall both lanes without limit. At one AXI4-Lite write
+       every two core cycles only 1.0 lookups per cycle remain.
+     - moderate
+     - The register block starts at most one table access in 32 cycles,
+       which leaves 1.94 lookups per cycle.
+     - ``+test=workload``, with table writes at that rate and at least 1.8
+       lookups per cycle
+   * - R8
+     - With a large time-to-live, or while the discard port has no credit,
+       an expired head's age wraps back to young and the stale packet is
+       forwarded. A time-to-live of 2^15 - 1 expires nothing.
+     - moderate
+     - A sticky expired bit per queue is set on the first visit that finds
+       the head expired and cleared when the head changes. The scanner goes
+       on visiting while a purge waits. A time-to-live is at most 2^14 - 1.
+     - ``+test=aging`` (credits withheld across the wrap, largest
+       time-to-live) and ``+test=sweep``
+   * - R9
+     - The dequeue and discard budgets (5.0 ns at the partition, 3.8 ns at
+       the top port) leave 1.2 ns for a 0.95 mm spine crossing and a port
+       buffer.
+     - moderate
+     - The partition's ``deq_*`` and ``dsc_*`` budgets are raised to 6.0 ns
+       outside, which gives the crossing 2.2 ns.
+     - Top sign-off and flat timing of the dequeue and discard paths of
+       ``u_quad1`` and ``u_quad2`` (pending)
+   * - R10
+     - The link SRAM's data pins need 1.03 ns of hold at the slow corner and
+       0.40 ns at the fast one, more than the 0.85 ns and 0.34 ns of the
+       address pins that the plan used.
+     - moderate
+     - The figures are corrected, the bit-mask pins are tied high, and about
+       64 hold delay cells per partition are budgeted.
+     - Partition hold at the slow and fast corners (pending)
+   * - R11
+     - The first partition outline (1.32 by 0.66 mm) gives 51% utilization
+       when the die is taken as the core.
+     - minor
+     - The 53% estimate applies to the core, 1.30 by 0.65 mm, and the die
+       adds the core margin.
+     - Floorplan check script (utilization after global placement)
+   * - R12
+     - A table read through one lane sees one level-0 copy. A bad word in
+       the other copy stays hidden from software while that copy's lane
+       discards the flow.
+     - minor
+     - A level-0 read returns both copies with a parity flag each, and the
+       decode stage records the address and copy of the first parity error.
+     - ``+test=tables`` and ``+test=errors`` (one copy corrupted through
+       error injection, looked up on both lanes, read back, error record
+       checked)
+   * - S1
+     - The scanner's read of a head, counted as a removal, either leaves a
+       queue busy for good when its purge is refused (after the ECO, a lone
+       maintenance head) or loses a packet enqueued during the read. Not
+       counted, it lets a purge that waited for a credit commit a stale next
+       pointer.
+     - serious
+     - The scanner's read only inspects the entry and does not set the busy
+       bit. When the purge term is true, a credit is held and the expired bit
+       is still set, the purge starts like a dequeue, with a new head read
+       under the busy bit.
+     - ``+test=queues`` and ``+test=aging``
+   * - S2
+     - Freeing a descriptor at its dequeue lets a new header take it while the
+       egress port still reads the old packet. A 276-byte packet is nine
+       256-bit words and takes about 104 cycles at line rate.
+     - serious
+     - The output scheduler reports on ``deq_done_valid`` and
+       ``deq_done_desc[8:0]`` when a packet has been read, and only then does
+       its descriptor return to the free list.
+     - ``+test=deq_done``
+   * - S3
+     - A reset asserted asynchronously in one domain corrupts the other. When
+       ``axi_rst_n`` falls just before a ``clk`` edge, the AXI request
+       registers clear while the core samples them, and the core can see
+       valid with part of the address or data cleared and write a wrong table
+       entry with good parity. ``rst_n`` can upset the running slave in the
+       same way.
+     - serious
+     - Both reset synchronizers synchronize the assertion as well as the
+       release, and the registers that feed the other reset domain are reset
+       through their D inputs.
+     - ``+test=core_reset`` and ``+test=axi_reset``, and the clock-domain
+       crossing check in sign-off (pending)
+   * - S4
+     - Packets held behind an exempt head, or behind a purge waiting for
+       discard credits, can wait longer than 2^15 ticks. Their 15-bit ages
+       then wrap and read young.
+     - moderate
+     - Every 4096 ticks the scanner sweeps all 512 timestamps and rewrites
+       each age above 2^14 as exactly 2^14. The rewrite is dropped if header
+       capture writes the same descriptor in the meantime.
+     - ``+test=sweep``
+   * - S5
+     - An uncorrectable link entry has no defined outcome. Committing its
+       next pointer cross-links two queues and frees descriptors twice, and
+       stopping the unit hangs the output scheduler.
+     - serious
+     - A next pointer is not taken from an uncorrectable word. The queue or
+       the free list stops, its commands are answered with status 3 and it
+       is recorded in ``QSTOP``. A core reset recovers its descriptors.
+     - ``+test=errors``

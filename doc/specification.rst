@@ -1,0 +1,991 @@
+Youngberry-RLU specification
+============================
+
+Youngberry-RLU is the route lookup and packet aging subsystem of a 16-port
+radiation-tolerant Serial RapidIO switch. For each packet header it looks up
+the output port from the destination ID, keeps the packet's descriptor in a
+queue until the output scheduler takes it, and discards packets that have
+waited longer than their time-to-live. It is built in IHP SG13G2 for a core
+clock of 117.6 MHz.
+
+What you can see at the ports and registers, with the formats, handshakes
+and ordering rules, is given in *Youngberry-RLU interface*. This
+page gives the design behind those ports, its floorplan and clocking, and the
+derivation of its sizes and budgets.
+
+Design
+------
+
+The design has two levels. The top level, ``rlu_top``, places the hardened
+partition ``rlu_quad`` four times, as ``u_quad0`` to ``u_quad3``. Each
+partition serves one quad of four 2.5 Gb/s ingress ports. It captures their
+headers, requests their lookups and keeps the descriptors of the quad's 512
+buffered packets in queues. The top holds what the four quads share: the
+route tables and the lookup pipeline, the arbiter, the timebase, the register
+block with its AXI4-Lite slave, and the three stations of the packet buffer's
+read bus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (estimate)
+     - SRAMs
+   * - Partition
+     - ``rlu_quad``
+     - ``u_quad0`` to ``u_quad3``
+     - 14,000 each
+     - 2 each (link, timestamp)
+   * - Top
+     - ``rlu_top``
+     - 1
+     - 14,000 of its own
+     - 6 (two level-0 copies, four level-1 banks)
+
+The whole design is about 70,000 cells and 14 SRAMs as placed. The cell
+counts are estimates until the first synthesis.
+
+The one sizing parameter is ``INFLIGHT``, the number of lookups that a
+partition can have outstanding. Its default is 8, and any value from 4 to 12
+is accepted. It is set in the RTL of ``rlu_quad`` and is not overridden at
+instantiation, because the four instances are one hardened block. The lookup
+tag has 4 bits, which leaves room for 12 entries.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - top port, south edge
+     - 8.503 ns (117.6 MHz)
+     - 40 ns (25 MHz)
+   * - ``axi_clk``
+     - top port, south edge, near the south-east corner
+     - 17.006 ns
+     - 40 ns
+
+The generator outside divides ``clk`` by two to make ``axi_clk``. Each
+rising edge of ``axi_clk`` coincides with a rising edge of ``clk`` at the
+pins. Both clocks are defined on their ports with their rising edges at
+time 0, and they are timed together. A path between them is an ordinary
+synchronous path with one ``clk`` period for setup, checked for hold at the
+common edge, and it is not a clock-domain crossing. The AXI4-Lite ports are
+timed against ``axi_clk`` and the other data ports against ``clk``. The
+partition has ``clk`` only.
+
+There are two modes. In ``func`` you hold ``scan_en`` and ``test_mode`` low,
+and in ``shift`` both high, and the constraints fix them by case analysis in
+each mode. Setup is timed at the slow corner (1.08 V, 125 C) with 5% OCV, and
+hold at the slow and the fast corner. The clock uncertainty is 0.25 ns for
+setup and 0.05 ns for hold.
+
+Resets
+------
+
+``rst_n`` resets the core and the four partitions, and ``axi_rst_n`` resets
+the AXI4-Lite slave alone. Each pin goes through a two-stage synchronizer
+(``rlu_reset_sync``) in its clock domain, which synchronizes the assertion as
+well as the release. A reset therefore reaches its logic just after an edge of
+that domain's clock, and its recovery and removal are timed like any other
+path. The ``rst_n`` synchronizer sits in the spine beside the lookup cluster
+and drives the top's ``clk`` logic and the ``rst_n`` pins of the four
+partitions. The ``axi_rst_n`` synchronizer sits beside the AXI4-Lite slave.
+
+Registers that feed the other reset domain are reset through their D inputs.
+These are the slave's request registers (valid, write flag, address, data) and
+its reset flag, which the core samples, and the core's response registers and
+its reset flag, which the slave samples. A reset changes such a register only
+at an edge of its clock. The other domain then sees either the whole old
+word or the whole cleared word, over a timed path. An asynchronous clear would
+change the word part way through a cycle, through a path that setup and hold
+analysis on the data inputs does not cover. All other registers are cleared
+asynchronously by the synchronized reset of their domain.
+
+Requests and responses between the slave and the core are held in these
+registers until the other side acknowledges them. Each side can then sample
+the other at its edges without missing a pulse.
+
+A core reset alone empties the queues, frees all descriptors, clears the
+lookup pipeline, the registers on ``clk``, the error record and the timebase,
+and leaves the SRAM contents as they are. The slave sees the core's reset
+flag. It holds its ready outputs low while the flag is set, and answers with
+SLVERR each transfer that it accepted before the core entered reset and has
+not answered.
+
+An AXI reset alone clears the slave and leaves the core running. The core
+sees the slave's reset flag. It clears its response register, finishes any
+register request that it holds (a write in full), and drops that request's
+response. A stale read cannot reach the slave after the reset.
+
+The outcome of each reset at the ports, and the reset latencies, are in
+*Youngberry-RLU interface*, section Clocks and resets.
+
+Top level
+---------
+
+Lookup pipeline
+~~~~~~~~~~~~~~~
+
+A partition presents at most one lookup request per cycle, with a 4-bit tag.
+The pipeline has two lanes because the level-0 table has two copies. Lane 0
+reads copy 0 and lane 1 reads copy 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - arbitrate
+     - The arbiter grants up to two of the four requests, round robin, and
+       not two whose level-1 banks (``id[1:0]``) are equal. The grant
+       returns combinationally as ``lkq_ready``. The crossbar drives the upper
+       byte of each granted ID to its lane's level-0 copy.
+   * - 1
+     - level 0
+     - Each level-0 copy is read. The output is registered at the macro.
+   * - 2
+     - decode
+     - The entry's parity is checked. The entry gives an output port, a miss,
+       or one of four level-1 tables. The bank steering drives bank
+       ``id[1:0]`` with address ``{table, id[7:2]}``.
+   * - 3
+     - level 1
+     - The level-1 banks are read. Outputs are registered at the macros.
+   * - 4
+     - result
+     - The level-1 parity is checked. Each lane forms its result (port and
+       status) and steers it to the result register of its partition.
+   * - 5
+     - return
+     - The result crosses to the partition on ``lkr_*``, which captures it at
+       the edge that ends cycle 5.
+
+A lookup takes six cycles whether or not it reads level 1, and results
+therefore return in grant order without a reorder buffer. Because the arbiter
+does not grant two requests for one level-1 bank, no lookup waits for a bank.
+When the arbiter grants two requests, the first in round-robin order takes
+lane 0.
+
+Table accesses
+~~~~~~~~~~~~~~
+
+A table write or read from the register port takes a pipeline slot to
+itself. The arbiter grants no lookup in that cycle, and the access travels the
+lanes like a lookup. A level-0 write updates both copies in the same slot,
+and a level-0 read returns both copies with a parity flag for each. A level-1
+access uses bank ``j[1:0]`` of window index ``j`` in cycle 3. The register
+block starts at most one table access in 32 cycles, and a second one waits
+for the next allowed slot.
+
+The first table parity error that a lookup finds is recorded in ``TBL_ERR``
+with its source and index. Level-0 errors are found in cycle 2 and level-1
+errors in cycle 4. When two errors are found in one cycle, the one of the
+older lookup is recorded, and between the lanes lane 0's. The top's
+``ERR_INJ`` register flips the parity bit of the next table write in a chosen
+copy or in level 1. Error injection is part of the function, because the
+testbench may not reach inside the design and a radiation-tolerant part needs
+it in the field.
+
+Other units
+~~~~~~~~~~~
+
+The timebase counts ticks of ``TB_DIV + 1`` cycles and broadcasts the 15-bit
+time on ``tb_time`` to the four partitions. It sits near the lookup cluster.
+
+The register block has the AXI4-Lite slave on ``axi_clk`` and keeps its
+registers on ``clk``. It reaches each partition's registers over the
+``cfg_*`` bus, one request at a time, and counts started lookups in
+``LOOKUPS``. It sits in the south-east corner beside the AXI4-Lite ports.
+
+The packet buffer's 288-bit read bus (256 data and 32 control bits) passes
+from the north edge to the south edge through three stations, which are
+registers in series with exactly three cycles of latency. The buffer team
+owns their logic. This design owns their placement, feedthroughs and timing.
+
+Partition
+---------
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Work
+   * - Header capture
+     - Accepts a 40-bit header and checks its parity. Takes a descriptor from
+       the free list, writes the arrival time with its parity bit to the
+       timestamp SRAM, and answers on the header response with the descriptor
+       or a refusal.
+   * - Lookup queue
+     - Holds up to ``INFLIGHT`` headers whose lookup is outstanding, issues
+       their requests in arrival order and takes the results in the same
+       order.
+   * - Enqueue
+     - Links the descriptor onto queue ``{ingress port, priority}`` with its
+       destination port. A miss or table error is reported on the discard
+       port instead.
+   * - Dequeue
+     - Takes credit-based commands, reads the head entry, answers with it,
+       and reports each change of a queue between empty and non-empty on
+       ``deq_stat_*``. A command for an empty queue is answered with status 1.
+   * - Aging scanner
+     - Visits the queue heads, checks their ages, decides purges from one
+       purge term, and sweeps all timestamps so that no age wraps.
+   * - Free list
+     - 512 descriptors, linked through the link SRAM, with a register cache
+       at each end so that steady traffic seldom touches the SRAM. Takes back
+       descriptors from ``deq_done_*``, purges and discards.
+   * - Link scheduler
+     - Assigns the two ports of the link SRAM to enqueue, dequeue, purge,
+       free-list traffic and the scanner's inspection reads.
+   * - Queue state
+     - Head, tail and count of the 16 queues and the free list, a busy bit
+       and an expired bit per queue, and a register copy of each tail's
+       fields. Each enqueue, dequeue and purge commits here, in order, one
+       per queue at a time.
+   * - Registers
+     - ``TTL<p>``, ``ERR_INJ``, ``ERR_STAT``, ``QSTOP``, ``FREE``, the
+       counters and the queue depths, reached over ``cfg_*``.
+
+After a core reset the free list hands out descriptors 0 to 511 in turn from
+a counter, and only descriptors freed since the reset are linked through the
+SRAM. No pass over the SRAM is needed after reset, and no unwritten link word
+is ever read.
+
+Head operations
+~~~~~~~~~~~~~~~
+
+Steady traffic costs three link accesses per packet. The enqueue writes the
+new entry and rewrites the old tail's entry with the new next pointer. A
+SEC-DED word can only be written whole, so the old tail is rewritten from the
+register copy of its fields instead of being read. The dequeue or purge then
+reads the head once. An enqueue into an empty queue writes the new entry only.
+
+A head read takes two cycles to reach the queue state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - n
+     - The link scheduler issues the head read and the queue's busy bit is
+       set.
+   * - n + 1
+     - The SRAM is read and its output registered at the macro.
+   * - n + 2
+     - The word is decoded and corrected, the queue state commits the new
+       head, and the busy bit clears.
+
+The link SRAM resolves no collision between its ports, and the queue state
+can be ahead of the SRAM by two cycles. Head operations therefore follow
+three rules:
+
+#. A queue is busy from the read of its head until its new head is committed,
+   and takes no other dequeue or purge in that time.
+#. A dequeue or purge that removes the last entry of a queue leaves it empty
+   from the count, not from the stale next pointer. An enqueue that meets
+   that removal makes its descriptor both head and tail and does not rewrite
+   the old tail.
+#. A purge carries the descriptor whose age was checked, and is dropped if
+   the head has changed.
+
+The link scheduler also holds a read behind any write to the same address
+that was decided earlier and has not been performed. It does not put a read
+and a write to one address on the two ports in the same cycle. Within these
+rules it serves dequeue and purge reads first, then enqueue writes, then
+free-list traffic, and gives the scanner's inspection reads what is left.
+
+Aging
+~~~~~
+
+The scanner visits the heads of the non-empty queues in turn. For each visit
+it reads the head's timestamp, computes the age modulo 2^15, and sets the
+queue's expired bit when the age is greater than ``TTL<p>`` or the timestamp
+has a parity error. It sets the bit only if the head is still the descriptor
+that it read. The bit stays set until the head changes.
+
+For a queue whose expired bit is set, the scanner makes an inspection read of
+the head's link entry. This read is a plain read through the link scheduler.
+It does not set the busy bit, it is not counted as a removal and it commits
+nothing. The scanner decodes the entry and evaluates the purge term. In the
+frozen design the term is true unless the entry is uncorrectable. The ECO
+adds that the transaction type is not maintenance (8), and changes nothing
+else.
+
+A purge starts when the term is true, a discard credit is held and the
+expired bit is still set. It then runs like a dequeue: it sets the busy bit,
+reads the head again, commits the new head, frees the descriptor and reports
+it on the discard port. The inspection read is kept separate from the purge
+because of two hazards. Counted as a removal, it would leave a queue busy for
+good when its purge is refused (after the ECO, a lone maintenance head), or
+it would lose a packet enqueued while the read was in flight. Used as the
+purge's head read, it could commit a stale next pointer after a wait for a
+discard credit. A queued descriptor's fields other than the next pointer do
+not change, and the term read by the inspection stays valid for as long as
+that descriptor is the head.
+
+While a purge waits for a credit, the scanner goes on visiting the other
+queues.
+
+Exempt heads and the timestamp sweep
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only heads are checked. A head that cannot be purged, or a purge that waits
+for discard credits, holds the aging of the packets behind it until it
+leaves. Those packets can wait longer than 2^15 ticks, and their 15-bit ages
+would then wrap and read young.
+
+To prevent this, the scanner sweeps all 512 timestamps every 4096 ticks, one
+descriptor every 8 ticks. The sweep reads a timestamp and, if its age is
+greater than 2^14, rewrites it with the arrival time that gives an age of
+exactly 2^14 at the time of the write, with a fresh parity bit. The
+derivation of the period is under Budgets. A time-to-live is at most
+2^14 - 1. A packet whose age was cut to 2^14 is therefore expired as soon
+as it becomes the head.
+
+The rewrite is atomic against header capture. If header capture writes the
+same descriptor between the sweep's read and its write, the sweep's write is
+dropped. A word that the sweep reads with a parity error is left as it is, so
+that the scanner reports it when the descriptor is a head. The sweep also
+rewrites free descriptors, which does no harm.
+
+Descriptor lifetime
+~~~~~~~~~~~~~~~~~~~
+
+The descriptor is the only handle to a buffered packet. It stays allocated
+until the packet has been read from the buffer. A 276-byte packet is nine
+256-bit words and takes about 104 cycles to leave at line rate, and a new
+header must not take its descriptor during that time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Entered by
+     - Left by
+   * - Free
+     - core reset, ``deq_done_*`` report, purge, discard report
+     - header capture
+   * - Looking up
+     - header capture
+     - enqueue, or a discard report for a miss or table error
+   * - Queued
+     - enqueue
+     - dequeue or purge
+   * - Dequeued
+     - dequeue
+     - ``deq_done_valid`` with ``deq_done_desc`` naming it
+   * - Stopped
+     - an uncorrectable link entry in its queue or in the free list
+     - core reset
+
+A descriptor is in exactly one of these states at any time. The free list
+takes at most two descriptors per cycle, one from ``deq_done_*`` and one from
+a purge or discard. The rules for done reports are in *Youngberry-RLU
+interface*, section Dequeue.
+
+Uncorrectable link errors
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A next pointer is not committed from an uncorrectable word. Committing it
+would cross-link two queues and free descriptors twice, and stopping the unit
+instead would hang the scheduler. A dequeue or purge that reads an
+uncorrectable head stops that queue. The dequeue is answered with status 3,
+and a purge ends without a report and keeps its credit. Each later command
+for the queue is answered with status 3, the queue is reported non-empty, and
+its ``QSTOP`` bit is set. An uncorrectable word read while refilling the free
+list's cache stops the free list and sets ``QSTOP`` bit 16. Headers are then
+accepted only while the caches hold descriptors, and a descriptor freed while
+the caches are full is set aside. The descriptors of a stopped queue or free
+list come back at the next core reset. Other queues go on.
+
+A single-bit error is corrected and the corrected word is used. It is counted
+in ``ERR_STAT`` and, for a dequeue, reported with status 2. Only reads that
+remove an entry (dequeue, purge and free-list refill) count. An error that
+the inspection read and the purge both meet is therefore counted once. A
+corrected word is not written back, because the entry leaves its list on
+that read.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Size (um)
+     - Clock to output, slow corner
+   * - Link SRAM
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 4, one per partition
+     - 685.5 x 219.8
+     - 6.6 ns
+   * - Timestamp SRAM
+     - ``RM_IHPSG13_1P_512x16_c2_bm_bist``
+     - 4, one per partition
+     - 236.8 x 191.3
+     - 6.3 ns
+   * - Level-0 copies
+     - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+     - 2
+     - 236.8 x 118.8
+     - 5.0 ns
+   * - Level-1 banks
+     - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+     - 4
+     - 236.8 x 118.8
+     - 5.0 ns
+
+Each macro sits behind a wrapper in ``rtl/common`` (``rlu_sram_2p_512x32``,
+``rlu_sram_1p_512x16``, ``rlu_sram_1p_256x16``). The wrapper ties the BIST
+inputs inactive and ``*_DLY`` high, ties the bit-mask inputs high because
+each write is a whole word, and keeps the macro idle in ``test_mode``. Each
+read output is registered in the wrapper with no logic in front, because the
+read leaves only 1 to 3 ns of the period. All signal pins are on the macro's
+bottom edge, and each macro is oriented to face its logic. The SRAMs are not
+reset and not scanned.
+
+Link word
+~~~~~~~~~
+
+A link word holds 26 data bits under a (32,26) SEC-DED code. The data fields
+sit at the same bits as in the dequeue response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:26
+     - Check bits ``c[5:0]`` (bit 26 + i holds ``c[i]``)
+   * - 25:22
+     - Transaction type
+   * - 21:20
+     - Priority
+   * - 19:16
+     - Destination port
+   * - 15:9
+     - Length in 32-bit words
+   * - 8:0
+     - Next pointer
+
+The code is an extended Hamming code. Five check bits locate any single-bit
+error in the 32 bits, and the sixth is the parity of the whole word. Any
+double-bit error is therefore detected. The decoder gives one of three
+outcomes: no error, a corrected single-bit error (in a data or a check bit),
+or an uncorrectable word. ``ERR_INJ`` bits 5:0 select check bits ``c[5:0]`` to
+flip. Flipping one gives a correctable word and flipping two an uncorrectable
+one.
+
+.. note::
+
+   **Placeholder: check-bit equations.** The data bits that each of ``c[0]``
+   to ``c[5]`` covers are defined with the RTL's encoder and are entered here
+   in a table of one row per check bit. Until then the code is given only by
+   the properties above.
+
+The next pointer of a tail entry has no meaning, since a queue's count
+decides where it ends. The enqueue writes it as 0. A free-list entry carries
+only its next pointer, and its other fields are written as 0.
+
+Timestamp word
+~~~~~~~~~~~~~~
+
+A timestamp word holds the 15-bit arrival time in bits 14:0 and, in bit 15,
+the parity bit that makes the 16 bits hold an even number of ones.
+
+Table entries
+~~~~~~~~~~~~~
+
+The level-0 and level-1 words are 16 bits, the entry in bits 14:0 and an even
+parity bit in bit 15. Their fields are in *Youngberry-RLU interface*, section
+Lookup.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition's core is a 2:1 rectangle lying flat. It is estimated
+from the cell count and the macro area at the starting utilization of 53%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard cells, 14,000 at about 18 um2
+     - 252,000 um2
+   * - Link SRAM, 685.5 x 219.8 um
+     - 150,700 um2
+   * - Timestamp SRAM, 236.8 x 191.3 um
+     - 45,300 um2
+   * - Cells and macros
+     - 448,000 um2
+   * - Core at 53%
+     - 845,000 um2
+   * - Core, 2:1
+     - 1.30 x 0.65 mm
+   * - Die, with about 10 um of core margin east and west and three rows
+       (11.3 um) north and south
+     - 1.32 x 0.67 mm
+
+Utilization is the standard-cell and macro area over the core area, measured
+after global placement of the synthesized netlist. The core is rounded to
+whole rows (3.78 um) and sites (0.48 um). At RTL freeze the outline is derived
+again in the same way from the synthesized cell area of the frozen RTL, with
+each flop counted at the area of its scan flop. The core area is that area
+plus the macro area, divided by 0.53, and the core keeps 2:1. Its width is the
+square root of twice the area. The top outline then follows from the
+arithmetic below.
+
+The link SRAM and the timestamp SRAM lie along the north edge, placed R0 so
+that their pins face south into the logic. The timestamp SRAM takes the
+north-west corner, above header capture, which writes a timestamp for each
+accepted header. The link SRAM takes the north-east corner, above the
+enqueue and dequeue logic. The two macros take 922 um of the 1,300 um edge,
+and the aging scanner, which reads both, fills the notch between them. Each
+macro has a 12 um placement halo.
+
+Header capture is at the west end, and the lookup queue, the link scheduler
+and the dequeue, discard and register logic at the east end. Spare cells are
+placed around the scanner for the ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins (R0 view)
+     - Count
+   * - West, centred below the timestamp SRAM
+     - ``hdr_in_*``, ``hdr_out_*``
+     - 64
+   * - East, below the link SRAM, from south to north
+     - ``lkq_*`` and ``lkr_*``, then ``clk`` and ``rst_n``, then ``cfg_*``
+       and ``tb_time``, then ``deq_*`` and ``dsc_*``, then the scan ports
+     - 33, 2, 90, 69, 8
+
+Pins are on Metal3, a horizontal layer. The lookup pins are at the south end
+so that the placements described below bring them next to the lookup
+cluster.
+
+Top
+~~~
+
+The top outline is a 1.25:1 rectangle standing upright, 2.27 mm wide and
+2.84 mm tall (6.45 mm2). The four partitions stand in a column on the west
+side with plain 40 um channels between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Height
+     - um
+   * - Four partitions, 4 x 673
+     - 2,692
+   * - Three channels, 3 x 40
+     - 120
+   * - Margins north and south, 2 x 14
+     - 28
+   * - Total
+     - 2,840
+
+.. list-table::
+   :header-rows: 1
+
+   * - Width
+     - um
+   * - West strip of top rows
+     - 20
+   * - Partition
+     - 1,320
+   * - Channel between column and spine, and east margin
+     - 30
+   * - Spine
+     - 900
+   * - Total
+     - 2,270
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Lower-left corner (um)
+     - Orientation
+   * - ``u_quad0``
+     - (20, 2,153)
+     - R0
+   * - ``u_quad1``
+     - (20, 1,440)
+     - R0
+   * - ``u_quad2``
+     - (20, 727)
+     - MX
+   * - ``u_quad3``
+     - (20, 14)
+     - MX
+
+The positions hold for the estimated outline and move with it at RTL freeze.
+The south pair is mirrored so that each partition's lookup pins are at the
+end of its east edge nearest the mid-height, where the lookup cluster is.
+
+The west strip is 20 um of top rows between the die edge and the column. It
+holds the buffers and antenna cells of the 256 header ports, so that each
+partition's header pins sit 20 um from the top's header ports, at the same
+height. The top's ``hdr<q>_*`` ports follow the pin order of ``u_quad<q>``,
+mirrored for the south pair.
+
+The spine, the east 0.9 mm of the top, holds all top-level logic:
+
+* The lookup cluster is at the spine's mid-height, against the partition
+  column. Its north row holds bank 0, level-0 copy 0 and bank 1, placed R0 so
+  that their pins face south. Its south row holds bank 2, copy 1 and bank 3,
+  placed MX so that their pins face north. The arbiter, crossbar, decode,
+  bank steering and result logic fill the band between the rows, which opens
+  to the column at its west end. The three macros of a row take 710 um of the
+  750 um between the column and the read-bus corridor. The farthest
+  partition's request register is then about 1.2 mm from the arbiter.
+* The read bus runs down a corridor 150 um wide along the spine's east edge,
+  clear of the SRAMs. Station 1 is about 300 um below the north edge,
+  station 2 at mid-height and station 3 about 300 um above the south edge.
+  The 288 wires need 138 um of one vertical layer at the 0.48 um pitch, so
+  Metal2 and Metal4 together carry the bus at under half their tracks.
+* The dequeue and discard wires of each partition cross the spine eastward
+  at the height of their pins. Each partition sends 69 wires east, which take
+  29 um of one horizontal layer at the 0.42 um pitch. The wires of
+  ``u_quad1`` and ``u_quad2`` pass the lookup cluster, and only Metal5 is free
+  over an SRAM, so the cluster leaves horizontal gaps between its macros
+  where they cross.
+* The register block and the AXI4-Lite ports are in the south-east corner,
+  and the timebase and the core reset synchronizer beside the lookup cluster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top ports
+     - Side
+   * - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, scan
+     - south
+   * - ``hdr<q>_*``
+     - west, at the height of ``u_quad<q>``'s header pins
+   * - ``deq<q>_*``, ``dsc<q>_*``
+     - east, at the height of ``u_quad<q>``'s dequeue pins
+   * - ``rbus_in``
+     - north, over the corridor
+   * - ``rbus_out``
+     - south, under the corridor
+   * - ``s_axi_*``
+     - east, at the south-east corner
+
+Signals are routed on Metal1 to Metal5 at both levels.
+
+Power grid
+----------
+
+The partition grid has Metal1 rails along the rows, horizontal Metal5 straps,
+and vertical TopMetal1 straps, which are the partition's supply pins. The
+Metal5 straps also cross the SRAMs' vertical Metal4 supply stripes and
+connect them.
+
+The top grid has Metal1 rails in the top's rows, vertical TopMetal1 straps
+over the spine and the strip, and horizontal TopMetal2 straps across the whole
+die. The TopMetal2 straps join each partition's TopMetal1 pins where they
+cross. A Metal5 grid over the top's six SRAMs connects their supply stripes.
+The top is fed at both ends of its TopMetal2 straps, on the west and east
+edges, where the chip grid continues.
+
+Static IR drop is limited to 3% per rail. The partition's drop is measured
+from its supply pins and the top's drop from its edges to those pins, and
+the two add. The limit is therefore shared as 1.5% to each level.
+
+Clock structure
+---------------
+
+The ``clk`` port is on the south edge of the spine, and the clock runs up the
+spine as a trunk. It branches west to the clock pin of each partition, on its
+east edge next to the lookup pins, and east and west to the lookup cluster,
+the read-bus stations, the timebase and the register block. The top's tree
+balances the four partition clock pins against the top's registers and macros,
+allowing for the insertion delay that the partition's timing view gives. A
+partition's clock pin therefore receives the clock earlier than a top register
+by that insertion delay, and partition and top registers see one arrival. The
+partition's port budgets are measured against the mean clock arrival at its
+registers.
+
+The ``axi_clk`` tree is small and serves only the AXI4-Lite slave in the
+south-east corner. It is balanced against the ``clk`` sinks of the register
+block, because the paths between the two clocks are timed as synchronous
+paths.
+
+Each register group with a common enable is behind a clock gate
+(``rlu_clock_gate``, an ``sg13g2_slgcp_1``). Its test enable is ``scan_en``,
+which forces the gate open during shift.
+
+Test
+----
+
+All flip-flops are on scan chains, and no chain holds more than 1,500 flops.
+A chain keeps to one clock, which gives the top's ``axi_clk`` registers a
+separate chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Holds
+     - Flops at most
+   * - 0 and 1
+     - the top's ``clk`` registers
+     - 3,000
+   * - 2
+     - the top's ``axi_clk`` registers
+     - 1,500
+   * - 3 + 3q to 5 + 3q
+     - the three chains of ``u_quad<q>``
+     - 4,500 per partition
+
+Each chain has a pair of top-level scan ports. In the RTL the scan
+outputs are driven low, and the chains are stitched in the layout in the
+order of placement. In ``test_mode`` the reset synchronizers are bypassed, so
+that the reset pins control the flops directly, and the SRAMs are held idle,
+since they are not scanned. ``scan_en`` forces all clock gates open.
+Shift runs at 25 MHz on both clocks.
+
+Budgets
+-------
+
+Request path
+~~~~~~~~~~~~
+
+The request path from a partition's request register to the level-0 address
+pins, arbitration and crossbar included, is one cycle. It starts in the
+farthest partition. At the slow corner, with 5% derate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - ns
+   * - Partition clock to request port, at most (8.503 - 7.0 - 0.25)
+     - 1.25
+   * - Wire to the arbiter, about 1.2 mm, buffered
+     - 1.2
+   * - Arbitration and grant
+     - 2.0
+   * - Crossbar and wire to the level-0 address pins
+     - 1.0
+   * - Memory-enable setup (up to 0.97 ns with slow input edges)
+     - 1.0
+   * - Setup uncertainty
+     - 0.25
+   * - Total, of 8.503
+     - 6.7
+
+The grant leaves the arbiter at 1.25 + 1.2 + 2.0 = 4.45 ns and returns as
+``lkq_ready`` over the same 1.2 mm, arriving at about 5.65 ns. The partition's
+input budget for ``lkq_ready`` allows 6.3 ns outside, which leaves 0.65 ns
+spare, and the partition keeps 8.503 - 6.3 - 0.25 = 1.95 ns for the request
+register's load enable and the lookup queue's pop. Sign-off at each level does
+not compare the two levels' budgets. Flat timing across both levels checks
+this loop.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Each partition output is driven by a register and each input is captured by
+a register, except ``lkq_ready``. The budgets hold in all four placements.
+The partition's share is the period minus the outside share, and the setup
+uncertainty comes out of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Outside (ns)
+     - Partition (ns)
+     - Top's share to its port (ns)
+   * - ``lkq_valid``, ``lkq_id``, ``lkq_tag``
+     - out
+     - 7.0
+     - 1.5
+     -
+   * - ``lkq_ready``
+     - in
+     - 6.3
+     - 2.2
+     -
+   * - ``hdr_out_*``, ``hdr_in_ready``
+     - out
+     - 4.0
+     - 4.5
+     - 0.6 (port 3.4)
+   * - ``hdr_in_*``, ``hdr_out_ready``
+     - in
+     - 4.5
+     - 4.0
+     - 1.1 (port 3.4)
+   * - ``deq_*`` (with ``deq_done_*``), ``dsc_*``
+     - both
+     - 6.0
+     - 2.5
+     - 2.2 (port 3.8)
+   * - ``lkr_*``, ``tb_time``, ``cfg_*``
+     - both
+     - 5.0
+     - 3.5
+     -
+   * - ``rst_n``
+     - in
+     - 5.0
+     - 3.5
+     -
+
+The ``rst_n`` budget covers recovery and removal from the top's synchronizer
+beside the lookup cluster.
+
+The dequeue and discard wires cross the 0.9 mm spine, with a port buffer, in
+the 2.2 ns between the partition's 6.0 ns and the top ports' 3.8 ns. At the
+request path's rate of about 1 ns per mm of buffered wire this leaves about
+1 ns. The ``cfg_*`` wires from the register block to ``u_quad0`` are the
+longest on the top, about 2.7 mm, and fit the 5.0 ns at the same rate.
+
+Memory reads
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Clock to output (ns)
+     - With 5% derate (ns)
+     - Left after 0.25 ns uncertainty (ns)
+   * - Link SRAM
+     - 6.6
+     - 6.9
+     - 1.3
+   * - Timestamp SRAM
+     - 6.3
+     - 6.6
+     - 1.6
+   * - Level-0 and level-1 tables
+     - 5.0
+     - 5.25
+     - 3.0
+
+The link SRAM read is the tightest. After the output register's setup at the
+slow corner (about 0.3 ns), about 1.0 ns is left for the wire from the macro's
+pins to that register, which is why the register stands next to the macro
+with no logic in front.
+
+Hold on SRAM pins
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Hold, slow corner (ns)
+     - Hold, fast corner (ns)
+   * - Address and enables, all macros
+     - 0.85
+     - 0.34
+   * - Link SRAM data
+     - 1.03
+     - 0.40
+
+The write data of the link SRAM comes from registers next to the macro, so
+each of its 64 data pins (two ports of 32) needs about 0.75 ns of added delay
+at the slow corner. That is about 64 delay cells per partition. Address and
+enable paths pass through logic that covers part of their hold, and the
+router adds delay for the rest.
+
+Throughput
+~~~~~~~~~~
+
+A 24-byte packet takes 76.8 ns on a 2.5 Gb/s link, which is 9.0 cycles. One
+port therefore brings at most 0.111 headers per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lookups per cycle
+   * - One quad, four ports
+     - 0.45
+   * - Sixteen ports, needed
+     - 1.8
+   * - Two lanes, without table accesses
+     - 2.0
+   * - Two lanes, one table access in 32 cycles (2 x 31/32)
+     - 1.94
+   * - One partition at ``INFLIGHT`` = 4 (4 lookups per 6-cycle round trip)
+     - 0.67
+   * - One partition at ``INFLIGHT`` = 8, limited by its request port
+     - 1.0
+
+Each lookup holds its lookup-queue entry for the six cycles from grant to
+result. A partition at ``INFLIGHT`` = 4 can therefore issue 0.67 lookups per
+cycle, well above its ports' 0.45. The sustained workload, with table writes
+at the highest rate, must show at least 1.8 lookups per cycle at each accepted
+value of ``INFLIGHT``.
+
+Link SRAM ports
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Per packet
+     - Port-cycles per cycle at 0.45 packets
+   * - Enqueue writes (new entry, old tail)
+     - 2
+     - 0.90
+   * - Dequeue or purge read
+     - 1
+     - 0.45
+   * - Total, of 2
+     - 3
+     - 1.35
+
+The remaining 0.65 port-cycles per cycle serve the scanner's inspection
+reads and the free-list traffic, and set the scanner's real purge rate.
+
+The timestamp SRAM's single port takes the header capture writes (0.45 per
+cycle at most), the sweep (two accesses every 8 ticks, which is 0.002 per
+cycle at 128 cycles per tick and 0.25 at one), and the scanner's reads, which
+take the rest.
+
+Timestamp sweep
+~~~~~~~~~~~~~~~
+
+Each timestamp is visited once every 4096 ticks. After a visit its age is at
+most 2^14, and before the next visit it has grown by at most 2^12. No age
+can exceed 2^14 + 2^12 = 20,480, which is below 2^15 = 32,768, and none
+wraps. The 12,288 ticks of margin also absorb any wait of the sweep for the
+timestamp port. A packet whose age is 2^14 or less is not rewritten and
+keeps its exact age. Because each time-to-live is below 2^14, the rewrite
+does not change whether a packet is expired.
+
+RTL freeze
+----------
+
+The outlines are fixed at RTL freeze; this section gives them once it is
+declared.
