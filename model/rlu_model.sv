@@ -1,0 +1,628 @@
+// Route lookup reference model
+
+package rlu_model_pkg;
+
+  localparam int NUM_QUADS = 4;
+  localparam int NUM_QUEUES = 16;
+  localparam int NUM_DESC = 512;
+  localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
+
+  // Route outcome kinds, as seen at the discard and dequeue ports
+  localparam int REASON_AGED = 0;
+  localparam int REASON_MISS = 1;
+  localparam int REASON_TABLE = 2;
+  localparam int REASON_STAMP = 3;
+
+  // Table error sources in TBL_ERR
+  localparam int SOURCE_COPY0 = 0;
+  localparam int SOURCE_COPY1 = 1;
+  localparam int SOURCE_LEVEL1 = 2;
+
+  int error_count;
+  bit verbose;
+
+  function automatic void model_error(string text);
+    error_count++;
+    $display("ERROR %0t: %s", $time, text);
+    $display("BENCH FAIL");
+    $error("%s", text);
+  endfunction
+
+  // Build a header with correct parity
+  function automatic bit [39:0] make_header(bit [1:0] port, bit [1:0] priority_level, bit [3:0] kind,
+                                            bit [15:0] destination, bit [6:0] length, bit [7:0] tag);
+    bit [39:0] header;
+    header = {port, priority_level, kind, destination, length, 1'b0, tag};
+    header[8] = ^header;
+    return header;
+  endfunction
+
+  // Store a table entry with even parity
+  function automatic bit [15:0] table_word(bit [14:0] entry);
+    return {^entry, entry};
+  endfunction
+
+  // Route outcome set of one lookup
+  class route_outcome;
+    bit [15:0] port_mask;
+    bit miss_allowed;
+    bit error_allowed;
+    bit unprogrammed;
+    int error_source[$];
+    int error_index[$];
+
+    function void add_error(int source, int index);
+      error_allowed = 1;
+      error_source.push_back(source);
+      error_index.push_back(index);
+    endfunction
+
+    function string describe();
+      return $sformatf("ports %04h miss %0d error %0d", port_mask, miss_allowed, error_allowed);
+    endfunction
+  endclass
+
+  // Route tables: two level-0 copies and the level-1 window
+  class route_model;
+    bit [14:0] l0_entry[256];
+    bit l0_bad[2][256];
+    bit l0_known[256];
+    bit [14:0] l0_old_entry[256];
+    bit l0_old_bad[2][256];
+    bit l0_old_known[256];
+    longint l0_old_until[256];
+
+    bit [14:0] l1_entry[1024];
+    bit l1_bad[1024];
+    bit l1_known[1024];
+    bit [14:0] l1_old_entry[1024];
+    bit l1_old_bad[1024];
+    bit l1_old_known[1024];
+    longint l1_old_until[1024];
+
+    bit inject[3];
+
+    function new();
+      for (int i = 0; i < 256; i++) begin
+        l0_old_until[i] = -1;
+      end
+      for (int j = 0; j < 1024; j++) begin
+        l1_old_until[j] = -1;
+      end
+    endfunction
+
+    // Start a level-0 write when its address is accepted
+    function void begin_l0_write(int index, bit [14:0] entry);
+      l0_old_entry[index] = l0_entry[index];
+      l0_old_bad[0][index] = l0_bad[0][index];
+      l0_old_bad[1][index] = l0_bad[1][index];
+      l0_old_known[index] = l0_known[index];
+      l0_old_until[index] = NEVER;
+      l0_entry[index] = entry;
+      l0_known[index] = 1;
+      for (int c = 0; c < 2; c++) begin
+        l0_bad[c][index] = inject[c];
+        inject[c] = 0;
+      end
+    endfunction
+
+    function void end_l0_write(int index, longint cycle);
+      l0_old_until[index] = cycle;
+    endfunction
+
+    function void begin_l1_write(int index, bit [14:0] entry);
+      l1_old_entry[index] = l1_entry[index];
+      l1_old_bad[index] = l1_bad[index];
+      l1_old_known[index] = l1_known[index];
+      l1_old_until[index] = NEVER;
+      l1_entry[index] = entry;
+      l1_known[index] = 1;
+      l1_bad[index] = inject[2];
+      inject[2] = 0;
+    endfunction
+
+    function void end_l1_write(int index, longint cycle);
+      l1_old_until[index] = cycle;
+    endfunction
+
+    // Read-back value of L0[i]
+    function bit [31:0] l0_readback(int index);
+      bit [15:0] copy0;
+      bit [15:0] copy1;
+      copy0 = {l0_bad[0][index], l0_entry[index]};
+      copy1 = {l0_bad[1][index], l0_entry[index]};
+      return {copy1, copy0};
+    endfunction
+
+    function bit [31:0] l1_readback(int index);
+      return {16'd0, l1_bad[index], l1_entry[index]};
+    endfunction
+
+    // Add the outcomes of one level-1 version
+    function void add_level1(route_outcome outcome, int index, bit [14:0] entry, bit bad, bit known);
+      if (!known)
+        outcome.unprogrammed = 1;
+      else if (bad)
+        outcome.add_error(SOURCE_LEVEL1, index);
+      else if (!entry[14])
+        outcome.miss_allowed = 1;
+      else
+        outcome.port_mask[entry[3:0]] = 1;
+    endfunction
+
+    // Add the outcomes of one level-0 version through one copy
+    function void add_level0(route_outcome outcome, bit [15:0] id, int copy, bit [14:0] entry, bit bad,
+                             bit known, longint accepted);
+      int index;
+      if (!known) begin
+        outcome.unprogrammed = 1;
+        return;
+      end
+      if (bad) begin
+        outcome.add_error(copy, id[15:8]);
+        return;
+      end
+      case (entry[14:13])
+        2'd1: outcome.port_mask[entry[3:0]] = 1;
+        2'd2: begin
+          index = 256 * entry[1:0] + id[7:0];
+          add_level1(outcome, index, l1_entry[index], l1_bad[index], l1_known[index]);
+          if (l1_old_until[index] >= accepted)
+            add_level1(outcome, index, l1_old_entry[index], l1_old_bad[index], l1_old_known[index]);
+        end
+        default: outcome.miss_allowed = 1;
+      endcase
+    endfunction
+
+    // Every outcome a lookup of id accepted at a cycle may have
+    function route_outcome lookup(bit [15:0] id, longint accepted);
+      route_outcome outcome;
+      int index;
+      outcome = new();
+      index = id[15:8];
+      for (int c = 0; c < 2; c++) begin
+        add_level0(outcome, id, c, l0_entry[index], l0_bad[c][index], l0_known[index], accepted);
+        if (l0_old_until[index] >= accepted)
+          add_level0(outcome, id, c, l0_old_entry[index], l0_old_bad[c][index], l0_old_known[index],
+                     accepted);
+      end
+      return outcome;
+    endfunction
+  endclass
+
+  // One accepted header
+  class packet_record;
+    int serial;
+    int quad;
+    bit [39:0] header;
+    bit [1:0] port;
+    bit [1:0] priority_level;
+    bit [3:0] kind;
+    bit [15:0] destination;
+    bit [6:0] length;
+    bit [7:0] tag;
+    int desc;
+    longint accepted;
+    longint arrival;
+    bit stamp_bad;
+    int link_error;
+    bit refused;
+
+    function new(int quad_index, int number, bit [39:0] data, longint cycle, longint tick);
+      quad = quad_index;
+      serial = number;
+      header = data;
+      port = data[39:38];
+      priority_level = data[37:36];
+      kind = data[35:32];
+      destination = data[31:16];
+      length = data[15:9];
+      tag = data[7:0];
+      desc = -1;
+      accepted = cycle;
+      arrival = tick;
+    endfunction
+
+    function int queue_number();
+      return 4 * port + priority_level;
+    endfunction
+
+    function string describe();
+      return $sformatf("quad %0d seq %0d queue %0d id %04h desc %0d tag %02h", quad, serial,
+                       queue_number(), destination, desc, tag);
+    endfunction
+  endclass
+
+  // Descriptor ownership as the bench sees it
+  localparam int OWN_FREE = 0;
+  localparam int OWN_HEADER = 1;
+  localparam int OWN_FLIGHT = 2;
+  localparam int OWN_STOPPED = 3;
+
+  // One partition: queues, descriptors, counters
+  class quad_model;
+    int index;
+    route_model routes;
+    packet_record queue[NUM_QUEUES][$];
+    packet_record awaiting_response[$];
+    packet_record expected_discard[$];
+    packet_record owner_record[NUM_DESC];
+    int owner[NUM_DESC];
+    longint queue_frontier[NUM_QUEUES];
+    bit stopped[NUM_QUEUES];
+    int stopped_count;
+    int next_sequence;
+    int free_count;
+    longint recent_free[$];
+    int ttl[4];
+    int tolerance;
+
+    int accepted_count;
+    int refused_count;
+    int dequeued_count;
+    int purged_count;
+    int corrected_count;
+    int stamp_error_count;
+    int route_discard_count;
+    int empty_count;
+    int table_error_count;
+    route_outcome error_candidates[$];
+
+    function new(int quad_index, route_model table_model);
+      index = quad_index;
+      routes = table_model;
+      reset();
+      tolerance = 3;
+    endfunction
+
+    // Return to the state after a core reset
+    function void reset();
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        queue[q].delete();
+        queue_frontier[q] = -1;
+        stopped[q] = 0;
+      end
+      awaiting_response.delete();
+      expected_discard.delete();
+      recent_free.delete();
+      for (int d = 0; d < NUM_DESC; d++) begin
+        owner[d] = OWN_FREE;
+        owner_record[d] = null;
+      end
+      for (int p = 0; p < 4; p++)
+        ttl[p] = 14'h3fff;
+      stopped_count = 0;
+      free_count = NUM_DESC;
+      accepted_count = 0;
+      refused_count = 0;
+      dequeued_count = 0;
+      purged_count = 0;
+      corrected_count = 0;
+      stamp_error_count = 0;
+      route_discard_count = 0;
+      empty_count = 0;
+      table_error_count = 0;
+    endfunction
+
+    // Headers accepted at the input handshake
+    function packet_record accept_header(bit [39:0] data, longint cycle, longint tick);
+      packet_record record;
+      record = new(index, next_sequence, data, cycle, tick);
+      next_sequence++;
+      awaiting_response.push_back(record);
+      if (^data == 1'b0)
+        queue[record.queue_number()].push_back(record);
+      return record;
+    endfunction
+
+    // Claim a descriptor for a record
+    function void bind_desc(packet_record record, int desc, string where);
+      if (record.desc == desc)
+        return;
+      if (record.desc >= 0) begin
+        model_error($sformatf("quad %0d %s: descriptor %0d, expected %0d for %s", index, where, desc,
+                              record.desc, record.describe()));
+        return;
+      end
+      if (owner[desc] != OWN_FREE)
+        model_error($sformatf("quad %0d %s: descriptor %0d handed out while owned (state %0d)", index,
+                              where, desc, owner[desc]));
+      record.desc = desc;
+      owner[desc] = OWN_HEADER;
+      owner_record[desc] = record;
+      free_count--;
+    endfunction
+
+    // Release a descriptor in the bench's view
+    function void release_desc(int desc, longint cycle);
+      if (owner[desc] == OWN_FREE) begin
+        model_error($sformatf("quad %0d: descriptor %0d released twice", index, desc));
+        return;
+      end
+      owner[desc] = OWN_FREE;
+      owner_record[desc] = null;
+      free_count++;
+      recent_free.push_back(cycle);
+    endfunction
+
+    // Frees within the last window still travel to the free list
+    function int recent_frees(longint cycle, int window);
+      while (recent_free.size() > 0 && recent_free[0] < cycle - window)
+        void'(recent_free.pop_front());
+      return recent_free.size();
+    endfunction
+
+    function void remove_from_queue(packet_record record);
+      int q;
+      q = record.queue_number();
+      foreach (queue[q][i]) begin
+        if (queue[q][i] == record) begin
+          queue[q].delete(i);
+          return;
+        end
+      end
+    endfunction
+
+    // Header response
+    function void header_response(bit [19:0] data, longint cycle, longint accept_cycle_of_free);
+      packet_record record;
+      if (awaiting_response.size() == 0) begin
+        model_error($sformatf("quad %0d: header response %05h without a header", index, data));
+        return;
+      end
+      record = awaiting_response.pop_front();
+      if (data[18:17] != record.port || data[7:0] != record.tag)
+        model_error($sformatf("quad %0d: header response %05h, expected port %0d tag %02h", index, data,
+                              record.port, record.tag));
+      if (^record.header == 1'b1) begin
+        if (data[19] != 0 || data[16:8] != 9'd1)
+          model_error($sformatf("quad %0d: header with a parity error answered %05h, expected refusal 1",
+                                index, data));
+        record.refused = 1;
+        refused_count++;
+        return;
+      end
+      if (data[19] == 0) begin
+        if (data[16:8] != 9'd0)
+          model_error($sformatf("quad %0d: refusal %05h, expected reason 0 with zero bits", index, data));
+        else if (record.desc >= 0)
+          model_error($sformatf("quad %0d: refused %s after it was seen at the east ports", index,
+                                record.describe()));
+        else if (free_count - recent_frees(record.accepted, 48) > 0)
+          model_error($sformatf("quad %0d: refused for no descriptor with %0d free (tag %02h)", index,
+                                free_count, record.tag));
+        record.refused = 1;
+        remove_from_queue(record);
+        refused_count++;
+        return;
+      end
+      bind_desc(record, data[16:8], "header response");
+      accepted_count++;
+    endfunction
+
+    // Purge is legal for a head whose age passed its time-to-live
+    function bit expirable(packet_record record, longint tick);
+      if (record.stamp_bad)
+        return 1;
+      if (record.link_error == 2)
+        return 0;
+      return tick - record.arrival > ttl[record.priority_level] - tolerance;
+    endfunction
+
+    // Skip records ahead of the one a dequeue or purge took
+    function void skip_ahead(int q, int position, longint tick, string where);
+      packet_record record;
+      route_outcome outcome;
+      for (int i = 0; i < position; i++) begin
+        record = queue[q].pop_front();
+        outcome = routes.lookup(record.destination, record.accepted);
+        if (!(outcome.miss_allowed || outcome.error_allowed || expirable(record, tick)))
+          model_error($sformatf("quad %0d %s: passed %s, which can neither be discarded nor purged", index,
+                                where, record.describe()));
+        expected_discard.push_back(record);
+      end
+    endfunction
+
+    // Find the position of a record in its queue by descriptor, binding an unseen head
+    function int find_in_queue(int q, int desc);
+      foreach (queue[q][i]) begin
+        if (queue[q][i].desc == desc)
+          return i;
+      end
+      foreach (queue[q][i]) begin
+        if (queue[q][i].desc < 0 && owner[desc] == OWN_FREE) begin
+          bind_desc(queue[q][i], desc, "early east event");
+          return i;
+        end
+      end
+      return -1;
+    endfunction
+
+    // Dequeue response against the queue of its command
+    function void dequeue_response(int q, bit [27:0] data, longint issue_frontier, longint issued,
+                                   int settle, longint tick, longint cycle);
+      int status;
+      int desc;
+      int position;
+      packet_record record;
+      route_outcome outcome;
+      status = data[27:26];
+      desc = data[8:0];
+      if (status == 1 || status == 3) begin
+        if (data[25:0] != 26'd0)
+          model_error($sformatf("quad %0d queue %0d: status %0d with nonzero fields %07h", index, q, status,
+                                data));
+      end
+      if (status == 3) begin
+        if (!stopped[q]) begin
+          if (queue[q].size() > 0 && queue[q][0].link_error == 2)
+            stop_queue(q);
+          else
+            model_error($sformatf("quad %0d queue %0d: status 3 from a queue that is not stopped", index, q));
+        end
+        return;
+      end
+      if (stopped[q]) begin
+        model_error($sformatf("quad %0d queue %0d: status %0d from a stopped queue", index, q, status));
+        return;
+      end
+      if (status == 1) begin
+        empty_count++;
+        foreach (queue[q][i]) begin
+          record = queue[q][i];
+          outcome = routes.lookup(record.destination, record.accepted);
+          if ((record.serial < issue_frontier ||
+               (settle > 0 && record.desc >= 0 && record.accepted + settle < issued)) &&
+              !outcome.miss_allowed && !outcome.error_allowed && !expirable(record, tick)) begin
+            model_error($sformatf("quad %0d queue %0d: empty response while %s is queued", index, q,
+                                  record.describe()));
+            break;
+          end
+          if (record.link_error == 2) begin
+            model_error($sformatf("quad %0d queue %0d: empty response while a stopping head is queued", index, q));
+            break;
+          end
+        end
+        return;
+      end
+      position = find_in_queue(q, desc);
+      if (position < 0) begin
+        model_error($sformatf("quad %0d queue %0d: dequeued descriptor %0d is not in the queue", index, q,
+                              desc));
+        return;
+      end
+      skip_ahead(q, position, tick, "dequeue");
+      record = queue[q].pop_front();
+      queue_frontier[q] = record.serial;
+      outcome = routes.lookup(record.destination, record.accepted);
+      if (record.link_error == 2)
+        model_error($sformatf("quad %0d queue %0d: uncorrectable entry dequeued with status %0d", index, q,
+                              status));
+      if (status != (record.link_error == 1 ? 2 : 0))
+        model_error($sformatf("quad %0d queue %0d: status %0d for %s, expected %0d", index, q, status,
+                              record.describe(), record.link_error == 1 ? 2 : 0));
+      if (status == 2)
+        corrected_count++;
+      if (data[25:22] != record.kind || data[21:20] != record.priority_level || data[15:9] != record.length)
+        model_error($sformatf("quad %0d queue %0d: response %07h, expected type %0h priority %0d length %0d",
+                              index, q, data, record.kind, record.priority_level, record.length));
+      if (!outcome.port_mask[data[19:16]])
+        model_error($sformatf("quad %0d queue %0d: port %0d for %s, allowed %s", index, q, data[19:16],
+                              record.describe(), outcome.describe()));
+      if (outcome.unprogrammed)
+        model_error($sformatf("quad %0d: %s reached an unprogrammed table entry", index, record.describe()));
+      owner[desc] = OWN_FLIGHT;
+      dequeued_count++;
+    endfunction
+
+    // Stop a queue after an uncorrectable head
+    function void stop_queue(int q);
+      stopped[q] = 1;
+      foreach (queue[q][i]) begin
+        if (queue[q][i].desc >= 0) begin
+          owner[queue[q][i].desc] = OWN_STOPPED;
+          stopped_count++;
+        end
+      end
+    endfunction
+
+    // Discard report
+    function void discard_report(bit [15:0] data, longint tick, longint cycle);
+      int reason;
+      int q;
+      int desc;
+      int position;
+      packet_record record;
+      route_outcome outcome;
+      reason = data[15:13];
+      q = data[12:9];
+      desc = data[8:0];
+      record = null;
+      foreach (expected_discard[i]) begin
+        if (expected_discard[i].desc == desc) begin
+          record = expected_discard[i];
+          expected_discard.delete(i);
+          break;
+        end
+      end
+      if (record == null) begin
+        position = find_in_queue(q, desc);
+        if (position < 0) begin
+          model_error($sformatf("quad %0d: discard %04h of descriptor %0d that is not queued", index, data,
+                                desc));
+          return;
+        end
+        if (reason == REASON_MISS || reason == REASON_TABLE) begin
+          record = queue[q][position];
+          queue[q].delete(position);
+        end else begin
+          skip_ahead(q, position, tick, "purge");
+          record = queue[q].pop_front();
+        end
+      end
+      queue_frontier[q] = record.serial > queue_frontier[q] ? record.serial : queue_frontier[q];
+      if (record.queue_number() != q)
+        model_error($sformatf("quad %0d: discard %04h names queue %0d, expected %0d", index, data, q,
+                              record.queue_number()));
+      outcome = routes.lookup(record.destination, record.accepted);
+      case (reason)
+        REASON_MISS: begin
+          if (!outcome.miss_allowed)
+            model_error($sformatf("quad %0d: route miss for %s, allowed %s", index, record.describe(),
+                                  outcome.describe()));
+          route_discard_count++;
+        end
+        REASON_TABLE: begin
+          if (!outcome.error_allowed)
+            model_error($sformatf("quad %0d: table error for %s, allowed %s", index, record.describe(),
+                                  outcome.describe()));
+          route_discard_count++;
+          table_error_count++;
+          error_candidates.push_back(outcome);
+        end
+        REASON_AGED: begin
+          if (record.stamp_bad || record.link_error == 2 || !expirable(record, tick))
+            model_error($sformatf("quad %0d: aged purge of %s at age %0d, time-to-live %0d", index,
+                                  record.describe(), tick - record.arrival, ttl[record.priority_level]));
+          purged_count++;
+        end
+        REASON_STAMP: begin
+          if (!record.stamp_bad)
+            model_error($sformatf("quad %0d: timestamp parity purge of %s, which has a good stamp", index,
+                                  record.describe()));
+          purged_count++;
+          stamp_error_count++;
+        end
+        default: model_error($sformatf("quad %0d: discard reason %0d", index, reason));
+      endcase
+      if (outcome.unprogrammed)
+        model_error($sformatf("quad %0d: %s reached an unprogrammed table entry", index, record.describe()));
+      release_desc(desc, cycle);
+    endfunction
+
+    // Packets that the model holds in a queue
+    function int queued_count();
+      int total;
+      total = 0;
+      for (int q = 0; q < NUM_QUEUES; q++)
+        if (!stopped[q])
+          total += queue[q].size();
+      return total;
+    endfunction
+
+    function int flight_count();
+      int total;
+      total = 0;
+      for (int d = 0; d < NUM_DESC; d++)
+        if (owner[d] == OWN_FLIGHT)
+          total++;
+      return total;
+    endfunction
+
+    // Records still waiting for an outcome
+    function int unresolved_count();
+      return expected_discard.size() + awaiting_response.size();
+    endfunction
+  endclass
+
+endpackage
