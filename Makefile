@@ -1,0 +1,176 @@
+# Youngberry-RLU build
+
+BUILD = build
+LEVELS = rlu_quad rlu_top
+
+include tools/tools.mk
+include flow/settings.mk
+include $(foreach level,$(LEVELS),flow/$(level)/config.mk)
+
+.PHONY: all quad top clean FORCE
+.DELETE_ON_ERROR:
+
+all: quad top
+
+quad: $(BUILD)/rlu_quad/reports/timing.rpt $(BUILD)/rlu_quad/reports/timing.shift.rpt $(BUILD)/rlu_quad/views/rlu_quad.lef
+top: $(BUILD)/rlu_top/reports/timing.rpt $(BUILD)/rlu_top/reports/timing.shift.rpt
+
+# Content stamps
+# A stamp is rewritten only when the checksum of its inputs changes, so a
+# stage reruns on new content and never on a new date alone
+define stamp
+	@mkdir -p $(@D)
+	@cat $(filter-out FORCE,$^) $(1) flow/settings.mk | sha256sum > $@.new
+	@echo '$(2)' | sha256sum >> $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+endef
+
+# Run a tool with its log, and show the end of the log if it fails
+define logged
+	@mkdir -p $(dir $(1))
+	@$(2) > $(1) 2>&1 || (tail -30 $(1); echo "failed, see $(1)"; exit 1)
+endef
+
+# Level settings
+define level_rules
+$(1)_LIBS = $(SC_LIB) $(foreach macro,$($(1)_MACROS),$(call SRAM_LIB,$(macro)))
+$(1)_MACRO_LEFS = $(foreach macro,$($(1)_MACROS),$(call SRAM_LEF,$(macro)))
+$(1)_LEFS = $$($(1)_MACRO_LEFS) $($(1)_BLOCK_LEFS)
+$(1)_SDCS = $(sort $(wildcard flow/sdc/$(1)*.sdc))
+$(1)_ENV = DESIGN_NAME=$(1) LIB_FILES="$$($(1)_LIBS)" ADDITIONAL_LEFS="$$($(1)_LEFS)" \
+  SDC_FILE=flow/sdc/$(1).func.sdc RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1)/reports
+
+# Synthesis
+$(BUILD)/$(1)/synth/synth.stamp: FORCE
+	$$(call stamp,$$($(1)_RTL) $$($(1)_SDCS) tools/synth.tcl tools/tools.mk flow/$(1)/config.mk,$$($(1)_RTL) $$($(1)_LIBS))
+
+$(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/synth.stamp
+	@echo "== $(1) synthesis"
+	@rm -rf $$(@D)/stages
+	$$(call logged,$$(@D)/synth.log,DESIGN=$(1) SYNTH_DIR=$$(@D) LIB_FILES="$$($(1)_LIBS)" \
+	  LEF_FILES="$(SC_LEF) $$($(1)_MACRO_LEFS)" RTL_FILES="$$($(1)_RTL)" BLACKBOXES="$$($(1)_BLACKBOXES)" \
+	  SDC_FILE=flow/sdc/$(1).func.sdc DONT_USE_CELLS="$(SYNTH_DONT_USE)" CLOCK_GATE_CELL="$(SYNTH_CLOCK_GATE)" \
+	  $(SYNTH_RUN))
+	@grep -h "FLOW-040" $$(@D)/synth.log || true
+
+# Floorplan, from the netlist
+$(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth/synth.v $$($(1)_BLOCK_LEFS) FORCE
+	$$(call stamp,flow/scripts/floorplan.tcl flow/scripts/common.tcl flow/scripts/tracks.tcl flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl $$($(1)_SDCS))
+
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
+	@echo "== $(1) floorplan"
+	$$(call logged,$(BUILD)/$(1)/logs/floorplan.log,$$($(1)_ENV) NETLIST=$(BUILD)/$(1)/synth/synth.v OUT_DB=$$@ \
+	  $(PNR_RUN) flow/scripts/floorplan.tcl)
+
+# Timing report of the placed level
+$(BUILD)/$(1)/reports/timing.stamp: $(BUILD)/$(1)/dplace.odb FORCE
+	$$(call stamp,flow/scripts/report.tcl flow/scripts/common.tcl flow/$(1)/settings.tcl $$($(1)_SDCS))
+
+$(BUILD)/$(1)/reports/timing.rpt: $(BUILD)/$(1)/reports/timing.stamp
+	@echo "== $(1) placed timing"
+	$$(call logged,$(BUILD)/$(1)/logs/report.log,$$($(1)_ENV) IN_DB=$(BUILD)/$(1)/dplace.odb OUT_REPORT=$$@ \
+	  $(PNR_RUN) flow/scripts/report.tcl)
+	@grep -E "^(wns|tns|utilization|cells)" $$@ || true
+
+$(BUILD)/$(1)/reports/timing.shift.rpt: $(BUILD)/$(1)/reports/timing.stamp
+	@echo "== $(1) placed timing, shift mode"
+	$$(call logged,$(BUILD)/$(1)/logs/report.shift.log,$$($(1)_ENV) SDC_FILE=flow/sdc/$(1).shift.sdc \
+	  IN_DB=$(BUILD)/$(1)/dplace.odb OUT_REPORT=$$@ $(PNR_RUN) flow/scripts/report.tcl)
+	@grep -E "^(wns|tns)" $$@ || true
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Layout stages
+# Each stage reads the checkpoint of the stage before it with the level's
+# settings, and writes its own database
+define stage_rules
+$(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(3).odb FORCE
+	$$(call stamp,flow/scripts/$(2).tcl flow/scripts/common.tcl flow/$(1)/settings.tcl $$(wildcard flow/$(1)/$(2).tcl) $$($(1)_SDCS))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
+	@echo "== $(1) $(2)"
+	$$(call logged,$(BUILD)/$(1)/logs/$(2).log,$$($(1)_ENV) IN_DB=$(BUILD)/$(1)/$(3).odb OUT_DB=$$@ \
+	  $(PNR_RUN) flow/scripts/$(2).tcl)
+endef
+STAGES = floorplan scan grid gplace stitch dplace
+$(foreach level,$(LEVELS),\
+  $(foreach i,2 3 4 5 6,\
+    $(eval $(call stage_rules,$(level),$(word $(i),$(STAGES)),$(word $(shell expr $(i) - 1),$(STAGES))))))
+
+# Abstract of the placed partition for the top
+$(BUILD)/rlu_quad/views/rlu_quad.stamp: $(BUILD)/rlu_quad/dplace.odb FORCE
+	$(call stamp,flow/scripts/abstract.tcl flow/scripts/common.tcl)
+
+$(BUILD)/rlu_quad/views/rlu_quad.lef: $(BUILD)/rlu_quad/views/rlu_quad.stamp
+	@echo "== rlu_quad abstract"
+	$(call logged,$(BUILD)/rlu_quad/logs/abstract.log,$(rlu_quad_ENV) IN_DB=$(BUILD)/rlu_quad/dplace.odb OUT_LEF=$@ \
+	  $(PNR_RUN) flow/scripts/abstract.tcl)
+
+# Continuous integration
+# The partition through global placement and stitching, held to its
+# constraints, macro rules and supply, then proved against its RTL
+CI_LEVEL = rlu_quad
+CI_DIR = $(BUILD)/$(CI_LEVEL)/ci
+.PHONY: ci ci-checks ci-equivalence
+
+ci: ci-checks ci-equivalence
+
+ci-checks: $(BUILD)/$(CI_LEVEL)/stitch.odb flow/scripts/check_constraints.tcl
+	@mkdir -p $(CI_DIR)
+	@for mode in func shift; do \
+	  echo "== $(CI_LEVEL) checks, $$mode mode"; \
+	  $(rlu_quad_ENV) SDC_FILE=flow/sdc/$(CI_LEVEL).$$mode.sdc IN_DB=$< \
+	    $(PNR_RUN) flow/scripts/check_constraints.tcl > $(CI_DIR)/checks.$$mode.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)" $(CI_DIR)/checks.$$mode.log; \
+	  test $$status -eq 0 || { tail -5 $(CI_DIR)/checks.$$mode.log; exit 1; }; \
+	done
+
+$(CI_DIR)/stitch.stamp: $(BUILD)/$(CI_LEVEL)/stitch.odb FORCE
+	$(call stamp,flow/scripts/netlist.tcl flow/scripts/common.tcl)
+
+$(CI_DIR)/stitch.v: $(CI_DIR)/stitch.stamp
+	@echo "== $(CI_LEVEL) netlist"
+	$(call logged,$(CI_DIR)/netlist.log,$(rlu_quad_ENV) IN_DB=$(BUILD)/$(CI_LEVEL)/stitch.odb OUT_NETLIST=$@ \
+	  $(PNR_RUN) flow/scripts/netlist.tcl)
+
+ci-equivalence: $(CI_DIR)/stitch.v
+	@echo "== $(CI_LEVEL) equivalence"
+	@RTL_FILES="$(rlu_quad_RTL)" BLACKBOXES="$(rlu_quad_BLACKBOXES)" LIB_FILES="$(rlu_quad_LIBS)" CLOCKS="clk" RESETS="rst_n: 0" \
+	  $(EQUIV_RUN) $(CI_LEVEL) $(CI_DIR)/stitch.noscan.v $(BUILD)/$(CI_LEVEL)/synth/stages $(CI_DIR)/equiv
+
+# Floorplan and scan checks of each placed level
+.PHONY: check-floorplan check-floorplan-fault
+check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
+
+check-floorplan-%: $(BUILD)/%/dplace.odb flow/scripts/check_floorplan.tcl
+	@echo "== $* floorplan and scan checks"
+	@$($*_ENV) DEF_FILE=$(BUILD)/$*/dplace.def $(PNR_RUN) flow/scripts/check_floorplan.tcl > $(BUILD)/$*/logs/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)" $(BUILD)/$*/logs/check_floorplan.log; \
+	  test $$status -eq 0 || { tail -3 $(BUILD)/$*/logs/check_floorplan.log; exit 1; }
+
+# Show the check failing on a partition whose link SRAM is flipped, with
+# its pins turned to the north edge of the die
+check-floorplan-fault: $(BUILD)/rlu_quad/dplace.odb flow/scripts/check_floorplan.tcl
+	@echo "== rlu_quad floorplan check on a flipped link SRAM"
+	@sed -E '/RM_IHPSG13_2P_512x32_c2_bm_bist/s/\) N ;/) FS ;/' $(BUILD)/rlu_quad/dplace.def > $(BUILD)/rlu_quad/fault.def
+	@! $(rlu_quad_ENV) DEF_FILE=$(BUILD)/rlu_quad/fault.def $(PNR_RUN) flow/scripts/check_floorplan.tcl \
+	  > $(BUILD)/rlu_quad/logs/check_floorplan_fault.log 2>&1
+	@grep -E "^FAIL .*RM_IHPSG13_2P|^FAIL .*u_link|^FAIL .*pins on the north" $(BUILD)/rlu_quad/logs/check_floorplan_fault.log
+	@echo "the check failed on the flipped SRAM, as it must"
+
+# Placed DEF of each level for the sign-off's early checks
+.PHONY: early-def early
+early-def: $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.def)
+
+$(BUILD)/%/placed.def: $(BUILD)/%/dplace.odb
+	@cp $(BUILD)/$*/dplace.def $@
+	@echo "placed DEF for the early sign-off: $@"
+
+early: early-def
+	@for level in $(LEVELS); do signoff run signoff/$$level.toml --early $(BUILD)/$$level/placed.def || exit 1; done
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+FORCE:

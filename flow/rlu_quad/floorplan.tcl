@@ -1,0 +1,82 @@
+# Partition outline, macros and pins
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Count every flop at the area of its scan twin, which the scan stage puts
+# in before placement, so that the utilization holds after placement
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[dict exists $scan_swap $name]} {
+    set master [[ord::get_db] findMaster [dict get $scan_swap $name]]
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Size the core for the utilization and the aspect ratio, on the site grid
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_width [expr {ceil(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
+set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+lassign $core_margin margin_x margin_y
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+source flow/scripts/tracks.tcl
+
+# SRAMs along the north edge, pins facing south into the logic
+# The timestamp SRAM takes the north-west corner above the header capture,
+# which writes it. The link SRAM takes the north-east corner above the
+# enqueue and dequeue logic. The aging scanner reads both and fills the
+# notch between them
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set stamp [macro_of RM_IHPSG13_1P_512x16_c2_bm_bist]
+set link [macro_of RM_IHPSG13_2P_512x32_c2_bm_bist]
+place_macro -macro_name [$stamp getName] -orientation R0 -exact \
+  -location [list $core_left [snap_row [expr {$core_top - [macro_height $stamp]}]]]
+place_macro -macro_name [$link getName] -orientation R0 -exact \
+  -location [list [snap_site [expr {$core_right - [macro_width $link]}]] [snap_row [expr {$core_top - [macro_height $link]}]]]
+foreach macro [list $stamp $link] {
+  $macro setPlacementStatus FIRM
+}
+
+# Rows clear of the macros and their halos
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Header pins on the west edge, centred below the timestamp SRAM
+set free_west [expr {[lindex [macro_box $stamp] 1] - $macro_halo}]
+set header [pins_matching [lindex $pin_groups 1]]
+set header_span [expr {[llength $header] * $pin_pitch}]
+place_pin_group west Metal3 $header [expr {($margin_y + $free_west - $header_span) / 2}] $pin_pitch
+
+# East groups below the link SRAM, south to north in their order, with the
+# last group (dequeue and discard) at the north end of the free edge, as
+# far from the lookup ports as the edge allows
+set free_east [expr {[lindex [macro_box $link] 1] - $macro_halo}]
+set east_groups [lrange $pin_groups 2 end]
+set position $margin_y
+foreach {edge patterns} [lrange $east_groups 0 end-2] {
+  set position [place_pin_group $edge Metal3 [pins_matching $patterns] $position $pin_pitch]
+  set position [expr {$position + $pin_group_gap}]
+}
+set last [pins_matching [lindex $east_groups end]]
+set last_start [expr {$free_east - [llength $last] * $pin_pitch}]
+if {$last_start < $position} {
+  error "east pins overlap: the last group starts at $last_start um, below $position um"
+}
+place_pin_group east Metal3 $last $last_start $pin_pitch

@@ -1,0 +1,60 @@
+# Top level settings
+
+# Floorplan
+# A 1.25:1 rectangle standing upright, with the partitions in a column on
+# the west side and the spine of top logic east of it
+set die_size {2272.0 2840.0}
+set core_margin {1.92 3.78}
+set west_strip 20.16
+set channel 40.0
+set macro_halo 12.0
+set partition_orient {u_quad0 R0 u_quad1 R0 u_quad2 MX u_quad3 MX}
+
+# Lookup cluster: the level-0 copies in the middle with the arbiter in the
+# channel between the two rows, and the level-1 banks on either side
+set cluster_channel 120.0
+set cluster_gap 12.0
+set level0_pattern {*u_level0*}
+set level1_pattern {*u_level1*}
+
+# Read bus corridor along the spine's east edge, with a station 300 um below
+# the north edge, one at mid-height and one 300 um above the south edge
+set corridor_width 150.0
+set station_offset 300.0
+set station_height 240.0
+set station_pattern {u_rbus_station%d.*}
+
+# Pins by interface group and edge
+set pin_pitch 0.84
+set bus_pin_pitch 0.96
+# The AXI4-Lite ports take the south end of the east edge, below the
+# dequeue and discard ports of the south partition
+set pin_groups {
+  west {hdr*}
+  east {s_axi_*}
+  east {deq* dsc*}
+  north {rbus_in*}
+  south {clk axi_clk rst_n axi_rst_n scan_en test_mode scan_in* scan_out*}
+  south {rbus_out*}
+}
+
+# Signal layers
+set signal_layers {Metal1 Metal5}
+
+# Power grid
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 30.24
+set top_strap_width 4.0
+set top_strap_pitch 75.6
+
+# Scan
+# Chains 0 and 1 on clk and chain 2 on axi_clk; no chain may end on the
+# first stage of a reset synchronizer
+set scan_chains {clk {0 1} axi_clk {2}}
+set scan_max_length 1500
+set scan_band 22.68
+set reset_ports {rst_n axi_rst_n}
+
+# Placement
+set place_density 0.55
