@@ -53,7 +53,9 @@ module rlu_quad (
 );
 
   // Lookups outstanding at most, 4 to 12
-  localparam INFLIGHT = 8;
+  // Set to 12, the value whose synthesized size comes nearest the planned
+  // 14,000 cells (9,087 at 4, 9,474 at 8, 9,857 at 12)
+  localparam INFLIGHT = 12;
 
   // Chains are stitched in the layout
   assign scan_out = 3'b000;
