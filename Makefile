@@ -114,7 +114,26 @@ CI_LEVEL = rlu_quad
 CI_DIR = $(BUILD)/$(CI_LEVEL)/ci
 .PHONY: ci ci-checks ci-equivalence
 
-ci: ci-checks ci-equivalence
+ci: ci-function ci-checks ci-equivalence ci-early check-floorplan check-floorplan-fault
+	@echo "== continuous integration passed"
+
+# Sign-off of the sources and the bench at both levels, each in its own
+# folder, since a run empties its folder
+CI_FUNCTION = lock,design,bench
+.PHONY: ci-function ci-early
+ci-function:
+	@for level in $(LEVELS); do \
+	  echo "== $$level sign-off: $(CI_FUNCTION)"; \
+	  signoff run signoff/$$level.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci-$$level || exit 1; \
+	done
+
+# Constraints of every level against the specification's limits, on the
+# placed partition and the placed top
+ci-early: early-def
+	@for level in $(LEVELS); do \
+	  echo "== $$level early sign-off"; \
+	  signoff run signoff/$$level.toml --early $(BUILD)/$$level/placed.def --out $(BUILD)/signoff/early-$$level || exit 1; \
+	done
 
 ci-checks: $(BUILD)/$(CI_LEVEL)/stitch.odb flow/scripts/check_constraints.tcl
 	@mkdir -p $(CI_DIR)

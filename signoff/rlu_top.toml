@@ -30,6 +30,80 @@ sdc = ["flow/sdc/rlu_top.func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/rlu_top.shift.sdc"]
 
+# Clock and reset pins, driven from the chip's clock and reset logic
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "axi_clk"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*rst_n"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Scan chains, from the tester at 25 MHz
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "test_mode"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# The same budget during scan shift
+[[timing.port]]
+name = "hdr*"
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# The same budget during scan shift
+[[timing.port]]
+name = "deq*"
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# The same budget during scan shift
+[[timing.port]]
+name = "dsc*"
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# The same budget during scan shift
+[[timing.port]]
+name = "rbus*"
+modes = ["shift"]
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# The same budget during scan shift
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 7.7]
+output_ns = [0.0, 7.7]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

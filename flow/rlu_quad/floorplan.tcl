@@ -21,13 +21,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core for the utilization and the aspect ratio, on the site grid
+# Size the core for the utilization on the row grid, then make the die a
+# 2:1 rectangle and fit the core's width to it on the site grid
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {ceil(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+set core_height [expr {ceil(sqrt($core_area * $core_aspect) / $row_height) * $row_height}]
 lassign $core_margin margin_x margin_y
-set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
+set die_width [expr {$die_height / $core_aspect}]
+set core_width [expr {floor(($die_width - 2 * $margin_x) / (2 * $site_width)) * 2 * $site_width}]
+set margin_x [expr {($die_width - $core_width) / 2}]
 puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height]
 

@@ -1,13 +1,16 @@
 # Port-quad partition settings
 
 # Floorplan
-# The core is a 2:1 rectangle lying flat, sized for the starting
-# utilization of cells and macros after global placement
+# The outline is a 2:1 rectangle lying flat, its core sized for the
+# starting utilization of cells and macros after global placement
 set core_utilization 0.53
 set utilization_tolerance 0.02
 set core_aspect 0.5
 set core_margin {10.08 11.34}
 set macro_halo 12.0
+
+# Outline ratio, long side over short side
+set outline_ratio 2.0
 
 # Pins by interface group and edge
 # The east groups run south to north: the lookup ports first, so that they

@@ -6,8 +6,15 @@ proc microns {value} {
   expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
+# Outline from the partition column: four partitions, three channels and a
+# margin at each end, at least the plan's height, 1.25:1 standing upright
+set quads [macros_of rlu_quad]
+set column_height [expr {[llength $quads] * [macro_height [lindex $quads 0]] + ([llength $quads] - 1) * $channel}]
+set die_height [expr {max($die_height_min, ceil($column_height + 2 * $column_margin))}]
+set die_width [expr {$die_height / $die_aspect}]
+puts [format "die %.2f x %.2f um for a column of %.2f um" $die_width $die_height $column_height]
+
 # Outline on the site and row grid
-lassign $die_size die_width die_height
 lassign $core_margin margin_x margin_y
 set core_width [expr {floor(($die_width - 2 * $margin_x) / $site_width) * $site_width}]
 set core_height [expr {floor(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
@@ -32,12 +39,15 @@ if {$column_height > $core_height} {
 }
 set column_left [snap_site $west_strip]
 set column_right [expr {$column_left + $quad_width}]
+# Step down by whole rows, rounding the channel down so that it never
+# exceeds its limit
+set quad_pitch [expr {floor(($quad_height + $channel) / $row_height + 1e-6) * $row_height}]
 set y [snap_row [expr {$middle + $column_height / 2 - $quad_height}]]
 foreach quad $quads {
   place_macro -macro_name [$quad getName] -orientation [dict get $partition_orient [$quad getName]] \
     -exact -location [list $column_left $y]
   $quad setPlacementStatus FIRM
-  set y [snap_row [expr {$y - $channel - $quad_height}]]
+  set y [expr {$y - $quad_pitch}]
 }
 
 # Keep the channels between the partitions free of cells

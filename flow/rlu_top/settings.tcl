@@ -3,7 +3,9 @@
 # Floorplan
 # A 1.25:1 rectangle standing upright, with the partitions in a column on
 # the west side and the spine of top logic east of it
-set die_size {2272.0 2840.0}
+set die_height_min 2840.0
+set die_aspect 1.25
+set column_margin 17.0
 set core_margin {1.92 3.78}
 set west_strip 20.16
 set channel 40.0
@@ -23,6 +25,9 @@ set corridor_width 150.0
 set station_offset 300.0
 set station_height 240.0
 set station_pattern {u_rbus_station%d.*}
+
+# Outline ratio, long side over short side
+set outline_ratio 1.25
 
 # Pins by interface group and edge
 set pin_pitch 0.84

@@ -37,6 +37,21 @@ if {[info exists core_utilization]} {
   puts [format "NOTE utilization %.3f; the outline, not a utilization, is this level's target" $utilization]
 }
 
+# Outline ratio of the die
+set die_box [$block getDieArea]
+set ratio [expr {double(max([$die_box dx], [$die_box dy])) / min([$die_box dx], [$die_box dy])}]
+verdict [expr {abs($ratio - $outline_ratio) <= 0.002}] [format "outline %.2f x %.2f um, ratio %.4f, target %.2f" \
+  [expr {[$die_box dx] / double($dbu)}] [expr {[$die_box dy] / double($dbu)}] $ratio $outline_ratio]
+
+# Plain channels between hardened blocks stacked in a column
+set blocks [lmap inst $macros {if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {set inst} else continue}]
+set blocks [lsort -command {apply {{a b} {expr {[[$b getBBox] yMin] - [[$a getBBox] yMin]}}}} $blocks]
+foreach upper [lrange $blocks 0 end-1] lower [lrange $blocks 1 end] {
+  set gap [expr {([[$upper getBBox] yMin] - [[$lower getBBox] yMax]) / double($dbu)}]
+  verdict [expr {$gap >= 0 && $gap <= $channel}] [format "channel %.2f um between %s and %s, at most %.1f um" \
+    $gap [$upper getName] [$lower getName] $channel]
+}
+
 # Keep-outs: no cell within the halo of an SRAM, nor on a placement
 # blockage (the halos and channels that the floorplan keeps free)
 set halo [expr {round($macro_halo * $dbu) - 1}]

@@ -1,0 +1,103 @@
+{
+  "top": "rlu_top",
+  "files": [
+    "rtl/common/rlu_clock_gate.v",
+    "rtl/common/rlu_reset_sync.v",
+    "rtl/common/rlu_sram_1p_256x16.v",
+    "rtl/common/rlu_sram_1p_512x16.v",
+    "rtl/common/rlu_sram_2p_512x32.v",
+    "rtl/quad/rlu_quad.v",
+    "rtl/quad/rlu_quad_aging.v",
+    "rtl/quad/rlu_quad_dequeue.v",
+    "rtl/quad/rlu_quad_discard.v",
+    "rtl/quad/rlu_quad_enqueue.v",
+    "rtl/quad/rlu_quad_free_list.v",
+    "rtl/quad/rlu_quad_header.v",
+    "rtl/quad/rlu_quad_link_sched.v",
+    "rtl/quad/rlu_quad_lookup.v",
+    "rtl/quad/rlu_quad_queue_state.v",
+    "rtl/quad/rlu_quad_regs.v",
+    "rtl/quad/rlu_quad_secded_dec.v",
+    "rtl/quad/rlu_quad_secded_enc.v",
+    "rtl/quad/rlu_quad_status.v",
+    "rtl/top/rlu_axi_slave.v",
+    "rtl/top/rlu_lookup.v",
+    "rtl/top/rlu_lookup_arbiter.v",
+    "rtl/top/rlu_lookup_lane.v",
+    "rtl/top/rlu_rbus_station.v",
+    "rtl/top/rlu_register_block.v",
+    "rtl/top/rlu_timebase.v",
+    "rtl/top/rlu_top.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.503,
+      "target_ns": 8.503
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 17.006,
+      "target_ns": 17.006
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rlu_tb",
+    "files": [
+      "model/rlu_model.sv",
+      "tb/rlu_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=queues",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=aging",
+      "+test=sweep",
+      "+test=errors",
+      "+test=tables",
+      "+test=deq_done",
+      "+test=random +seed=1"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rlu_model.sv",
+  "macros": [
+    "RM_IHPSG13_1P_256x16_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x16_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/rlu_top/config.mk",
+    "sdc": [
+      "flow/sdc/rlu_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookup_rate",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
