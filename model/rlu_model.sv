@@ -18,8 +18,7 @@ package rlu_model_pkg;
   localparam int SOURCE_COPY1 = 1;
   localparam int SOURCE_LEVEL1 = 2;
 
-  int error_count;
-  bit verbose;
+  int error_count = 0;
 
   function automatic void model_error(string text);
     error_count++;
@@ -37,24 +36,14 @@ package rlu_model_pkg;
     return header;
   endfunction
 
-  // Store a table entry with even parity
-  function automatic bit [15:0] table_word(bit [14:0] entry);
-    return {^entry, entry};
-  endfunction
-
   // Route outcome set of one lookup
   class route_outcome;
     bit [15:0] port_mask;
     bit miss_allowed;
     bit error_allowed;
     bit unprogrammed;
-    int error_source[$];
-    int error_index[$];
-
     function void add_error(int source, int index);
       error_allowed = 1;
-      error_source.push_back(source);
-      error_index.push_back(index);
     endfunction
 
     function string describe();
@@ -62,67 +51,92 @@ package rlu_model_pkg;
     endfunction
   endclass
 
+  // One stored version of a table word
+  typedef struct {
+    bit [14:0] entry;
+    bit bad0;
+    bit bad1;
+    longint first_cycle;
+    longint last_cycle;
+  } table_version_t;
+
+  localparam int HISTORY = 16;
+
   // Route tables: two level-0 copies and the level-1 window
   class route_model;
     bit [14:0] l0_entry[256];
     bit l0_bad[2][256];
     bit l0_known[256];
-    bit [14:0] l0_old_entry[256];
-    bit l0_old_bad[2][256];
-    bit l0_old_known[256];
-    longint l0_old_until[256];
+    table_version_t l0_history[256][$];
 
     bit [14:0] l1_entry[1024];
     bit l1_bad[1024];
     bit l1_known[1024];
-    bit [14:0] l1_old_entry[1024];
-    bit l1_old_bad[1024];
-    bit l1_old_known[1024];
-    longint l1_old_until[1024];
+    table_version_t l1_history[1024][$];
 
     bit inject[3];
 
     function new();
       for (int i = 0; i < 256; i++) begin
-        l0_old_until[i] = -1;
+        l0_entry[i] = 0;
+        l0_bad[0][i] = 0;
+        l0_bad[1][i] = 0;
+        l0_known[i] = 0;
       end
       for (int j = 0; j < 1024; j++) begin
-        l1_old_until[j] = -1;
+        l1_entry[j] = 0;
+        l1_bad[j] = 0;
+        l1_known[j] = 0;
       end
+      for (int c = 0; c < 3; c++)
+        inject[c] = 0;
     endfunction
 
-    // Start a level-0 write when its address is accepted
-    function void begin_l0_write(int index, bit [14:0] entry);
-      l0_old_entry[index] = l0_entry[index];
-      l0_old_bad[0][index] = l0_bad[0][index];
-      l0_old_bad[1][index] = l0_bad[1][index];
-      l0_old_known[index] = l0_known[index];
-      l0_old_until[index] = NEVER;
+    // Open a new version when a write starts, and close the previous one when it is answered
+    function void begin_l0_write(int index, bit [14:0] entry, longint cycle);
+      int last;
       l0_entry[index] = entry;
       l0_known[index] = 1;
       for (int c = 0; c < 2; c++) begin
         l0_bad[c][index] = inject[c];
         inject[c] = 0;
       end
+      last = l0_history[index].size() - 1;
+      if (last >= 0)
+        l0_history[index][last].last_cycle = NEVER;
+      l0_history[index].push_back('{entry: entry, bad0: l0_bad[0][index], bad1: l0_bad[1][index],
+                                    first_cycle: cycle, last_cycle: NEVER});
+      if (l0_history[index].size() > HISTORY)
+        void'(l0_history[index].pop_front());
     endfunction
 
     function void end_l0_write(int index, longint cycle);
-      l0_old_until[index] = cycle;
+      int last;
+      last = l0_history[index].size() - 2;
+      if (last >= 0)
+        l0_history[index][last].last_cycle = cycle;
     endfunction
 
-    function void begin_l1_write(int index, bit [14:0] entry);
-      l1_old_entry[index] = l1_entry[index];
-      l1_old_bad[index] = l1_bad[index];
-      l1_old_known[index] = l1_known[index];
-      l1_old_until[index] = NEVER;
+    function void begin_l1_write(int index, bit [14:0] entry, longint cycle);
+      int last;
       l1_entry[index] = entry;
       l1_known[index] = 1;
       l1_bad[index] = inject[2];
       inject[2] = 0;
+      last = l1_history[index].size() - 1;
+      if (last >= 0)
+        l1_history[index][last].last_cycle = NEVER;
+      l1_history[index].push_back('{entry: entry, bad0: l1_bad[index], bad1: 1'b0, first_cycle: cycle,
+                                    last_cycle: NEVER});
+      if (l1_history[index].size() > HISTORY)
+        void'(l1_history[index].pop_front());
     endfunction
 
     function void end_l1_write(int index, longint cycle);
-      l1_old_until[index] = cycle;
+      int last;
+      last = l1_history[index].size() - 2;
+      if (last >= 0)
+        l1_history[index][last].last_cycle = cycle;
     endfunction
 
     // Read-back value of L0[i]
@@ -138,54 +152,78 @@ package rlu_model_pkg;
       return {16'd0, l1_bad[index], l1_entry[index]};
     endfunction
 
-    // Add the outcomes of one level-1 version
-    function void add_level1(route_outcome outcome, int index, bit [14:0] entry, bit bad, bit known);
-      if (!known)
-        outcome.unprogrammed = 1;
-      else if (bad)
-        outcome.add_error(SOURCE_LEVEL1, index);
-      else if (!entry[14])
-        outcome.miss_allowed = 1;
-      else
-        outcome.port_mask[entry[3:0]] = 1;
+    // A version that a lookup started between acceptance and the outcome may have read
+    function bit visible(table_version_t version, longint accepted, longint observed);
+      return version.last_cycle >= accepted && version.first_cycle <= observed;
     endfunction
 
-    // Add the outcomes of one level-0 version through one copy
-    function void add_level0(route_outcome outcome, bit [15:0] id, int copy, bit [14:0] entry, bit bad,
-                             bit known, longint accepted);
-      int index;
-      if (!known) begin
+    // Add the outcomes of every visible level-1 version
+    function void add_level1(route_outcome outcome, int index, longint accepted, longint observed);
+      bit any;
+      any = 0;
+      for (int v = 0; v < l1_history[index].size(); v++) begin
+        if (!visible(l1_history[index][v], accepted, observed))
+          continue;
+        any = 1;
+        if (l1_history[index][v].bad0)
+          outcome.add_error(SOURCE_LEVEL1, index);
+        else if (!l1_history[index][v].entry[14])
+          outcome.miss_allowed = 1;
+        else
+          outcome.port_mask[l1_history[index][v].entry[3:0]] = 1;
+      end
+      if (!any)
         outcome.unprogrammed = 1;
-        return;
+    endfunction
+
+    // Stored versions on the path of a lookup, for messages
+    function string history_text(bit [15:0] id);
+      string text;
+      int index;
+      text = $sformatf("L0[%0d]:", id[15:8]);
+      for (int v = 0; v < l0_history[id[15:8]].size(); v++)
+        text = {text, $sformatf(" %04h bad %0d%0d cycles %0d to %0d;", l0_history[id[15:8]][v].entry,
+                                l0_history[id[15:8]][v].bad0, l0_history[id[15:8]][v].bad1,
+                                l0_history[id[15:8]][v].first_cycle, l0_history[id[15:8]][v].last_cycle)};
+      if (l0_entry[id[15:8]][14:13] == 2) begin
+        index = 256 * l0_entry[id[15:8]][1:0] + id[7:0];
+        text = {text, $sformatf(" L1[%0d]:", index)};
+        for (int v = 0; v < l1_history[index].size(); v++)
+          text = {text, $sformatf(" %04h bad %0d cycles %0d to %0d;", l1_history[index][v].entry,
+                                  l1_history[index][v].bad0, l1_history[index][v].first_cycle,
+                                  l1_history[index][v].last_cycle)};
       end
-      if (bad) begin
-        outcome.add_error(copy, id[15:8]);
-        return;
-      end
-      case (entry[14:13])
-        2'd1: outcome.port_mask[entry[3:0]] = 1;
-        2'd2: begin
-          index = 256 * entry[1:0] + id[7:0];
-          add_level1(outcome, index, l1_entry[index], l1_bad[index], l1_known[index]);
-          if (l1_old_until[index] >= accepted)
-            add_level1(outcome, index, l1_old_entry[index], l1_old_bad[index], l1_old_known[index]);
-        end
-        default: outcome.miss_allowed = 1;
-      endcase
+      return text;
     endfunction
 
     // Every outcome a lookup of id accepted at a cycle may have
-    function route_outcome lookup(bit [15:0] id, longint accepted);
+    function route_outcome lookup(bit [15:0] id, longint accepted, longint observed);
       route_outcome outcome;
+      table_version_t version;
       int index;
+      bit any;
       outcome = new();
       index = id[15:8];
-      for (int c = 0; c < 2; c++) begin
-        add_level0(outcome, id, c, l0_entry[index], l0_bad[c][index], l0_known[index], accepted);
-        if (l0_old_until[index] >= accepted)
-          add_level0(outcome, id, c, l0_old_entry[index], l0_old_bad[c][index], l0_old_known[index],
-                     accepted);
+      any = 0;
+      for (int v = 0; v < l0_history[index].size(); v++) begin
+        version = l0_history[index][v];
+        if (!visible(version, accepted, observed))
+          continue;
+        any = 1;
+        for (int c = 0; c < 2; c++) begin
+          if (c == 0 ? version.bad0 : version.bad1) begin
+            outcome.add_error(c, index);
+            continue;
+          end
+          case (version.entry[14:13])
+            2'd1: outcome.port_mask[version.entry[3:0]] = 1;
+            2'd2: add_level1(outcome, 256 * version.entry[1:0] + id[7:0], accepted, observed);
+            default: outcome.miss_allowed = 1;
+          endcase
+        end
       end
+      if (!any)
+        outcome.unprogrammed = 1;
       return outcome;
     endfunction
   endclass
@@ -206,7 +244,6 @@ package rlu_model_pkg;
     longint arrival;
     bit stamp_bad;
     int link_error;
-    bit refused;
 
     function new(int quad_index, int number, bit [39:0] data, longint cycle, longint tick);
       quad = quad_index;
@@ -251,7 +288,7 @@ package rlu_model_pkg;
     longint queue_frontier[NUM_QUEUES];
     bit stopped[NUM_QUEUES];
     int stopped_count;
-    int next_sequence;
+    int next_serial;
     int free_count;
     longint recent_free[$];
     int ttl[4];
@@ -266,13 +303,13 @@ package rlu_model_pkg;
     int route_discard_count;
     int empty_count;
     int table_error_count;
-    route_outcome error_candidates[$];
 
     function new(int quad_index, route_model table_model);
       index = quad_index;
       routes = table_model;
-      reset();
+      next_serial = 0;
       tolerance = 3;
+      reset();
     endfunction
 
     // Return to the state after a core reset
@@ -307,8 +344,8 @@ package rlu_model_pkg;
     // Headers accepted at the input handshake
     function packet_record accept_header(bit [39:0] data, longint cycle, longint tick);
       packet_record record;
-      record = new(index, next_sequence, data, cycle, tick);
-      next_sequence++;
+      record = new(index, next_serial, data, cycle, tick);
+      next_serial++;
       awaiting_response.push_back(record);
       if (^data == 1'b0)
         queue[record.queue_number()].push_back(record);
@@ -355,7 +392,7 @@ package rlu_model_pkg;
     function void remove_from_queue(packet_record record);
       int q;
       q = record.queue_number();
-      foreach (queue[q][i]) begin
+      for (int i = 0; i < queue[q].size(); i++) begin
         if (queue[q][i] == record) begin
           queue[q].delete(i);
           return;
@@ -364,7 +401,7 @@ package rlu_model_pkg;
     endfunction
 
     // Header response
-    function void header_response(bit [19:0] data, longint cycle, longint accept_cycle_of_free);
+    function void header_response(bit [19:0] data, longint cycle);
       packet_record record;
       if (awaiting_response.size() == 0) begin
         model_error($sformatf("quad %0d: header response %05h without a header", index, data));
@@ -378,7 +415,6 @@ package rlu_model_pkg;
         if (data[19] != 0 || data[16:8] != 9'd1)
           model_error($sformatf("quad %0d: header with a parity error answered %05h, expected refusal 1",
                                 index, data));
-        record.refused = 1;
         refused_count++;
         return;
       end
@@ -391,7 +427,6 @@ package rlu_model_pkg;
         else if (free_count - recent_frees(record.accepted, 48) > 0)
           model_error($sformatf("quad %0d: refused for no descriptor with %0d free (tag %02h)", index,
                                 free_count, record.tag));
-        record.refused = 1;
         remove_from_queue(record);
         refused_count++;
         return;
@@ -410,12 +445,12 @@ package rlu_model_pkg;
     endfunction
 
     // Skip records ahead of the one a dequeue or purge took
-    function void skip_ahead(int q, int position, longint tick, string where);
+    function void skip_ahead(int q, int position, longint tick, longint cycle, string where);
       packet_record record;
       route_outcome outcome;
       for (int i = 0; i < position; i++) begin
         record = queue[q].pop_front();
-        outcome = routes.lookup(record.destination, record.accepted);
+        outcome = routes.lookup(record.destination, record.accepted, cycle);
         if (!(outcome.miss_allowed || outcome.error_allowed || expirable(record, tick)))
           model_error($sformatf("quad %0d %s: passed %s, which can neither be discarded nor purged", index,
                                 where, record.describe()));
@@ -423,17 +458,11 @@ package rlu_model_pkg;
       end
     endfunction
 
-    // Find the position of a record in its queue by descriptor, binding an unseen head
+    // Position of a record in its queue by descriptor
     function int find_in_queue(int q, int desc);
-      foreach (queue[q][i]) begin
+      for (int i = 0; i < queue[q].size(); i++) begin
         if (queue[q][i].desc == desc)
           return i;
-      end
-      foreach (queue[q][i]) begin
-        if (queue[q][i].desc < 0 && owner[desc] == OWN_FREE) begin
-          bind_desc(queue[q][i], desc, "early east event");
-          return i;
-        end
       end
       return -1;
     endfunction
@@ -468,20 +497,24 @@ package rlu_model_pkg;
       end
       if (status == 1) begin
         empty_count++;
-        foreach (queue[q][i]) begin
+        for (int i = 0; i < queue[q].size(); i++) begin
           record = queue[q][i];
-          outcome = routes.lookup(record.destination, record.accepted);
-          if ((record.serial < issue_frontier ||
-               (settle > 0 && record.desc >= 0 && record.accepted + settle < issued)) &&
-              !outcome.miss_allowed && !outcome.error_allowed && !expirable(record, tick)) begin
-            model_error($sformatf("quad %0d queue %0d: empty response while %s is queued", index, q,
-                                  record.describe()));
-            break;
-          end
           if (record.link_error == 2) begin
             model_error($sformatf("quad %0d queue %0d: empty response while a stopping head is queued", index, q));
             break;
           end
+          if (!(record.serial < issue_frontier ||
+                (settle > 0 && record.desc >= 0 && record.accepted + settle < issued)))
+            continue;
+          outcome = routes.lookup(record.destination, record.accepted, cycle);
+          if (!outcome.miss_allowed && !outcome.error_allowed && !expirable(record, tick)) begin
+            model_error($sformatf("quad %0d queue %0d: empty response while %s is queued", index, q,
+                                  record.describe()));
+            break;
+          end
+          expected_discard.push_back(record);
+          queue[q].delete(i);
+          i--;
         end
         return;
       end
@@ -491,10 +524,10 @@ package rlu_model_pkg;
                               desc));
         return;
       end
-      skip_ahead(q, position, tick, "dequeue");
+      skip_ahead(q, position, tick, cycle, "dequeue");
       record = queue[q].pop_front();
       queue_frontier[q] = record.serial;
-      outcome = routes.lookup(record.destination, record.accepted);
+      outcome = routes.lookup(record.destination, record.accepted, cycle);
       if (record.link_error == 2)
         model_error($sformatf("quad %0d queue %0d: uncorrectable entry dequeued with status %0d", index, q,
                               status));
@@ -507,8 +540,9 @@ package rlu_model_pkg;
         model_error($sformatf("quad %0d queue %0d: response %07h, expected type %0h priority %0d length %0d",
                               index, q, data, record.kind, record.priority_level, record.length));
       if (!outcome.port_mask[data[19:16]])
-        model_error($sformatf("quad %0d queue %0d: port %0d for %s, allowed %s", index, q, data[19:16],
-                              record.describe(), outcome.describe()));
+        model_error($sformatf("quad %0d queue %0d: port %0d for %s accepted at %0d, allowed %s (%s)", index, q,
+                              data[19:16], record.describe(), record.accepted, outcome.describe(),
+                              routes.history_text(record.destination)));
       if (outcome.unprogrammed)
         model_error($sformatf("quad %0d: %s reached an unprogrammed table entry", index, record.describe()));
       owner[desc] = OWN_FLIGHT;
@@ -518,7 +552,7 @@ package rlu_model_pkg;
     // Stop a queue after an uncorrectable head
     function void stop_queue(int q);
       stopped[q] = 1;
-      foreach (queue[q][i]) begin
+      for (int i = 0; i < queue[q].size(); i++) begin
         if (queue[q][i].desc >= 0) begin
           owner[queue[q][i].desc] = OWN_STOPPED;
           stopped_count++;
@@ -556,7 +590,7 @@ package rlu_model_pkg;
           record = queue[q][position];
           queue[q].delete(position);
         end else begin
-          skip_ahead(q, position, tick, "purge");
+          skip_ahead(q, position, tick, cycle, "purge");
           record = queue[q].pop_front();
         end
       end
@@ -564,21 +598,22 @@ package rlu_model_pkg;
       if (record.queue_number() != q)
         model_error($sformatf("quad %0d: discard %04h names queue %0d, expected %0d", index, data, q,
                               record.queue_number()));
-      outcome = routes.lookup(record.destination, record.accepted);
+      outcome = routes.lookup(record.destination, record.accepted, cycle);
       case (reason)
         REASON_MISS: begin
           if (!outcome.miss_allowed)
-            model_error($sformatf("quad %0d: route miss for %s, allowed %s", index, record.describe(),
-                                  outcome.describe()));
+            model_error($sformatf("quad %0d: route miss for %s accepted at %0d, allowed %s (%s)", index,
+                                  record.describe(), record.accepted, outcome.describe(),
+                                  routes.history_text(record.destination)));
           route_discard_count++;
         end
         REASON_TABLE: begin
           if (!outcome.error_allowed)
-            model_error($sformatf("quad %0d: table error for %s, allowed %s", index, record.describe(),
-                                  outcome.describe()));
+            model_error($sformatf("quad %0d: table error for %s accepted at %0d, allowed %s (%s)", index,
+                                  record.describe(), record.accepted, outcome.describe(),
+                                  routes.history_text(record.destination)));
           route_discard_count++;
           table_error_count++;
-          error_candidates.push_back(outcome);
         end
         REASON_AGED: begin
           if (record.stamp_bad || record.link_error == 2 || !expirable(record, tick))
@@ -617,11 +652,6 @@ package rlu_model_pkg;
         if (owner[d] == OWN_FLIGHT)
           total++;
       return total;
-    endfunction
-
-    // Records still waiting for an outcome
-    function int unresolved_count();
-      return expected_discard.size() + awaiting_response.size();
     endfunction
   endclass
 

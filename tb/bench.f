@@ -1,0 +1,3 @@
++incdir+tb
+model/rlu_model.sv
+tb/rlu_tb.sv
