@@ -17,3 +17,6 @@ PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 
 # Equivalence of a level's last netlist against its RTL
 EQUIV_RUN = tools/equiv.sh
+
+# One simulation of the testbench: a file list, then plusargs
+SIM_RUN = $(SIM) sim --top rlu_tb
