@@ -193,3 +193,44 @@ clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 
 FORCE:
+
+# Layout pictures for the documents, drawn by OpenROAD from each placed DEF
+.PHONY: pictures
+pictures: doc/images/rlu_quad_placed.png doc/images/rlu_top_placed.png
+
+doc/images/%_placed.png: $(BUILD)/%/dplace.odb flow/scripts/picture.tcl
+	@mkdir -p $(@D)
+	@echo "== $* picture"
+	$(call logged,$(BUILD)/$*/logs/picture.log,$($*_ENV) DEF_FILE=$(BUILD)/$*/dplace.def OUT_PNG=$@ \
+	  RESOLUTION=$(if $(filter rlu_top,$*),4,2) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/scripts/picture.tcl)
+
+# Testbench runs in the simulator, four-state, outside sign-off
+SIM_RUNS = workload queues deq_done core_reset axi_reset aging sweep errors tables random
+SIM_SRAM = $(foreach model,$(TABLE_SRAM) $(STAMP_SRAM) $(LINK_SRAM) RM_IHPSG13_1P_core_behavioral_bm_bist \
+  RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(KIT)/sg13g2_sram/verilog/$(model).v)
+SIM_FILES = $(SIM_SRAM) tb/cells/sg13g2_slgcp_1.v $(sort $(wildcard rtl/common/*.v)) \
+  $(sort $(wildcard rtl/quad/*.v)) $(sort $(wildcard rtl/top/*.v)) model/rlu_model.sv tb/rlu_tb.sv
+.PHONY: sim inflight-rates
+sim:
+	@mkdir -p $(BUILD)/sim
+	@printf '%s\n' +define+FUNCTIONAL +incdir+tb $(SIM_FILES) > $(BUILD)/sim/files.f
+	@for run in $(SIM_RUNS); do \
+	  $(SIM_RUN) -f $(BUILD)/sim/files.f --seed 1 +test=$$run +period_ns=8.503 > $(BUILD)/sim/$$run.log 2>&1; \
+	  echo "$$run: $$(tail -1 $(BUILD)/sim/$$run.log)"; \
+	  tail -1 $(BUILD)/sim/$$run.log | grep -q "^BENCH PASS" || exit 1; \
+	done
+
+# Lookup rate of the workload at each accepted INFLIGHT, from copies of the
+# RTL with the parameter changed; the signed-off design keeps its one value
+INFLIGHT_VALUES = 4 8 12
+inflight-rates:
+	@for value in $(INFLIGHT_VALUES); do \
+	  dir=$(BUILD)/inflight/$$value; rm -rf $$dir; mkdir -p $$dir/quad; \
+	  cp rtl/quad/*.v $$dir/quad/; \
+	  sed -i -E "s/localparam INFLIGHT = [0-9]+;/localparam INFLIGHT = $$value;/" $$dir/quad/rlu_quad.v; \
+	  grep -q "localparam INFLIGHT = $$value;" $$dir/quad/rlu_quad.v || { echo "INFLIGHT not found"; exit 1; }; \
+	  printf '%s\n' +define+FUNCTIONAL +incdir+tb $(filter-out rtl/quad/%,$(SIM_FILES)) $$dir/quad/*.v > $$dir/files.f; \
+	  $(SIM_RUN) -f $$dir/files.f --seed 1 +test=workload +period_ns=8.503 > $$dir/workload.log 2>&1; \
+	  tail -1 $$dir/workload.log | grep -q "^BENCH PASS" || { echo "INFLIGHT $$value: workload failed"; exit 1; }; \
+	  echo "INFLIGHT $$value: $$(grep -h '^FIGURE lookup_rate' $$dir/workload.log)"; \
+	done

@@ -57,14 +57,15 @@
     "plusargs": [
       "+test=workload",
       "+test=queues",
+      "+test=deq_done",
       "+test=core_reset",
       "+test=axi_reset",
       "+test=aging",
       "+test=sweep",
       "+test=errors",
       "+test=tables",
-      "+test=deq_done",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -68,14 +68,15 @@
     "plusargs": [
       "+test=workload",
       "+test=queues",
+      "+test=deq_done",
       "+test=core_reset",
       "+test=axi_reset",
       "+test=aging",
       "+test=sweep",
       "+test=errors",
       "+test=tables",
-      "+test=deq_done",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
@@ -83,7 +84,8 @@
   "macros": [
     "RM_IHPSG13_1P_256x16_c2_bm_bist",
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
-    "RM_IHPSG13_1P_512x16_c2_bm_bist"
+    "RM_IHPSG13_1P_512x16_c2_bm_bist",
+    "rlu_quad"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
