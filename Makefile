@@ -38,7 +38,7 @@ $(1)_LIBS = $(SC_LIB) $(foreach macro,$($(1)_MACROS),$(call SRAM_LIB,$(macro)))
 $(1)_MACRO_LEFS = $(foreach macro,$($(1)_MACROS),$(call SRAM_LEF,$(macro)))
 $(1)_LEFS = $$($(1)_MACRO_LEFS) $($(1)_BLOCK_LEFS)
 $(1)_SDCS = $(sort $(wildcard flow/sdc/$(1)*.sdc))
-$(1)_ENV = DESIGN_NAME=$(1) LIB_FILES="$$($(1)_LIBS)" ADDITIONAL_LEFS="$$($(1)_LEFS)" \
+$(1)_ENV = DESIGN_NAME=$(1) LIB_FILES="$$($(1)_LIBS) $($(1)_VIEW_LIBS)" ADDITIONAL_LEFS="$$($(1)_LEFS)" \
   SDC_FILE=flow/sdc/$(1).func.sdc RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1)/reports
 
 # Synthesis
@@ -55,7 +55,7 @@ $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/synth.stamp
 	@grep -h "FLOW-040" $$(@D)/synth.log || true
 
 # Floorplan, from the netlist
-$(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth/synth.v $$($(1)_BLOCK_LEFS) FORCE
+$(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth/synth.v $$($(1)_BLOCK_LEFS) $$($(1)_VIEW_LIBS) FORCE
 	$$(call stamp,flow/scripts/floorplan.tcl flow/scripts/common.tcl flow/scripts/tracks.tcl flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl $$($(1)_SDCS))
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
@@ -106,6 +106,15 @@ $(BUILD)/rlu_quad/views/rlu_quad.lef: $(BUILD)/rlu_quad/views/rlu_quad.stamp
 	@echo "== rlu_quad abstract"
 	$(call logged,$(BUILD)/rlu_quad/logs/abstract.log,$(rlu_quad_ENV) IN_DB=$(BUILD)/rlu_quad/dplace.odb OUT_LEF=$@ \
 	  $(PNR_RUN) flow/scripts/abstract.tcl)
+
+# Slow-corner timing view of the placed partition for the top's layout
+$(BUILD)/rlu_quad/views/rlu_quad_slow.stamp: $(BUILD)/rlu_quad/dplace.odb FORCE
+	$(call stamp,flow/scripts/views.tcl flow/scripts/common.tcl $(rlu_quad_SDCS))
+
+$(BUILD)/rlu_quad/views/rlu_quad_slow.lib: $(BUILD)/rlu_quad/views/rlu_quad_slow.stamp
+	@echo "== rlu_quad timing view, slow corner"
+	$(call logged,$(BUILD)/rlu_quad/logs/views.log,$(rlu_quad_ENV) IN_DB=$(BUILD)/rlu_quad/dplace.odb OUT_LIB=$@ \
+	  $(PNR_RUN) flow/scripts/views.tcl)
 
 # Continuous integration
 # The partition through global placement and stitching, held to its

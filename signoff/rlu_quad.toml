@@ -13,6 +13,10 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
+# The level-0 and level-1 table SRAMs, used by the top's RTL in the bench
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/rlu_quad.func.sdc"]

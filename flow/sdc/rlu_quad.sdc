@@ -21,7 +21,11 @@ set_case_analysis $scan_enable [get_ports scan_en]
 set_case_analysis $scan_enable [get_ports test_mode]
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# A timing view is written without the port drivers, because the top's own
+# cells drive these pins and the view would otherwise count a buffer twice
+if {![info exists timing_view]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # Budgets against the mean clock arrival
