@@ -484,20 +484,33 @@ sit at the same bits as in the dequeue response.
    * - 8:0
      - Next pointer
 
-The code is an extended Hamming code. Five check bits locate any single-bit
-error in the 32 bits, and the sixth is the parity of the whole word. Any
-double-bit error is therefore detected. The decoder gives one of three
-outcomes: no error, a corrected single-bit error (in a data or a check bit),
-or an uncorrectable word. ``ERR_INJ`` bits 5:0 select check bits ``c[5:0]`` to
-flip. Flipping one gives a correctable word and flipping two an uncorrectable
-one.
+The code is a Hsiao code. Each data bit has a 6-bit column of odd weight
+(20 columns of weight 3 and 6 of weight 5), and each check bit has a unit
+column. Check bit ``c[i]`` is the parity of the data bits selected by mask
+``M[i]`` below, with mask bit j selecting data bit j. A syndrome of odd
+weight that equals a column marks a correctable single-bit error, in a data
+or a check bit. Any other nonzero syndrome marks an uncorrectable word, so
+every double-bit error is detected. ``ERR_INJ`` bits 5:0 select check bits
+``c[5:0]`` to flip. Flipping one gives a correctable word and flipping two an
+uncorrectable one.
 
-.. note::
+.. list-table::
+   :header-rows: 1
 
-   **Placeholder: check-bit equations.** The data bits that each of ``c[0]``
-   to ``c[5]`` covers are defined with the RTL's encoder and are entered here
-   in a table of one row per check bit. Until then the code is given only by
-   the properties above.
+   * - Check bit
+     - Mask over data bits 25:0
+   * - ``c[0]``
+     - 0x3E003FF
+   * - ``c[1]``
+     - 0x3D0FC0F
+   * - ``c[2]``
+     - 0x3B71C71
+   * - ``c[3]``
+     - 0x37B6592
+   * - ``c[4]``
+     - 0x2FDAAA4
+   * - ``c[5]``
+     - 0x1FED348
 
 The next pointer of a tail entry has no meaning, since a queue's count
 decides where it ends. The enqueue writes it as 0. A free-list entry carries
