@@ -49,10 +49,11 @@ A core reset (``rst_n`` alone) has these effects:
   timebase return to their reset values. The route tables keep their contents,
   because SRAMs are not reset.
 * The AXI4-Lite slave keeps running. It holds ``s_axi_awready``,
-  ``s_axi_wready`` and ``s_axi_arready`` low while the core is in reset. A
-  transfer that it accepted before the core entered reset and that has not been
-  answered is answered with SLVERR (read data 0), whether or not the core had
-  carried it out.
+  ``s_axi_wready`` and ``s_axi_arready`` low from the first ``axi_clk`` edge
+  at which the core is in reset until the core leaves reset. A transfer that it
+  accepted before the core entered reset, or at that first edge, and that has
+  not been answered is answered with SLVERR (read data 0), whether or not the
+  core had carried it out.
 * The partitions drive no header response, lookup, dequeue response, status
   event, discard or credit while in reset. After reset each partition returns
   its four dequeue command credits (see Dequeue).
@@ -495,8 +496,10 @@ Registers
 
 The AXI4-Lite slave decodes 16-bit byte addresses. Every register is 32 bits
 wide. A write with ``s_axi_wstrb`` other than ``4'b1111``, and any access to
-an address not listed here, is answered with SLVERR and has no effect; a read
-of such an address returns 0. Unused bits read as 0. Writes and reads are
+an address not listed here (an address that is not a multiple of 4
+included), is answered with SLVERR and has no effect; a read of such an
+address returns 0. A write to a read-only register is answered OKAY and has
+no effect. Unused bits read as 0. Writes and reads are
 carried out in the order in which the slave accepts them, and a write and a
 read accepted at the same edge are carried out write first.
 

@@ -48,10 +48,13 @@ The whole design is about 70,000 cells and 14 SRAMs as placed. The cell
 counts are estimates until the first synthesis.
 
 The one sizing parameter is ``INFLIGHT``, the number of lookups that a
-partition can have outstanding. Its default is 8, and any value from 4 to 12
-is accepted. It is set in the RTL of ``rlu_quad`` and is not overridden at
-instantiation, because the four instances are one hardened block. The lookup
-tag has 4 bits, which leaves room for 12 entries.
+partition can have outstanding. The plan's default is 8, and any value from 4
+to 12 is accepted. The RTL of ``rlu_quad`` sets it to 12, the value whose
+synthesized size comes nearest the planned 14,000 cells, and it is not
+overridden at instantiation, because the four instances are one hardened
+block. The lookup queue holds ``INFLIGHT`` + 4 headers, so that headers wait
+in it while their lookups are outstanding, and the 4-bit tag numbers its
+entries.
 
 Clocks and modes
 ----------------
@@ -189,7 +192,8 @@ for the next allowed slot.
 
 The first table parity error that a lookup finds is recorded in ``TBL_ERR``
 with its source and index. Level-0 errors are found in cycle 2 and level-1
-errors in cycle 4. When two errors are found in one cycle, the one of the
+errors in cycle 4, and both are recorded at the result stage in cycle 4, so
+that errors are kept in lookup order. When two errors are found in one cycle, the one of the
 older lookup is recorded, and between the lanes lane 0's. The top's
 ``ERR_INJ`` register flips the parity bit of the next table write in a chosen
 copy or in level 1. Error injection is part of the function, because the
@@ -229,9 +233,9 @@ Units
        timestamp SRAM, and answers on the header response with the descriptor
        or a refusal.
    * - Lookup queue
-     - Holds up to ``INFLIGHT`` headers whose lookup is outstanding, issues
-       their requests in arrival order and takes the results in the same
-       order.
+     - Holds up to ``INFLIGHT`` + 4 headers, of which at most ``INFLIGHT``
+       have a lookup outstanding, issues their requests in arrival order and
+       takes the results in the same order.
    * - Enqueue
      - Links the descriptor onto queue ``{ingress port, priority}`` with its
        destination port. A miss or table error is reported on the discard
@@ -948,16 +952,18 @@ port therefore brings at most 0.111 headers per cycle.
      - 2.0
    * - Two lanes, one table access in 32 cycles (2 x 31/32)
      - 1.94
-   * - One partition at ``INFLIGHT`` = 4 (4 lookups per 6-cycle round trip)
-     - 0.67
+   * - One partition at ``INFLIGHT`` = 4 (4 lookups per 7-cycle round trip)
+     - 0.57
    * - One partition at ``INFLIGHT`` = 8, limited by its request port
      - 1.0
 
-Each lookup holds its lookup-queue entry for the six cycles from grant to
-result. A partition at ``INFLIGHT`` = 4 can therefore issue 0.67 lookups per
-cycle, well above its ports' 0.45. The sustained workload, with table writes
-at the highest rate, must show at least 1.8 lookups per cycle at each accepted
-value of ``INFLIGHT``.
+A lookup counts as outstanding from the cycle in which its request register
+is loaded until its result is captured, seven cycles in all. A partition at
+``INFLIGHT`` = 4 can therefore issue 0.57 lookups per cycle, above its ports'
+0.45. The sustained workload, with table writes at the highest rate, must
+show at least 1.8 lookups per cycle at each accepted value of ``INFLIGHT``.
+It measured 1.884, 1.913 and 1.916 at 4, 8 and 12 (``make inflight-rates``,
+run 003).
 
 Link SRAM ports
 ~~~~~~~~~~~~~~~

@@ -28,7 +28,7 @@ reached. Runs that decided something have a record of their own.
      - \-
      - \-
      - \-
-     - 203,384
+     - 215,274
      - :doc:`001-inflight-size`
    * - 002
      - rlu_quad
@@ -50,3 +50,23 @@ reached. Runs that decided something have a record of their own.
      - \-
      - 131,562
      - :doc:`002-first-placement`
+   * - 003
+     - rlu_quad
+     - detailed placement
+     - +0.644
+     - 0
+     - -0.470
+     - \-
+     - \-
+     - 275,359
+     - :doc:`003-inflight-12-placement`
+   * - 003
+     - rlu_top
+     - detailed placement
+     - +1.037
+     - 0
+     - -0.062
+     - \-
+     - \-
+     - 165,121
+     - :doc:`003-inflight-12-placement`
