@@ -123,12 +123,12 @@ CI_LEVEL = rlu_quad
 CI_DIR = $(BUILD)/$(CI_LEVEL)/ci
 .PHONY: ci ci-checks ci-equivalence
 
-ci: ci-function ci-checks ci-equivalence ci-early check-floorplan check-floorplan-fault
+ci: ci-function ci-checks ci-equivalence ci-early check-floorplan-rlu_quad check-floorplan-fault
 	@echo "== continuous integration passed"
 
 # Sign-off of the sources and the bench at both levels, each in its own
 # folder, since a run empties its folder
-CI_FUNCTION = lock,design,bench
+CI_FUNCTION = lock,design,bench,mutants
 .PHONY: ci-function ci-early
 ci-function:
 	@for level in $(LEVELS); do \
@@ -136,13 +136,14 @@ ci-function:
 	  signoff run signoff/$$level.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci-$$level || exit 1; \
 	done
 
-# Constraints of every level against the specification's limits, on the
-# placed partition and the placed top
-ci-early: early-def
-	@for level in $(LEVELS); do \
-	  echo "== $$level early sign-off"; \
-	  signoff run signoff/$$level.toml --early $(BUILD)/$$level/placed.def --out $(BUILD)/signoff/early-$$level || exit 1; \
-	done
+# Constraints of every level against the specification's limits: the placed
+# partition, and the top's synthesized netlist, since CI places only the
+# partition
+ci-early: $(BUILD)/rlu_quad/placed.def $(BUILD)/rlu_top/synth/synth.v
+	@echo "== rlu_quad early sign-off"
+	@signoff run signoff/rlu_quad.toml --early $(BUILD)/rlu_quad/placed.def --out $(BUILD)/signoff/early-rlu_quad
+	@echo "== rlu_top early sign-off"
+	@signoff run signoff/rlu_top.toml --early $(BUILD)/rlu_top/synth/synth.v --out $(BUILD)/signoff/early-rlu_top
 
 ci-checks: $(BUILD)/$(CI_LEVEL)/stitch.odb flow/scripts/check_constraints.tcl
 	@mkdir -p $(CI_DIR)
