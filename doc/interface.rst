@@ -48,12 +48,15 @@ A core reset (``rst_n`` alone) has these effects:
 * The partition registers, the top registers, the error record and the
   timebase return to their reset values. The route tables keep their contents,
   because SRAMs are not reset.
-* The AXI4-Lite slave keeps running. It holds ``s_axi_awready``,
-  ``s_axi_wready`` and ``s_axi_arready`` low from the first ``axi_clk`` edge
-  at which the core is in reset until the core leaves reset. A transfer that it
-  accepted before the core entered reset, or at that first edge, and that has
-  not been answered is answered with SLVERR (read data 0), whether or not the
-  core had carried it out.
+* The AXI4-Lite slave keeps running. Its ready outputs are registers on
+  ``axi_clk``. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` fall
+  at the first ``axi_clk`` edge at which the core is in reset, which is up to
+  two ``clk`` cycles after the reset takes effect, and stay low until the
+  first ``axi_clk`` edge after the core leaves reset. A transfer that the
+  slave accepted before that first edge, or at it, and that has not been
+  answered is answered with SLVERR (read data 0), whether or not the core had
+  carried it out. A write of which only the address or only the data had been
+  accepted is answered with SLVERR once the other half has been accepted.
 * The partitions drive no header response, lookup, dequeue response, status
   event, discard or credit while in reset. After reset each partition returns
   its four dequeue command credits (see Dequeue).
@@ -308,8 +311,10 @@ Header format
    * - 7:0
      - Tag of the header
 
-Every accepted header gets exactly one response, in the order in which the
-headers were accepted. An accepted header takes a free descriptor, records the
+Every header taken at the port gets exactly one response, in the order in
+which the headers were taken. The response comes three cycles after its
+header at the earliest (a header taken at the edge that ends cycle 0 is
+answered in cycle 3). An accepted header takes a free descriptor, records the
 arrival time and then has its destination ID looked up. A refused header takes
 nothing and is not looked up.
 
@@ -318,8 +323,13 @@ The header goes to queue ``{ingress port, priority}`` (queue number = 4 x port
 discard port when the lookup misses or meets a table error. Headers that go to
 one queue enter it in the order in which they were accepted.
 
-``hdr<q>_in_ready`` falls when the lookup queue or the response path is full.
-The quad accepts at most one header per cycle.
+``hdr<q>_in_ready`` is driven by a register. The quad holds up to two headers
+in an input buffer and drives ready low while both places are taken. A header
+leaves the buffer, at most one per cycle, when the lookup queue and the
+four-entry response buffer have room and the free list can either give a
+descriptor or report that none is left. Ready therefore falls when the lookup
+queue or the response path is full, and for a few cycles while the free list
+refills its cache. The quad accepts at most one header per cycle.
 
 Lookup
 ------
@@ -361,8 +371,10 @@ Level-1 entry (15 bits, plus parity):
 Each stored word is 16 bits: the entry in bits 14:0 and, in bit 15, the
 parity bit that makes the 16 bits hold an even number of ones. A lookup that
 reads a word with odd parity ends with a table error, and the first such
-error is recorded in ``TBL_ERR``. When two are found in one cycle, the older
-lookup is recorded, and between two lookups of one age the one on lane 0.
+error is recorded in ``TBL_ERR``. Errors are recorded in the order of the
+lookups that found them, whether in level 0 or level 1, so the first error is
+that of the oldest lookup. Of two lookups that started in one cycle, the one on
+lane 0 counts first.
 
 Two lanes serve lookups, lane 0 reading level-0 copy 0 and lane 1 copy 1. At
 most two lookups start in a cycle, never two whose destination IDs have equal
@@ -385,9 +397,16 @@ is in reset. After reset the quad pulses ``deq<q>_cmd_credit`` four times,
 once a cycle, which gives the scheduler four credits. The scheduler may send a
 command only while it holds a credit, and each command uses one. The quad
 returns a credit for every command once it has taken it from its command
-buffer.
+buffer, four cycles after the command at the earliest.
 
-Every command gets exactly one response, in command order. ``deq<q>_rsp_data``:
+Every command gets exactly one response, in command order. The response comes
+six cycles after its command at the earliest (a command in cycle 0 is answered
+in cycle 6), for an empty or stopped queue as well. It comes later when a
+command ahead of it waits, when an earlier dequeue or purge of the same queue
+is still reading its head, when an enqueue to the queue or a rewrite of its
+head entry is still to be written, or when a purge goes first. A command for
+an empty queue that meets such an enqueue is answered with the enqueued
+packet. ``deq<q>_rsp_data``:
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +439,8 @@ each queue, events alternate between non-empty and empty, and the last event
 always gives the queue's present state within 20 cycles of a change. A queue
 that becomes non-empty and empty again between two events may be reported
 not at all. A stopped queue is reported as non-empty. At most one event is
-given per cycle.
+given per cycle. When a dequeue empties a queue, the event comes one cycle
+after the dequeue response at the earliest.
 
 Discard
 -------
@@ -445,51 +465,78 @@ report uses one credit. ``dsc<q>_data``:
 
 A discarded descriptor is free again once its report has been given. A route
 miss or table error that finds no credit waits for one, and the lookup queue
-waits behind it.
+waits behind it. It also waits while a purge is being decided, or has been
+decided and not yet reported, since the purge holds a credit of its own.
 
 Aging
 -----
 
 The timebase counts ticks of ``TB_DIV + 1`` cycles (128 after reset) in a
-15-bit time that wraps. Each accepted header records the time of its
-acceptance. The age of a packet is the present time minus its arrival time,
-modulo 2^15.
+15-bit time that wraps. Each accepted header records the time at which it
+leaves the quad's input buffer. A quad sees the time one cycle after the
+timebase, so a header that leaves the buffer at once records the value that
+``TB_TIME`` had in the cycle in which the header was taken at the port. Ages
+are measured against the same copy of the time. The age of a packet is the
+present time minus its arrival time, modulo 2^15.
 
-The aging scanner visits the heads of the non-empty queues in turn. It marks a
-queue expired when its head's age is greater than the time-to-live of the
-queue's priority (``TTL<p>``), or when the head's timestamp has a parity
-error. The mark stays until the head changes. A marked queue's head is purged
-when a discard credit is available and the purge is allowed for the head's
-link entry. The scanner carries on with other queues while a purge waits. A
-purge removes the head, reports it with reason 0 (or 3 for a parity error)
-and frees the descriptor. A head that was dequeued in the meantime is not
-purged.
+The aging scanner visits the heads of the queues that are non-empty and not
+stopped, in turn. It marks a queue expired when its head's age is greater than
+the time-to-live of the queue's priority (``TTL<p>``), or when the head's
+timestamp has a parity error. The mark stays until the head changes. A marked
+queue's head is purged when a discard credit is available and the purge is
+allowed for the head's link entry. The scanner carries on with other queues
+while a purge waits. A purge removes the head, reports it with reason 0 (or 3
+for a parity error) and frees the descriptor. A head that was dequeued in the
+meantime is not purged.
 
 A head that cannot be purged holds the aging of the packets behind it until it
 leaves the queue. So that an age never wraps back to young meanwhile, the
-scanner sweeps all 512 timestamps every 4096 ticks, and rewrites every one
-whose age is greater than 2^14 to an age of exactly 2^14. A packet that has
-waited more than 2^14 ticks behind such a head is therefore expired as soon
-as it becomes the head, since a time-to-live is at most 2^14 - 1. A sweep
-rewrite never overwrites the timestamp of a header accepted during the sweep.
+scanner sweeps all 512 timestamps each time the time reaches a multiple of
+4096 ticks, and rewrites every one with good parity whose age is greater than
+2^14 to an age of exactly 2^14. A sweep that is still running at such a time
+finishes first, and the next one starts at the following multiple. A packet
+that has waited more than 2^14 ticks behind such a head is therefore expired
+as soon as it becomes the head, since a time-to-live is at most 2^14 - 1. A
+sweep rewrite never overwrites the timestamp of a header accepted during the
+sweep.
 
 In the frozen design a purge is allowed unless the head's link entry has an
-uncorrectable error (the queue is then stopped by the next dequeue).
+uncorrectable error. Such a queue stays marked, the scanner reads its head's
+link entry again on later visits, and the queue is stopped by its next
+dequeue.
 
 Link errors
 -----------
 
 Each link entry is protected by a (32,26) SEC-DED code. A single-bit error is
 corrected, counted in ``ERR_STAT`` and reported in the dequeue response's
-status. An uncorrectable entry met by a dequeue or purge stops that queue: the
-dequeue is answered with status 3, no next pointer is taken from the entry,
-every later command for the queue is answered with status 3, the queue is
-reported non-empty, and the queue's bit in ``QSTOP`` is set. An uncorrectable
-entry met while taking a descriptor from the free list stops the free list,
-which sets ``QSTOP`` bit 16; headers are then accepted only while the
-register caches hold descriptors. The descriptors of a stopped queue or free
-list are not reused until the next core reset, which is how software recovers
-them. Other queues are not affected.
+status. An uncorrectable entry met by a dequeue or purge stops that queue. The
+dequeue is answered with status 3 and no next pointer is taken from the entry.
+Every later command for the queue is answered with status 3, the queue is
+reported non-empty, and the queue's bit in ``QSTOP`` is set. Headers for a
+stopped queue are still accepted and queued behind the bad entry. The
+scanner's inspection finds an uncorrectable head before any purge and then
+does not purge it (see Aging). A purge that meets one all the same stops the
+queue, gives no report and keeps its discard credit.
+
+An uncorrectable entry met while taking a descriptor from the free list stops
+the free list and sets ``QSTOP`` bit 16. The descriptor whose entry was read
+is handed out as usual, and the descriptors behind it stay on the stopped
+list. Descriptors freed after the stop still go back to the allocation cache
+while it has room, and headers are accepted while it holds descriptors. A
+descriptor freed while the cache is full is set aside.
+
+The descriptors of a stopped queue, those left on a stopped free list and
+those set aside are not reused until the next core reset, which is how
+software recovers them. ``FREE`` goes on counting the last two kinds as free.
+Other queues are not affected.
+
+When ``ERR_INJ`` bit 6 is set, the check bits that bits 5:0 select are flipped
+in the next new entry that an enqueue writes or in the next link word that the
+free list writes, whichever comes first, and in the enqueue's entry when both
+come in one cycle. The rewrite of a queue's old tail is never altered. It
+rebuilds the word from the tail's fields, so a flipped entry is written clean
+again when another packet joins the queue behind it before the entry is read.
 
 Registers
 ---------
@@ -582,10 +629,10 @@ Partition registers (register number r):
      - ``ERR_INJ``
      - RW
      - 0
-     - Bits 5:0: link check bits to flip. Bit 6: flip them in the next link
-       write. Bit 8: flip the parity bit of the next timestamp that header
-       capture writes (sweep rewrites are never altered). Bits 6 and 8 clear
-       when used.
+     - Bits 5:0: link check bits to flip. Bit 6: flip them in the next new
+       queue entry or free-list word written (see Link errors). Bit 8: flip
+       the parity bit of the next timestamp that header capture writes (sweep
+       rewrites are never altered). Bits 6 and 8 clear when used.
    * - 5
      - ``ERR_STAT``
      - RO
@@ -602,7 +649,8 @@ Partition registers (register number r):
      - ``FREE``
      - RO
      - 512
-     - Bits 9:0: free descriptors.
+     - Bits 9:0: free descriptors, counting those held by a stopped free
+       list (see Link errors).
    * - 8
      - ``COUNT_HDR``
      - RO
@@ -621,14 +669,18 @@ Partition registers (register number r):
 
 Any other r reads 0 and ignores writes. The partition registers are reached
 over the ``cfg_*`` bus, which adds a few cycles to an access. A write to a
-register takes effect at one edge. Whether a header, dequeue or purge that
-happens in the same cycle sees the old or the new value is free.
+register takes effect at one edge, the edge that ends the cycle after the
+request on ``cfg_*``. Whether a header, dequeue or purge that happens in the
+same cycle sees the old or the new value is free.
 
 Partition ports
 ---------------
 
 ``rlu_quad`` has these ports. Each output is driven by a register and each
-input is captured by a register, except ``lkq_ready``.
+input is captured by a register, with two exceptions. ``lkq_ready`` drives
+only clock-gate enables, as below. ``hdr_in_valid`` and ``hdr_out_ready`` pass
+through the handshake's few gates (the buffer's write and read enables and
+counters) before their registers.
 
 .. list-table::
    :header-rows: 1
@@ -707,8 +759,9 @@ input is captured by a register, except ``lkq_ready``.
    * - ``cfg_rsp_valid``
      - out
      - 1
-     - Response, one cycle, for reads and writes alike, 2 to 4 cycles after
-       the request. One request is outstanding at a time.
+     - Response, one cycle, for reads and writes alike, exactly two cycles
+       after the request (a request in cycle 0 is answered in cycle 2). One
+       request is outstanding at a time.
    * - ``cfg_rsp_rdata``
      - out
      - 32
@@ -722,5 +775,8 @@ input is captured by a register, except ``lkq_ready``.
      - 3
      - The partition's three chains.
 
-A result arrives for every granted request, in grant order. The lookup queue
-holds ``INFLIGHT`` lookups outstanding at most.
+A result arrives for every granted request, in grant order. A partition has
+at most ``INFLIGHT`` lookups outstanding, each from the edge that loads its
+request register until the edge that captures its result. A new request can
+be loaded at the edge after that capture, so one lookup's place comes round
+every 7 cycles at best. The lookup queue holds ``INFLIGHT`` + 4 headers.

@@ -102,31 +102,47 @@ path. The ``rst_n`` synchronizer sits in the spine beside the lookup cluster
 and drives the top's ``clk`` logic and the ``rst_n`` pins of the four
 partitions. The ``axi_rst_n`` synchronizer sits beside the AXI4-Lite slave.
 
-Registers that feed the other reset domain are reset through their D inputs.
-These are the slave's request registers (valid, write flag, address, data) and
-its reset flag, which the core samples, and the core's response registers and
-its reset flag, which the slave samples. A reset changes such a register only
-at an edge of its clock. The other domain then sees either the whole old
-word or the whole cleared word, over a timed path. An asynchronous clear would
-change the word part way through a cycle, through a path that setup and hold
-analysis on the data inputs does not cover. All other registers are cleared
-asynchronously by the synchronized reset of their domain.
+The slave and the core exchange register requests through registers that the
+other side samples, and each side reads the other's synchronized reset as
+data. The slave posts a request by toggling a one-bit request number, with the
+write flag, address and data held in its registers. The core takes a request
+when the number differs from the one that it took last, and answers by
+copying that number into its response number, beside an error flag and the
+read data. A request stays posted until its number comes back, and a response
+stays until the next one, so each side can sample the other at its own edges
+without missing a pulse.
 
-Requests and responses between the slave and the core are held in these
-registers until the other side acknowledges them. Each side can then sample
-the other at its edges without missing a pulse.
+The registers that the other domain samples are reset through their D inputs.
+The slave's request number and write flag are cleared by the AXI reset. The
+core's taken and response numbers are set to the slave's present request
+number while either reset is asserted, which leaves no request taken and none
+answered, and its error flag is cleared by the core reset. A reset changes
+such a register only at an edge of its clock. The other domain then sees
+either the whole old word or the whole new one, over a timed path. An
+asynchronous clear would change the word part way through a cycle, through a
+path that setup and hold analysis on the data inputs does not cover. The
+slave's address and data registers and the core's read-data register have no
+reset, because they are read only while a request or a response is pending.
+The payload registers that travel beside a valid bit in the lookup lanes, the
+read-bus stations and the synchronizers themselves have no reset either. All
+other registers are cleared asynchronously by the synchronized reset of their
+domain.
 
 A core reset alone empties the queues, frees all descriptors, clears the
 lookup pipeline, the registers on ``clk``, the error record and the timebase,
-and leaves the SRAM contents as they are. The slave sees the core's reset
-flag. It holds its ready outputs low while the flag is set, and answers with
-SLVERR each transfer that it accepted before the core entered reset and has
-not answered.
+and leaves the SRAM contents as they are. The slave's ready outputs are
+registers on ``axi_clk``. They fall at the first ``axi_clk`` edge that sees the
+core's reset, up to two ``clk`` cycles after it takes effect, and rise at the
+first ``axi_clk`` edge after the core leaves it. The slave answers with SLVERR
+each transfer that it accepted before or at that first edge and has not
+answered. A write of which only the address or the data had been accepted is
+answered with SLVERR once the other half arrives.
 
 An AXI reset alone clears the slave and leaves the core running. The core
-sees the slave's reset flag. It clears its response register, finishes any
-register request that it holds (a write in full), and drops that request's
-response. A stale read cannot reach the slave after the reset.
+takes no new request while the slave is in reset. It marks a request that it
+holds as orphaned, finishes it (a write in full) and does not answer it. Its
+taken and response numbers follow the slave's request number, which the
+reset clears, so a stale read cannot reach the slave after the reset.
 
 The outcome of each reset at the ports, and the reset latencies, are in
 *Youngberry-RLU interface*, section Clocks and resets.
@@ -177,7 +193,9 @@ A lookup takes six cycles whether or not it reads level 1, and results
 therefore return in grant order without a reorder buffer. Because the arbiter
 does not grant two requests for one level-1 bank, no lookup waits for a bank.
 When the arbiter grants two requests, the first in round-robin order takes
-lane 0.
+lane 0, and lane 1 takes the next request after it in round-robin order whose
+level-1 bank differs. The round-robin pointer then moves to the partition
+after the last one granted.
 
 Table accesses
 ~~~~~~~~~~~~~~
@@ -193,22 +211,28 @@ for the next allowed slot.
 The first table parity error that a lookup finds is recorded in ``TBL_ERR``
 with its source and index. Level-0 errors are found in cycle 2 and level-1
 errors in cycle 4, and both are recorded at the result stage in cycle 4, so
-that errors are kept in lookup order. When two errors are found in one cycle, the one of the
-older lookup is recorded, and between the lanes lane 0's. The top's
-``ERR_INJ`` register flips the parity bit of the next table write in a chosen
-copy or in level 1. Error injection is part of the function, because the
-testbench may not reach inside the design and a radiation-tolerant part needs
-it in the field.
+that errors are kept in lookup order. Of two lookups that started in one
+cycle, lane 0's error is recorded. The top's ``ERR_INJ`` register flips the
+parity bit of the next table write in a chosen copy or in level 1. A level-0
+write uses the bits of both copies at once and clears them, and a level-1
+write uses and clears the level-1 bit. Error injection is part of the
+function, because the testbench may not reach inside the design and a
+radiation-tolerant part needs it in the field.
 
 Other units
 ~~~~~~~~~~~
 
 The timebase counts ticks of ``TB_DIV + 1`` cycles and broadcasts the 15-bit
-time on ``tb_time`` to the four partitions. It sits near the lookup cluster.
+time on ``tb_time`` to the four partitions. It sits near the lookup cluster. A
+write of ``TB_DIV`` takes effect at once, and a tick in progress ends as soon
+as its cycle count reaches the new value. Each partition registers
+``tb_time`` as it arrives and uses that copy, one cycle behind, both to stamp
+headers and to measure ages.
 
 The register block has the AXI4-Lite slave on ``axi_clk`` and keeps its
 registers on ``clk``. It reaches each partition's registers over the
-``cfg_*`` bus, one request at a time, and counts started lookups in
+``cfg_*`` bus, one request at a time, and a partition answers exactly two
+cycles after the request. The register block counts started lookups in
 ``LOOKUPS``. It sits in the south-east corner beside the AXI4-Lite ports.
 
 The packet buffer's 288-bit read bus (256 data and 32 control bits) passes
@@ -228,45 +252,71 @@ Units
    * - Unit
      - Work
    * - Header capture
-     - Accepts a 40-bit header and checks its parity. Takes a descriptor from
-       the free list, writes the arrival time with its parity bit to the
-       timestamp SRAM, and answers on the header response with the descriptor
-       or a refusal.
+     - Takes a 40-bit header into a two-entry input buffer and checks its
+       parity. Takes a descriptor from the free list, writes the arrival time
+       with its parity bit to the timestamp SRAM, and answers on the header
+       response, through a four-entry response buffer, with the descriptor or
+       a refusal.
    * - Lookup queue
      - Holds up to ``INFLIGHT`` + 4 headers, of which at most ``INFLIGHT``
        have a lookup outstanding, issues their requests in arrival order and
        takes the results in the same order.
    * - Enqueue
      - Links the descriptor onto queue ``{ingress port, priority}`` with its
-       destination port. A miss or table error is reported on the discard
-       port instead.
+       destination port, and holds it until the link scheduler's write buffer
+       has room for both words. A miss or table error is reported on the
+       discard port instead.
    * - Dequeue
-     - Takes credit-based commands, reads the head entry, answers with it,
-       and reports each change of a queue between empty and non-empty on
-       ``deq_stat_*``. A command for an empty queue is answered with status 1.
+     - Takes credit-based commands into a four-entry command buffer, reads the
+       head entry and answers with it. A command for an empty queue is
+       answered with status 1. A waiting purge goes ahead of the next command.
+   * - Queue status
+     - Reports each change of a queue between empty and non-empty on
+       ``deq_stat_*``.
    * - Aging scanner
      - Visits the queue heads, checks their ages, decides purges from one
        purge term, and sweeps all timestamps so that no age wraps.
    * - Free list
-     - 512 descriptors, linked through the link SRAM, with a register cache
-       at each end so that steady traffic seldom touches the SRAM. Takes back
-       descriptors from ``deq_done_*``, purges and discards.
+     - 512 descriptors, with a four-entry FIFO for freed descriptors, a
+       four-entry allocation cache, an initialization counter, and a list
+       linked through the link SRAM for the rest. Takes back descriptors from
+       ``deq_done_*``, purges and discards.
    * - Link scheduler
-     - Assigns the two ports of the link SRAM to enqueue, dequeue, purge,
-       free-list traffic and the scanner's inspection reads.
+     - Assigns the two ports of the link SRAM to free-list traffic, dequeue
+       and purge reads, enqueue writes from a four-entry write buffer, and the
+       scanner's inspection reads.
    * - Queue state
-     - Head, tail and count of the 16 queues and the free list, a busy bit
-       and an expired bit per queue, and a register copy of each tail's
-       fields. Each enqueue, dequeue and purge commits here, in order, one
-       per queue at a time.
+     - Head, tail and count of the 16 queues, a busy, an expired and a
+       stopped bit per queue, and a register copy of each tail's fields. Each
+       enqueue, dequeue and purge commits here, in order, one per queue at a
+       time.
    * - Registers
      - ``TTL<p>``, ``ERR_INJ``, ``ERR_STAT``, ``QSTOP``, ``FREE``, the
        counters and the queue depths, reached over ``cfg_*``.
 
-After a core reset the free list hands out descriptors 0 to 511 in turn from
-a counter, and only descriptors freed since the reset are linked through the
-SRAM. No pass over the SRAM is needed after reset, and no unwritten link word
-is ever read.
+Free list
+~~~~~~~~~
+
+Freed descriptors enter a four-entry FIFO, up to two a cycle (one from
+``deq_done_*`` and one from a purge or discard). Header capture takes
+descriptors from a four-entry allocation cache, one a cycle. Each cycle the
+FIFO passes one descriptor on, into the allocation cache if it has room and
+otherwise onto the list in the link SRAM. Appending to the list writes the old
+list tail's link word with the new descriptor as its next pointer, one cycle
+later. When no freed descriptor is waiting, the cache is filled from an
+initialization counter, which hands out descriptors 0 to 511 once after a
+core reset, and after that from the list. A list of one descriptor is taken
+from the head register without a read. A longer one gives up its head at
+once and reads the head's word for the new head, which takes three cycles,
+and the next refill from the list waits for that read. No pass over the SRAM
+is needed after reset, and no unwritten link word is ever read.
+
+Header capture refuses a header for want of a descriptor only when the cache
+is empty and ``FREE`` is zero, or when the free list is stopped and no freed
+descriptor is waiting in the FIFO. While the cache is empty for any other
+reason, the header waits in the input buffer. A purge or a route discard
+starts only while the FIFO holds two descriptors or fewer, so that the FIFO
+never overflows although ``deq_done_*`` cannot be held back.
 
 Head operations
 ~~~~~~~~~~~~~~~
@@ -277,7 +327,7 @@ SEC-DED word can only be written whole, so the old tail is rewritten from the
 register copy of its fields instead of being read. The dequeue or purge then
 reads the head once. An enqueue into an empty queue writes the new entry only.
 
-A head read takes two cycles to reach the queue state:
+A head read takes three cycles to reach the queue state:
 
 .. list-table::
    :header-rows: 1
@@ -285,16 +335,26 @@ A head read takes two cycles to reach the queue state:
    * - Cycle
      - Work
    * - n
-     - The link scheduler issues the head read and the queue's busy bit is
+     - The link scheduler grants the head read, and the queue's busy bit is
        set.
    * - n + 1
      - The SRAM is read and its output registered at the macro.
    * - n + 2
-     - The word is decoded and corrected, the queue state commits the new
-       head, and the busy bit clears.
+     - The word is decoded and corrected, and registered.
+   * - n + 3
+     - The queue state commits the new head and the busy bit clears. The
+       dequeue response or the purge report is loaded into its port register
+       and leaves in cycle n + 4.
+
+A dequeue command waits a cycle in its capture register and enters the
+command buffer, so its head read is granted two cycles after the command at
+the earliest, and its response leaves six cycles after the command. A command
+for an empty or stopped queue needs no read and goes down the same pipeline,
+so it is answered in the same six cycles and in command order.
 
 The link SRAM resolves no collision between its ports, and the queue state
-can be ahead of the SRAM by two cycles. Head operations therefore follow
+can be several cycles ahead of the SRAM, because a read takes three cycles to
+commit and writes wait in the write buffer. Head operations therefore follow
 three rules:
 
 #. A queue is busy from the read of its head until its new head is committed,
@@ -306,65 +366,134 @@ three rules:
 #. A purge carries the descriptor whose age was checked, and is dropped if
    the head has changed.
 
-The link scheduler also holds a read behind any write to the same address
-that was decided earlier and has not been performed. It does not put a read
-and a write to one address on the two ports in the same cycle. Within these
-rules it serves dequeue and purge reads first, then enqueue writes, then
-free-list traffic, and gives the scanner's inspection reads what is left.
+A removal also waits while an enqueue to its queue is held for the write
+buffer. The two would otherwise decide in the same cycle, each without seeing
+the other, and the removal could take the old tail's next pointer before its
+rewrite. A command for an empty queue that meets such an enqueue therefore
+waits for it and returns the new packet.
+
+Link scheduler
+~~~~~~~~~~~~~~
+
+The enqueue's two words enter a four-entry write buffer together, and the
+buffer can perform two writes a cycle. An enqueue commits only when the buffer
+had room for two more words at the previous edge. The free list's link writes
+are not buffered. Each is issued in the cycle after the free list decides it.
+
+The scheduler holds a read behind any write to the same address that waits in
+the buffer or that the free list issues in that cycle, so it never puts a
+read and a write to one address on the two ports in the same cycle. Among the
+requests that may go, it gives port A the first in the order below and port B
+the second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rank
+     - Request
+   * - 1
+     - Free-list write
+   * - 2
+     - Dequeue or purge read (at most one a cycle, a waiting purge first)
+   * - 3
+     - Free-list refill read
+   * - 4
+     - Oldest write in the buffer
+   * - 5
+     - Scanner's inspection read
+   * - 6
+     - Next write in the buffer
+
+The free list writes at most one word a cycle and starts at most one refill
+read every three cycles. The scanner's inspection reads come after the
+oldest buffered write and ahead of the second one.
+
+Queue status events
+~~~~~~~~~~~~~~~~~~~
+
+The status unit keeps the last state that it reported for each queue and
+compares it with the present one, in which a stopped queue counts as
+non-empty. Each cycle it reports one queue whose state differs, taking the
+queues in turn from the one after the last queue reported, and records the
+state that it reported. An event therefore leaves one cycle after the change
+at the earliest and 16 cycles after it at the latest. A queue that changes
+back before its turn is not reported. The queue state changes when a removal
+commits, so the event for a dequeue that empties a queue follows the dequeue
+response by one cycle at the earliest.
 
 Aging
 ~~~~~
 
-The scanner visits the heads of the non-empty queues in turn. For each visit
-it reads the head's timestamp, computes the age modulo 2^15, and sets the
-queue's expired bit when the age is greater than ``TTL<p>`` or the timestamp
-has a parity error. It sets the bit only if the head is still the descriptor
-that it read. The bit stays set until the head changes.
+The scanner steps through the 16 queues, one a cycle. At a queue that is
+non-empty, not stopped and not yet marked, it reads the head's timestamp, and
+it stays at that queue until the timestamp port grants the read. Three cycles
+after the grant it has the age modulo 2^15, and it sets the queue's expired
+bit when the age is greater than ``TTL<p>`` or the timestamp has a parity
+error. It sets the bit only if the head has not changed since the
+read. The bit stays set until the head changes.
 
-For a queue whose expired bit is set, the scanner makes an inspection read of
-the head's link entry. This read is a plain read through the link scheduler.
-It does not set the busy bit, it is not counted as a removal and it commits
-nothing. The scanner decodes the entry and evaluates the purge term. In the
-frozen design the term is true unless the entry is uncorrectable. The ECO
-adds that the transaction type is not maintenance (8), and changes nothing
-else.
+At a marked queue the scanner makes an inspection read of the head's link
+entry, when no inspection or purge is in progress and a discard credit is
+available. This read is a plain read through the link scheduler. It does not
+set the busy bit, it is not counted as a removal and it commits nothing. Three
+cycles after the grant the scanner holds the decoded entry in a register and
+evaluates the purge term. In the frozen design the term is true unless the
+entry is uncorrectable. The ECO adds that the transaction type is not
+maintenance (8), and changes nothing else.
 
-A purge starts when the term is true, a discard credit is held and the
-expired bit is still set. It then runs like a dequeue: it sets the busy bit,
+The purge is decided when the term is true, the head has not changed since the
+inspection began and a discard credit is still available. The decision
+reserves that credit and places the purge in a slot that holds one purge at a
+time. The dequeue unit takes the purge ahead of its next command once the
+queue is not busy, no enqueue to it is held, and the free list's FIFO has room
+for the descriptor, because the purge's free cannot wait. Commands wait behind
+the purge meanwhile. The purge then runs like a dequeue. It sets the busy bit,
 reads the head again, commits the new head, frees the descriptor and reports
-it on the discard port. The inspection read is kept separate from the purge
-because of two hazards. Counted as a removal, it would leave a queue busy for
-good when its purge is refused (after the ECO, a lone maintenance head), or
-it would lose a packet enqueued while the read was in flight. Used as the
-purge's head read, it could commit a stale next pointer after a wait for a
-discard credit. A queued descriptor's fields other than the next pointer do
-not change, and the term read by the inspection stays valid for as long as
-that descriptor is the head.
+it on the discard port. A purge whose head has changed, or whose queue has
+been emptied or stopped, is dropped and its credit is returned.
 
-While a purge waits for a credit, the scanner goes on visiting the other
-queues.
+The inspection read is kept separate from the purge because of two hazards.
+Counted as a removal, it would leave a queue busy for good when its purge is
+refused (after the ECO, a lone maintenance head), or it would lose a packet
+enqueued while the read was in flight. Used as the purge's head read, it could
+commit a stale next pointer after the purge has waited. A queued descriptor's
+fields other than the next pointer do not change, and the term read by the
+inspection stays valid for as long as that descriptor is the head.
+
+While a purge waits in its slot, the scanner goes on reading and marking the
+other queues, but it starts no inspection. A marked queue that finds no
+credit, or another purge in progress, is inspected on a later visit. Route
+discards wait while a purge is being decided or waits in its slot, so that the
+two never spend one credit.
 
 Exempt heads and the timestamp sweep
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Only heads are checked. A head that cannot be purged, or a purge that waits
-for discard credits, holds the aging of the packets behind it until it
+Only heads are checked. A head that cannot be purged, or a marked head that
+waits for discard credits, holds the aging of the packets behind it until it
 leaves. Those packets can wait longer than 2^15 ticks, and their 15-bit ages
 would then wrap and read young.
 
-To prevent this, the scanner sweeps all 512 timestamps every 4096 ticks, one
-descriptor every 8 ticks. The sweep reads a timestamp and, if its age is
-greater than 2^14, rewrites it with the arrival time that gives an age of
-exactly 2^14 at the time of the write, with a fresh parity bit. The
-derivation of the period is under Budgets. A time-to-live is at most
-2^14 - 1. A packet whose age was cut to 2^14 is therefore expired as soon
-as it becomes the head.
+To prevent this, the scanner sweeps all 512 timestamps each time the time
+reaches a multiple of 4096 ticks. A sweep that is still running at that time
+goes on, and the next sweep starts at the following multiple. The sweep takes
+descriptors 0 to 511 in turn. It reads a timestamp and, if its age is greater
+than 2^14, rewrites it with the arrival time that gives an age of exactly
+2^14 at the time of the write, with a fresh parity bit. A descriptor takes
+three cycles without a rewrite and four with one, plus any wait for the
+timestamp port. The derivation of the sweep's bound on ages is under Budgets.
+A time-to-live is at most 2^14 - 1. A packet whose age was cut to 2^14 is
+therefore expired as soon as it becomes the head.
 
 The rewrite is atomic against header capture. If header capture writes the
 same descriptor between the sweep's read and its write, the sweep's write is
 dropped. A word that the sweep reads with a parity error is left as it is, so
 that the scanner reports it when the descriptor is a head. The sweep also
 rewrites free descriptors, which does no harm.
+
+The timestamp SRAM's single port serves header capture's writes first. The
+scanner's reads and the sweep share the rest, and take turns when both want
+the port.
 
 Descriptor lifetime
 ~~~~~~~~~~~~~~~~~~~
@@ -393,7 +522,9 @@ header must not take its descriptor during that time.
      - dequeue
      - ``deq_done_valid`` with ``deq_done_desc`` naming it
    * - Stopped
-     - an uncorrectable link entry in its queue or in the free list
+     - an uncorrectable link entry ahead of it in its queue or in the free
+       list, an enqueue into a stopped queue, or a free while the free list
+       is stopped and its allocation cache is full
      - core reset
 
 A descriptor is in exactly one of these states at any time. The free list
@@ -407,14 +538,29 @@ Uncorrectable link errors
 A next pointer is not committed from an uncorrectable word. Committing it
 would cross-link two queues and free descriptors twice, and stopping the unit
 instead would hang the scheduler. A dequeue or purge that reads an
-uncorrectable head stops that queue. The dequeue is answered with status 3,
-and a purge ends without a report and keeps its credit. Each later command
-for the queue is answered with status 3, the queue is reported non-empty, and
-its ``QSTOP`` bit is set. An uncorrectable word read while refilling the free
-list's cache stops the free list and sets ``QSTOP`` bit 16. Headers are then
-accepted only while the caches hold descriptors, and a descriptor freed while
-the caches are full is set aside. The descriptors of a stopped queue or free
-list come back at the next core reset. Other queues go on.
+uncorrectable head stops that queue. The dequeue is answered with status 3.
+Each later command for the queue is answered with status 3, the queue is
+reported non-empty, and its ``QSTOP`` bit is set. Enqueues into a stopped
+queue go on, and their descriptors stay behind the bad entry.
+
+The scanner meets an uncorrectable head first in its inspection read. The
+purge term is then false and no purge starts. The queue stays marked, the
+scanner inspects its head again whenever it visits the queue with a credit
+available, and the next dequeue stops the queue. A purge can meet an
+uncorrectable word only if the word changed after the inspection. It then
+stops the queue like a dequeue, gives no report and returns its reserved
+credit.
+
+An uncorrectable word read while refilling the free list's cache stops the
+free list and sets ``QSTOP`` bit 16. The descriptor whose word was read has
+already gone into the cache and is handed out as usual. The rest of the list
+stays in the SRAM, and no further refill reads are made. Descriptors freed
+after the stop still reach the allocation cache through the FIFO while the
+cache has room, so headers are accepted while it holds descriptors. A
+descriptor that leaves the FIFO while the cache is full is set aside. The
+free count in ``FREE`` is not corrected for the descriptors left on the list
+or set aside. The descriptors of a stopped queue or free list come back at
+the next core reset. Other queues go on.
 
 A single-bit error is corrected and the corrected word is used. It is counted
 in ``ERR_STAT`` and, for a dequeue, reported with status 2. Only reads that
@@ -494,9 +640,20 @@ column. Check bit ``c[i]`` is the parity of the data bits selected by mask
 ``M[i]`` below, with mask bit j selecting data bit j. A syndrome of odd
 weight that equals a column marks a correctable single-bit error, in a data
 or a check bit. Any other nonzero syndrome marks an uncorrectable word, so
-every double-bit error is detected. ``ERR_INJ`` bits 5:0 select check bits
+every double-bit error is detected. The 32 columns are all the 6-bit values
+of odd weight, so the decoder takes any odd syndrome as correctable and any
+nonzero even one as uncorrectable. ``ERR_INJ`` bits 5:0 select check bits
 ``c[5:0]`` to flip. Flipping one gives a correctable word and flipping two an
 uncorrectable one.
+
+The flip goes into the next new entry that an enqueue writes or the next link
+word that the free list writes, whichever comes first, and into the
+enqueue's entry when both come in one cycle. The rewrite of a queue's old
+tail is never altered. It rebuilds the word from the register copy of the
+tail's fields, so a flipped entry is written clean again when another packet
+joins its queue before the entry is read. A flipped free-list word is read
+when its descriptor is taken from the head of a list that holds more than one
+descriptor.
 
 .. list-table::
    :header-rows: 1
@@ -752,7 +909,12 @@ paths.
 
 Each register group with a common enable is behind a clock gate
 (``rlu_clock_gate``, an ``sg13g2_slgcp_1``). Its test enable is ``scan_en``,
-which forces the gate open during shift.
+which forces the gate open during shift. At the top, each gate in front of
+registers with a reset value is also held open while its domain is in reset
+(the timebase, the register block's request, ``TB_DIV``, ``TBL_ERR`` and
+``LOOKUPS`` registers, the lookup result registers and the slave's read
+data). The reset value is then also loaded at a clock edge, in a simulation
+whose reset starts low and never falls.
 
 Test
 ----
@@ -826,7 +988,10 @@ Partition ports
 ~~~~~~~~~~~~~~~
 
 Each partition output is driven by a register and each input is captured by
-a register, except ``lkq_ready``. The budgets hold in all four placements.
+a register, except ``lkq_ready``, ``hdr_in_valid`` and ``hdr_out_ready``. The
+last two pass through the header handshake's few gates (buffer enables and
+counters) before their registers, well inside the partition's 4.0 ns. The
+budgets hold in all four placements.
 The partition's share is the period minus the outside share, and the setup
 uncertainty comes out of it.
 
@@ -957,8 +1122,10 @@ port therefore brings at most 0.111 headers per cycle.
    * - One partition at ``INFLIGHT`` = 8, limited by its request port
      - 1.0
 
-A lookup counts as outstanding from the cycle in which its request register
-is loaded until its result is captured, seven cycles in all. A partition at
+A lookup holds its place in the partition from the edge that loads its
+request register. Its result is captured six edges later at the earliest, and
+the place can load a new request at the next edge, so a place comes round
+every seven cycles. A partition at
 ``INFLIGHT`` = 4 can therefore issue 0.57 lookups per cycle, above its ports'
 0.45. The sustained workload, with table writes at the highest rate, must
 show at least 1.8 lookups per cycle at each accepted value of ``INFLIGHT``.
@@ -987,21 +1154,50 @@ Link SRAM ports
 The remaining 0.65 port-cycles per cycle serve the scanner's inspection
 reads and the free-list traffic, and set the scanner's real purge rate.
 
-The timestamp SRAM's single port takes the header capture writes (0.45 per
-cycle at most), the sweep (two accesses every 8 ticks, which is 0.002 per
-cycle at 128 cycles per tick and 0.25 at one), and the scanner's reads, which
-take the rest.
+A purge also costs its inspection read, one more than a dequeue.
+
+The timestamp SRAM's single port takes the header capture writes first (0.45
+per cycle at most). The scanner's reads and the sweep share the rest and take
+turns when both want the port. A sweep reads each of the 512 timestamps once
+and rewrites the old ones. It lasts at least 1,536 cycles (three per
+descriptor) and, with header capture at 0.45 per cycle, the scanner taking
+every other access and every timestamp rewritten, at most about 4,800 cycles
+(about 9.3 per descriptor). One sweep starts every 4096 ticks, so it uses the
+port in under 1% of the cycles at 128 cycles per tick, and in about 40 to 60%
+of them at one cycle per tick.
 
 Timestamp sweep
 ~~~~~~~~~~~~~~~
 
-Each timestamp is visited once every 4096 ticks. After a visit its age is at
-most 2^14, and before the next visit it has grown by at most 2^12. No age
-can exceed 2^14 + 2^12 = 20,480, which is below 2^15 = 32,768, and none
-wraps. The 12,288 ticks of margin also absorb any wait of the sweep for the
-timestamp port. A packet whose age is 2^14 or less is not rewritten and
-keeps its exact age. Because each time-to-live is below 2^14, the rewrite
-does not change whether a packet is expired.
+Each sweep visits every timestamp once. After a visit an age is at most
+2^14, and before the next visit it grows by at most the time between two
+sweep starts plus the length of one sweep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles per tick
+     - Sweep, at most (ticks)
+     - Sweep starts apart (ticks)
+     - Visits apart, at most (ticks)
+     - Age, at most
+   * - 128
+     - 38
+     - 4,096
+     - 4,134
+     - 20,518
+   * - 1
+     - 4,800
+     - 8,192 (one start is missed)
+     - 12,992
+     - 29,376
+
+Both are below 2^15 = 32,768, so no age wraps. The sweep lengths are the
+estimates above, which hold while header capture writes at most the ports'
+0.45 headers per cycle. A long run of headers at one per cycle, at one cycle
+per tick, can hold the sweep off for longer. A packet whose age is 2^14 or
+less is not rewritten and keeps its exact age. Because each time-to-live is
+below 2^14, the rewrite does not change whether a packet is expired.
 
 RTL freeze
 ----------

@@ -2,6 +2,10 @@
 include = "signoff/rlu_top.limits.toml"
 design = "designs/rlu_top.json"
 
+# axi_clk is clk divided by two outside, with coincident rising edges, and
+# the constraints time the two together
+related_clocks = [["clk", "axi_clk"]]
+
 [files]
 synth = "build/rlu_top/synth/synth.v"
 def = "build/rlu_top/final/final.def"
@@ -109,3 +113,16 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# Reset pins, each synchronized for assertion and release in its own domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "each reset pin reaches only its two-stage synchronizer, u_core_reset on clk and u_axi_reset on axi_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "in test mode the synchronizers are bypassed, so that the tester drives the resets of the flops directly"

@@ -357,7 +357,9 @@ module rlu_quad_aging (
   wire        sweep_write = sweep_grant & (sweep_state == SWEEP_WRITE);
   wire [14:0] stamp_time  = stamp_write ? now : {~now[14], now[13:0]};
 
-  assign inject_stamp_used = inject_stamp & (stamp_write | sweep_write);
+  // Inject only into a timestamp that header capture writes, never into a
+  // sweep rewrite, so that the error lands on the next header as specified
+  assign inject_stamp_used = inject_stamp & stamp_write;
 
   assign ts_en    = stamp_write | stamp_grant | sweep_grant;
   assign ts_write = stamp_write | sweep_write;
