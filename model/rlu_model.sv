@@ -288,6 +288,7 @@ package rlu_model_pkg;
     longint queue_frontier[NUM_QUEUES];
     bit stopped[NUM_QUEUES];
     int stopped_count;
+    bit free_stopped;
     int next_serial;
     int free_count;
     longint recent_free[$];
@@ -329,6 +330,7 @@ package rlu_model_pkg;
       for (int p = 0; p < 4; p++)
         ttl[p] = 14'h3fff;
       stopped_count = 0;
+      free_stopped = 0;
       free_count = NUM_DESC;
       accepted_count = 0;
       refused_count = 0;
@@ -424,7 +426,7 @@ package rlu_model_pkg;
         else if (record.desc >= 0)
           model_error($sformatf("quad %0d: refused %s after it was seen at the east ports", index,
                                 record.describe()));
-        else if (free_count - recent_frees(record.accepted, 48) > 0)
+        else if (!free_stopped && free_count - recent_frees(record.accepted, 48) > 0)
           model_error($sformatf("quad %0d: refused for no descriptor with %0d free (tag %02h)", index,
                                 free_count, record.tag));
         remove_from_queue(record);

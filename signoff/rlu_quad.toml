@@ -111,3 +111,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# The register bus carries whole 32-bit words, and the partition's widest
+# register field is 14 bits
+[[allow]]
+what = "unread_input"
+names = ["cfg_req_wdata"]
+reason = "partition registers use write data bits 13:0 at most; the upper bits of the 32-bit register bus are not stored"

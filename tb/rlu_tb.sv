@@ -179,6 +179,7 @@ module rlu_tb;
   bit [39:0] header_queue[4][$];
   bit header_auto[4];
   int header_rate = 0;
+  int header_period = 0;
   int id_mode = 0;
   int id_high_limit = 0;
   int id_low_limit = 0;
@@ -386,8 +387,10 @@ module rlu_tb;
     rbus_in <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
 
     // Check scan outputs
-    if (checking && scan_out !== 15'd0)
-      model_error($sformatf("scan_out %04h, expected 0", scan_out));
+    // The RTL drives them low, but in the layout each follows the last flop
+    // of its chain, so only a known value is required in function mode
+    if (checking && $isunknown(scan_out))
+      model_error($sformatf("scan_out %04h is unknown", scan_out));
 
     for (int q = 0; q < 4; q++) begin
       if (was_active && checking) begin
@@ -633,7 +636,8 @@ module rlu_tb;
       if (header_queue[q].size() > 0) begin
         header_have[q] = 1;
         hdr_in_data[q] <= header_queue[q][0];
-      end else if (header_auto[q] && $urandom_range(99) < header_rate) begin
+      end else if (header_auto[q] && $urandom_range(99) < header_rate &&
+                   (header_period == 0 || cycle % header_period == 0)) begin
         header_have[q] = 1;
         header = random_header(q);
         hdr_in_data[q] <= header;

@@ -69,6 +69,7 @@
       done_hold[q] = 0;
     end
     header_rate = 100;
+    header_period = 0;
     id_mode = 1;
     id_high_limit = 16;
     id_low_limit = 16;
@@ -267,6 +268,7 @@
     stopped_mask = 0;
     for (int n = 0; n < 16; n++)
       stopped_mask[n] = quads[q].stopped[n];
+    stopped_mask[16] = quads[q].free_stopped;
     reg_check(quad_address(q, REG_QSTOP), stopped_mask, 32'hffff_ffff, $sformatf("quad %0d QSTOP", q));
     reg_check(quad_address(q, REG_COUNT_HDR), {16'(quads[q].refused_count), 16'(quads[q].accepted_count)},
               32'hffff_ffff, $sformatf("quad %0d COUNT_HDR", q));

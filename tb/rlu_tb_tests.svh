@@ -408,6 +408,48 @@
     return step < 5 ? step : (step == 5 ? 9 : 30);
   endfunction
 
+  // Offer one channel of a write, reset the core once it is accepted, then offer the other
+  task automatic write_across_core_reset(input bit [15:0] address, input bit [31:0] data, input bit address_first,
+                                         output axi_result_t result);
+    #1;
+    result = '{default: 0};
+    s_axi_awaddr <= address;
+    s_axi_wdata <= data;
+    s_axi_wstrb <= 4'hf;
+    s_axi_awvalid <= address_first;
+    s_axi_wvalid <= !address_first;
+    forever begin
+      axi_edge();
+      if (address_first ? s_axi_awready === 1'b1 : s_axi_wready === 1'b1)
+        break;
+    end
+    s_axi_awvalid <= 0;
+    s_axi_wvalid <= 0;
+    result.accepted = cycle;
+    core_reset_pulse(6);
+    wait_cycles(8);
+    @(posedge axi_clk);
+    #1;
+    s_axi_awvalid <= !address_first;
+    s_axi_wvalid <= address_first;
+    forever begin
+      axi_edge();
+      if (address_first ? s_axi_wready === 1'b1 : s_axi_awready === 1'b1)
+        break;
+    end
+    s_axi_awvalid <= 0;
+    s_axi_wvalid <= 0;
+    s_axi_bready <= 1;
+    forever begin
+      axi_edge();
+      if (s_axi_bvalid === 1'b1 && s_axi_bready)
+        break;
+    end
+    result.resp = s_axi_bresp;
+    result.answered = cycle;
+    s_axi_bready <= 0;
+  endtask
+
   task automatic test_core_reset();
     axi_result_t result;
     bit [14:0] old_entry;
@@ -499,6 +541,23 @@
 
     if (slverr_seen < 4)
       model_error($sformatf("only %0d of 14 transfers cut by a core reset were answered SLVERR", slverr_seen));
+
+    // Half of a write accepted before the reset, the other half after it
+    for (int order = 1; order <= 2; order++) begin
+      $display("[%0d] core_reset: write %s accepted before the reset", cycle, order == 1 ? "address" : "data");
+      axi_acquire();
+      @(posedge axi_clk);
+      write_across_core_reset(quad_address(order, REG_TTL), 32'h0000_0555, order == 1, result);
+      axi_release();
+      wait_credits();
+      if (result.resp !== RESP_SLVERR)
+        model_error($sformatf("write with its %s accepted before a core reset answered %b, expected SLVERR",
+                              order == 1 ? "address" : "data", result.resp));
+      reg_read(quad_address(order, REG_TTL), data);
+      if (data != 14'h3fff && data != 14'h0555)
+        model_error($sformatf("quad %0d TTL0 reads %08h after a write cut by reset", order, data));
+      quads[order].ttl[0] = data;
+    end
 
     // Reset in the middle of a table write stream with traffic
     $display("[%0d] core_reset: traffic after the resets", cycle);
@@ -607,6 +666,24 @@
     program_small_routes();
     check_tb_time();
     enqueue_settle = 300;
+
+    // Purge at the time-to-live boundary, with ticks of 128 cycles so that a purge is reported in the tick
+    // in which it fell due
+    $display("[%0d] aging: time-to-live boundary", cycle);
+    for (q = 0; q < 4; q++)
+      for (int p = 0; p < 4; p++)
+        set_ttl(q, p, 4 + p);
+    for (q = 0; q < 4; q++)
+      for (int p = 0; p < 4; p++)
+        send_header(q, header_for(q, p, p, hit_id(p)));
+    wait_quiet(400, "boundary fill");
+    wait_cycles(128 * 10);
+    for (q = 0; q < 4; q++) begin
+      if (quads[q].purged_count != 4)
+        model_error($sformatf("quad %0d: %0d of 4 packets purged after their time-to-live", q,
+                              quads[q].purged_count));
+      set_ttl(q, 3, 14'h3fff);
+    end
     set_tb_div(7);
 
     // Purge by priority
@@ -626,8 +703,8 @@
         if (n % 4 != 3 && quads[q].queue[n].size() > 0)
           model_error($sformatf("quad %0d queue %0d: %0d packets not purged long after their time-to-live", q, n,
                                 quads[q].queue[n].size()));
-      if (quads[q].purged_count != 24)
-        model_error($sformatf("quad %0d: %0d purged, expected 24", q, quads[q].purged_count));
+      if (quads[q].purged_count != 4 + 24)
+        model_error($sformatf("quad %0d: %0d purged by priority, expected 24", q, quads[q].purged_count - 4));
     end
 
     // An expired head waiting for a credit stays dequeuable
@@ -673,6 +750,48 @@
       set_discard_auto(q, 1);
     end
 
+    // Expired heads beside a header in every other cycle, which leaves the timestamp SRAM to the
+    // scanner only in alternate cycles; two quads at a time, within the lanes' rate
+    for (int pair = 0; pair < 2; pair++) begin
+      $display("[%0d] aging: expired heads of quads %0d and %0d beside a header stream", cycle, 2 * pair,
+               2 * pair + 1);
+      for (q = 2 * pair; q < 2 * pair + 2; q++) begin
+        set_ttl(q, 0, 4);
+        set_ttl(q, 1, 4);
+        for (int port = 0; port < 4; port++) begin
+          send_header(q, header_for(q, port, 0, hit_id(port)));
+          send_header(q, header_for(q, port, 1, hit_id(port + 4)));
+        end
+      end
+      wait_quiet(400, "expiring heads");
+      fixed_priority = 3;
+      id_high_limit = 1;
+      header_rate = 100;
+      header_period = 2;
+      for (q = 2 * pair; q < 2 * pair + 2; q++)
+        header_auto[q] = 1;
+      for (int i = 0; i < 100; i++) begin
+        wait_cycles(8);
+        for (q = 2 * pair; q < 2 * pair + 2; q++)
+          if (command_queue[q].size() < 8)
+            for (int n = 3; n < 16; n += 4)
+              send_command(q, n);
+      end
+      for (q = 2 * pair; q < 2 * pair + 2; q++) begin
+        header_auto[q] = 0;
+        for (int n = 0; n < 16; n++)
+          if (n % 4 < 2 && quads[q].queue[n].size() != 0)
+            model_error($sformatf("quad %0d queue %0d: expired head not purged in 100 ticks beside a header stream",
+                                  q, n));
+        set_ttl(q, 0, 20 + q);
+        set_ttl(q, 1, 45);
+      end
+      header_period = 0;
+      fixed_priority = -1;
+      id_high_limit = 16;
+      wait_quiet(1000, "header stream");
+    end
+
     // Random traffic with aging
     $display("[%0d] aging: traffic with short times-to-live", cycle);
     for (q = 0; q < 4; q++) begin
@@ -695,9 +814,13 @@
   task automatic test_sweep();
     packet_record head[4];
     packet_record follower[4];
-    int count;
+    packet_record largest;
+    int held_queue[3] = '{1, 8, 13};
+    longint window_end;
+    bit busy;
     discard_auto[0] = 0;
     discard_auto[1] = 0;
+    discard_auto[2] = 0;
     power_up_reset();
     program_small_routes();
     enqueue_settle = 0;
@@ -705,71 +828,114 @@
     $display("[%0d] sweep: heads held past the wrap", cycle);
     set_ttl(0, 1, 1000);
     set_ttl(1, 0, 1000);
-    set_ttl(2, 2, 14'h3fff);
+    set_ttl(2, 1, 1000);
     set_ttl(3, 0, 3000);
     set_ttl(3, 1, 3000);
-    set_ttl(3, 2, 3000);
+    set_ttl(3, 2, 14'h3fff);
     set_ttl(3, 3, 3000);
-    set_discard_auto(0, 0);
-    set_discard_auto(1, 0);
+    for (int q = 0; q < 3; q++)
+      set_discard_auto(q, 0);
 
-    // Quad 0 and 1: head and follower, no credit
+    // Quads 0 to 2: head and follower, no credit
     send_header(0, header_for(0, 0, 1, hit_id(1)));
     send_header(1, header_for(1, 2, 0, hit_id(2)));
+    send_header(2, header_for(2, 3, 1, hit_id(6)));
     wait_quiet(400, "heads");
-    head[0] = last_record[0];
-    head[1] = last_record[1];
+    for (int q = 0; q < 3; q++)
+      head[q] = last_record[q];
     send_header(0, header_for(0, 0, 1, hit_id(3)));
     send_header(1, header_for(1, 2, 0, hit_id(4)));
+    send_header(2, header_for(2, 3, 1, hit_id(7)));
     wait_quiet(400, "followers");
-    follower[0] = last_record[0];
-    follower[1] = last_record[1];
+    for (int q = 0; q < 3; q++)
+      follower[q] = last_record[q];
 
-    // Quad 2: largest time-to-live
-    send_header(2, header_for(2, 1, 2, hit_id(5)));
+    // Quad 3: largest time-to-live
+    send_header(3, header_for(3, 1, 2, hit_id(5)));
     wait_quiet(400, "largest time-to-live");
-    head[2] = last_record[2];
+    largest = last_record[3];
 
-    // Quad 3: traffic through the sweeps
-    header_auto[3] = 1;
-    header_rate = 2;
+    // Every quad: heavy traffic on priority 3 through the first sweeps, so that headers land on the
+    // descriptor that a sweep is checking
+    $display("[%0d] sweep: traffic through the first sweeps", cycle);
+    fixed_priority = 3;
+    id_high_limit = 1;
+    header_rate = 60;
     done_delay_max = 100;
+    wait_cycles(3500 - (tick - head[0].arrival));
+    for (int q = 0; q < 4; q++)
+      header_auto[q] = 1;
+    window_end = head[0].arrival + 13500;
+    while (tick < window_end) begin
+      wait_cycles(8);
+      for (int q = 0; q < 4; q++)
+        if (command_queue[q].size() < 8)
+          for (int n = 3; n < 16; n += 4)
+            send_command(q, n);
+    end
+    for (int q = 0; q < 3; q++)
+      header_auto[q] = 0;
+    header_rate = 2;
+    id_high_limit = 16;
+    $display("[%0d] sweep: emptying the traffic queues, tick %0d", cycle, tick);
+    busy = 1;
+    for (int waited = 0; busy && waited < 4000; waited += 8) begin
+      wait_cycles(8);
+      busy = 0;
+      for (int q = 0; q < 3; q++)
+        for (int n = 3; n < 16; n += 4)
+          if (quads[q].queue[n].size() > 0) begin
+            busy = 1;
+            if (command_queue[q].size() < 4)
+              send_command(q, n);
+          end
+    end
+    if (busy)
+      model_error("sweep: traffic queues not emptied");
+
+    // Quad 3: light traffic through the later sweeps
     for (int step = 0; tick - head[0].arrival < 32768 + 300; step++) begin
       wait_cycles(tick - head[0].arrival < 32768 - 700 ? 1000 : 32768 + 300 - (tick - head[0].arrival));
       if (step % 3 == 2)
         for (int n = 0; n < 16; n++)
-          send_command(3, n);
-      if (step == 15) begin
-        if (quads[2].queue[6].size() != 1 || discard_seen[2][0] != 0)
-          model_error($sformatf("quad 2: packet purged before the largest time-to-live (age %0d)", tick - head[2].arrival));
-      end
+          if (n != 6)
+            send_command(3, n);
+      if (tick - largest.arrival < 16000 && quads[3].queue[6].size() != 1)
+        model_error($sformatf("quad 3: packet purged before the largest time-to-live (age %0d)", tick - largest.arrival));
       if (step % 5 == 0)
         $display("[%0d] sweep: tick %0d", cycle, tick);
     end
     header_auto[3] = 0;
-    if (discard_seen[2][0] != 1)
-      model_error($sformatf("quad 2: packet not purged after the largest time-to-live (age %0d)", tick - head[2].arrival));
-    if (tick - head[0].arrival < 32768 + 200 || tick - follower[0].arrival >= 32768 + 900)
-      model_error($sformatf("sweep: follower waited %0d ticks, outside the window", tick - follower[0].arrival));
+    fixed_priority = -1;
+    if (quads[3].queue[6].size() != 0)
+      model_error($sformatf("quad 3: packet not purged after the largest time-to-live (age %0d)", tick - largest.arrival));
+    for (int q = 0; q < 3; q++)
+      if (tick - head[q].arrival < 32768 + 200 || tick - follower[q].arrival >= 32768 + 900)
+        model_error($sformatf("sweep: quad %0d follower waited %0d ticks, outside the window", q,
+                              tick - follower[q].arrival));
 
-    // Quad 0: dequeue the held head, then the follower must expire
+    // Quads 0 and 2: dequeue the held head, then the follower must expire
     $display("[%0d] sweep: releasing the held heads", cycle);
-    send_command(0, 1);
+    for (int q = 0; q < 3; q += 2)
+      send_command(q, held_queue[q]);
     wait_quiet(400, "held head");
-    if (last_response[0][8:0] != head[0].desc)
-      model_error($sformatf("quad 0: held head not dequeued (response %07h)", last_response[0]));
-    discard_grants[0] = 1;
+    for (int q = 0; q < 3; q += 2) begin
+      if (last_response[q][8:0] != head[q].desc)
+        model_error($sformatf("quad %0d: held head not dequeued (response %07h)", q, last_response[q]));
+      discard_grants[q] = 1;
+    end
     wait_cycles(300);
-    if (discard_seen[0][0] != 1 || last_discard[0][8:0] != follower[0].desc)
-      model_error($sformatf("quad 0: follower waiting %0d ticks not purged", tick - follower[0].arrival));
+    for (int q = 0; q < 3; q += 2)
+      if (discard_seen[q][0] != 1 || last_discard[q][8:0] != follower[q].desc)
+        model_error($sformatf("quad %0d: follower waiting %0d ticks not purged", q, tick - follower[q].arrival));
 
     // Quad 1: credits after the wrap purge the head and the follower
     discard_grants[1] = 2;
     wait_cycles(300);
     if (discard_seen[1][0] != 2)
       model_error($sformatf("quad 1: %0d of 2 held packets purged after the wrap", discard_seen[1][0]));
-    set_discard_auto(0, 1);
-    set_discard_auto(1, 1);
+    for (int q = 0; q < 3; q++)
+      set_discard_auto(q, 1);
     drain_and_check();
   endtask
 
@@ -777,6 +943,8 @@
   task automatic test_errors();
     bit [31:0] data;
     int count;
+    int refused;
+    int purged[2];
     power_up_reset();
     program_small_routes();
     enqueue_settle = 300;
@@ -790,71 +958,105 @@
     if (quads[3].refused_count != 6)
       model_error($sformatf("quad 3: %0d of 6 parity headers refused", quads[3].refused_count));
 
-    // Single flipped check bit on quad 0
+    // Single flipped check bit on every quad, armed until the next link write
     $display("[%0d] errors: corrected link entry", cycle);
-    reg_write(quad_address(0, REG_ERR_INJ), 32'h0000_0044);
-    wait_cycles(20);
-    link_inject_next[0] = 1;
-    send_header(0, header_for(0, 1, 1, hit_id(1)));
+    for (int q = 0; q < 4; q++) begin
+      reg_write(quad_address(q, REG_ERR_INJ), 32'h0000_0040 | (32'd1 << q));
+      reg_check(quad_address(q, REG_ERR_INJ), 32'h0000_0040 | (32'd1 << q), 32'hffff_ffff,
+                $sformatf("quad %0d ERR_INJ armed", q));
+      link_inject_next[q] = 1;
+      send_header(q, header_for(q, 1, 1, hit_id(1)));
+    end
     wait_quiet(400, "corrected setup");
     wait_cycles(30);
-    reg_check(quad_address(0, REG_ERR_INJ), 32'h0000_0004, 32'hffff_ffff, "quad 0 ERR_INJ after use");
-    send_command(0, 5);
+    for (int q = 0; q < 4; q++) begin
+      reg_check(quad_address(q, REG_ERR_INJ), 32'd1 << q, 32'hffff_ffff, $sformatf("quad %0d ERR_INJ after use", q));
+      send_command(q, 5);
+    end
     wait_quiet(400, "corrected dequeue");
-    if (last_response[0][27:26] != 2)
-      model_error($sformatf("quad 0: corrected entry answered %07h", last_response[0]));
-    reg_check(quad_address(0, REG_ERR_STAT), 32'h0000_0001, 32'hffff_ffff, "quad 0 ERR_STAT");
-    reg_write(quad_address(0, REG_ERR_INJ), 0);
+    for (int q = 0; q < 4; q++) begin
+      if (last_response[q][27:26] != 2)
+        model_error($sformatf("quad %0d: corrected entry answered %07h", q, last_response[q]));
+      reg_check(quad_address(q, REG_ERR_STAT), 32'h0000_0001, 32'hffff_ffff, $sformatf("quad %0d ERR_STAT", q));
+      reg_write(quad_address(q, REG_ERR_INJ), 0);
+    end
 
-    // Two flipped check bits on quad 1 stop its queue, with an expired head that may not be purged
+    // Two flipped check bits on quads 0 and 1 stop queue 9, with an expired head that may not be purged
     $display("[%0d] errors: uncorrectable link entry", cycle);
     set_tb_div(7);
-    reg_write(quad_address(1, REG_ERR_INJ), 32'h0000_0043);
-    wait_cycles(20);
-    link_inject_next[1] = 2;
-    set_ttl(1, 1, 5);
-    send_header(1, header_for(1, 2, 1, hit_id(2)));
+    for (int q = 0; q < 2; q++) begin
+      reg_write(quad_address(q, REG_ERR_INJ), 32'h0000_0043);
+      link_inject_next[q] = 2;
+      set_ttl(q, 1, 5);
+      send_header(q, header_for(q, 2, 1, hit_id(2)));
+    end
     wait_quiet(400, "uncorrectable setup");
     wait_cycles(8 * 60);
-    if (discard_seen[1][0] != 0)
-      model_error("quad 1: uncorrectable head purged");
-    for (int i = 0; i < 8; i++)
-      send_header(1, header_for(1, i % 2, 2 + i % 2, hit_id(i)));
+    for (int q = 0; q < 2; q++) begin
+      if (discard_seen[q][0] != 0)
+        model_error($sformatf("quad %0d: uncorrectable head purged", q));
+      for (int i = 0; i < 8; i++)
+        send_header(q, header_for(q, i % 2, 2 + i % 2, hit_id(i)));
+    end
     wait_quiet(400, "other queues");
-    send_command(1, 9);
+    for (int q = 0; q < 2; q++)
+      send_command(q, 9);
     wait_quiet(400, "stop");
-    if (last_response[1] != 28'h c00_0000)
-      model_error($sformatf("quad 1: uncorrectable head answered %07h, expected status 3", last_response[1]));
-    send_command(1, 9);
-    send_command(1, 9);
-    for (int n = 0; n < 16; n++)
-      if (n != 9)
-        send_command(1, n);
+    for (int q = 0; q < 2; q++) begin
+      if (last_response[q] != 28'h c00_0000)
+        model_error($sformatf("quad %0d: uncorrectable head answered %07h, expected status 3", q, last_response[q]));
+      send_command(q, 9);
+      send_command(q, 9);
+      for (int n = 0; n < 16; n++)
+        if (n != 9)
+          send_command(q, n);
+    end
     wait_quiet(400, "after stop");
     wait_cycles(30);
-    if (!status_flag[1][9])
-      model_error("quad 1: stopped queue 9 not reported non-empty");
-    if (response_status_count[1][3] != 3)
-      model_error($sformatf("quad 1: %0d status-3 responses, expected 3", response_status_count[1][3]));
-    reg_check(quad_address(1, REG_QSTOP), 32'h0000_0200, 32'hffff_ffff, "quad 1 QSTOP");
-    set_ttl(1, 1, 14'h3fff);
+    for (int q = 0; q < 2; q++) begin
+      if (!status_flag[q][9])
+        model_error($sformatf("quad %0d: stopped queue 9 not reported non-empty", q));
+      if (response_status_count[q][3] != 3)
+        model_error($sformatf("quad %0d: %0d status-3 responses, expected 3", q, response_status_count[q][3]));
+      reg_check(quad_address(q, REG_QSTOP), 32'h0000_0200, 32'hffff_ffff, $sformatf("quad %0d QSTOP", q));
+    end
 
-    // Timestamp parity flip on quad 2
+    // The queues beside the stopped one still age
+    $display("[%0d] errors: aging beside the stopped queue", cycle);
+    for (int q = 0; q < 2; q++) begin
+      purged[q] = discard_seen[q][0];
+      for (int i = 0; i < 3; i++)
+        send_header(q, header_for(q, 3, 1, hit_id(i)));
+    end
+    wait_quiet(400, "queue 13 setup");
+    wait_cycles(8 * 40);
+    for (int q = 0; q < 2; q++) begin
+      if (discard_seen[q][0] != purged[q] + 3 || quads[q].queue[13].size() != 0)
+        model_error($sformatf("quad %0d: %0d of 3 expired packets purged from queue 13 beside stopped queue 9", q,
+                              discard_seen[q][0] - purged[q]));
+      set_ttl(q, 1, 14'h3fff);
+    end
+
+    // Timestamp parity flip on quads 0 and 2
     $display("[%0d] errors: timestamp parity", cycle);
-    reg_write(quad_address(2, REG_ERR_INJ), 32'h0000_0100);
-    wait_cycles(20);
-    stamp_inject_next[2] = 1;
-    send_header(2, header_for(2, 0, 2, hit_id(3)));
+    for (int q = 0; q < 4; q += 2) begin
+      reg_write(quad_address(q, REG_ERR_INJ), 32'h0000_0100);
+      stamp_inject_next[q] = 1;
+      send_header(q, header_for(q, 3, 0, hit_id(3)));
+    end
     wait_quiet(400, "timestamp setup");
     wait_cycles(8 * 40);
-    if (discard_seen[2][3] != 1)
-      model_error($sformatf("quad 2: %0d timestamp parity discards, expected 1", discard_seen[2][3]));
-    reg_check(quad_address(2, REG_ERR_INJ), 0, 32'hffff_ffff, "quad 2 ERR_INJ after use");
-    reg_read(quad_address(2, REG_ERR_STAT), data);
-    if (data[31:16] == 0 || data[15:0] != 0)
-      model_error($sformatf("quad 2: ERR_STAT %08h, expected timestamp errors only", data));
+    for (int q = 0; q < 4; q += 2) begin
+      if (discard_seen[q][3] != 1)
+        model_error($sformatf("quad %0d: %0d timestamp parity discards, expected 1", q, discard_seen[q][3]));
+      reg_check(quad_address(q, REG_ERR_INJ), 0, 32'hffff_ffff, $sformatf("quad %0d ERR_INJ after use", q));
+      reg_read(quad_address(q, REG_ERR_STAT), data);
+      if (data[31:16] == 0 || data[15:0] != quads[q].corrected_count)
+        model_error($sformatf("quad %0d: ERR_STAT %08h, expected timestamp errors and %0d corrected", q, data,
+                              quads[q].corrected_count));
+    end
 
-    // Traffic around the stopped queue
+    // Traffic around the stopped queues
     $display("[%0d] errors: traffic beside the stopped queue", cycle);
     fixed_priority = 0;
     for (int q = 0; q < 4; q++) begin
@@ -867,11 +1069,60 @@
     drain_and_check();
 
     // A core reset recovers the stopped descriptors
-    $display("[%0d] errors: core reset recovers the stopped queue", cycle);
+    $display("[%0d] errors: core reset recovers the stopped queues", cycle);
     core_reset_pulse(8);
     wait_credits();
-    reg_check(quad_address(1, REG_FREE), NUM_DESC, 32'hffff_ffff, "quad 1 FREE after reset");
-    reg_check(quad_address(1, REG_QSTOP), 0, 32'hffff_ffff, "quad 1 QSTOP after reset");
+    for (int q = 0; q < 2; q++) begin
+      reg_check(quad_address(q, REG_FREE), NUM_DESC, 32'hffff_ffff, $sformatf("quad %0d FREE after reset", q));
+      reg_check(quad_address(q, REG_QSTOP), 0, 32'hffff_ffff, $sformatf("quad %0d QSTOP after reset", q));
+    end
+
+    // Queue every descriptor of quad 0, so that freed ones pass through the free list in the link SRAM
+    $display("[%0d] errors: uncorrectable free-list entry", cycle);
+    for (int i = 0; i < NUM_DESC; i++)
+      send_header(0, header_for(0, i % 4, (i / 4) % 4, hit_id(i % 16)));
+    wait_quiet(3000, "free-list fill");
+    wait_cycles(40);
+    check_quad_snapshot(0, "every descriptor queued");
+
+    // Free eight with two check bits armed, and no enqueue to take them
+    reg_write(quad_address(0, REG_ERR_INJ), 32'h0000_0043);
+    for (int n = 0; n < 8; n++)
+      send_command(0, n);
+    wait_quiet(400, "free-list spill");
+    wait_cycles(40);
+    reg_check(quad_address(0, REG_ERR_INJ), 32'h0000_0003, 32'hffff_ffff, "quad 0 ERR_INJ after the free-list write");
+
+    // Headers drain the caches and then meet the bad entry
+    quads[0].free_stopped = 1;
+    refused = quads[0].refused_count;
+    for (int i = 0; i < 8; i++)
+      send_header(0, header_for(0, 0, 0, hit_id(i)));
+    wait_quiet(400, "headers on the stopped free list");
+    wait_cycles(40);
+    reg_check(quad_address(0, REG_QSTOP), 32'h0001_0000, 32'hffff_ffff, "quad 0 QSTOP with the free list stopped");
+    if (quads[0].refused_count == refused)
+      model_error("quad 0: no header refused for want of a descriptor with the free list stopped");
+
+    // Descriptors freed after the stop still serve headers through the caches
+    send_command(0, 8);
+    send_command(0, 9);
+    wait_quiet(400, "frees after the stop");
+    wait_cycles(40);
+    count = quads[0].accepted_count;
+    send_header(0, header_for(0, 1, 0, hit_id(1)));
+    send_header(0, header_for(0, 1, 0, hit_id(2)));
+    wait_quiet(400, "headers after the frees");
+    if (quads[0].accepted_count != count + 2)
+      model_error($sformatf("quad 0: %0d of 2 headers accepted after two frees on the stopped free list",
+                            quads[0].accepted_count - count));
+    drain_and_check();
+
+    // A core reset recovers the free list
+    core_reset_pulse(8);
+    wait_credits();
+    reg_check(quad_address(0, REG_FREE), NUM_DESC, 32'hffff_ffff, "quad 0 FREE after reset");
+    reg_check(quad_address(0, REG_QSTOP), 0, 32'hffff_ffff, "quad 0 QSTOP after reset");
   endtask
 
   // Level-0 copy corruption looked up on both lanes
@@ -903,6 +1154,14 @@
     reg_read(ADDR_TBL_ERR, data);
     if (data !== {1'b1, 13'd0, 2'(copy), 6'd0, 10'(index)})
       model_error($sformatf("TBL_ERR reads %08h, expected copy %0d index %0d", data, copy, index));
+
+    // Only a write of bit 31 to TBL_ERR itself clears the record
+    reg_write(ADDR_TB_DIV, 32'h8000_0000 | tb_div);
+    reg_write(quad_address(copy, REG_TTL), 32'hffff_c000 | quads[copy].ttl[0]);
+    reg_check(ADDR_TBL_ERR, data, 32'hffff_ffff, "TBL_ERR after writes of bit 31 elsewhere");
+    reg_check(ADDR_TBL_ERR, data, 32'hffff_ffff, "TBL_ERR read twice");
+    reg_write(ADDR_TBL_ERR, 32'h7fff_ffff);
+    reg_check(ADDR_TBL_ERR, data, 32'hffff_ffff, "TBL_ERR after a write without bit 31");
     reg_write(ADDR_TBL_ERR, 32'h8000_0000);
     reg_check(ADDR_TBL_ERR, 0, 32'hffff_ffff, "TBL_ERR after clear");
     write_l0(index, routes.l0_entry[index]);
