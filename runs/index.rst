@@ -70,3 +70,13 @@ reached. Runs that decided something have a record of their own.
      - \-
      - 165,121
      - :doc:`003-inflight-12-placement`
+   * - 004
+     - rlu_quad
+     - sign-off (SIGNOFF PASS)
+     - +0.657
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 292,316
+     - :doc:`004-partition-signoff`
