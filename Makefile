@@ -12,8 +12,8 @@ include $(foreach level,$(LEVELS),flow/$(level)/config.mk)
 
 all: quad top
 
-quad: $(BUILD)/rlu_quad/reports/timing.rpt $(BUILD)/rlu_quad/reports/timing.shift.rpt $(BUILD)/rlu_quad/views/rlu_quad.lef
-top: $(BUILD)/rlu_top/reports/timing.rpt $(BUILD)/rlu_top/reports/timing.shift.rpt
+quad: $(BUILD)/rlu_quad/reports/timing.rpt $(BUILD)/rlu_quad/reports/timing.shift.rpt $(BUILD)/rlu_quad/final/final.gds quad-views
+top: $(BUILD)/rlu_top/reports/timing.rpt $(BUILD)/rlu_top/reports/timing.shift.rpt $(BUILD)/rlu_top/final/final.gds
 
 # Content stamps
 # A stamp is rewritten only when the checksum of its inputs changes, so a
@@ -35,10 +35,13 @@ endef
 # Level settings
 define level_rules
 $(1)_LIBS = $(SC_LIB) $(foreach macro,$($(1)_MACROS),$(call SRAM_LIB,$(macro)))
+$(1)_FAST_LIBS = $(SC_FAST_LIB) $(foreach macro,$($(1)_MACROS),$(call SRAM_FAST_LIB,$(macro)))
+$(1)_TYP_LIBS = $(SC_TYP_LIB) $(foreach macro,$($(1)_MACROS),$(call SRAM_TYP_LIB,$(macro)))
 $(1)_MACRO_LEFS = $(foreach macro,$($(1)_MACROS),$(call SRAM_LEF,$(macro)))
 $(1)_LEFS = $$($(1)_MACRO_LEFS) $($(1)_BLOCK_LEFS)
 $(1)_SDCS = $(sort $(wildcard flow/sdc/$(1)*.sdc))
 $(1)_ENV = DESIGN_NAME=$(1) LIB_FILES="$$($(1)_LIBS) $($(1)_VIEW_LIBS)" ADDITIONAL_LEFS="$$($(1)_LEFS)" \
+  FAST_LIB_FILES="$$($(1)_FAST_LIBS) $($(1)_FAST_VIEW_LIBS)" \
   SDC_FILE=flow/sdc/$(1).func.sdc RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1)/reports
 
 # Synthesis
@@ -55,7 +58,7 @@ $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/synth.stamp
 	@grep -h "FLOW-040" $$(@D)/synth.log || true
 
 # Floorplan, from the netlist
-$(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth/synth.v $$($(1)_BLOCK_LEFS) $$($(1)_VIEW_LIBS) FORCE
+$(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth/synth.v $$($(1)_BLOCK_LEFS) $$($(1)_VIEW_LIBS) $$($(1)_FAST_VIEW_LIBS) FORCE
 	$$(call stamp,flow/scripts/floorplan.tcl flow/scripts/common.tcl flow/scripts/tracks.tcl flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl $$($(1)_SDCS))
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
@@ -91,30 +94,83 @@ $(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(3).odb FORCE
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	@echo "== $(1) $(2)"
 	$$(call logged,$(BUILD)/$(1)/logs/$(2).log,$$($(1)_ENV) IN_DB=$(BUILD)/$(1)/$(3).odb OUT_DB=$$@ \
-	  $(PNR_RUN) flow/scripts/$(2).tcl)
+	  $$(PNR_RUN) flow/scripts/$(2).tcl)
 endef
-STAGES = floorplan scan grid gplace stitch dplace
+STAGES = floorplan scan grid gplace stitch dplace cts groute route fill
 $(foreach level,$(LEVELS),\
-  $(foreach i,2 3 4 5 6,\
+  $(foreach i,2 3 4 5 6 7 8 9 10,\
     $(eval $(call stage_rules,$(level),$(word $(i),$(STAGES)),$(word $(shell expr $(i) - 1),$(STAGES))))))
 
-# Abstract of the placed partition for the top
-$(BUILD)/rlu_quad/views/rlu_quad.stamp: $(BUILD)/rlu_quad/dplace.odb FORCE
+# Detailed routing on more threads
+$(BUILD)/%/route.odb: private THREADS = $(ROUTE_THREADS)
+
+# Final database, DEF, netlist, parasitics and merged GDS of a level
+define final_rules
+$(BUILD)/$(1)/final/final.stamp: $(BUILD)/$(1)/fill.odb FORCE
+	$$(call stamp,flow/scripts/final.tcl flow/scripts/common.tcl flow/$(1)/settings.tcl $$($(1)_SDCS))
+
+$(BUILD)/$(1)/final/final.odb: $(BUILD)/$(1)/final/final.stamp
+	@echo "== $(1) final"
+	$$(call logged,$(BUILD)/$(1)/logs/final.log,$$($(1)_ENV) IN_DB=$(BUILD)/$(1)/fill.odb OUT_DB=$$@ \
+	  $(PNR_RUN) flow/scripts/final.tcl)
+	@grep -E "^(setup_wns_slow|hold_wns|drc|antenna)" $(BUILD)/$(1)/reports/final.rpt || true
+
+$(BUILD)/$(1)/final/final.gds: $(BUILD)/$(1)/final/final.odb flow/scripts/gds.py $$($(1)_BLOCK_GDS)
+	@echo "== $(1) GDS"
+	$$(call logged,$(BUILD)/$(1)/logs/gds.log,klayout -zz -r flow/scripts/gds.py -rd tech_file=$(LAYER_TECH) \
+	  -rd lef_files="$(TECH_LEF) $(SC_LEF) $$($(1)_LEFS)" \
+	  -rd gds_files="$(SC_GDS) $(foreach macro,$($(1)_MACROS),$(call SRAM_GDS,$(macro))) $$($(1)_BLOCK_GDS)" \
+	  -rd in_def=$(BUILD)/$(1)/final/final.def -rd design=$(1) -rd out_gds=$$@)
+endef
+$(foreach level,$(LEVELS),$(eval $(call final_rules,$(level))))
+
+# Hand-off views of the routed partition: abstract, timing views of each
+# corner, each written in a session of its own so that no corner's delays
+# leak into another's, and copies of the netlist, parasitics and constraints
+QUAD_FINAL = $(BUILD)/rlu_quad/final/final
+QUAD_VIEWS = $(BUILD)/rlu_quad/views
+QUAD_CORNERS = slow typ fast
+rlu_quad_slow_LIBS = $(rlu_quad_LIBS)
+rlu_quad_typ_LIBS = $(rlu_quad_TYP_LIBS)
+rlu_quad_fast_LIBS = $(rlu_quad_FAST_LIBS)
+.PHONY: quad-views
+quad-views: $(QUAD_VIEWS)/rlu_quad.lef $(foreach corner,$(QUAD_CORNERS),$(QUAD_VIEWS)/rlu_quad_$(corner).lib) \
+  $(QUAD_VIEWS)/rlu_quad.v $(QUAD_VIEWS)/rlu_quad.spef $(patsubst flow/sdc/%,$(QUAD_VIEWS)/%,$(rlu_quad_SDCS))
+
+$(QUAD_VIEWS)/rlu_quad.stamp: $(QUAD_FINAL).odb FORCE
 	$(call stamp,flow/scripts/abstract.tcl flow/scripts/common.tcl)
 
-$(BUILD)/rlu_quad/views/rlu_quad.lef: $(BUILD)/rlu_quad/views/rlu_quad.stamp
+$(QUAD_VIEWS)/rlu_quad.lef: $(QUAD_VIEWS)/rlu_quad.stamp
 	@echo "== rlu_quad abstract"
-	$(call logged,$(BUILD)/rlu_quad/logs/abstract.log,$(rlu_quad_ENV) IN_DB=$(BUILD)/rlu_quad/dplace.odb OUT_LEF=$@ \
+	$(call logged,$(BUILD)/rlu_quad/logs/abstract.log,$(rlu_quad_ENV) IN_DB=$(QUAD_FINAL).odb OUT_LEF=$@ \
 	  $(PNR_RUN) flow/scripts/abstract.tcl)
 
-# Slow-corner timing view of the placed partition for the top's layout
-$(BUILD)/rlu_quad/views/rlu_quad_slow.stamp: $(BUILD)/rlu_quad/dplace.odb FORCE
-	$(call stamp,flow/scripts/views.tcl flow/scripts/common.tcl $(rlu_quad_SDCS))
+define view_rules
+$(QUAD_VIEWS)/rlu_quad_$(1).stamp: $(QUAD_FINAL).odb FORCE
+	$$(call stamp,flow/scripts/views.tcl flow/scripts/common.tcl $(rlu_quad_SDCS),$(rlu_quad_$(1)_LIBS))
 
-$(BUILD)/rlu_quad/views/rlu_quad_slow.lib: $(BUILD)/rlu_quad/views/rlu_quad_slow.stamp
-	@echo "== rlu_quad timing view, slow corner"
-	$(call logged,$(BUILD)/rlu_quad/logs/views.log,$(rlu_quad_ENV) IN_DB=$(BUILD)/rlu_quad/dplace.odb OUT_LIB=$@ \
-	  $(PNR_RUN) flow/scripts/views.tcl)
+$(QUAD_VIEWS)/rlu_quad_$(1).lib: $(QUAD_VIEWS)/rlu_quad_$(1).stamp
+	@echo "== rlu_quad timing view, $(1) corner"
+	$$(call logged,$(BUILD)/rlu_quad/logs/views.$(1).log,$(rlu_quad_ENV) LIB_FILES="$(rlu_quad_$(1)_LIBS)" \
+	  IN_DB=$(QUAD_FINAL).odb SPEF_FILE=$(QUAD_FINAL).spef OUT_LIB=$$@ $(PNR_RUN) flow/scripts/views.tcl)
+endef
+$(foreach corner,$(QUAD_CORNERS),$(eval $(call view_rules,$(corner))))
+
+$(QUAD_VIEWS)/rlu_quad.v: $(QUAD_FINAL).odb
+	@mkdir -p $(@D)
+	@cp $(QUAD_FINAL).v $@
+
+$(QUAD_VIEWS)/rlu_quad.spef: $(QUAD_FINAL).odb
+	@mkdir -p $(@D)
+	@cp $(QUAD_FINAL).spef $@
+
+$(QUAD_VIEWS)/%.sdc: flow/sdc/%.sdc
+	@mkdir -p $(@D)
+	@cp $< $@
+
+# Everything that the sign-off of both levels reads
+.PHONY: signoff-inputs
+signoff-inputs: quad-views $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/synth.v $(BUILD)/$(level)/final/final.gds)
 
 # Continuous integration
 # The partition through global placement and stitching, held to its
@@ -244,3 +300,143 @@ inflight-rates:
 	  tail -1 $$dir/workload.log | grep -q "^BENCH PASS" || { echo "INFLIGHT $$value: workload failed"; exit 1; }; \
 	  echo "INFLIGHT $$value: $$(grep -h '^FIGURE lookup_rate' $$dir/workload.log)"; \
 	done
+
+# ---------------------------------------------------------------------------
+# Verification checks: scan shift through every chain, and unknown outputs
+# after reset, each with a target that plants a fault and expects a failure
+# ---------------------------------------------------------------------------
+
+CHECKS = $(BUILD)/checks
+.PHONY: checks check-scan check-scan-fault check-xprop check-xprop-fault
+checks: check-scan check-scan-fault check-xprop check-xprop-fault
+
+# Simulator run line of each bench, which takes the place of the testbench's top
+SCAN_SIM = $(SIM_RUN:rlu_tb=scan_shift_tb)
+XPROP_SIM = $(SIM_RUN:rlu_tb=xprop_tb)
+
+# Scan shift
+# Netlists of the routed levels by default; SCAN_STAGE=dplace takes the
+# placed and stitched ones instead
+SCAN_STAGE = final
+SCAN_DIR = $(CHECKS)/scan/$(SCAN_STAGE)
+SCAN_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(foreach model,$(TABLE_SRAM) $(STAMP_SRAM) $(LINK_SRAM) RM_IHPSG13_1P_core_behavioral_bm_bist \
+  RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(KIT)/sg13g2_sram/verilog/$(model).v)
+SCAN_HIGH = rst_n axi_rst_n scan_en test_mode
+SCAN_CLOCKS_rlu_quad = clk
+SCAN_CLOCKS_rlu_top = clk axi_clk
+SCAN_NETLISTS_rlu_quad = $(SCAN_DIR)/rlu_quad.v
+SCAN_NETLISTS_rlu_top = $(SCAN_DIR)/rlu_top.v $(SCAN_DIR)/rlu_quad.v
+
+define scan_netlist_rules
+$(SCAN_DIR)/$(1).v: $(if $(filter final,$(SCAN_STAGE)),$(BUILD)/$(1)/final/final.odb,$(BUILD)/$(1)/$(SCAN_STAGE).odb) \
+  flow/scripts/netlist.tcl
+	@echo "== $(1) netlist, $(SCAN_STAGE)"
+	$$(call logged,$(SCAN_DIR)/$(1).netlist.log,$$($(1)_ENV) IN_DB=$$< OUT_NETLIST=$$@ $(PNR_RUN) flow/scripts/netlist.tcl)
+endef
+$(foreach level,$(LEVELS),$(eval $(call scan_netlist_rules,$(level))))
+
+# Trace the chains of a level in its netlists, then shift a pattern through
+# them on the kit's cell models, given the level, its netlists and a folder
+define scan_check
+	@mkdir -p $(3)
+	@echo "== $(1) scan chains in $(2)"
+	@python3 checks/scan_chains.py --top $(1) --liberty $(SC_LIB) --netlist $(2) --report $(3)/chains.txt \
+	  --include $(3)/scan_chains.svh --instance $(3)/scan_dut.svh --clock $(SCAN_CLOCKS_$(1)) --high $(SCAN_HIGH)
+	@printf '%s\n' +incdir+$(3) $(SCAN_MODELS) $(2) checks/scan_shift_tb.sv > $(3)/files.f
+	@echo "== $(1) scan shift simulation, log in $(3)/sim.log"
+	@$(SCAN_SIM) -f $(3)/files.f > $(3)/sim.log 2>&1; status=$$?; \
+	  grep -E "^(scan shift|chain|SCAN)" $(3)/sim.log; grep -m 5 "^ERROR" $(3)/sim.log; \
+	  test $$status -eq 0 && tail -1 $(3)/sim.log | grep -q "^SCAN PASS"
+endef
+
+check-scan: $(SCAN_NETLISTS_rlu_top) checks/scan_chains.py checks/scan_shift_tb.sv
+	$(call scan_check,rlu_quad,$(SCAN_NETLISTS_rlu_quad),$(SCAN_DIR)/rlu_quad)
+	$(call scan_check,rlu_top,$(SCAN_NETLISTS_rlu_top),$(SCAN_DIR)/rlu_top)
+
+# Show the check failing on a partition whose first clock gate has its test
+# enable tied low, which the trace alone would pass
+SCAN_FAULT = $(CHECKS)/scan/fault
+check-scan-fault: $(SCAN_NETLISTS_rlu_quad) checks/scan_chains.py checks/scan_shift_tb.sv
+	@mkdir -p $(SCAN_FAULT)
+	@awk '/^ *sg13g2_slgcp_1 / && !done { gate = $$2 } \
+	  gate != "" && /\.SCE\(/ { sub(/\.SCE\([^)]*\)/, ".SCE(1\047b0)"); print "test enable tied low at " gate > "/dev/stderr"; \
+	  gate = ""; done = 1 } \
+	  { print }' $(SCAN_DIR)/rlu_quad.v > $(SCAN_FAULT)/rlu_quad.v
+	@! cmp -s $(SCAN_DIR)/rlu_quad.v $(SCAN_FAULT)/rlu_quad.v || { echo "no clock gate found to break"; exit 1; }
+	@if $(MAKE) --no-print-directory scan-fault-run; then echo "the scan check passed a broken clock gate"; exit 1; fi
+	@tail -1 $(SCAN_FAULT)/rlu_quad/sim.log | grep -q "^SCAN FAIL"
+	@echo "the scan check failed on the broken clock gate, as it must"
+
+.PHONY: scan-fault-run
+scan-fault-run:
+	$(call scan_check,rlu_quad,$(SCAN_FAULT)/rlu_quad.v,$(SCAN_FAULT)/rlu_quad)
+
+# Unknown outputs
+# Run the top's RTL four-state from power-up through idle and traffic, given
+# the RTL files and a folder
+XPROP_FILES = $(foreach model,$(TABLE_SRAM) $(STAMP_SRAM) $(LINK_SRAM) RM_IHPSG13_1P_core_behavioral_bm_bist \
+  RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(KIT)/sg13g2_sram/verilog/$(model).v) tb/cells/sg13g2_slgcp_1.v
+
+define xprop_check
+	@mkdir -p $(2)
+	@printf '%s\n' +define+FUNCTIONAL +incdir+tb $(XPROP_FILES) $(1) checks/xprop_tb.sv > $(2)/files.f
+	@echo "== rlu_top unknown outputs after reset, log in $(2)/sim.log"
+	@$(XPROP_SIM) -f $(2)/files.f > $(2)/sim.log 2>&1; status=$$?; \
+	  grep -E "^(xprop|XPROP)" $(2)/sim.log; grep -m 5 "^ERROR" $(2)/sim.log; \
+	  test $$status -eq 0 && tail -1 $(2)/sim.log | grep -q "^XPROP PASS"
+endef
+
+check-xprop: $(rlu_top_RTL) checks/xprop_tb.sv tb/rlu_tb_ports.svh
+	$(call xprop_check,$(rlu_top_RTL),$(CHECKS)/xprop)
+
+# Show the check failing on a copy of the AXI4-Lite slave whose BVALID
+# register has lost its reset
+XPROP_FAULT = $(CHECKS)/xprop-fault
+check-xprop-fault: $(rlu_top_RTL) checks/xprop_tb.sv
+	@mkdir -p $(XPROP_FAULT)
+	@sed '/if (!axi_reset_n) begin/,/end else begin/{/s_axi_bvalid <= 1.b0;/d}' rtl/top/rlu_axi_slave.v \
+	  > $(XPROP_FAULT)/rlu_axi_slave.v
+	@! cmp -s rtl/top/rlu_axi_slave.v $(XPROP_FAULT)/rlu_axi_slave.v || { echo "no reset of s_axi_bvalid found"; exit 1; }
+	@if $(MAKE) --no-print-directory xprop-fault-run; then echo "the unknown-output check passed a lost reset"; exit 1; fi
+	@grep -q "s_axi_bvalid is x" $(XPROP_FAULT)/sim.log
+	@echo "the unknown-output check failed on the lost reset, as it must"
+
+.PHONY: xprop-fault-run
+xprop-fault-run:
+	$(call xprop_check,$(filter-out rtl/top/rlu_axi_slave.v,$(rlu_top_RTL)) $(XPROP_FAULT)/rlu_axi_slave.v,$(XPROP_FAULT))
+
+# Flat timing of both levels with extracted parasitics, in each mode at the
+# slow and the fast corner, one session each
+FLAT_SRAMS = $(TABLE_SRAM) $(LINK_SRAM) $(STAMP_SRAM)
+FLAT_LIBS_slow = $(SC_LIB) $(foreach macro,$(FLAT_SRAMS),$(call SRAM_LIB,$(macro)))
+FLAT_LIBS_fast = $(SC_FAST_LIB) $(foreach macro,$(FLAT_SRAMS),$(call SRAM_FAST_LIB,$(macro)))
+FLAT_RUNS = func.slow func.fast shift.slow shift.fast
+.PHONY: flat-timing
+flat-timing: $(foreach run,$(FLAT_RUNS),$(BUILD)/flat/$(run).rpt)
+	@grep -h "^PASS\|^FAIL" $(BUILD)/flat/*.log
+
+$(BUILD)/flat/%.rpt: $(BUILD)/rlu_top/final/final.v $(BUILD)/rlu_quad/final/final.v flow/scripts/flat_timing.tcl
+	@mkdir -p $(@D)
+	@echo "== flat timing, $(basename $*) mode, $(subst .,,$(suffix $*)) corner"
+	$(call logged,$(BUILD)/flat/$*.log,MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) \
+	  LIB_FILES="$(FLAT_LIBS_$(subst .,,$(suffix $*)))" \
+	  QUAD_NETLIST=$(BUILD)/rlu_quad/final/final.v QUAD_SPEF=$(BUILD)/rlu_quad/final/final.spef \
+	  TOP_NETLIST=$(BUILD)/rlu_top/final/final.v TOP_SPEF=$(BUILD)/rlu_top/final/final.spef \
+	  SDC_FILE=flow/sdc/rlu_top.$(basename $*).sdc OUT_REPORT=$@ $(PNR_RUN) flow/scripts/flat_timing.tcl)
+
+# Show the flat timing failing on partition parasitics that lack the first
+# net's section
+.PHONY: flat-timing-fault
+flat-timing-fault: $(BUILD)/rlu_top/final/final.v $(BUILD)/rlu_quad/final/final.v flow/scripts/flat_timing.tcl
+	@mkdir -p $(BUILD)/flat-fault
+	@echo "== flat timing with one net's parasitics cut from the partition"
+	@awk '/^\*D_NET/ && !cut {skip = 1} !skip {print} skip && /^\*END/ {skip = 0; cut = 1}' \
+	  $(BUILD)/rlu_quad/final/final.spef > $(BUILD)/flat-fault/rlu_quad.spef
+	@! MODE=func CORNER=slow LIB_FILES="$(FLAT_LIBS_slow)" \
+	  QUAD_NETLIST=$(BUILD)/rlu_quad/final/final.v QUAD_SPEF=$(BUILD)/flat-fault/rlu_quad.spef \
+	  TOP_NETLIST=$(BUILD)/rlu_top/final/final.v TOP_SPEF=$(BUILD)/rlu_top/final/final.spef \
+	  SDC_FILE=flow/sdc/rlu_top.func.sdc OUT_REPORT=$(BUILD)/flat-fault/func.slow.rpt \
+	  $(PNR_RUN) flow/scripts/flat_timing.tcl > $(BUILD)/flat-fault/func.slow.log 2>&1
+	@grep "^FAIL flat timing" $(BUILD)/flat-fault/func.slow.log
+	@echo "the flat timing failed on the cut parasitics, as it must"

@@ -20,3 +20,17 @@ SRAM_LIB = $(KIT)/sg13g2_sram/lib/$(1)_slow_1p08V_125C.lib
 LINK_SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
 STAMP_SRAM = RM_IHPSG13_1P_512x16_c2_bm_bist
 TABLE_SRAM = RM_IHPSG13_1P_256x16_c2_bm_bist
+
+# Kit, fast and typical corners
+SC_FAST_LIB = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SC_TYP_LIB = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_FAST_LIB = $(KIT)/sg13g2_sram/lib/$(1)_fast_1p32V_m55C.lib
+SRAM_TYP_LIB = $(KIT)/sg13g2_sram/lib/$(1)_typ_1p20V_25C.lib
+
+# Layout of the kit's cells and SRAMs, and the layer map of the GDS merge
+SC_GDS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS = $(KIT)/sg13g2_sram/gds/$(1).gds
+LAYER_TECH = $(PLATFORM_DIR)/sg13g2.lyt
+
+# Threads of detailed routing, which peaks under 1 GB at the top
+ROUTE_THREADS = 8

@@ -1,5 +1,5 @@
 # Route lookup top level with the four hardened partitions
-include = "signoff/rlu_top.limits.toml"
+include = ["signoff/rlu_top.limits.toml", "signoff/rlu_top.sources.toml"]
 design = "designs/rlu_top.json"
 
 # axi_clk is clk divided by two outside, with coincident rising edges, and
@@ -126,3 +126,9 @@ scheme = "other"
 from = ["rst_n", "axi_rst_n"]
 modes = ["shift"]
 reason = "in test mode the synchronizers are bypassed, so that the tester drives the resets of the flops directly"
+
+# Response codes are OKAY (0) and SLVERR (2) only
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers with OKAY or SLVERR alone, both of which have bit 0 low; AXI4-Lite has no EXOKAY and the design decodes no address as DECERR"

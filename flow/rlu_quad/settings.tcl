@@ -47,3 +47,35 @@ set reset_ports {}
 
 # Placement
 set place_density 0.62
+
+# Clock tree
+# The kit's fanout limit of 8 binds the tree too, and a leaf cluster spans
+# at most 100 um, so that none reaches round an SRAM. Buffers on the way
+# from the clock pin stand up to 800 um apart: at 160 um the tree took 17
+# levels and 2.5 ns, at 800 um 7 levels and 1.4 ns, which the top's tree
+# then has to match
+set clock_cluster_size 8
+set clock_cluster_diameter 100
+set clock_buffer_distance 800
+set clock_max_skew 0.15
+set clock_ndr half
+
+# Timing repair
+# Repairs keep 0.05 ns of hold slack at every end and 0.1 ns at the SRAMs,
+# whose hold times are long: their clock pins take the constraints' hold
+# uncertainty of 0.05 ns and 0.05 ns more while the repairs run
+set setup_margin 0.1
+set hold_margin 0.05
+set sram_hold_uncertainty 0.1
+
+# The header ports keep 0.3 ns more hold slack than their budget, because
+# the top's strip west of the partitions has no room for delay cells
+set port_hold_margin {hdr_* 0.3}
+
+# Global routing
+# Metal2 and Metal3 keep half their tracks or a little less back for the
+# pins and the detailed router's detours; the flat-block values of 0.65 and
+# 0.5 left single routing cells over capacity in the dense logic
+set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+set antenna_margin 30
+set repair_rounds 3

@@ -63,3 +63,33 @@ set reset_ports {rst_n axi_rst_n}
 
 # Placement
 set place_density 0.55
+
+# Clock tree
+# The trunk runs up the spine from the south edge with buffers up to
+# 800 um apart, and the partitions' clock pins count with the insertion
+# delay that their timing views give. A leaf cluster spans at most 100 um,
+# so that none reaches round an SRAM of the lookup cluster, and the tree's
+# nets keep the normal spacing, which the crowded spine can't spare
+set clock_cluster_size 8
+set clock_cluster_diameter 100
+set clock_buffer_distance 800
+set clock_max_skew 0.15
+set clock_ndr none
+
+# Timing repair
+# Repairs keep 0.05 ns of hold slack at every end and 0.1 ns at the SRAMs,
+# whose hold times are long: their clock pins take the constraints' hold
+# uncertainty of 0.05 ns and 0.05 ns more while the repairs run
+set setup_margin 0.1
+set hold_margin 0.05
+set sram_hold_uncertainty 0.1
+set port_hold_margin {}
+
+# Global routing
+# No layer keeps tracks back: the lookup cluster walls the spine off at
+# mid-height but for the read bus corridor and the gaps between its SRAMs,
+# and the strip west of the partitions holds every header port's cells, so
+# every track counts there
+set layer_adjustments {Metal2 0 Metal3 0 Metal4 0 Metal5 0}
+set antenna_margin 30
+set repair_rounds 3

@@ -11,6 +11,26 @@ set row_height 3.78
 # Clock gate with test enable
 set clock_gate sg13g2_slgcp_1
 
+# Clock tree and port buffers
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set port_buffer sg13g2_buf_2
+
+# Delay buffers that bring an earlier clock's tree to the latest one's
+set clock_delay_cell sg13g2_buf_4
+set clock_balance_tolerance 0.05
+
+# Share of each slew and load limit that repairs keep in hand, in percent:
+# the sign-off's slow corner takes the extracted capacitance 12% higher,
+# and its slews at the ends of long wires came out 40% above the flow's
+set slew_margin 40
+set cap_margin 15
+
+# Antenna diode and filler cells
+# No decap cells fill the rows, because they break rule M1.b beside some
+# cells
+set antenna_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
 # Scan twins of the plain flops that synthesis uses
 set scan_swap {
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1
@@ -27,9 +47,149 @@ proc load_checkpoint {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
+# Read both corners' libraries and the checkpoint of the stage before
+proc load_corners {} {
+  define_corners slow fast
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+  read_db $::env(IN_DB)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
+
+# Read the constraints behind the built tree, once the wires are estimated
+# or extracted: the port budgets then count from the mean clock arrival of
+# the registers, which the constraints find only with the flag set
+proc read_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
+# Extra hold margins while hold is repaired: the SRAMs' clock pins take
+# more hold uncertainty for their long hold times, and the ports named in
+# port_hold_margin a tighter minimum delay, so that the delay cells of their
+# paths go on this side of the port. Turning them off reads the
+# constraints again
+proc hold_margins {on} {
+  set srams [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+  set pins [get_pins -quiet -of_objects $srams -filter "name =~ *CLK"]
+  if {!$on} {
+    if {[llength $pins]} {
+      unset_clock_uncertainty -hold $pins
+    }
+    read_constraints
+    return
+  }
+  if {[llength $pins]} {
+    set_clock_uncertainty -hold $::sram_hold_uncertainty $pins
+  }
+  foreach {pattern margin} $::port_hold_margin {
+    set outside [at_mean_arrival [get_name [lindex [all_clocks] 0]]]
+    set inputs [get_ports -quiet $pattern -filter "direction == input"]
+    set outputs [get_ports -quiet $pattern -filter "direction == output"]
+    if {[llength $inputs]} {
+      set_input_delay {*}$outside -min [expr {-$margin}] $inputs
+    }
+    if {[llength $outputs]} {
+      set_output_delay {*}$outside -min [expr {-$margin}] $outputs
+    }
+  }
+}
+
 # Write the checkpoint of this stage
 proc save_checkpoint {} {
   write_db $::env(OUT_DB)
+}
+
+# Clock latency at each register of a clock, midway between early and
+# late; macros and clock gates are no registers here
+proc register_latencies {name corner} {
+  set latencies {}
+  foreach pin [all_registers -clock $name -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro] || [get_property $cell ref_name] eq $::clock_gate} continue
+    with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+    if {[regexp "\\($name \\^\\) r (\[0-9.-\]+):(\[0-9.-\]+)" $text -> early late]} {
+      lappend latencies [expr {($early + $late) / 2}]
+    }
+  }
+  return $latencies
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+# Latency and skew of each clock at its registers
+proc clock_figures {} {
+  set lines {}
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    foreach corner {slow fast} {
+      set latencies [register_latencies $name $corner]
+      if {![llength $latencies]} continue
+      set low [tcl::mathfunc::min {*}$latencies]
+      set high [tcl::mathfunc::max {*}$latencies]
+      lappend lines [format "clock_%s_latency_%s %.3f %.3f %.3f" $name $corner $low [mean $latencies] $high]
+      lappend lines [format "clock_%s_skew_%s %.3f" $name $corner [expr {$high - $low}]]
+    }
+  }
+  return $lines
+}
+
+# Write the figures of a stage to its report, with the stage's own lines
+proc report_stage {stage {lines {}}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set fillers 0
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getName] in $::fill_cells} {
+      incr fillers
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+      incr cells
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set figures {}
+  foreach corner [expr {[llength [all_clocks]] ? {slow fast} : {}}] {
+    lappend figures [format "setup_wns_%s %.3f" $corner [sta::worst_slack -max -corner $corner]]
+    lappend figures [format "setup_tns_%s %.3f" $corner [sta::total_negative_slack -max -corner $corner]]
+    lappend figures [format "hold_wns_%s %.3f" $corner [sta::worst_slack -min -corner $corner]]
+    lappend figures [format "hold_tns_%s %.3f" $corner [sta::total_negative_slack -min -corner $corner]]
+  }
+  if {[llength [all_clocks]] && [info exists ::clock_tree_built]} {
+    set figures [concat $figures [clock_figures]]
+  }
+  lappend figures "cells $cells" "fillers $fillers" [format "cell_area_um2 %.0f" $cell_area] \
+    [format "macro_area_um2 %.0f" $macro_area] [format "utilization %.3f" [expr {($cell_area + $macro_area) / $core_area}]]
+  set out [open $::env(REPORTS_DIR)/$stage.rpt w]
+  puts $out [join [concat $figures $lines] \n]
+  close $out
+  puts [exec cat $::env(REPORTS_DIR)/$stage.rpt]
+
+  # Keep the worst paths beside the figures
+  if {![llength [all_clocks]]} {
+    return
+  }
+  report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout cap slew} -digits 3 > $::env(REPORTS_DIR)/$stage.setup.txt
+  foreach corner {slow fast} {
+    report_checks -path_delay min -corner $corner -group_path_count 5 -digits 3 > $::env(REPORTS_DIR)/$stage.hold_$corner.txt
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/$stage.drv.txt
 }
 
 # Place on the site and row grid of the core

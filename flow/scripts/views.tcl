@@ -1,17 +1,15 @@
-# Timing view of the placed partition
+# Timing view of the routed partition at one corner
 
 source flow/scripts/common.tcl
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(IN_DB)
+read_spef $::env(SPEF_FILE)
 
-# Read the constraints without the port drivers
+# Read the constraints without the port drivers, behind the built tree
 set timing_view 1
-read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal [join $signal_layers -]
-estimate_parasitics -placement
+read_constraints
 
 # Write the view of this corner
 file mkdir [file dirname $::env(OUT_LIB)]

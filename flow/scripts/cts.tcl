@@ -1,0 +1,76 @@
+# Clock tree
+
+source flow/scripts/common.tcl
+load_corners
+read_sdc $::env(SDC_FILE)
+set_routing_layers -signal [join $signal_layers -]
+estimate_parasitics -placement
+
+# Put a buffer at each port that meets logic directly, since the sign-off
+# asks for one at every port that switches, and keep it through the repairs
+set block [ord::get_db_block]
+set port_buffers 0
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  if {$net eq "NULL"} continue
+  set bare [lmap iterm [$net getITerms] {
+    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {set iterm} else continue
+  }]
+  if {![llength $bare]} continue
+  if {[get_property $port direction] eq "input"} {
+    set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port] \
+      -buffer_name port_buffer -net_name port_net]
+  } else {
+    set buffer [insert_buffer -buffer_cell $port_buffer -load_pins $port -buffer_name port_buffer -net_name port_net]
+  }
+  set_dont_touch $buffer
+  incr port_buffers
+}
+puts "added $port_buffers port buffers"
+
+# Build the tree from the clock pin
+clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers $clock_buffer_distance \
+  -max_skew $clock_max_skew -apply_ndr $clock_ndr
+report_cts -out_file $::env(REPORTS_DIR)/cts.tree.txt
+
+# Delay each earlier clock at its source, one buffer at a time, until its
+# registers meet the latest clock's mean latency, since the constraints
+# time all clocks as one synchronous family
+estimate_parasitics -placement
+read_constraints
+set means {}
+foreach clock [all_clocks] {
+  dict set means [get_name $clock] [mean [register_latencies [get_name $clock] slow]]
+}
+set target [tcl::mathfunc::max {*}[dict values $means]]
+dict for {name latency} $means {
+  set source [get_nets -of_objects [get_property [get_clocks $name] sources]]
+  set delays 0
+  while {$latency < $target - $clock_balance_tolerance && $delays < 100} {
+    set_dont_touch [insert_buffer -buffer_cell $clock_delay_cell -net $source \
+      -buffer_name ${name}_delay -net_name ${name}_delay_net]
+    estimate_parasitics -placement
+    set latency [mean [register_latencies $name slow]]
+    incr delays
+  }
+  puts [format "clock %s: %d delay buffers, mean latency %.3f ns against %.3f ns" $name $delays $latency $target]
+}
+
+# Repair slew and load, then setup and hold at both corners
+read_constraints
+repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+hold_margins 1
+repair_timing -hold -hold_margin $hold_margin
+hold_margins 0
+
+# Legalize
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_clock_skew > $::env(REPORTS_DIR)/cts.skew.txt
+report_clock_latency > $::env(REPORTS_DIR)/cts.latency.txt
+report_stage cts
+save_checkpoint

@@ -1,0 +1,87 @@
+# Flat timing of the top with the partitions' netlists and parasitics
+
+# Libraries of one corner
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+
+# Both levels' final netlists, linked flat
+read_verilog $::env(QUAD_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design rlu_top
+
+# Parasitics of the top, and of each partition instance by its path
+read_spef $::env(TOP_SPEF)
+set instances {u_quad0 u_quad1 u_quad2 u_quad3}
+foreach instance $instances {
+  read_spef -path $instance $::env(QUAD_SPEF)
+}
+
+# Constraints of the top with the built clock tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Count loaded nets left without parasitics; an output pin with no net or
+# with a net that nothing reads, such as an unused Q_N, needs none
+utl::teeStringBegin
+report_parasitic_annotation -report_unannotated
+set annotation [utl::teeStringEnd]
+set unannotated 0
+foreach line [split $annotation "\n"] {
+  if {![string match " *" $line]} continue
+  set pin [get_pins -quiet [string trim $line]]
+  set net [get_nets -quiet -of_objects $pin]
+  if {$pin eq "" || ($net ne "" && [llength [get_pins -quiet -of_objects $net]] > 1)} {
+    puts "no parasitics: [string trim $line]"
+    incr unannotated
+  }
+}
+
+# Worst slack of the paths that start and end at registers or macros of
+# either level. Port paths are reported too, but the budgets count from the
+# mean clock arrival of one level's own registers, which a flat session
+# does not reproduce, so each level's sign-off judges them
+proc worst_slack {args} {
+  utl::teeStringBegin
+  report_checks {*}$args -group_path_count 1 -format end -digits 3
+  set text [utl::teeStringEnd]
+  set worst 1e9
+  foreach line [split $text "\n"] {
+    if {[regexp {\s(-?\d+\.\d+)\s+\((MET|VIOLATED)\)} $line -> slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+set registers [all_registers -clock_pins]
+set setup [worst_slack -path_delay max -from $registers]
+set hold [worst_slack -path_delay min -from $registers]
+
+# Write the reports: worst paths, port paths, and the request loop of the
+# nearest and the farthest partition
+set report $::env(OUT_REPORT)
+report_checks -path_delay max -from $registers -group_path_count 10 -digits 3 > $report.setup
+report_checks -path_delay min -from $registers -group_path_count 10 -digits 3 > $report.hold
+report_checks -path_delay max -from [all_inputs] -group_path_count 5 -digits 3 > $report.ports
+report_checks -path_delay min -from [all_inputs] -group_path_count 5 -digits 3 >> $report.ports
+foreach instance {u_quad0 u_quad3} {
+  report_checks -path_delay max -through [get_pins $instance/lkq_valid] -digits 3 >> $report.request
+  report_checks -path_delay max -through [get_pins $instance/lkq_ready] -digits 3 >> $report.request
+}
+set out [open $report w]
+puts $out [format "mode %s corner %s" $::env(MODE) $::env(CORNER)]
+puts $out [format "setup_wns %.3f" $setup]
+puts $out [format "hold_wns %.3f" $hold]
+puts $out [format "setup_wns_with_ports %.3f" [worst_slack -path_delay max]]
+puts $out [format "hold_wns_with_ports %.3f" [worst_slack -path_delay min]]
+puts $out [format "unannotated_nets %d" $unannotated]
+close $out
+puts [exec cat $report]
+
+# Fail on a negative slack or on nets left without parasitics
+if {$setup < 0 || $hold < 0 || $unannotated > 0} {
+  puts "FAIL flat timing, $::env(MODE) mode, $::env(CORNER) corner: setup $setup ns, hold $hold ns, $unannotated nets without parasitics"
+  exit 1
+}
+puts "PASS flat timing, $::env(MODE) mode, $::env(CORNER) corner: setup $setup ns, hold $hold ns"
