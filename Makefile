@@ -184,7 +184,7 @@ ci: ci-function ci-checks ci-equivalence ci-early check-floorplan-rlu_quad check
 
 # Sign-off of the sources and the bench at both levels, each in its own
 # folder, since a run empties its folder
-CI_FUNCTION = lock,design,bench,mutants
+CI_FUNCTION = lock,design,bench,coverage,mutants
 .PHONY: ci-function ci-early
 ci-function:
 	@for level in $(LEVELS); do \
@@ -440,3 +440,24 @@ flat-timing-fault: $(BUILD)/rlu_top/final/final.v $(BUILD)/rlu_quad/final/final.
 	  $(PNR_RUN) flow/scripts/flat_timing.tcl > $(BUILD)/flat-fault/func.slow.log 2>&1
 	@grep "^FAIL flat timing" $(BUILD)/flat-fault/func.slow.log
 	@echo "the flat timing failed on the cut parasitics, as it must"
+
+# Placed cells of each level against the plan's estimate
+.PHONY: check-cells
+check-cells: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/final.gds)
+	@echo "== placed cells against the plan"
+	@python3 checks/cell_counts.py $(foreach level,$(LEVELS),$(level) $(BUILD)/$(level)/final/final.def)
+
+# Sign-off of every level from a clean checkout, partition first so that
+# the top's levels check finds its run, then the project's own checks. Each
+# check runs even when one before it fails, and the target fails if any did
+.PHONY: signoff
+signoff: all pictures
+	@status=0; \
+	for level in $(LEVELS); do \
+	  echo "== $$level sign-off"; \
+	  signoff run signoff/$$level.toml || status=1; \
+	done; \
+	for check in checks flat-timing flat-timing-fault check-floorplan check-floorplan-fault check-cells; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status

@@ -58,6 +58,35 @@ set registers [all_registers -clock_pins]
 set setup [worst_slack -path_delay max -from $registers]
 set hold [worst_slack -path_delay min -from $registers]
 
+# Clock arrival at the registers of each level, midway between the early
+# and the late arrival of the rising edge of clk
+set arrivals {}
+foreach pin [all_registers -clock_pins -rise_clock clk] {
+  utl::teeStringBegin
+  report_arrival -digits 4 $pin
+  set text [utl::teeStringEnd]
+  if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} continue
+  set level [expr {[regexp {^(u_quad[0-9])/} [get_full_name $pin] -> instance] ? $instance : "top"}]
+  dict lappend arrivals $level [expr {($early + $late) / 2.0}]
+}
+set means {}
+dict for {level times} $arrivals {
+  dict set means $level [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Insertion delay of each level, and the skew between the top's registers
+# and each partition's, held to the 300 ps that sign-off allows registers
+# on port paths around the mean
+set top_mean [dict get $means top]
+set level_skew 0.0
+dict for {level mean} $means {
+  set times [dict get $arrivals $level]
+  puts [format "clock clk at %s: %d registers, mean %.3f ns, %.3f to %.3f ns" $level [llength $times] $mean \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  set level_skew [expr {max($level_skew, abs($mean - $top_mean))}]
+}
+set level_skew_limit 0.3
+
 # Write the reports: worst paths, port paths, and the request loop of the
 # nearest and the farthest partition
 set report $::env(OUT_REPORT)
@@ -76,12 +105,16 @@ puts $out [format "hold_wns %.3f" $hold]
 puts $out [format "setup_wns_with_ports %.3f" [worst_slack -path_delay max]]
 puts $out [format "hold_wns_with_ports %.3f" [worst_slack -path_delay min]]
 puts $out [format "unannotated_nets %d" $unannotated]
+dict for {level mean} $means {
+  puts $out [format "clock_mean_%s %.3f" $level $mean]
+}
+puts $out [format "level_skew %.3f" $level_skew]
 close $out
 puts [exec cat $report]
 
 # Fail on a negative slack or on nets left without parasitics
-if {$setup < 0 || $hold < 0 || $unannotated > 0} {
-  puts "FAIL flat timing, $::env(MODE) mode, $::env(CORNER) corner: setup $setup ns, hold $hold ns, $unannotated nets without parasitics"
+if {$setup < 0 || $hold < 0 || $unannotated > 0 || $level_skew > $level_skew_limit} {
+  puts "FAIL flat timing, $::env(MODE) mode, $::env(CORNER) corner: setup $setup ns, hold $hold ns, $unannotated nets without parasitics, skew between levels $level_skew ns"
   exit 1
 }
-puts "PASS flat timing, $::env(MODE) mode, $::env(CORNER) corner: setup $setup ns, hold $hold ns"
+puts "PASS flat timing, $::env(MODE) mode, $::env(CORNER) corner: setup $setup ns, hold $hold ns, skew between levels $level_skew ns"
