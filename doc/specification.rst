@@ -725,9 +725,10 @@ after global placement of the synthesized netlist. The core is rounded to
 whole rows (3.78 um) and sites (0.48 um). At RTL freeze the outline is derived
 again in the same way from the synthesized cell area of the frozen RTL, with
 each flop counted at the area of its scan flop. The core area is that area
-plus the macro area, divided by 0.53, and the core keeps 2:1. Its width is the
-square root of twice the area. The top outline then follows from the
-arithmetic below.
+plus the macro area, divided by 0.53. The core's height is the square root
+of half that area, the die adds the margins to it and is made exactly 2:1,
+and the core's width is fitted inside the die (see RTL freeze). The top
+outline follows from the arithmetic below.
 
 The link SRAM and the timestamp SRAM lie along the north edge, placed R0 so
 that their pins face south into the logic. The timestamp SRAM takes the
@@ -738,8 +739,9 @@ and the aging scanner, which reads both, fills the notch between them. Each
 macro has a 12 um placement halo.
 
 Header capture is at the west end, and the lookup queue, the link scheduler
-and the dequeue, discard and register logic at the east end. Spare cells are
-placed around the scanner for the ECO.
+and the dequeue, discard and register logic at the east end. No spare cells
+are placed in the frozen layout. The ECO is to add its few cells beside the
+scanner by an incremental placement of the routed database.
 
 .. list-table::
    :header-rows: 1
@@ -1202,5 +1204,64 @@ below 2^14, the rewrite does not change whether a packet is expired.
 RTL freeze
 ----------
 
-The outlines are fixed at RTL freeze; this section gives them once it is
-declared.
+The RTL is frozen from the commit that records this section. Its last
+change kept timestamp error injection off sweep rewrites. From here on an
+RTL change needs a reason from a report, a review or a failing test, and its
+commit names that reason. The outlines below are fixed with the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Die area (um2)
+     - Core (um)
+     - Ratio
+   * - ``rlu_quad``
+     - 1360.80 x 680.40
+     - 925,888
+     - 1339.68 x 657.72
+     - 2:1
+   * - ``rlu_top``
+     - 2300.80 x 2876.00
+     - 6,617,101
+     - 2296.80 x 2865.24
+     - 1.25:1
+
+The partition's outline follows from its synthesized netlist at
+``INFLIGHT`` = 12, with each flop counted at the area of its scan flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Value
+   * - Standard cells, flops as scan flops
+     - 260,934 um2
+   * - Link and timestamp SRAMs
+     - 195,959 um2
+   * - Core area at 53% utilization
+     - 862,062 um2
+   * - Core height, the square root of half that area, rounded up to whole
+       rows of 3.78 um
+     - 657.72 um (174 rows)
+   * - Die height, with three rows (11.34 um) north and south
+     - 680.40 um
+   * - Die width, twice the height
+     - 1360.80 um
+   * - Core width, the die less about 10 um on each side, in whole pairs of
+       sites
+     - 1339.68 um
+
+The core is 881,134 um2, so the synthesized netlist fills 51.9% of it.
+Placement adds buffers, and the placed partition reads 53.5% (run 003), the
+starting utilization of the plan.
+
+The top's height is the partition column, four partitions of 680.40 um and
+three channels of 40 um, plus 17 um at each end for the corner pins, which
+is 2,875.6 um rounded up to 2,876 um. That is more than the plan's 2.84 mm,
+because the partition came out 10 um taller than its estimate. The width is
+the height divided by 1.25. The channels are placed in whole rows below
+their limit, at 37.80 um. The spine east of the column is 920 um wide, so
+the 20 um west strip and the 1,360.80 um column leave it close to the
+plan's 0.9 mm.
