@@ -1,0 +1,180 @@
+Youngberry-RLU verification
+===========================
+
+The design is verified by one self-checking testbench of ``rlu_top``
+(``tb/rlu_tb.sv``), written from *Youngberry-RLU interface* by an engineer
+who did not write the RTL, with the reference model ``model/rlu_model.sv``
+as its scoreboard. The bench sees only the top's ports. It tests the
+partitions where they stand, so the partition's sign-off uses the same bench
+with ``dut.u_quad0`` as its instance.
+
+Bench runs
+----------
+
+Every run ends by draining the design and accounting for each of the 512
+descriptors of each quad: each one must be free, in flight or queued
+exactly once, and ``FREE`` must read 512 after the drain unless a queue was
+stopped on purpose. Every cycle the bench also checks that ``rbus_out`` is
+``rbus_in`` three cycles late, and that the scan outputs are known.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+     - Review rows
+   * - ``+test=workload``
+     - Uniform 16-bit destination IDs on all four header ports at full rate,
+       an output scheduler that serves queues only from the status events,
+       done reports 16 to 64 cycles after each dequeue, and a table write
+       every 32 cycles. Prints ``FIGURE lookup_rate`` over an 8,000-cycle
+       window, checked against the ``LOOKUPS`` register. Gives the activity
+       for power.
+     - R2, R7
+   * - ``+test=queues``
+     - Empty dequeue, a one-entry queue with enqueue and dequeue 10 cycles
+       apart either way, back-to-back dequeues, dequeue against purge.
+     - R1, R2, S1
+   * - ``+test=deq_done``
+     - All 512 descriptors in use, done reports held for 2,000 cycles while
+       headers keep coming. No descriptor is handed out twice.
+     - S2
+   * - ``+test=core_reset``
+     - ``rst_n`` alone in mid-traffic and during AXI writes and reads
+       (SLVERR), half a write on each side of the reset, an access in the
+       first cycle after the reset.
+     - R3, S3
+   * - ``+test=axi_reset``
+     - ``axi_rst_n`` alone during a read and a write, no stale read after
+       it, an access in the first cycle after it.
+     - R3, S3
+   * - ``+test=aging``
+     - Purges by each priority's time-to-live and never early, an expired
+       head without a credit that is still dequeued, with the packet behind
+       it following.
+     - R8, S1
+   * - ``+test=sweep``
+     - With a tick per cycle, heads held past 2^15 ticks without credits,
+       the packet behind them purged once it is head, the largest
+       time-to-live.
+     - R4, R8, S4
+   * - ``+test=errors``
+     - Header parity, single and double link errors by injection, a stopped
+       queue beside running ones, timestamp parity, a stopped free list
+       recovered by a core reset.
+     - S5
+   * - ``+test=tables``
+     - Table writes and read-back, level-0 corruption of either copy looked
+       up on both lanes, ``TBL_ERR``, level-1 parity, SLVERR cases.
+     - R12
+   * - ``+test=random +seed=1`` and ``+seed=2``
+     - Mixed random traffic with back-pressure, credits switched on and off,
+       held done reports, table changes and random AXI ready signals.
+     -
+
+All eleven runs take about 8 s together in Verilator (sign-off's
+``rtl_simulation_s``). ``make sim`` runs them in the simulator, four-state.
+
+Results
+-------
+
+Figures from sign-off's function checks (see runs/):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``rlu_quad``
+     - ``rlu_top``
+   * - Lines covered
+     - 100% (699 of 699)
+     - 99.8% (1,027 of 1,029)
+   * - Branches covered
+     - 99.7% (309 of 310)
+     - 99.3% (451 of 454)
+   * - Mutants caught, all modules
+     - 28 of 30
+     - 29 of 30
+   * - Mutants caught, control logic
+     - 20 of 20
+     - 18 of 20
+   * - Lookup rate, workload
+     - 1.912
+     - 1.912
+
+The uncovered code is the test-mode bypass of the reset synchronizer (the
+scan shift check runs it on the netlist), the saturation of the corrected
+error count (65,536 errors), and the unreachable default of a state machine.
+
+These mutants survive, and no legal input shows them:
+
+* The link scheduler's check of a free-list pop against a pending write: a
+  descriptor cannot be on the free list while a write to it is pending.
+* Dequeue command registers without a reset: they differ only if a command
+  arrives as the core leaves reset, when the scheduler holds no credit.
+* The table-access gap counter's hold value: it delays a table access after
+  an idle time by up to 16 cycles, and the spacing of at least 32 cycles
+  still holds. The interface gives no latency for table accesses.
+* The scanner's stale-slot flag inverted, and its slot flag without reset: a
+  stale purge is still dropped because the head no longer matches the
+  checked descriptor, and the slot is dropped in the first cycle after reset
+  because every queue is empty then.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+     - Seen to fail by
+   * - ``make check-scan``
+     - Traces every chain of both levels' final netlists from ``scan_in``
+       to ``scan_out`` and shifts a marker and random bits through each in
+       the simulator, with the kit's cell models.
+     - ``make check-scan-fault``: a clock gate's test enable tied low.
+   * - ``make check-xprop``
+     - Runs the top's RTL four-state from power-up and checks that no
+       control output is unknown after reset.
+     - ``make check-xprop-fault``: the reset of ``s_axi_bvalid`` removed.
+   * - ``make flat-timing``
+     - Links both levels' final netlists with every partition's parasitics
+       and times both modes at the slow and the fast corner.
+     - ``make flat-timing-fault``: one net's parasitics cut.
+   * - ``make check-floorplan``
+     - Holds both placed levels to utilization, outline ratio, channel
+       widths, keep-outs, pin sides, macro orientation, signal layers and
+       scan chains.
+     - ``make check-floorplan-fault``: the link SRAM flipped.
+   * - ``make check-cells``
+     - Placed cells of each level against the plan's 14,000.
+     - It fails on the top as built (see runs/).
+
+Known weaknesses
+----------------
+
+These are known and not yet answered by a test:
+
+* An empty-queue answer is accepted unless a packet is certainly in the
+  queue, which the bench judges from later packets of the same queue or
+  from the header's age.
+* A lookup may match any table version between its header's acceptance and
+  its result, and the bench keeps 16 versions per entry. A stale entry is
+  caught only if its header was accepted after the write's response.
+* There is no general bound on how soon an expired head is purged. Liveness
+  is checked only where a directed test waits, about 1,000 cycles.
+* The 20-cycle bound on status events is checked continuously in one
+  direction only (a queue that the model holds empty).
+* The lane test of R12 needs at least one table error in eight pairs of
+  simultaneous lookups per corrupted copy. The interface does not promise
+  that two lookups are ever granted together.
+* Link error injection assumes that the next link write is the enqueue of
+  the next header of a quad that has been idle.
+* Data on a port is not checked while its valid is low, because the
+  interface leaves it free.
+* In a simulation in which the reset is low from time zero, registers
+  behind a closed clock gate see no reset edge, so the bench raises both
+  reset pins for three cycles before asserting them. In silicon the
+  asynchronous reset acts on its level. The top holds its gates open during
+  reset; the partition's gates are not.
