@@ -262,7 +262,14 @@ FORCE:
 
 # Layout pictures for the documents, drawn by OpenROAD from each placed DEF
 .PHONY: pictures
-pictures: doc/images/rlu_quad_placed.png doc/images/rlu_top_placed.png
+pictures: doc/images/rlu_quad_placed.png doc/images/rlu_top_placed.png doc/images/rlu_quad_routed.png \
+  doc/images/rlu_top_routed.png
+
+doc/images/%_routed.png: $(BUILD)/%/final/final.gds flow/scripts/picture.tcl
+	@mkdir -p $(@D)
+	@echo "== $* routed picture"
+	$(call logged,$(BUILD)/$*/logs/picture_routed.log,$($*_ENV) DEF_FILE=$(BUILD)/$*/final/final.def OUT_PNG=$@ \
+	  RESOLUTION=$(if $(filter rlu_top,$*),4,2) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/scripts/picture.tcl)
 
 doc/images/%_placed.png: $(BUILD)/%/dplace.odb flow/scripts/picture.tcl
 	@mkdir -p $(@D)

@@ -169,8 +169,8 @@ ports, in *Youngberry-RLU interface*.
      - Both reset synchronizers synchronize the assertion as well as the
        release, and the registers that feed the other reset domain are reset
        through their D inputs.
-     - ``+test=core_reset`` and ``+test=axi_reset``, and the clock-domain
-       crossing check in sign-off (pending)
+     - ``+test=core_reset`` and ``+test=axi_reset``, and sign-off's
+       crossings check at the top (runs 005)
    * - S4
      - Packets held behind an exempt head, or behind a purge waiting for
        discard credits, can wait longer than 2^15 ticks. Their 15-bit ages
@@ -189,3 +189,53 @@ ports, in *Youngberry-RLU interface*.
        the free list stops, its commands are answered with status 3 and it
        is recorded in ``QSTOP``. A core reset recovers its descriptors.
      - ``+test=errors``
+   * - F1
+     - The first placement stepped the partitions down by whole rows and
+       rounded the channel up, to 41.58 um against the 40 um limit, and the
+       floorplan check did not measure channels.
+     - moderate
+     - The step now rounds the channel down (37.80 um), and the floorplan
+       check holds channel widths and outline ratios.
+     - ``make check-floorplan`` (runs 002, 003)
+   * - F2
+     - Only the partition's core was 2:1, so its die was 1311.84 by 669.06 um
+       (1.96:1).
+     - minor
+     - The die is made exactly 2:1 and the core fitted inside it.
+     - ``make check-floorplan``
+   * - F3
+     - An armed timestamp injection could be used by a sweep rewrite of a
+       free or waiting descriptor, where the interface says it lands on the
+       next header, so that packet was later discarded for a reason that the
+       test did not expect.
+     - minor
+     - Only header capture's timestamp write takes the injection.
+     - ``+test=errors`` covers the injection; no run yet arms it across a
+       sweep (listed under the bench's weaknesses)
+   * - F4
+     - The bench required the scan outputs to be low, which holds for the
+       RTL but not for the layout, where each follows the last flop of its
+       chain. Every gate-level run failed.
+     - minor
+     - The bench requires only a known value.
+     - Sign-off's gate-level and power checks (run 005)
+   * - F5
+     - A port budget counts from the mean clock arrival at one level's own
+       registers. A flat session over both levels averages the partitions'
+       registers in too, so a flat run can show a port path failing that the
+       level's own sign-off passes (``rbus_in`` to station 1, -41 ps of hold
+       at the fast corner).
+     - minor
+     - The flat check judges paths between registers and macros of either
+       level, with the skew between the levels' clock arrivals held to
+       300 ps, and each level's sign-off judges its port paths.
+     - ``make flat-timing`` (run 005)
+   * - F6
+     - In simulation with the reset low from time zero, a register behind a
+       closed clock gate sees no reset edge and keeps a random value. In
+       silicon the asynchronous reset acts on its level.
+     - minor
+     - The top holds its clock gates open during reset. The bench raises
+       both reset pins before asserting them. The partition's gates are not
+       changed.
+     - Sign-off's gate-level runs from random starts (run 005)

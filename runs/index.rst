@@ -80,3 +80,23 @@ reached. Runs that decided something have a record of their own.
      - 0
      - 292,316
      - :doc:`004-partition-signoff`
+   * - 005
+     - rlu_quad
+     - sign-off (SIGNOFF PASS)
+     - +0.582
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 292,209
+     - :doc:`005-both-levels-signoff`
+   * - 005
+     - rlu_top
+     - sign-off (SIGNOFF PASS)
+     - +0.360
+     - 0
+     - +0.049
+     - 1 (global route)
+     - 0
+     - 172,600
+     - :doc:`005-both-levels-signoff`
