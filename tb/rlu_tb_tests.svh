@@ -3,7 +3,7 @@
   bit [15:0] unmapped_addresses[10] = '{16'h0014, 16'h0100, 16'h0ffc, 16'h1400, 16'h1ffc, 16'h3000, 16'h3ffc,
                                         16'h5000, 16'h8000, 16'hfffc};
 
-  // Register helpers that keep the model in step
+  // Register tasks that keep the model in step
   task automatic set_ttl(input int q, input int priority_level, input int value);
     reg_write(quad_address(q, REG_TTL + priority_level), value);
     quads[q].ttl[priority_level] = value & 14'h3fff;
