@@ -29,7 +29,7 @@ reached. Runs that decided something have a record of their own.
      - \-
      - \-
      - 215,274
-     - :doc:`001-inflight-size`
+     - ``001-inflight-size.rst``
    * - 002
      - rlu_quad
      - detailed placement
@@ -39,7 +39,7 @@ reached. Runs that decided something have a record of their own.
      - \-
      - \-
      - 260,515
-     - :doc:`002-first-placement`
+     - ``002-first-placement.rst``
    * - 002
      - rlu_top
      - detailed placement
@@ -49,7 +49,7 @@ reached. Runs that decided something have a record of their own.
      - \-
      - \-
      - 131,562
-     - :doc:`002-first-placement`
+     - ``002-first-placement.rst``
    * - 003
      - rlu_quad
      - detailed placement
@@ -59,7 +59,7 @@ reached. Runs that decided something have a record of their own.
      - \-
      - \-
      - 275,359
-     - :doc:`003-inflight-12-placement`
+     - ``003-inflight-12-placement.rst``
    * - 003
      - rlu_top
      - detailed placement
@@ -69,7 +69,7 @@ reached. Runs that decided something have a record of their own.
      - \-
      - \-
      - 165,121
-     - :doc:`003-inflight-12-placement`
+     - ``003-inflight-12-placement.rst``
    * - 004
      - rlu_quad
      - sign-off (SIGNOFF PASS)
@@ -79,7 +79,7 @@ reached. Runs that decided something have a record of their own.
      - 0
      - 0
      - 292,316
-     - :doc:`004-partition-signoff`
+     - ``004-partition-signoff.rst``
    * - 005
      - rlu_quad
      - sign-off (SIGNOFF PASS)
@@ -89,7 +89,7 @@ reached. Runs that decided something have a record of their own.
      - 0
      - 0
      - 292,209
-     - :doc:`005-both-levels-signoff`
+     - ``005-both-levels-signoff.rst``
    * - 005
      - rlu_top
      - sign-off (SIGNOFF PASS)
@@ -99,4 +99,14 @@ reached. Runs that decided something have a record of their own.
      - 1 (global route)
      - 0
      - 172,600
-     - :doc:`005-both-levels-signoff`
+     - ``005-both-levels-signoff.rst``
+   * - 006
+     - both
+     - make signoff, clean checkout (SIGNOFF PASS at both levels)
+     - +0.582 / +0.360
+     - 0
+     - +0.053 / +0.049
+     - 1 (top global route)
+     - 0
+     - as run 005
+     - ``006-clean-signoff.rst``
