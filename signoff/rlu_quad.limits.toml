@@ -21,3 +21,10 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# Outline fixed at RTL freeze: 1360.80 x 680.40 um, 2:1, sized for 53%
+# starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 925800
+max = 925900

@@ -83,3 +83,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_lookup_rate"
 min = 1.8
+
+# Outline fixed at RTL freeze: 2300.80 x 2876.00 um, 1.25:1, set by the
+# partition column with channels of at most 40 um
+[[goal]]
+figure = "die_area_um2"
+min = 6617000
+max = 6617200
