@@ -73,7 +73,11 @@ set free_east [expr {[lindex [macro_box $link] 1] - $macro_halo}]
 set east_groups [lrange $pin_groups 2 end]
 set position $margin_y
 foreach {edge patterns} [lrange $east_groups 0 end-2] {
-  set position [place_pin_group $edge Metal3 [pins_matching $patterns] $position $pin_pitch]
+  set pitch $pin_pitch
+  if {[dict exists $group_pitch $patterns]} {
+    set pitch [dict get $group_pitch $patterns]
+  }
+  set position [place_pin_group $edge Metal3 [pins_matching $patterns] $position $pitch]
   set position [expr {$position + $pin_group_gap}]
 }
 set last [pins_matching [lindex $east_groups end]]
