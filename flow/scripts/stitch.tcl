@@ -72,13 +72,33 @@ dict for {clock members} $flops {
     $scan_out disconnect
     $scan_out connect $previous
 
-    # Drop the tie cell that held scan_out low in the RTL
-    if {$tied ne "NULL" && ![llength [$tied getBTerms]]} {
-      set drivers [lmap iterm [$tied getITerms] {$iterm getInst}]
-      if {[llength $drivers] == 1 && [string match sg13g2_tie* [[[lindex $drivers 0] getMaster] getName]]} {
-        odb::dbInst_destroy [lindex $drivers 0]
-        odb::dbNet_destroy $tied
+    # Drop the cells that held scan_out low in the RTL, a tie cell and any
+    # buffers after it, back to a net that still has other loads. Left in
+    # place, the buffer would drive a net of the port's name with no load
+    while {$tied ne "NULL" && ![llength [$tied getBTerms]]} {
+      set drivers {}
+      set loads 0
+      foreach iterm [$tied getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} continue
+        if {[$iterm isOutputSignal]} {
+          lappend drivers [$iterm getInst]
+        } else {
+          incr loads
+        }
       }
+      if {$loads || [llength $drivers] != 1 || ![string match {sg13g2_tie*} [[[lindex $drivers 0] getMaster] getName]] &&
+          ![string match {sg13g2_buf_*} [[[lindex $drivers 0] getMaster] getName]]} {
+        break
+      }
+      set input "NULL"
+      foreach iterm [[lindex $drivers 0] getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL" && [$iterm isInputSignal]} {
+          set input [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy [lindex $drivers 0]
+      odb::dbNet_destroy $tied
+      set tied $input
     }
     puts $report [format "chain %d clock %s flops %d first %s last %s" $port $clock [llength $chain] \
       [[lindex $chain 0] getName] [[lindex $chain end] getName]]
