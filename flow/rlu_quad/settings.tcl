@@ -20,10 +20,11 @@ set outline_ratio 2.0
 set pin_pitch 0.84
 set pin_group_gap 6.0
 
-# The lookup group takes every fourth track. At 0.84 um the top's global
+# The lookup group takes every sixth track. At 0.84 um the top's global
 # route ran one track short beside these pins, where the partition's
-# obstruction leaves each routing cell at its edge three free tracks
-set group_pitch {{lkq_* lkr_*} 1.68}
+# obstruction leaves each routing cell at its edge two to four free tracks,
+# and at 1.68 um a cell of 7.2 um still held five pins
+set group_pitch {{lkq_* lkr_*} 2.52}
 set pin_groups {
   west {hdr_in_valid hdr_in_data* hdr_in_ready hdr_out_valid hdr_out_data* hdr_out_ready}
   east {lkq_* lkr_*}

@@ -14,7 +14,9 @@ if {[file exists flow/$::env(DESIGN_NAME)/groute.tcl]} {
   source flow/$::env(DESIGN_NAME)/groute.tcl
 }
 
-# Route the clock and signal nets
+# Route the clock and signal nets. The router writes a congestion report
+# only where it finds congestion, so drop the report of an earlier run
+file delete -force $::env(REPORTS_DIR)/groute.congestion.rpt
 utl::teeStringBegin
 global_route -congestion_report_file $::env(REPORTS_DIR)/groute.congestion.rpt -verbose
 estimate_parasitics -global_routing
