@@ -448,11 +448,12 @@ flat-timing-fault: $(BUILD)/rlu_top/final/final.v $(BUILD)/rlu_quad/final/final.
 	@grep "^FAIL flat timing" $(BUILD)/flat-fault/func.slow.log
 	@echo "the flat timing failed on the cut parasitics, as it must"
 
-# Placed cells of each level against the plan's estimate
+# Placed and synthesized cells of each level against the plan
 .PHONY: check-cells
 check-cells: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/final.gds)
 	@echo "== placed cells against the plan"
-	@python3 checks/cell_counts.py $(foreach level,$(LEVELS),$(level) $(BUILD)/$(level)/final/final.def)
+	@python3 checks/cell_counts.py $(foreach level,$(LEVELS),$(level) $(BUILD)/$(level)/final/final.def \
+	  $(BUILD)/$(level)/synth/synth.v)
 
 # Sign-off of every level from a clean checkout, partition first so that
 # the top's levels check finds its run, then the project's own checks. Each

@@ -1,31 +1,67 @@
 #!/usr/bin/env python3
-"""Placed cells of each level against the plan's estimate."""
+"""Placed cells of each level against the plan"""
 
-import re
 import sys
 
-# The plan estimates about 14,000 cells for the partition and as many of the
-# top's own; "about" is taken as within 25%
-ESTIMATE = 14000
-TOLERANCE = 0.25
+# Keep the import from leaving a bytecode folder in the sources
+sys.dont_write_bytecode = True
+from cell_units import Failure, kind_of_master, read_def, read_netlist
 
-def placed_cells(def_path):
-    text = open(def_path).read()
-    section = text.split("\nCOMPONENTS")[1].split("END COMPONENTS")[0]
-    cells = 0
-    for master in re.findall(r"^\s*- \S+ (\S+)", section, re.MULTILINE):
-        # Leave out fill, the SRAMs and the hardened partitions
-        if master.startswith("sg13g2_fill") or master.startswith("RM_IHPSG13") or master == "rlu_quad":
-            continue
-        cells += 1
-    return cells
+# Planned placed cells of each level, fill, SRAMs and partitions left out
+PLAN = {"rlu_quad": 13200, "rlu_top": 9700}
 
-failures = 0
-for level, def_path in zip(sys.argv[1::2], sys.argv[2::2]):
-    print(f"reading {def_path}")
-    cells = placed_cells(def_path)
-    low, high = ESTIMATE * (1 - TOLERANCE), ESTIMATE * (1 + TOLERANCE)
+# Synthesized cells of each level. Synthesis repeats exactly for the same
+# RTL, so a narrow band holds the logic itself, which the placed band is too
+# wide to see: cutting one unit's flops alone can stay inside it
+PLAN_SYNTHESIZED = {"rlu_quad": 9868, "rlu_top": 3018}
+BAND_SYNTHESIZED = 0.02
+
+# Clock tree, repair, hold and port buffers are over a quarter of the
+# partition's placed cells and over half of the top's, and they move with
+# placement and parasitics. Three builds of one partition netlist with its
+# lookup pins at different pitches placed 13,152 to 13,536 cells. A band of
+# 10% takes such moves
+BAND = 0.10
+
+
+def placed_cells(def_path, level):
+    design, components = read_def(def_path)
+    if design != level:
+        raise Failure(f"{def_path} holds {design}, not {level}")
+    return sum(1 for name, master in components if kind_of_master(master) not in ("fill", "sram", "partition"))
+
+
+def synthesized_cells(netlist_path, level):
+    cells, _ = read_netlist(netlist_path, level)
+    return sum(1 for master, _ in cells.values() if kind_of_master(master) not in ("sram", "partition"))
+
+
+def judge(level, what, cells, plan, band):
+    low, high = round(plan * (1 - band)), round(plan * (1 + band))
     verdict = "PASS" if low <= cells <= high else "FAIL"
-    failures += verdict == "FAIL"
-    print(f"{verdict} {level}: {cells} placed cells against about {ESTIMATE} ({low:.0f} to {high:.0f})")
-sys.exit(1 if failures else 0)
+    print(f"{verdict} {level}: {cells:,} {what} cells against the planned {plan:,} ({low:,} to {high:,})")
+    return verdict == "FAIL"
+
+
+def main(arguments):
+    if not arguments or len(arguments) % 3:
+        print("usage: cell_counts.py LEVEL DEF NETLIST [LEVEL DEF NETLIST ...]")
+        return 2
+    failures = 0
+    for level, def_path, netlist_path in zip(arguments[0::3], arguments[1::3], arguments[2::3]):
+        try:
+            if level not in PLAN:
+                raise Failure(f"the plan has no figure for {level}")
+            placed = placed_cells(def_path, level)
+            synthesized = synthesized_cells(netlist_path, level)
+        except (Failure, OSError) as error:
+            print(f"FAIL {level}: {error}")
+            failures += 1
+            continue
+        failures += judge(level, "placed", placed, PLAN[level], BAND)
+        failures += judge(level, "synthesized", synthesized, PLAN_SYNTHESIZED[level], BAND_SYNTHESIZED)
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

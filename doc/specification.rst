@@ -31,26 +31,29 @@ read bus.
    * - Level
      - Module
      - Instances
-     - Cells (estimate)
+     - Cells, placed (plan)
      - SRAMs
    * - Partition
      - ``rlu_quad``
      - ``u_quad0`` to ``u_quad3``
-     - 14,000 each
+     - 13,200 each
      - 2 each (link, timestamp)
    * - Top
      - ``rlu_top``
      - 1
-     - 14,000 of its own
+     - 9,700 of its own
      - 6 (two level-0 copies, four level-1 banks)
 
-The whole design is about 70,000 cells and 14 SRAMs as placed. The cell
-counts are estimates until the first synthesis.
+The whole design is planned at 62,500 cells and 14 SRAMs as placed. The
+requirements gave about 70,000 cells, 14,000 per partition and 14,000 of the
+top's own, as estimates until trial synthesis. The cell plan in the table
+replaces them with the counts of the layout (see Cell counts).
 
 The one sizing parameter is ``INFLIGHT``, the number of lookups that a
 partition can have outstanding. The plan's default is 8, and any value from 4
-to 12 is accepted. The RTL of ``rlu_quad`` sets it to 12, the value whose
-synthesized size comes nearest the planned 14,000 cells, and it is not
+to 12 is accepted. The RTL of ``rlu_quad`` sets it to 12, the top of that
+range, which brings the partition nearest the estimate of 14,000 cells and
+gives the highest of the measured lookup rates (see Throughput). It is not
 overridden at instantiation, because the four instances are one hardened
 block. The lookup queue holds ``INFLIGHT`` + 4 headers, so that headers wait
 in it while their lookups are outstanding, and the 4-bit tag numbers its
@@ -1265,3 +1268,293 @@ the height divided by 1.25. The channels are placed in whole rows below
 their limit, at 37.80 um. The spine east of the column is 920 um wide, so
 the 20 um west strip and the 1,360.80 um column leave it close to the
 plan's 0.9 mm.
+
+Cell counts
+-----------
+
+The counts below are from run 007, the layout of the frozen RTL at
+``INFLIGHT`` = 12. A synthesized count is every standard cell of a level's
+synthesized netlist. A placed count is every standard cell of its routed
+layout except fill, so it also counts the clock tree, the buffers and delay
+cells that the layout adds, tie cells and antenna diodes. Neither count
+includes the SRAMs or, at the top, the partitions. You can print the tables
+with ``python3 checks/cell_units.py LEVEL DEF NETLIST``, given the level's
+routed DEF and synthesized netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized
+     - Placed
+     - Fill cells
+     - SRAMs
+   * - ``rlu_quad``
+     - 9,868
+     - 13,152
+     - 32,297
+     - 2
+   * - ``rlu_top``, its own cells
+     - 3,018
+     - 9,730
+     - 166,402
+     - 6
+   * - Whole design, four partitions and the top
+     - 42,490
+     - 62,338
+     - \-
+     - 14
+
+As placed, the whole design has 62,338 cells against the requirements'
+estimate of about 70,000, which is 11% fewer. It has the 14 SRAMs of the
+estimate: two in each partition, eight in all, and six at the top, which are
+the two level-0 copies and the four level-1 banks. The partition is 6% below
+its estimate of 14,000, and the top, at 9,730 cells of its own, is 30% below
+its estimate.
+
+Cells by unit
+~~~~~~~~~~~~~
+
+The netlists name the registers, clock gates and macros of each unit but not
+the gates between them. A gate is counted with the unit whose registers or
+clock gates it feeds, and with the unit that drives it where it feeds only
+macros, partitions or ports. The SEC-DED decoders are the gates that read
+only the link SRAM's read registers, the encoders are the gates that feed only
+the check bits of a link word register, and the crossbar is the logic that
+reads only the partitions' requests and the arbiter's pointer. A gate that
+two units share is counted once, with one of them, so the split between
+neighbouring units is approximate. The flops and each level's total are
+exact. The placed column is lower than the synthesized one for most units,
+because the layout's repair takes out synthesis buffers and inverters and
+puts in its own, which are counted apart.
+
+.. list-table:: Partition, ``rlu_quad``
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Synthesized
+     - Placed
+   * - Header capture
+     - 193
+     - 354
+     - 334
+   * - Lookup queue
+     - 812
+     - 1,192
+     - 1,164
+   * - Link scheduler
+     - 176
+     - 1,529
+     - 1,389
+   * - Enqueue
+     - 29
+     - 248
+     - 240
+   * - Dequeue
+     - 145
+     - 548
+     - 528
+   * - Discard
+     - 22
+     - 62
+     - 59
+   * - Queue status
+     - 26
+     - 326
+     - 311
+   * - Aging scanner
+     - 108
+     - 823
+     - 773
+   * - Free list
+     - 192
+     - 839
+     - 781
+   * - Queue state
+     - 784
+     - 2,459
+     - 2,301
+   * - Registers
+     - 224
+     - 810
+     - 786
+   * - Read registers of the two SRAMs
+     - 80
+     - 80
+     - 80
+   * - SEC-DED encoders (three)
+     - 0
+     - 184
+     - 184
+   * - SEC-DED decoders (two)
+     - 0
+     - 294
+     - 294
+   * - Clock gates
+     - 0
+     - 115
+     - 115
+   * - Port buffers
+     - 0
+     - 0
+     - 246
+   * - Clock tree
+     - 0
+     - 0
+     - 803
+   * - Repair buffers and gates
+     - 0
+     - 0
+     - 2,136
+   * - Hold delay cells
+     - 0
+     - 0
+     - 341
+   * - Tie cells and constant buffers
+     - 0
+     - 5
+     - 286
+   * - Antenna diodes
+     - 0
+     - 0
+     - 1
+   * - Total
+     - 2,791
+     - 9,868
+     - 13,152
+
+.. list-table:: Top, ``rlu_top``, its own cells
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Synthesized
+     - Placed
+   * - Lookup lanes (two)
+     - 220
+     - 597
+     - 570
+   * - Arbiter and crossbar
+     - 4
+     - 41
+     - 40
+   * - Level-1 read registers and table-slot stages
+     - 68
+     - 68
+     - 68
+   * - Result return (four result registers)
+     - 44
+     - 168
+     - 158
+   * - Read-bus stations (three of 288 bits)
+     - 864
+     - 864
+     - 864
+   * - Timebase
+     - 22
+     - 76
+     - 76
+   * - Register block
+     - 153
+     - 966
+     - 900
+   * - AXI4-Lite slave
+     - 112
+     - 207
+     - 200
+   * - Clock gates and reset synchronizers
+     - 4
+     - 24
+     - 24
+   * - Port buffers
+     - 0
+     - 0
+     - 683
+   * - Clock tree, with the ``axi_clk`` delay buffers
+     - 0
+     - 0
+     - 411
+   * - Repair buffers and gates
+     - 0
+     - 0
+     - 3,573
+   * - Hold delay cells
+     - 0
+     - 0
+     - 639
+   * - Tie cells and constant buffers
+     - 0
+     - 7
+     - 376
+   * - Antenna diodes, most of them on the partitions' nets
+     - 0
+     - 0
+     - 1,148
+   * - Total
+     - 1,491
+     - 3,018
+     - 9,730
+
+Every unit that this specification describes is in both netlists at its full
+size. The partition's lookup queue has its ``INFLIGHT`` + 4 = 16 entries of
+47 bits (752 flops), the queue state keeps all 16 queues (784 flops), and the
+free list and the link SRAM serve all 512 descriptors. The top has both
+lanes, the arbiter, the four result registers, all six table SRAMs and the
+three read-bus stations of 288 flops each. No unit is cut down, and no logic
+is added to reach a size.
+
+The top's logic is smaller than its estimate because the lookup pipeline
+needs none of the buffering that a lookup engine commonly has:
+
+* No reorder buffer, because every lookup takes six cycles and results return
+  in grant order (see Lookup pipeline).
+* No result FIFO per partition, because a partition presents at most one
+  request per cycle, so at most one result returns to it per cycle, into its
+  one result register.
+* No queue at the level-1 banks, because the arbiter never grants two lookups
+  for one bank and a table access takes a pipeline slot to itself, so no
+  access waits for a bank.
+* No queue of table accesses, because the AXI4-Lite slave posts one register
+  request at a time, and a table access waits for its slot as that request
+  (see Table accesses and Resets).
+
+Cell plan
+~~~~~~~~~
+
+The cell plan replaces the requirements' estimates with the placed counts of
+run 007, rounded to hundreds. ``make check-cells`` holds each level's placed
+count within 10% of its plan and fails outside that band. The clock tree and
+the repair, hold and port buffers are over a quarter of the partition's
+placed cells and over half of the top's, and their number moves with
+placement and parasitics while the netlist stays the same. In the work of
+run 007, three builds of the same partition netlist with its lookup pins at
+different pitches placed 13,152 to 13,536 cells. The synthesized count
+repeats exactly for the same RTL, so ``make check-cells`` also holds it
+within 2% of the table above, which a change that removes a unit's logic
+fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Requirements' estimate
+     - Plan, placed
+     - Band of ``make check-cells``
+     - Placed, run 007
+   * - ``rlu_quad``
+     - about 14,000
+     - 13,200
+     - 11,880 to 14,520
+     - 13,152
+   * - ``rlu_top``, its own cells
+     - about 14,000
+     - 9,700
+     - 8,730 to 10,670
+     - 9,730
+   * - Whole design
+     - about 70,000
+     - 62,500
+     - \-
+     - 62,338
+
