@@ -469,3 +469,21 @@ signoff: all pictures
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# The kit's antenna deck, made stricter so that a diode joined to a net
+# counts only where the net's own metal reaches it, on the top's GDS. The
+# stock deck passes nets at the partitions' pins whose diode only a higher
+# metal joins. It takes about ten minutes, so it runs outside sign-off
+KIT_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA = $(BUILD)/antenna
+.PHONY: antenna-strict
+antenna-strict: $(BUILD)/rlu_top/final/final.gds
+	@mkdir -p $(ANTENNA)
+	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DECKS)'|" $(KIT_DECKS)/antenna.drc > $(ANTENNA)/strict.drc
+	@! cmp -s $(KIT_DECKS)/antenna.drc $(ANTENNA)/strict.drc || { echo "the antenna deck was not changed"; exit 1; }
+	@echo "== rlu_top strict antenna deck, log in $(ANTENNA)/klayout.log"
+	@sha256sum $< > $(ANTENNA)/gds.sha
+	$(call logged,$(ANTENNA)/klayout.log,klayout -b -r $(ANTENNA)/strict.drc -rd input=$(abspath $<) -rd topcell=rlu_top \
+	  -rd report=$(abspath $(ANTENNA))/rlu_top.lyrdb)
+	@python3 checks/antenna_report.py $(ANTENNA)/rlu_top.lyrdb rlu_top

@@ -148,8 +148,51 @@ Own checks
        scan chains.
      - ``make check-floorplan-fault``: the link SRAM flipped.
    * - ``make check-cells``
-     - Placed cells of each level against the plan's 14,000.
-     - It fails on the top as built (see runs/).
+     - Placed cells of each level within 10% of the corrected plan, and
+       synthesized cells within 2% (see the specification's Cell counts).
+     - A partition netlist without its free list (9,667 synthesized cells).
+   * - ``make antenna-strict``
+     - Runs the kit's antenna deck on the top's GDS with diodes counted only
+       where a net's own metal reaches them, and reads its report. It takes
+       about ten minutes, so it runs outside ``make signoff``.
+     - A report with one marker added, and a report of another cell.
+
+Checks that are not run
+-----------------------
+
+These checks are not run at block level, each for the reason given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Reason, and what is left to chip integration
+   * - Density rules of the DRC deck
+     - Neither level carries metal fill: the rows hold filler cells only.
+       The kit's density rules, run once by hand on the partition's GDS of
+       run 007 (the kit's ``run_drc.py --density_only``), find the global
+       minimum densities missed on eight layers: Activ 33.3% (minimum 35%),
+       Metal1 26.5%, Metal2 13.7%, Metal3 17.2%, Metal4 12.8%, Metal5 7.4%
+       (each minimum 35%), TopMetal1 10.0% and TopMetal2 0% (each minimum
+       25%). Chip integration must fill every layer over and around the
+       block, and run the density rules on the filled chip.
+   * - Magic's DRC
+     - Sign-off runs the kit's KLayout deck. Magic's rules for the kit are
+       not configured.
+   * - Electromigration of signal and supply wires
+     - No current-density limit is judged. The static IR drop is judged at
+       the workload's power, at both levels.
+   * - Dynamic IR drop and crosstalk
+     - Only static drop and timing without coupling are judged.
+   * - Timing simulation with back-annotated delays
+     - The gate-level runs of sign-off and the scan shift run without cell
+       delays. Timing is judged by static analysis.
+   * - Test pattern generation and fault coverage
+     - Scan chains are traced and shifted. No stuck-at patterns are made.
+   * - Port paths in flat timing
+     - The flat run judges paths between registers and macros of both
+       levels. Port paths are judged by each level's own sign-off (design
+       review row F5).
 
 Known weaknesses
 ----------------
