@@ -6,7 +6,10 @@ concrete cases through it and recomputing its budgets. Each row gives the
 failing case, its severity, the fix made to the plan or the reason for none,
 and the testbench run or flow check that covers it. Rows R1 to R12 come from
 the first reading. Rows S1 to S5 come from a second reading of the revised
-plan. A check marked pending runs when the flow reaches it. The fixes are
+plan. Rows F1 to F6 are faults found while the design was built. Rows E1 to
+E6 come from a reading of the ECO change (maintenance packets are never aged)
+against the requirements and the specification alone, before any ECO work,
+and row E7 from the ECO's testbench. A check marked pending runs when the flow reaches it. The fixes are
 described in *Youngberry-RLU specification* and, where they show at the
 ports, in *Youngberry-RLU interface*.
 
@@ -239,3 +242,65 @@ ports, in *Youngberry-RLU interface*.
        both reset pins before asserting them. The partition's gates are not
        changed.
      - Sign-off's gate-level runs from random starts (run 005)
+   * - E1
+     - With the purge term alone, a refused maintenance head is inspected on
+       every visit. The next queue in the scanner's order is visited one
+       cycle after that inspection starts, always finds it in progress and is
+       never inspected: with M alone in queue 0 and an expired P alone in
+       queue 1, P is never purged. Four parked heads (queues 0, 4, 8, 12)
+       stop every purge of the quad.
+     - serious
+     - An exempt bit per queue, set when a correctable type-8 head is refused
+       and cleared when the head changes or by a core reset. The scanner does
+       not inspect a marked, exempt queue.
+     - ``+test=maintenance`` on the ECO's RTL and netlists
+   * - E2
+     - Repeated inspections of a parked head were missing from the link SRAM
+       budget: four parked heads cost 0.25 port-cycles per cycle.
+     - minor
+     - The exempt bit limits the cost to one read for each maintenance head,
+       and Link SRAM ports says so.
+     - ``+test=maint_traffic`` (lookup rate with parked heads)
+   * - E3
+     - "Route discards wait while a purge is being decided" could be read as
+       the whole inspection, and with parked heads route discards would then
+       wait for good and stop header capture.
+     - moderate
+     - A route discard waits only in the cycle that evaluates the purge term
+       and while a purge is in the slot.
+     - ``+test=maint_traffic`` (route misses with parked heads)
+   * - E4
+     - A maintenance head that is never dequeued holds its queue for good.
+       The packets behind it are never purged, the descriptors run out and
+       header capture refuses on all four ports.
+     - moderate
+     - None in the design: only aging the head would remove the packets
+       behind it, which the requirement forbids. The specification and the
+       integration notes state that the output scheduler must serve
+       maintenance heads.
+     - ``+test=maintenance`` (packets behind a parked head purged once it is
+       dequeued)
+   * - E5
+     - The specification did not say how a timestamp parity error on a
+       maintenance head is reported, since it is never purged.
+     - minor
+     - It is counted in ``ERR_STAT`` bits 31:16 when the head is marked, as
+       before, and the head is not purged.
+     - ``+test=maint_errors``
+   * - E6
+     - The term's type was not said to be the corrected one. ``ERR_INJ`` =
+       0x1F flips the column of the type's top bit, so the decoder turns type
+       0 into 8 and 8 into 0, which the specification did not describe.
+     - minor
+     - The term uses the corrected word, once for each inspection. The ECO
+       section gives the effect of the 0x1F injection.
+     - ``+test=maint_errors``
+   * - E7
+     - The frozen design has E1's fault for an uncorrectable head of any
+       type: it is inspected on every visit until a dequeue stops its queue,
+       and the expired head of the queue visited next is not purged
+       meanwhile.
+     - moderate
+     - The ECO's exempt bit is set for every refused head, uncorrectable ones
+       included.
+     - ``+test=maint_errors`` on the ECO's RTL and netlists

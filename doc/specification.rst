@@ -440,9 +440,11 @@ entry, when no inspection or purge is in progress and a discard credit is
 available. This read is a plain read through the link scheduler. It does not
 set the busy bit, it is not counted as a removal and it commits nothing. Three
 cycles after the grant the scanner holds the decoded entry in a register and
-evaluates the purge term. In the frozen design the term is true unless the
-entry is uncorrectable. The ECO adds that the transaction type is not
-maintenance (8), and changes nothing else.
+evaluates the purge term on the decoded and corrected entry, once for each
+inspection. In the frozen design the term is true unless the entry is
+uncorrectable. The ECO (see ECO: maintenance packets) adds that the
+transaction type is not maintenance (8), and a bit per queue that keeps a
+refused head from being inspected again.
 
 The purge is decided when the term is true, the head has not changed since the
 inspection began and a discard credit is still available. The decision
@@ -466,8 +468,8 @@ inspection stays valid for as long as that descriptor is the head.
 While a purge waits in its slot, the scanner goes on reading and marking the
 other queues, but it starts no inspection. A marked queue that finds no
 credit, or another purge in progress, is inspected on a later visit. Route
-discards wait while a purge is being decided or waits in its slot, so that the
-two never spend one credit.
+discards wait in the cycle in which the scanner evaluates the purge term and
+while a purge waits in its slot, so that the two never spend one credit.
 
 Exempt heads and the timestamp sweep
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -549,7 +551,10 @@ queue go on, and their descriptors stay behind the bad entry.
 The scanner meets an uncorrectable head first in its inspection read. The
 purge term is then false and no purge starts. The queue stays marked, the
 scanner inspects its head again whenever it visits the queue with a credit
-available, and the next dequeue stops the queue. A purge can meet an
+available, and the next dequeue stops the queue. Until then the queue that
+the scanner visits next can find that inspection in progress on every visit,
+so that its expired head waits for the dequeue too. The ECO inspects such a
+head once (see ECO: maintenance packets). A purge can meet an
 uncorrectable word only if the word changed after the inspection. It then
 stops the queue like a dequeue, gives no report and returns its reserved
 credit.
@@ -1558,3 +1563,81 @@ fails.
      - \-
      - 62,338
 
+ECO: maintenance packets
+------------------------
+
+After the ECO, maintenance packets (transaction type 8) are never aged. The
+change is in the aging scanner, beside the timestamp SRAM, and the
+partition's outline and pins stay as they were signed off. The RTL change and
+the testbench and model changes are patches to the frozen sources, and the
+ECO is placed and routed on the frozen partition's routed database.
+
+Two things change in the scanner:
+
+- The purge term is true only when the inspected entry is correctable and
+  its corrected transaction type is not 8.
+- Each queue has an exempt bit. It is set when the purge term refuses a
+  head that has not changed since its inspection began, which is a
+  maintenance head or a head whose link word is uncorrectable. It is cleared
+  when the queue's head changes and by a core reset. At a queue that is
+  marked and exempt, the scanner makes no inspection read and goes on to the
+  next queue.
+
+A refused head is therefore inspected once for as long as it stays the head.
+Without the exempt bit it would be inspected on every visit, and the queues
+that the scanner visits just after it would always find that inspection in
+progress, so that their expired heads were never purged. The frozen design
+has this fault for an uncorrectable head, which stays until a dequeue stops
+its queue, and the ECO removes it there too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome after the ECO
+   * - Maintenance head past its time-to-live
+     - Marked, inspected once and refused. No discard is reported, no credit
+       is reserved and the queue is never busy because of it. It leaves only
+       by a dequeue, which returns it with type 8. The sweep cuts its
+       timestamp to an age of 2^14, so the age never wraps.
+   * - Packets queued behind a maintenance head
+     - Not aged while the maintenance head stays, as for any head that cannot
+       be purged. The sweep keeps their ages from wrapping. Once the head
+       leaves, each of them is expired as soon as it becomes the head and is
+       purged in turn, one per inspection.
+   * - Maintenance head with a timestamp parity error
+     - Marked, and counted in ``ERR_STAT`` bits 31:16 as before. Not purged.
+   * - Head whose link word is uncorrectable, of any type
+     - The term is false, as in the frozen design, and the head is now
+       inspected once. The next dequeue stops the queue with status 3.
+   * - Maintenance head with a corrected single-bit error
+     - The corrected type decides, so a single-bit upset never changes the
+       outcome.
+   * - Maintenance packet enqueued while an inspection or purge of its queue
+       is in flight
+     - The head-operation rules apply unchanged. An inspection whose head
+       changed decides nothing, and a purge that empties the queue makes the
+       new packet head and tail with its mark and exempt bit clear.
+   * - Time-to-live written in mid-traffic
+     - As in the frozen design. The exempt bit does not depend on the
+       time-to-live, so a refused head stays exempt after any change.
+   * - Core reset
+     - Clears every exempt bit with the queue state.
+
+Note that a maintenance head that the output scheduler never dequeues holds
+its queue for good. The packets behind it are never purged, the quad's
+descriptors can run out, and header capture then refuses headers on all four
+of its ports. The output scheduler must therefore serve maintenance heads
+like any other.
+
+``ERR_INJ`` bits 5:0 = 0x1F flip check bits ``c[4:0]``, which is the column
+of data bit 25, the top bit of the type. The decoder then corrects type 0 to
+8 and type 8 to 0, so an injected packet is taken as a maintenance packet, or
+as an ordinary one, while its word holds the flip. When another packet joins
+the queue before the flipped entry is read, the rewrite of the old tail
+restores the word. A purge already decided on the flipped type still goes
+ahead. A single-bit upset in service can't do this, because correction
+returns the type that was written.
+
+Each refused head costs one inspection read of the link SRAM. This adds at
+most one read for each maintenance packet to the traffic in Link SRAM ports.
