@@ -470,6 +470,9 @@ signoff: all pictures
 	done; \
 	exit $$status
 
+# ECO of the partition, built beside the frozen design
+include eco/sources.mk
+
 # The kit's antenna deck, made stricter so that a diode joined to a net
 # counts only where the net's own metal reaches it, on the top's GDS. The
 # stock deck passes nets at the partitions' pins whose diode only a higher
