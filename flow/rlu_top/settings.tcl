@@ -93,3 +93,8 @@ set port_hold_margin {}
 set layer_adjustments {Metal2 0 Metal3 0 Metal4 0 Metal5 0}
 set antenna_margin 30
 set repair_rounds 3
+
+# The repairs on routed wires keep a quarter of each load limit in hand.
+# At the common 15%, one buffer of the spine drove 302 fF in sign-off's
+# extraction, against its limit of 300
+set route_cap_margin 25

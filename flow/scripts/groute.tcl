@@ -23,10 +23,14 @@ estimate_parasitics -global_routing
 read_constraints
 
 # Repair timing on the routed wires and route the nets that changed; repeat
-# while the new routes leave setup, hold, slew or load missed
+# while the new routes leave setup, hold, slew or load missed. A level may
+# keep a larger share of each load limit in hand here
+if {![info exists route_cap_margin]} {
+  set route_cap_margin $cap_margin
+}
 for {set round 1} {$round <= $repair_rounds} {incr round} {
   global_route -start_incremental
-  repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_design -case_ports -slew_margin $slew_margin -cap_margin $route_cap_margin
   repair_timing -setup -setup_margin $setup_margin
   hold_margins 1
   repair_timing -hold -hold_margin $hold_margin
