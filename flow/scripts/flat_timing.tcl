@@ -87,6 +87,21 @@ dict for {level mean} $means {
 }
 set level_skew_limit 0.3
 
+# Clock arrival at each partition's clock pin, which its timing view counts
+# from
+set pin_arrivals {}
+foreach instance [lsort [dict keys [dict remove $means top]]] {
+  utl::teeStringBegin
+  report_arrival -digits 4 [get_pins $instance/clk]
+  set text [utl::teeStringEnd]
+  if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    puts "FAIL no clock arrival at $instance/clk"
+    exit 1
+  }
+  dict set pin_arrivals $instance [expr {($early + $late) / 2.0}]
+  puts [format "clock clk at the clock pin of %s: %.3f ns" $instance [dict get $pin_arrivals $instance]]
+}
+
 # Write the reports: worst paths, port paths, and the request loop of the
 # nearest and the farthest partition
 set report $::env(OUT_REPORT)
@@ -108,6 +123,9 @@ puts $out [format "unannotated_nets %d" $unannotated]
 dict for {level mean} $means {
   puts $out [format "clock_mean_%s %.3f" $level $mean]
 }
+dict for {instance arrival} $pin_arrivals {
+  puts $out [format "clock_pin_%s %.3f" $instance $arrival]
+}
 puts $out [format "level_skew %.3f" $level_skew]
 close $out
 puts [exec cat $report]
@@ -117,4 +135,5 @@ if {$setup < 0 || $hold < 0 || $unannotated > 0 || $level_skew > $level_skew_lim
   puts "FAIL flat timing, $::env(MODE) mode, $::env(CORNER) corner: setup $setup ns, hold $hold ns, $unannotated nets without parasitics, skew between levels $level_skew ns"
   exit 1
 }
-puts "PASS flat timing, $::env(MODE) mode, $::env(CORNER) corner: setup $setup ns, hold $hold ns, skew between levels $level_skew ns"
+puts [format "PASS flat timing, %s mode, %s corner: setup %.3f ns, hold %.3f ns, skew between levels %.3f ns" \
+  $::env(MODE) $::env(CORNER) $setup $hold $level_skew]
