@@ -926,6 +926,53 @@ registers with a reset value is also held open while its domain is in reset
 data). The reset value is then also loaded at a clock edge, in a simulation
 whose reset starts low and never falls.
 
+As built
+~~~~~~~~
+
+The trees below are those of run 007. Levels are counted in buffers from the
+clock pin to a register's clock pin, clock gates included. Latency is the
+mean arrival at the registers, with the flow's own extraction at each
+corner, and skew is the spread of those arrivals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Sinks
+     - Levels
+     - Latency slow / fast (ns)
+     - Skew slow / fast (ns)
+   * - ``rlu_quad`` ``clk``
+     - 2,794 registers
+     - 6 to 7
+     - 1.360 / 0.579
+     - 0.143 / 0.057
+   * - ``rlu_top`` ``clk``
+     - 1,377 registers, four partition clock pins
+     - 13 to the registers, 5 to the partitions
+     - 2.276 / 0.991
+     - 0.437 / 0.231
+   * - ``rlu_top`` ``axi_clk``
+     - 114 registers
+     - 15 to 16, 11 of them at the source
+     - 2.163 / 0.917
+     - 0.023 / 0.016
+
+The top's tree is deep because it balances the top's registers against the
+partitions' registers, which lie another 6 to 7 levels inside their clock
+pins. The partition clock pins are reached after 5 levels, at 0.87 to
+0.89 ns at the slow corner and 0.39 to 0.40 ns at the fast one (flat timing
+of run 007), and the partitions' registers then see 2.11 to 2.14 ns. The
+tree builder adds about 8 levels ahead of the top's registers to meet that,
+which brings them to a mean of 2.28 ns. The skew between the levels' mean
+arrivals is 0.166 ns at the slow corner and 0.065 ns at the fast one.
+
+``axi_clk`` has 11 buffers (``sg13g2_buf_4``) in series at its pin. They
+are added one at a time after the tree is built, until its registers' mean
+arrival, as estimated at that stage, lies within 0.05 ns of the mean of
+``clk``, since the two clocks are timed as one synchronous family. In the
+routed layout its registers see 2.16 ns, against 2.28 ns for ``clk``.
+
 Test
 ----
 

@@ -110,3 +110,23 @@ reached. Runs that decided something have a record of their own.
      - 0
      - as run 005
      - ``006-clean-signoff.rst``
+   * - 007
+     - rlu_quad
+     - sign-off (SIGNOFF PASS)
+     - +0.651
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 292,828
+     - ``007-closure.rst``
+   * - 007
+     - rlu_top
+     - sign-off (SIGNOFF PASS)
+     - +0.580
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 171,090
+     - ``007-closure.rst``

@@ -1,28 +1,28 @@
 name,figure,value
 rlu_quad,bench_lookup_rate,1.912
-rlu_quad,cell_area_um2,292209
+rlu_quad,cell_area_um2,292828
 rlu_quad,core_area_um2,881134
 rlu_quad,die_area_um2,925888
 rlu_quad,excepted_endpoints,3
 rlu_quad,exceptions,3
-rlu_quad,hold_slack_ns,0.052612
+rlu_quad,hold_slack_ns,0.075881
 rlu_quad,period_ns,8.503
-rlu_quad,power_mw,10.9784
-rlu_quad,setup_slack_ns,0.582148
+rlu_quad,power_mw,11.075
+rlu_quad,setup_slack_ns,0.650913
 rlu_quad,synth_cells,9868
 rlu_quad,timed_endpoints,17317
-rlu_quad,wire_length_um,883945
+rlu_quad,wire_length_um,867111
 rlu_top,bench_lookup_rate,1.912
-rlu_top,cell_area_um2,172600
+rlu_top,cell_area_um2,171085
 rlu_top,core_area_um2,6.58088e+06
 rlu_top,die_area_um2,6.6171e+06
 rlu_top,excepted_endpoints,855
 rlu_top,exceptions,5
-rlu_top,hold_slack_ns,0.048983
+rlu_top,hold_slack_ns,0.064936
 rlu_top,max_delays_ns,24
 rlu_top,period_ns,8.503
-rlu_top,power_mw,68.4828
-rlu_top,setup_slack_ns,0.359717
+rlu_top,power_mw,68.6702
+rlu_top,setup_slack_ns,0.580354
 rlu_top,synth_cells,3018
 rlu_top,timed_endpoints,9029
-rlu_top,wire_length_um,2.40543e+06
+rlu_top,wire_length_um,2.34261e+06
