@@ -9,6 +9,9 @@ EQUIV = eqcheck
 # Synthesis of one level, by tools/synth.tcl and the exported settings
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 
+# Lines of the synthesis log that give the cell count and area
+SYNTH_SUMMARY = grep -h "FLOW-040"
+
 # Synthesis options
 SYNTH_DONT_USE = sg13g2_sdf* sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dl*
 
