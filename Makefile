@@ -55,7 +55,7 @@ $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/synth.stamp
 	  LEF_FILES="$(SC_LEF) $$($(1)_MACRO_LEFS)" RTL_FILES="$$($(1)_RTL)" BLACKBOXES="$$($(1)_BLACKBOXES)" \
 	  SDC_FILE=flow/sdc/$(1).func.sdc DONT_USE_CELLS="$(SYNTH_DONT_USE)" CLOCK_GATE_CELL="$(SYNTH_CLOCK_GATE)" \
 	  $(SYNTH_RUN))
-	@grep -h "FLOW-040" $$(@D)/synth.log || true
+	@$(SYNTH_SUMMARY) $$(@D)/synth.log || true
 
 # Floorplan, from the netlist
 $(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth/synth.v $$($(1)_BLOCK_LEFS) $$($(1)_VIEW_LIBS) $$($(1)_FAST_VIEW_LIBS) FORCE
@@ -470,9 +470,6 @@ signoff: all pictures
 	done; \
 	exit $$status
 
-# ECO of the partition, built beside the frozen design
-include eco/sources.mk
-
 # The kit's antenna deck, made stricter so that a diode joined to a net
 # counts only where the net's own metal reaches it, on the top's GDS. The
 # stock deck passes nets at the partitions' pins whose diode only a higher
@@ -490,3 +487,7 @@ antenna-strict: $(BUILD)/rlu_top/final/final.gds
 	$(call logged,$(ANTENNA)/klayout.log,klayout -b -r $(ANTENNA)/strict.drc -rd input=$(abspath $<) -rd topcell=rlu_top \
 	  -rd report=$(abspath $(ANTENNA))/rlu_top.lyrdb)
 	@python3 checks/antenna_report.py $(ANTENNA)/rlu_top.lyrdb rlu_top
+
+# ECO of the partition, built beside the frozen design
+include eco/sources.mk
+include flow/eco.mk

@@ -3,7 +3,7 @@
 
 The partition was synthesized at the slow corner at ``INFLIGHT`` = 4, 8 and
 12 to set the sizing parameter before the outline is fixed. The counts are
-from the synthesis summary (``FLOW-040``), buffers and ties included, with
+from the synthesis summary, buffers and ties included, with
 every register kept by name.
 
 .. list-table::

@@ -1,0 +1,187 @@
+# Partition ECO on the frozen routed database
+
+ECO_QUAD = $(ECO)/rlu_quad
+ECO_QUAD_ENV = $(rlu_quad_ENV) RESULTS_DIR=$(ECO_QUAD) REPORTS_DIR=$(ECO_QUAD)/reports
+
+# The whole ECO from the patched sources and the frozen databases, its
+# checks, and the checks shown failing on faulty inputs
+.PHONY: eco eco-checks eco-faults
+eco: $(ECO_QUAD)/final/final.gds eco-views $(ECO)/rlu_top/final/final.gds eco-checks
+	@echo "== ECO built"
+
+eco-checks: eco-equivalence eco-count eco-scan
+eco-faults: eco-equivalence-fault eco-count-fault
+
+# Synthesis of the patched RTL, with the frozen partition's script and settings
+$(ECO_QUAD)/synth/synth.stamp: $(ECO_SRC)/stamp FORCE
+	$(call stamp,$(eco_rlu_quad_RTL) $(rlu_quad_SDCS) tools/synth.tcl tools/tools.mk flow/rlu_quad/config.mk,\
+	  $(eco_rlu_quad_RTL) $(rlu_quad_LIBS))
+
+$(ECO_QUAD)/synth/synth.v: $(ECO_QUAD)/synth/synth.stamp
+	@echo "== rlu_quad ECO synthesis"
+	@rm -rf $(@D)/stages
+	$(call logged,$(@D)/synth.log,DESIGN=rlu_quad SYNTH_DIR=$(@D) LIB_FILES="$(rlu_quad_LIBS)" \
+	  LEF_FILES="$(SC_LEF) $(rlu_quad_MACRO_LEFS)" RTL_FILES="$(eco_rlu_quad_RTL)" BLACKBOXES="$(rlu_quad_BLACKBOXES)" \
+	  SDC_FILE=flow/sdc/rlu_quad.func.sdc DONT_USE_CELLS="$(SYNTH_DONT_USE)" CLOCK_GATE_CELL="$(SYNTH_CLOCK_GATE)" \
+	  $(SYNTH_RUN))
+	@$(SYNTH_SUMMARY) $(@D)/synth.log || true
+
+# Functional patch of the frozen routed netlist
+ECO_FROZEN = $(BUILD)/rlu_quad
+ECO_PATCH = $(ECO_QUAD)/patch/patch.tcl
+
+$(ECO_QUAD)/patch/patch.stamp: $(ECO_QUAD)/synth/synth.v $(ECO_FROZEN)/final/final.odb FORCE
+	$(call stamp,flow/scripts/eco_patch.py $(ECO_FROZEN)/final/final.v $(ECO_FROZEN)/final/final.def,$(rlu_quad_LIBS))
+
+$(ECO_PATCH): $(ECO_QUAD)/patch/patch.stamp
+	@echo "== rlu_quad ECO patch"
+	$(call logged,$(ECO_QUAD)/logs/patch.log,python3 flow/scripts/eco_patch.py --new $(ECO_QUAD)/synth/synth.v \
+	  --routed $(ECO_FROZEN)/final/final.v --def $(ECO_FROZEN)/final/final.def --liberty $(rlu_quad_LIBS) \
+	  --tcl $@ --report $(@D)/patch.rpt)
+	@grep -E "^(changed_points|cells_added|cells_removed|nets_created)" $(@D)/patch.rpt
+
+# Layout stages of the ECO, each from the checkpoint before it: a name, the
+# checkpoint before, the script, more inputs and settings. The edit starts
+# from the frozen routed database before fill, whose rows still have their
+# gaps open for the new cells, so that no filler need be removed and the
+# frozen fill and final scripts finish the layout unchanged
+define eco_stage_rules
+$(ECO_QUAD)/$(1).stamp: $(2) $(4) FORCE
+	$$(call stamp,flow/scripts/$(3).tcl flow/scripts/common.tcl flow/scripts/eco_common.tcl flow/rlu_quad/settings.tcl \
+	  $(rlu_quad_SDCS))
+
+$(ECO_QUAD)/$(1).odb: $(ECO_QUAD)/$(1).stamp
+	@echo "== rlu_quad ECO $(1)"
+	$$(call logged,$(ECO_QUAD)/logs/$(1).log,$(ECO_QUAD_ENV) $(5) IN_DB=$(2) OUT_DB=$$@ \
+	  $$(PNR_RUN) flow/scripts/$(3).tcl)
+endef
+$(eval $(call eco_stage_rules,edit,$(ECO_FROZEN)/route.odb,eco_edit,$(ECO_PATCH),ECO_PATCH=$(ECO_PATCH)))
+$(eval $(call eco_stage_rules,route,$(ECO_QUAD)/edit.odb,eco_route))
+$(eval $(call eco_stage_rules,timing,$(ECO_QUAD)/route.odb,eco_timing,,ECO_CELLS=$(ECO_QUAD)/edit.cells))
+$(eval $(call eco_stage_rules,fill,$(ECO_QUAD)/timing.odb,fill))
+
+# Detailed routing on more threads, in the timing stage too, which routes
+# again after a repair
+$(ECO_QUAD)/route.odb $(ECO_QUAD)/timing.odb: private THREADS = $(ROUTE_THREADS)
+
+# Final database, DEF, netlist and parasitics, and the merged GDS
+ECO_FINAL = $(ECO_QUAD)/final/final
+
+$(ECO_FINAL).stamp: $(ECO_QUAD)/fill.odb FORCE
+	$(call stamp,flow/scripts/final.tcl flow/scripts/common.tcl flow/rlu_quad/settings.tcl $(rlu_quad_SDCS))
+
+$(ECO_FINAL).odb: $(ECO_FINAL).stamp
+	@echo "== rlu_quad ECO final"
+	$(call logged,$(ECO_QUAD)/logs/final.log,$(ECO_QUAD_ENV) IN_DB=$(ECO_QUAD)/fill.odb OUT_DB=$@ \
+	  $(PNR_RUN) flow/scripts/final.tcl)
+	@grep -E "^(setup_wns|hold_wns|drc|antenna|open_supply)" $(ECO_QUAD)/reports/final.rpt
+
+$(ECO_FINAL).gds: $(ECO_FINAL).odb flow/scripts/gds.py
+	@echo "== rlu_quad ECO GDS"
+	$(call logged,$(ECO_QUAD)/logs/gds.log,klayout -zz -r flow/scripts/gds.py -rd tech_file=$(LAYER_TECH) \
+	  -rd lef_files="$(TECH_LEF) $(SC_LEF) $(rlu_quad_LEFS)" \
+	  -rd gds_files="$(SC_GDS) $(foreach macro,$(rlu_quad_MACROS),$(call SRAM_GDS,$(macro)))" \
+	  -rd in_def=$(ECO_FINAL).def -rd design=rlu_quad -rd out_gds=$@)
+
+# Views of the ECO partition, made as the frozen partition's are
+ECO_VIEWS = $(ECO_QUAD)/views
+.PHONY: eco-views
+eco-views: $(ECO_VIEWS)/rlu_quad.lef $(foreach corner,$(QUAD_CORNERS),$(ECO_VIEWS)/rlu_quad_$(corner).lib) \
+  $(ECO_VIEWS)/rlu_quad.v $(ECO_VIEWS)/rlu_quad.spef $(patsubst flow/sdc/%,$(ECO_VIEWS)/%,$(rlu_quad_SDCS))
+
+$(ECO_VIEWS)/rlu_quad.stamp: $(ECO_FINAL).odb FORCE
+	$(call stamp,flow/scripts/abstract.tcl flow/scripts/common.tcl)
+
+$(ECO_VIEWS)/rlu_quad.lef: $(ECO_VIEWS)/rlu_quad.stamp
+	@echo "== rlu_quad ECO abstract"
+	$(call logged,$(ECO_QUAD)/logs/abstract.log,$(ECO_QUAD_ENV) IN_DB=$(ECO_FINAL).odb OUT_LEF=$@ \
+	  $(PNR_RUN) flow/scripts/abstract.tcl)
+
+define eco_view_rules
+$(ECO_VIEWS)/rlu_quad_$(1).stamp: $(ECO_FINAL).odb FORCE
+	$$(call stamp,flow/scripts/views.tcl flow/scripts/common.tcl $(rlu_quad_SDCS),$(rlu_quad_$(1)_LIBS))
+
+$(ECO_VIEWS)/rlu_quad_$(1).lib: $(ECO_VIEWS)/rlu_quad_$(1).stamp
+	@echo "== rlu_quad ECO timing view, $(1) corner"
+	$$(call logged,$(ECO_QUAD)/logs/views.$(1).log,$(ECO_QUAD_ENV) LIB_FILES="$(rlu_quad_$(1)_LIBS)" \
+	  IN_DB=$(ECO_FINAL).odb SPEF_FILE=$(ECO_FINAL).spef OUT_LIB=$$@ $(PNR_RUN) flow/scripts/views.tcl)
+endef
+$(foreach corner,$(QUAD_CORNERS),$(eval $(call eco_view_rules,$(corner))))
+
+$(ECO_VIEWS)/rlu_quad.v: $(ECO_FINAL).odb
+	@mkdir -p $(@D)
+	@cp $(ECO_FINAL).v $@
+
+$(ECO_VIEWS)/rlu_quad.spef: $(ECO_FINAL).odb
+	@mkdir -p $(@D)
+	@cp $(ECO_FINAL).spef $@
+
+$(ECO_VIEWS)/%.sdc: flow/sdc/%.sdc
+	@mkdir -p $(@D)
+	@cp $< $@
+
+# The top's layout as it was, with the ECO partition's layout in its four
+# places
+ECO_TOP = $(ECO)/rlu_top/final
+TOP_FINAL = $(BUILD)/rlu_top/final/final
+
+$(ECO_TOP)/final.gds: $(TOP_FINAL).odb $(ECO_FINAL).gds $(ECO_VIEWS)/rlu_quad.lef flow/scripts/gds.py
+	@echo "== rlu_top GDS with the ECO partition"
+	@mkdir -p $(@D)
+	@cp $(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL).spef $(@D)/
+	$(call logged,$(ECO)/rlu_top/logs/gds.log,klayout -zz -r flow/scripts/gds.py -rd tech_file=$(LAYER_TECH) \
+	  -rd lef_files="$(TECH_LEF) $(SC_LEF) $(rlu_top_MACRO_LEFS) $(ECO_VIEWS)/rlu_quad.lef" \
+	  -rd gds_files="$(SC_GDS) $(foreach macro,$(rlu_top_MACROS),$(call SRAM_GDS,$(macro))) $(ECO_FINAL).gds" \
+	  -rd in_def=$(@D)/final.def -rd design=rlu_top -rd out_gds=$@)
+
+# Checks of the ECO
+# Equivalence of the routed ECO partition to the patched RTL
+ECO_EQUIV = $(ECO_QUAD)/equiv
+.PHONY: eco-equivalence eco-count
+
+$(ECO_EQUIV)/final.v: $(ECO_FINAL).odb flow/scripts/netlist.tcl
+	@echo "== rlu_quad ECO netlist"
+	$(call logged,$(ECO_EQUIV)/netlist.log,$(ECO_QUAD_ENV) IN_DB=$(ECO_FINAL).odb OUT_NETLIST=$@ \
+	  $(PNR_RUN) flow/scripts/netlist.tcl)
+
+eco-equivalence: $(ECO_EQUIV)/final.v
+	@echo "== rlu_quad ECO equivalence"
+	@RTL_FILES="$(eco_rlu_quad_RTL)" BLACKBOXES="$(rlu_quad_BLACKBOXES)" LIB_FILES="$(rlu_quad_LIBS)" CLOCKS="clk" \
+	  RESETS="rst_n: 0" $(EQUIV_RUN) rlu_quad $(ECO_EQUIV)/final.noscan.v $(ECO_QUAD)/synth/stages $(ECO_EQUIV)/run
+
+# Cells added, removed, resized and moved against the frozen routed layout,
+# under 2% of its cells
+eco-count: $(ECO_FINAL).odb flow/scripts/eco_count.py
+	@echo "== rlu_quad ECO cells against the frozen layout"
+	@python3 flow/scripts/eco_count.py --start $(ECO_FROZEN)/final/final.def --end $(ECO_FINAL).def \
+	  --list $(ECO_QUAD)/reports/changed_cells.txt
+
+# Show the equivalence failing on the frozen routed netlist, which lacks the
+# ECO
+ECO_EQUIV_FAULT = $(ECO_QUAD)/equiv-fault
+.PHONY: eco-equivalence-fault
+eco-equivalence-fault: $(ECO_FROZEN)/final/final.odb $(ECO_QUAD)/synth/synth.v flow/scripts/netlist.tcl
+	@echo "== rlu_quad ECO equivalence on the frozen netlist"
+	$(call logged,$(ECO_EQUIV_FAULT)/netlist.log,$(ECO_QUAD_ENV) IN_DB=$(ECO_FROZEN)/final/final.odb \
+	  OUT_NETLIST=$(ECO_EQUIV_FAULT)/frozen.v $(PNR_RUN) flow/scripts/netlist.tcl)
+	@! RTL_FILES="$(eco_rlu_quad_RTL)" BLACKBOXES="$(rlu_quad_BLACKBOXES)" LIB_FILES="$(rlu_quad_LIBS)" CLOCKS="clk" \
+	  RESETS="rst_n: 0" $(EQUIV_RUN) rlu_quad $(ECO_EQUIV_FAULT)/frozen.noscan.v $(ECO_QUAD)/synth/stages \
+	  $(ECO_EQUIV_FAULT)/run > $(ECO_EQUIV_FAULT)/equiv.log 2>&1
+	@grep "^equivalence: FAIL" $(ECO_EQUIV_FAULT)/equiv.log
+	@echo "the equivalence failed on the frozen netlist, as it must"
+
+# Show the cell count failing on the frozen partition's placed layout,
+# which the clock tree and routing stages changed a good deal since
+.PHONY: eco-count-fault
+eco-count-fault: $(ECO_FROZEN)/final/final.odb flow/scripts/eco_count.py
+	@echo "== rlu_quad ECO cell count on the frozen placed layout"
+	@! python3 flow/scripts/eco_count.py --start $(ECO_FROZEN)/final/final.def --end $(ECO_FROZEN)/dplace.def \
+	  > $(ECO_QUAD)/reports/count_fault.txt
+	@grep "^FAIL" $(ECO_QUAD)/reports/count_fault.txt
+	@echo "the cell count failed on the placed layout, as it must"
+
+# Scan chains of the routed ECO partition, traced and shifted as the
+# project's scan check does
+.PHONY: eco-scan
+eco-scan: $(ECO_EQUIV)/final.v checks/scan_chains.py checks/scan_shift_tb.sv
+	$(call scan_check,rlu_quad,$(ECO_EQUIV)/final.v,$(ECO_QUAD)/scan)
