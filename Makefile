@@ -182,14 +182,14 @@ CI_DIR = $(BUILD)/$(CI_LEVEL)/ci
 ci: ci-function ci-checks ci-equivalence ci-early check-floorplan-rlu_quad check-floorplan-fault
 	@echo "== continuous integration passed"
 
-# Sign-off of the sources and the bench at both levels, each in its own
-# folder, since a run empties its folder
+# Sign-off of the sources and the bench of every configuration, frozen and
+# ECO, each in its own folder, since a run empties its folder
 CI_FUNCTION = lock,design,bench,coverage,mutants
 .PHONY: ci-function ci-early
-ci-function:
-	@for level in $(LEVELS); do \
-	  echo "== $$level sign-off: $(CI_FUNCTION)"; \
-	  signoff run signoff/$$level.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci-$$level || exit 1; \
+ci-function: eco-src
+	@for config in $(SIGNOFF_CONFIGS); do \
+	  echo "== $$config sign-off: $(CI_FUNCTION)"; \
+	  signoff run signoff/$$config.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci-$$config || exit 1; \
 	done
 
 # Constraints of every level against the specification's limits: the placed
@@ -419,18 +419,28 @@ FLAT_SRAMS = $(TABLE_SRAM) $(LINK_SRAM) $(STAMP_SRAM)
 FLAT_LIBS_slow = $(SC_LIB) $(foreach macro,$(FLAT_SRAMS),$(call SRAM_LIB,$(macro)))
 FLAT_LIBS_fast = $(SC_FAST_LIB) $(foreach macro,$(FLAT_SRAMS),$(call SRAM_FAST_LIB,$(macro)))
 FLAT_RUNS = func.slow func.fast shift.slow shift.fast
-.PHONY: flat-timing
+.PHONY: flat-timing flat-timing-eco
 flat-timing: $(foreach run,$(FLAT_RUNS),$(BUILD)/flat/$(run).rpt)
 	@grep -h "^PASS\|^FAIL" $(BUILD)/flat/*.log
 
-$(BUILD)/flat/%.rpt: $(BUILD)/rlu_top/final/final.v $(BUILD)/rlu_quad/final/final.v flow/scripts/flat_timing.tcl
-	@mkdir -p $(@D)
-	@echo "== flat timing, $(basename $*) mode, $(subst .,,$(suffix $*)) corner"
-	$(call logged,$(BUILD)/flat/$*.log,MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) \
-	  LIB_FILES="$(FLAT_LIBS_$(subst .,,$(suffix $*)))" \
-	  QUAD_NETLIST=$(BUILD)/rlu_quad/final/final.v QUAD_SPEF=$(BUILD)/rlu_quad/final/final.spef \
+# The same with the ECO's partition in all four places
+flat-timing-eco: $(foreach run,$(FLAT_RUNS),$(BUILD)/flat-eco/$(run).rpt)
+	@grep -h "^PASS\|^FAIL" $(BUILD)/flat-eco/*.log
+
+# Flat timing runs in a folder, given the folder of the partition's final
+# netlist and parasitics
+define flat_rules
+$(BUILD)/$(1)/%.rpt: $(BUILD)/rlu_top/final/final.v $(2)/final/final.v flow/scripts/flat_timing.tcl
+	@mkdir -p $$(@D)
+	@echo "== flat timing in $(1), $$(basename $$*) mode, $$(subst .,,$$(suffix $$*)) corner"
+	$$(call logged,$(BUILD)/$(1)/$$*.log,MODE=$$(basename $$*) CORNER=$$(subst .,,$$(suffix $$*)) \
+	  LIB_FILES="$$(FLAT_LIBS_$$(subst .,,$$(suffix $$*)))" \
+	  QUAD_NETLIST=$(2)/final/final.v QUAD_SPEF=$(2)/final/final.spef \
 	  TOP_NETLIST=$(BUILD)/rlu_top/final/final.v TOP_SPEF=$(BUILD)/rlu_top/final/final.spef \
-	  SDC_FILE=flow/sdc/rlu_top.$(basename $*).sdc OUT_REPORT=$@ $(PNR_RUN) flow/scripts/flat_timing.tcl)
+	  SDC_FILE=flow/sdc/rlu_top.$$(basename $$*).sdc OUT_REPORT=$$@ $$(PNR_RUN) flow/scripts/flat_timing.tcl)
+endef
+$(eval $(call flat_rules,flat,$(BUILD)/rlu_quad))
+$(eval $(call flat_rules,flat-eco,$(BUILD)/eco/rlu_quad))
 
 # Show the flat timing failing on partition parasitics that lack the first
 # net's section
@@ -455,17 +465,23 @@ check-cells: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/final.gds)
 	@python3 checks/cell_counts.py $(foreach level,$(LEVELS),$(level) $(BUILD)/$(level)/final/final.def \
 	  $(BUILD)/$(level)/synth/synth.v)
 
-# Sign-off of every level from a clean checkout, partition first so that
-# the top's levels check finds its run, then the project's own checks. Each
-# check runs even when one before it fails, and the target fails if any did
+# Sign-off of every level from a clean checkout, frozen design and ECO,
+# each partition before its top so that the top's levels check finds its
+# run, then the project's own checks. Each check runs even when one before
+# it fails, and the target fails if any did. SIGNOFF_FLAGS=--release runs
+# the release bars
+SIGNOFF_CONFIGS = rlu_quad rlu_top rlu_quad_eco rlu_top_eco
+SIGNOFF_FLAGS =
+OWN_CHECKS = checks flat-timing flat-timing-fault flat-timing-eco eco-checks eco-faults check-floorplan \
+  check-floorplan-fault check-cells
 .PHONY: signoff
-signoff: all pictures
+signoff: all eco pictures
 	@status=0; \
-	for level in $(LEVELS); do \
-	  echo "== $$level sign-off"; \
-	  signoff run signoff/$$level.toml || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  echo "== $$config sign-off"; \
+	  signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
 	done; \
-	for check in checks flat-timing flat-timing-fault check-floorplan check-floorplan-fault check-cells; do \
+	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
