@@ -473,7 +473,7 @@ check-cells: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/final.gds)
 SIGNOFF_CONFIGS = rlu_quad rlu_top rlu_quad_eco rlu_top_eco
 SIGNOFF_FLAGS =
 OWN_CHECKS = checks flat-timing flat-timing-fault flat-timing-eco eco-checks eco-faults check-floorplan \
-  check-floorplan-fault check-cells
+  check-floorplan-fault check-cells handoff handoff-sdc-fault
 .PHONY: signoff
 signoff: all eco pictures
 	@status=0; \
@@ -507,3 +507,6 @@ antenna-strict: $(BUILD)/rlu_top/final/final.gds
 # ECO of the partition, built beside the frozen design
 include eco/sources.mk
 include flow/eco.mk
+
+# Hand-off views of both levels, frozen and ECO
+include flow/handoff.mk
