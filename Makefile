@@ -147,7 +147,7 @@ $(QUAD_VIEWS)/rlu_quad.lef: $(QUAD_VIEWS)/rlu_quad.stamp
 
 define view_rules
 $(QUAD_VIEWS)/rlu_quad_$(1).stamp: $(QUAD_FINAL).odb FORCE
-	$$(call stamp,flow/scripts/views.tcl flow/scripts/common.tcl $(rlu_quad_SDCS),$(rlu_quad_$(1)_LIBS))
+	$$(call stamp,$(QUAD_FINAL).spef flow/scripts/views.tcl flow/scripts/common.tcl $(rlu_quad_SDCS),$(rlu_quad_$(1)_LIBS))
 
 $(QUAD_VIEWS)/rlu_quad_$(1).lib: $(QUAD_VIEWS)/rlu_quad_$(1).stamp
 	@echo "== rlu_quad timing view, $(1) corner"

@@ -99,7 +99,7 @@ $(ECO_VIEWS)/rlu_quad.lef: $(ECO_VIEWS)/rlu_quad.stamp
 
 define eco_view_rules
 $(ECO_VIEWS)/rlu_quad_$(1).stamp: $(ECO_FINAL).odb FORCE
-	$$(call stamp,flow/scripts/views.tcl flow/scripts/common.tcl $(rlu_quad_SDCS),$(rlu_quad_$(1)_LIBS))
+	$$(call stamp,$(ECO_FINAL).spef flow/scripts/views.tcl flow/scripts/common.tcl $(rlu_quad_SDCS),$(rlu_quad_$(1)_LIBS))
 
 $(ECO_VIEWS)/rlu_quad_$(1).lib: $(ECO_VIEWS)/rlu_quad_$(1).stamp
 	@echo "== rlu_quad ECO timing view, $(1) corner"
