@@ -263,7 +263,16 @@ FORCE:
 # Layout pictures for the documents, drawn by OpenROAD from each placed DEF
 .PHONY: pictures
 pictures: doc/images/rlu_quad_placed.png doc/images/rlu_top_placed.png doc/images/rlu_quad_routed.png \
-  doc/images/rlu_top_routed.png
+  doc/images/rlu_top_routed.png doc/images/rlu_quad_eco_cells.png
+
+# The ECO's added cells alone, with the partition's SRAMs
+doc/images/rlu_quad_eco_cells.png: $(BUILD)/eco/rlu_quad/final/final.gds flow/scripts/eco_cells_def.py flow/scripts/picture.tcl
+	@mkdir -p $(@D) $(BUILD)/eco/rlu_quad/picture
+	@echo "== rlu_quad ECO cells picture"
+	@python3 flow/scripts/eco_cells_def.py $(BUILD)/eco/rlu_quad/final/final.def \
+	  $(BUILD)/eco/rlu_quad/reports/changed_cells.txt $(BUILD)/eco/rlu_quad/picture/eco_cells.def
+	$(call logged,$(BUILD)/eco/rlu_quad/logs/picture.log,$(rlu_quad_ENV) DEF_FILE=$(BUILD)/eco/rlu_quad/picture/eco_cells.def \
+	  OUT_PNG=$@ RESOLUTION=2 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/scripts/picture.tcl)
 
 doc/images/%_routed.png: $(BUILD)/%/final/final.gds flow/scripts/picture.tcl
 	@mkdir -p $(@D)
