@@ -184,12 +184,19 @@ ci: ci-function ci-checks ci-equivalence ci-early check-floorplan-rlu_quad check
 
 # Sign-off of the sources and the bench of every configuration, frozen and
 # ECO, each in its own folder, since a run empties its folder
+# The ECO's configurations leave their mutants to make signoff, which keeps
+# continuous integration near 20 minutes
 CI_FUNCTION = lock,design,bench,coverage,mutants
+CI_FUNCTION_ECO = lock,design,bench,coverage
 .PHONY: ci-function ci-early
 ci-function: eco-src
-	@for config in $(SIGNOFF_CONFIGS); do \
+	@for config in $(LEVELS); do \
 	  echo "== $$config sign-off: $(CI_FUNCTION)"; \
 	  signoff run signoff/$$config.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci-$$config || exit 1; \
+	done
+	@for config in $(addsuffix _eco,$(LEVELS)); do \
+	  echo "== $$config sign-off: $(CI_FUNCTION_ECO)"; \
+	  signoff run signoff/$$config.toml --only $(CI_FUNCTION_ECO) --out $(BUILD)/signoff/ci-$$config || exit 1; \
 	done
 
 # Constraints of every level against the specification's limits: the placed
