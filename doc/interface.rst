@@ -505,6 +505,16 @@ uncorrectable error. Such a queue stays marked, the scanner reads its head's
 link entry again on later visits, and the queue is stopped by its next
 dequeue.
 
+After the ECO, a purge is also refused for a maintenance packet (transaction
+type 8, as the link entry reads after correction). A refused head, whether a
+maintenance packet or an uncorrectable entry, is read once and then passed
+over until it leaves its queue, so the other queues' expired heads are
+purged meanwhile. A maintenance packet is never purged, for its age or for a
+timestamp parity error, which is still counted in ``ERR_STAT``. It leaves
+only by a dequeue, and the packets queued behind it are aged only once it
+has left. The output scheduler must therefore dequeue maintenance packets
+like any other.
+
 Link errors
 -----------
 
