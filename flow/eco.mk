@@ -6,7 +6,7 @@ ECO_QUAD_ENV = $(rlu_quad_ENV) RESULTS_DIR=$(ECO_QUAD) REPORTS_DIR=$(ECO_QUAD)/r
 # The whole ECO from the patched sources and the frozen databases, its
 # checks, and the checks shown failing on faulty inputs
 .PHONY: eco eco-checks eco-faults
-eco: $(ECO_QUAD)/final/final.gds eco-views $(ECO)/rlu_top/final/final.gds eco-checks
+eco: $(ECO_QUAD)/final/final.gds eco-views $(ECO)/rlu_top/final/final.gds $(ECO)/rlu_top/route.def eco-checks
 	@echo "== ECO built"
 
 eco-checks: eco-equivalence eco-count eco-scan
@@ -133,6 +133,14 @@ $(ECO_TOP)/final.gds: $(TOP_FINAL).odb $(ECO_FINAL).gds $(ECO_VIEWS)/rlu_quad.le
 	  -rd lef_files="$(TECH_LEF) $(SC_LEF) $(rlu_top_MACRO_LEFS) $(ECO_VIEWS)/rlu_quad.lef" \
 	  -rd gds_files="$(SC_GDS) $(foreach macro,$(rlu_top_MACROS),$(call SRAM_GDS,$(macro))) $(ECO_FINAL).gds" \
 	  -rd in_def=$(@D)/final.def -rd design=rlu_top -rd out_gds=$@)
+
+# The top's routed database before fill, as DEF, from which the ECO's
+# sign-off holds the top unchanged
+$(ECO)/rlu_top/route.def: $(BUILD)/rlu_top/route.odb flow/scripts/checkpoint_def.tcl
+	@echo "== rlu_top routed database as DEF"
+	@mkdir -p $(@D)
+	$(call logged,$(ECO)/rlu_top/logs/route_def.log,$(rlu_top_ENV) IN_DB=$< OUT_DEF=$@ \
+	  $(PNR_RUN) flow/scripts/checkpoint_def.tcl)
 
 # Checks of the ECO
 # Equivalence of the routed ECO partition to the patched RTL

@@ -17,8 +17,10 @@ gds = "build/eco/rlu_quad/final/final.gds"
 lib = { slow = "build/eco/rlu_quad/views/rlu_quad_slow.lib", typical = "build/eco/rlu_quad/views/rlu_quad_typ.lib", fast = "build/eco/rlu_quad/views/rlu_quad_fast.lib" }
 report = "build/signoff/rlu_quad_eco/report.json"
 
+# The top's layout is the frozen one: against its routed database before
+# fill, nothing but the fill cells may differ
 [frozen]
-start = "build/rlu_top/final/final.def"
-keep = ["netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2", "via"]
-reason = "the ECO changes only the partition's inside, so every cell, wire and pin of the top stays as it was signed off"
+start = "build/eco/rlu_top/route.def"
+keep = ["netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "the ECO changes only the partition's inside, so every cell, wire and pin of the top stays as it was routed"
