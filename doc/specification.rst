@@ -1348,20 +1348,20 @@ routed DEF and synthesized netlist.
      - 2
    * - ``rlu_top``, its own cells
      - 3,018
-     - 9,730
-     - 166,402
+     - 9,697
+     - 166,493
      - 6
    * - Whole design, four partitions and the top
      - 42,490
-     - 62,338
+     - 62,305
      - \-
      - 14
 
-As placed, the whole design has 62,338 cells against the requirements'
+As placed, the whole design has 62,305 cells against the requirements'
 estimate of about 70,000, which is 11% fewer. It has the 14 SRAMs of the
 estimate: two in each partition, eight in all, and six at the top, which are
 the two level-0 copies and the four level-1 banks. The partition is 6% below
-its estimate of 14,000, and the top, at 9,730 cells of its own, is 30% below
+its estimate of 14,000, and the top, at 9,697 cells of its own, is 31% below
 its estimate.
 
 Cells by unit
@@ -1530,7 +1530,7 @@ puts in its own, which are counted apart.
    * - Repair buffers and gates
      - 0
      - 0
-     - 3,573
+     - 3,540
    * - Hold delay cells
      - 0
      - 0
@@ -1546,7 +1546,7 @@ puts in its own, which are counted apart.
    * - Total
      - 1,491
      - 3,018
-     - 9,730
+     - 9,697
 
 Every unit that this specification describes is in both netlists at its full
 size. The partition's lookup queue has its ``INFLIGHT`` + 4 = 16 entries of
@@ -1603,12 +1603,12 @@ fails.
      - about 14,000
      - 9,700
      - 8,730 to 10,670
-     - 9,730
+     - 9,697
    * - Whole design
      - about 70,000
      - 62,500
      - \-
-     - 62,338
+     - 62,305
 
 ECO: maintenance packets
 ------------------------

@@ -108,7 +108,7 @@ Results
      - 2.440, 0.523
    * - Placed cells, fill aside
      - 13,152
-     - 9,697 (9,730 with the port buffers of the partitions' pins)
+     - 9,697
    * - Utilization
      - 55.5%
      - 61.4%
@@ -124,9 +124,6 @@ Results
    * - Lookup rate, workload
      - 1.912
      - 1.912
-
-The two placed counts of the top differ in what they take as the top's own
-cells: sign-off counts logic, ``checks/cell_units.py`` every cell but fill.
 
 Worst paths
 -----------
@@ -268,8 +265,9 @@ Checks run outside sign-off
 
 ``make antenna-strict`` ran the kit's antenna deck, made stricter so that a
 diode counts only where a net's own metal reaches it, on the top's GDS of
-this run (SHA-256 a0b59e73...). It took about seven minutes and found no
-marker in 31 rules::
+this run (SHA-256 86d034ff..., the same as run 008's). It took about seven
+minutes and found no marker in 31 rules, as it had on the top built before
+the load margin changed::
 
   PASS strict antenna deck on rlu_top: 0 markers in 31 rules
 

@@ -130,3 +130,14 @@ reached. Runs that decided something have a record of their own.
      - 0
      - 171,090
      - ``007-closure.rst``
+   * - 008
+     - both
+     - make signoff, clean checkout (SIGNOFF PASS at both levels, every own
+       check passing)
+     - +0.651 / +0.580
+     - 0
+     - +0.076 / +0.065
+     - 0
+     - 0
+     - as run 007
+     - ``008-clean-closure.rst``
