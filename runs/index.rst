@@ -141,3 +141,23 @@ reached. Runs that decided something have a record of their own.
      - 0
      - as run 007
      - ``008-clean-closure.rst``
+   * - 009
+     - rlu_quad ECO
+     - sign-off (SIGNOFF PASS)
+     - +0.648
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 294,811
+     - ``009-eco.rst``
+   * - 009
+     - rlu_top ECO
+     - sign-off, 30 checks passed, frozen check stopped, then passed alone
+     - +0.605
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 171,085
+     - ``009-eco.rst``

@@ -12,6 +12,21 @@ rlu_quad,setup_slack_ns,0.650913
 rlu_quad,synth_cells,9868
 rlu_quad,timed_endpoints,17317
 rlu_quad,wire_length_um,867111
+rlu_quad_eco,bench_lookup_rate,1.912
+rlu_quad_eco,bench_lookup_rate_parked,1.914
+rlu_quad_eco,cell_area_um2,294811
+rlu_quad_eco,core_area_um2,881134
+rlu_quad_eco,die_area_um2,925888
+rlu_quad_eco,eco_changed_cells,94
+rlu_quad_eco,excepted_endpoints,3
+rlu_quad_eco,exceptions,3
+rlu_quad_eco,hold_slack_ns,0.064671
+rlu_quad_eco,period_ns,8.503
+rlu_quad_eco,power_mw,11.2139
+rlu_quad_eco,setup_slack_ns,0.648354
+rlu_quad_eco,synth_cells,9950
+rlu_quad_eco,timed_endpoints,17437
+rlu_quad_eco,wire_length_um,876770
 rlu_top,bench_lookup_rate,1.912
 rlu_top,cell_area_um2,171085
 rlu_top,core_area_um2,6.58088e+06
@@ -26,3 +41,18 @@ rlu_top,setup_slack_ns,0.580354
 rlu_top,synth_cells,3018
 rlu_top,timed_endpoints,9029
 rlu_top,wire_length_um,2.34261e+06
+rlu_top_eco,bench_lookup_rate,1.912
+rlu_top_eco,bench_lookup_rate_parked,1.914
+rlu_top_eco,cell_area_um2,171085
+rlu_top_eco,core_area_um2,6.58088e+06
+rlu_top_eco,die_area_um2,6.6171e+06
+rlu_top_eco,excepted_endpoints,855
+rlu_top_eco,exceptions,5
+rlu_top_eco,hold_slack_ns,0.064936
+rlu_top_eco,max_delays_ns,24
+rlu_top_eco,period_ns,8.503
+rlu_top_eco,power_mw,69.2258
+rlu_top_eco,setup_slack_ns,0.605267
+rlu_top_eco,synth_cells,3018
+rlu_top_eco,timed_endpoints,9029
+rlu_top_eco,wire_length_um,2.34261e+06
