@@ -89,7 +89,8 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # settings, and writes its own database
 define stage_rules
 $(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(3).odb FORCE
-	$$(call stamp,flow/scripts/$(2).tcl flow/scripts/common.tcl flow/$(1)/settings.tcl $$(wildcard flow/$(1)/$(2).tcl) $$($(1)_SDCS))
+	$$(call stamp,flow/scripts/$(2).tcl flow/scripts/common.tcl flow/$(1)/settings.tcl $$(wildcard flow/$(1)/$(2).tcl) $$($(1)_SDCS) \
+	  $$($(1)_BLOCK_LEFS) $$($(1)_VIEW_LIBS) $$($(1)_FAST_VIEW_LIBS))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	@echo "== $(1) $(2)"
@@ -107,7 +108,8 @@ $(BUILD)/%/route.odb: private THREADS = $(ROUTE_THREADS)
 # Final database, DEF, netlist, parasitics and merged GDS of a level
 define final_rules
 $(BUILD)/$(1)/final/final.stamp: $(BUILD)/$(1)/fill.odb FORCE
-	$$(call stamp,flow/scripts/final.tcl flow/scripts/common.tcl flow/$(1)/settings.tcl $$($(1)_SDCS))
+	$$(call stamp,flow/scripts/final.tcl flow/scripts/common.tcl flow/$(1)/settings.tcl $$($(1)_SDCS) \
+	  $$($(1)_BLOCK_LEFS) $$($(1)_VIEW_LIBS) $$($(1)_FAST_VIEW_LIBS))
 
 $(BUILD)/$(1)/final/final.odb: $(BUILD)/$(1)/final/final.stamp
 	@echo "== $(1) final"
