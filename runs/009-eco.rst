@@ -7,6 +7,13 @@ from commit 7f8d12a with the bench of commit 25f357e, and the top from
 commit 47ccdbf. Flat timing ran with the ECO's partition in all four
 places.
 
+The top's layout in this run was run 007's. The via correction below
+changed the partition's timing views, which the top's tree and repairs
+read, but the layout stages' stamps did not count them, so the working
+build kept the top's older layout. A clean build of the same commit makes
+another top layout (run 010), and the top's figures below are those of the
+older one.
+
 The change
 ----------
 

@@ -28,31 +28,31 @@ rlu_quad_eco,synth_cells,9950
 rlu_quad_eco,timed_endpoints,17437
 rlu_quad_eco,wire_length_um,876770
 rlu_top,bench_lookup_rate,1.912
-rlu_top,cell_area_um2,171085
+rlu_top,cell_area_um2,174415
 rlu_top,core_area_um2,6.58088e+06
 rlu_top,die_area_um2,6.6171e+06
 rlu_top,excepted_endpoints,855
 rlu_top,exceptions,5
-rlu_top,hold_slack_ns,0.064936
+rlu_top,hold_slack_ns,0.052153
 rlu_top,max_delays_ns,24
 rlu_top,period_ns,8.503
-rlu_top,power_mw,68.6702
-rlu_top,setup_slack_ns,0.580354
+rlu_top,power_mw,68.8989
+rlu_top,setup_slack_ns,1.143
 rlu_top,synth_cells,3018
 rlu_top,timed_endpoints,9029
-rlu_top,wire_length_um,2.34261e+06
+rlu_top,wire_length_um,2.33482e+06
 rlu_top_eco,bench_lookup_rate,1.912
 rlu_top_eco,bench_lookup_rate_parked,1.914
-rlu_top_eco,cell_area_um2,171085
+rlu_top_eco,cell_area_um2,174415
 rlu_top_eco,core_area_um2,6.58088e+06
 rlu_top_eco,die_area_um2,6.6171e+06
 rlu_top_eco,excepted_endpoints,855
 rlu_top_eco,exceptions,5
-rlu_top_eco,hold_slack_ns,0.064936
+rlu_top_eco,hold_slack_ns,0.052153
 rlu_top_eco,max_delays_ns,24
 rlu_top_eco,period_ns,8.503
-rlu_top_eco,power_mw,69.2258
-rlu_top_eco,setup_slack_ns,0.605267
+rlu_top_eco,power_mw,69.4545
+rlu_top_eco,setup_slack_ns,1.14678
 rlu_top_eco,synth_cells,3018
 rlu_top_eco,timed_endpoints,9029
-rlu_top_eco,wire_length_um,2.34261e+06
+rlu_top_eco,wire_length_um,2.33482e+06
