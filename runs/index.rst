@@ -161,3 +161,14 @@ reached. Runs that decided something have a record of their own.
      - 0
      - 171,085
      - ``009-eco.rst``
+   * - 010
+     - rlu_top
+     - release run stopped at the top's record check; sign-off again after
+       the stamp fix (SIGNOFF PASS, and with the ECO)
+     - +1.143
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 174,410
+     - ``010-release-attempt.rst``
