@@ -929,10 +929,11 @@ whose reset starts low and never falls.
 As built
 ~~~~~~~~
 
-The trees below are those of run 007. Levels are counted in buffers from the
-clock pin to a register's clock pin, clock gates included. Latency is the
-mean arrival at the registers, with the flow's own extraction at each
-corner, and skew is the spread of those arrivals.
+The trees below are those of the released layout (run 011). Levels are
+counted in buffers from the clock pin to a register's clock pin, clock
+gates included. Latency is the mean arrival at the registers, with the
+flow's own extraction at each corner, and skew is the spread of those
+arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -945,33 +946,36 @@ corner, and skew is the spread of those arrivals.
    * - ``rlu_quad`` ``clk``
      - 2,794 registers
      - 6 to 7
-     - 1.360 / 0.579
-     - 0.143 / 0.057
+     - 1.385 / 0.605
+     - 0.133 / 0.068
    * - ``rlu_top`` ``clk``
      - 1,377 registers, four partition clock pins
-     - 13 to the registers, 5 to the partitions
-     - 2.276 / 0.991
-     - 0.437 / 0.231
+     - 11 to 12 to the registers, 4 to the partitions
+     - 2.203 / 1.028
+     - 0.474 / 0.339
    * - ``rlu_top`` ``axi_clk``
      - 114 registers
-     - 15 to 16, 11 of them at the source
-     - 2.163 / 0.917
-     - 0.023 / 0.016
+     - 13 to 14, 10 of them at the source
+     - 1.971 / 0.836
+     - 0.081 / 0.037
 
 The top's tree is deep because it balances the top's registers against the
 partitions' registers, which lie another 6 to 7 levels inside their clock
-pins. The partition clock pins are reached after 5 levels, at 0.87 to
-0.89 ns at the slow corner and 0.39 to 0.40 ns at the fast one (flat timing
-of run 007), and the partitions' registers then see 2.11 to 2.14 ns. The
-tree builder adds about 8 levels ahead of the top's registers to meet that,
-which brings them to a mean of 2.28 ns. The skew between the levels' mean
-arrivals is 0.166 ns at the slow corner and 0.065 ns at the fast one.
+pins. The partition clock pins are reached after 4 levels, at 0.95 to
+0.97 ns at the slow corner for ``u_quad0`` to ``u_quad2`` and 0.73 ns for
+``u_quad3`` next to the clock pin (0.50 to 0.52 and 0.33 ns at the fast
+corner, flat timing of run 011). The partitions' registers then see 2.24 to
+2.26 ns, and 1.99 ns in ``u_quad3``. The tree builder adds about 7 levels
+ahead of the top's registers to meet them, which brings them to a mean of
+2.20 ns. The skew between the top's mean arrival and each partition's is
+at most 0.217 ns at the slow corner and 0.140 ns at the fast one, against
+the 0.3 ns that the flat timing allows.
 
-``axi_clk`` has 11 buffers (``sg13g2_buf_4``) in series at its pin. They
+``axi_clk`` has 10 buffers (``sg13g2_buf_4``) in series at its pin. They
 are added one at a time after the tree is built, until its registers' mean
 arrival, as estimated at that stage, lies within 0.05 ns of the mean of
 ``clk``, since the two clocks are timed as one synchronous family. In the
-routed layout its registers see 2.16 ns, against 2.28 ns for ``clk``.
+routed layout its registers see 1.97 ns, against 2.20 ns for ``clk``.
 
 Test
 ----
@@ -1584,7 +1588,9 @@ run 007, three builds of the same partition netlist with its lookup pins at
 different pitches placed 13,152 to 13,536 cells. The synthesized count
 repeats exactly for the same RTL, so ``make check-cells`` also holds it
 within 2% of the table above, which a change that removes a unit's logic
-fails.
+fails. The released layout (run 011) has 9,741 cells at the top, since
+the top's tree and repairs were redone with the partition's corrected timing
+views, and the partition's count is unchanged.
 
 .. list-table::
    :header-rows: 1
