@@ -40,10 +40,11 @@ The run ends with exit status 2, because the placed-cell check fails on the
 top. That is the one open item. The rebuilt figures equal run 005's within
 the record check's 2%, so the flow repeats from committed files.
 
-Sign-off lines of the run (partition first, then the top)::
+Sign-off lines of the run (partition first, then the top). The lock check
+had no locked limits beside that checkout to compare, and was not applicable
+at both levels::
 
   N/A   frozen       the configuration freezes nothing
-  N/A   lock         there is no ../shared/lock, so nothing was compared
   N/A   rebuilt      no [[rebuilt]] view is listed
   PASS  size         2 of 2 items passed, 2 s
   PASS  placement    3 of 3 items passed, 7 s
@@ -77,7 +78,6 @@ Sign-off lines of the run (partition first, then the top)::
   N/A   faults       no [[fault]] is listed for this run
   PASS  record       15 of 15 items passed, 0 s
   SIGNOFF PASS rlu_quad: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
-  N/A   lock         there is no ../shared/lock, so nothing was compared
   N/A   frozen       the configuration freezes nothing
   N/A   rebuilt      no [[rebuilt]] view is listed
   PASS  size         2 of 2 items passed, 1 s
