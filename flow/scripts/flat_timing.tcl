@@ -113,6 +113,26 @@ foreach instance {u_quad0 u_quad3} {
   report_checks -path_delay max -through [get_pins $instance/lkq_valid] -digits 3 >> $report.request
   report_checks -path_delay max -through [get_pins $instance/lkq_ready] -digits 3 >> $report.request
 }
+
+# Report the dequeue and discard ports of the two middle partitions, whose
+# wires cross the spine; these are port paths, judged by each level's sign-off
+file delete $report.spine
+foreach instance {u_quad1 u_quad2} {
+  foreach group {deq_* dsc_*} {
+    foreach delay {max min} {
+      report_checks -path_delay $delay -through [get_pins $instance/$group] -digits 3 >> $report.spine
+    }
+  }
+}
+
+# Report hold into the link SRAMs' data and address pins, the pins with the
+# largest hold requirement in the partition
+set link_pins [get_pins -quiet {u_quad*/u_link_sram.u_macro/?_DIN* u_quad*/u_link_sram.u_macro/?_ADDR*}]
+if {[llength $link_pins] == 0} {
+  puts "FAIL flat timing: no link SRAM data or address pins found"
+  exit 1
+}
+report_checks -path_delay min -to $link_pins -group_path_count 4 -digits 3 > $report.link_hold
 set out [open $report w]
 puts $out [format "mode %s corner %s" $::env(MODE) $::env(CORNER)]
 puts $out [format "setup_wns %.3f" $setup]
