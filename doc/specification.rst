@@ -742,14 +742,15 @@ The link SRAM and the timestamp SRAM lie along the north edge, placed R0 so
 that their pins face south into the logic. The timestamp SRAM takes the
 north-west corner, above header capture, which writes a timestamp for each
 accepted header. The link SRAM takes the north-east corner, above the
-enqueue and dequeue logic. The two macros take 922 um of the 1,300 um edge,
-and the aging scanner, which reads both, fills the notch between them. Each
+enqueue and dequeue logic. The two macros take 922 um of the 1,300 um edge.
+The aging scanner, which reads both, was planned for the notch between
+them, but no region holds it there (see Aging scanner as placed). Each
 macro has a 12 um placement halo.
 
 Header capture is at the west end, and the lookup queue, the link scheduler
 and the dequeue, discard and register logic at the east end. No spare cells
-are placed in the frozen layout. The ECO is to add its few cells beside the
-scanner by an incremental placement of the routed database.
+are placed in the frozen layout. The ECO adds its cells by an incremental
+placement of the routed database.
 
 .. list-table::
    :header-rows: 1
@@ -768,6 +769,96 @@ scanner by an incremental placement of the routed database.
 Pins are on Metal3, a horizontal layer. The lookup pins are at the south end
 so that the placements described below bring them next to the lookup
 cluster.
+
+Aging scanner as placed
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The figures in this part were measured on the layout of release 1.0
+(run 011) with ``make placement-facts``. The target reads the routed
+partition, frozen and with the ECO, and writes every figure to the
+generated document Aging scanner placement as built. Distances are
+Manhattan, from a cell's centre to a pin's centre. Slacks are taken on the
+final stage's parasitics, setup at the slow corner and hold at the fast
+corner.
+
+The global placer did not keep the scanner in the notch. Of its 108
+registers, 6 lie in the notch, 17 below the timestamp SRAM, 26 south of
+the notch and 59 below the link SRAM, and their centroid is at (666, 338)
+um. The scanner is split by function. The time capture and the timestamp
+sweep (``now``, ``time_low_nonzero``, ``sweep_*``) stand at the east end of
+the timestamp SRAM, and most of the age compare (``check3_*``) south of the
+notch. The inspection, slot and visit registers stand below the link SRAM,
+800 to 1,040 um from the partition's west edge, with most of the other
+check stages. The scanner's paths to the SRAM pins in the frozen layout
+are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM pins
+     - Pins, registers
+     - Distance, min, median, max (um)
+     - Setup (ns)
+     - Hold (ns)
+   * - Timestamp SRAM address (``A_ADDR``)
+     - 9, 17
+     - 88, 285, 1,021
+     - +1.766
+     - +0.111
+   * - Timestamp SRAM data (``A_DIN``)
+     - 16, 15
+     - 47, 85, 304
+     - +6.364
+     - +0.130
+   * - Timestamp SRAM write enable (``A_WEN``)
+     - 1, 18
+     - 95, 151, 1,008
+     - +2.871
+     - +0.133
+   * - Timestamp SRAM read data, from the wrapper's register
+     - 16, 30
+     - 41, 219, 779
+     - +1.616
+     - +0.166
+   * - Link SRAM port A
+     - 12, 27
+     - 191, 268, 368
+     - +1.777
+     - +0.199
+   * - Link SRAM port B
+     - 44, 27
+     - 143, 291, 633
+     - +1.098
+     - +0.212
+
+The timestamp SRAM's address and enable paths of about 1 mm start at the
+registers below the link SRAM, which choose the queue whose head is read.
+
+The ECO's 92 cells (20 registers and 72 gates) lie between (867, 204) and
+(1,102, 393) um, all below the link SRAM. Their centroid is 918 um from the
+nearest point of the timestamp SRAM and 173 um from the link SRAM. They
+make the purge term and the exempt bits, and none of them reaches a
+timestamp SRAM pin. They take the link SRAM's read data from the wrapper's
+registers, 62 to 496 um from the read data pins, with +3.853 ns of setup
+and +0.295 ns of hold slack. The ECO's edit puts each new cell at the
+centroid of the placed pins of its nets and legalizes it with every other
+cell locked, so the new cells stand beside the inspection logic that they
+join.
+
+The requirements place the change beside the timestamp SRAM, and the ECO
+can't put it there. The logic that its cells join stays below the link
+SRAM, so their nets would cross the partition instead. To move the change,
+the scanner's inspection registers must move with it. That takes a region
+for ``u_aging`` beside the timestamp SRAM, made as the top's floorplan
+makes its bus station regions, and a new placement of the frozen partition
+from global placement on. The result is a new layout, new timing views and
+a new sign-off of both levels, which the ECO was made to avoid. The
+scanner's paths to the link SRAM would then start beside the timestamp
+SRAM, and the link SRAM pins that the scanner reaches lie 568 to 1,249 um
+(median 909 um) from the middle of the timestamp SRAM pins that it
+reaches, against 139 to 633 um from the scanner's registers today, and
+port B already has the least setup slack in the table above. Placing the
+change beside the timestamp SRAM is left open.
 
 Top
 ~~~
@@ -1620,10 +1711,13 @@ ECO: maintenance packets
 ------------------------
 
 After the ECO, maintenance packets (transaction type 8) are never aged. The
-change is in the aging scanner, beside the timestamp SRAM, and the
-partition's outline and pins stay as they were signed off. The RTL change and
-the testbench and model changes are patches to the frozen sources, and the
-ECO is placed and routed on the frozen partition's routed database.
+change is in the aging scanner, and the partition's outline and pins stay
+as they were signed off. The requirements place the change beside the
+timestamp SRAM. Its cells stand below the link SRAM instead, beside the
+inspection logic that they join, and moving them is left open (see Aging
+scanner as placed). The RTL change and the testbench and model changes are
+patches to the frozen sources, and the ECO is placed and routed on the
+frozen partition's routed database.
 
 Two things change in the scanner:
 

@@ -193,3 +193,30 @@ eco-count-fault: $(ECO_FROZEN)/final/final.odb flow/scripts/eco_count.py
 .PHONY: eco-scan
 eco-scan: $(ECO_EQUIV)/final.v checks/scan_chains.py checks/scan_shift_tb.sv
 	$(call scan_check,rlu_quad,$(ECO_EQUIV)/final.v,$(ECO_QUAD)/scan)
+
+# Placement of the aging scanner and the ECO's cells against the SRAMs,
+# read from the routed partitions as they stand. The databases are no
+# prerequisites, so that this target never starts a layout stage
+PLACEMENT = $(BUILD)/placement
+PLACEMENT_TABLE = doc/scanner_placement.rst
+PLACEMENT_ENV = $(rlu_quad_ENV) RESULTS_DIR=$(PLACEMENT) REPORTS_DIR=$(PLACEMENT) STAMP_SRAM=$(STAMP_SRAM) \
+  LINK_SRAM=$(LINK_SRAM) OUT_TABLE=$(PLACEMENT)/table.rst
+.PHONY: placement-facts
+placement-facts: flow/scripts/placement_facts.tcl
+	@for file in $(ECO_FROZEN)/final/final.odb $(ECO_FROZEN)/final/final.spef $(ECO_FINAL).odb $(ECO_FINAL).spef \
+	  $(ECO_QUAD)/edit.cells; do \
+	  test -f $$file || { echo "missing $$file, build the partition and the ECO first"; exit 1; }; \
+	done
+	@mkdir -p $(PLACEMENT)
+	@echo "== rlu_quad placement facts, frozen layout"
+	$(call logged,$(PLACEMENT)/frozen.log,$(PLACEMENT_ENV) TITLE="Frozen partition" IN_DB=$(ECO_FROZEN)/final/final.odb \
+	  SPEF_FILE=$(ECO_FROZEN)/final/final.spef FINAL_REPORT=$(ECO_FROZEN)/reports/final.rpt \
+	  $(PNR_RUN) flow/scripts/placement_facts.tcl)
+	@grep "^placement:" $(PLACEMENT)/frozen.log
+	@echo "== rlu_quad placement facts, ECO layout"
+	$(call logged,$(PLACEMENT)/eco.log,$(PLACEMENT_ENV) TITLE="ECO partition" APPEND=1 IN_DB=$(ECO_FINAL).odb \
+	  SPEF_FILE=$(ECO_FINAL).spef FINAL_REPORT=$(ECO_QUAD)/reports/final.rpt ECO_CELLS=$(ECO_QUAD)/edit.cells \
+	  $(PNR_RUN) flow/scripts/placement_facts.tcl)
+	@grep "^placement:" $(PLACEMENT)/eco.log
+	@cp $(PLACEMENT)/table.rst $(PLACEMENT_TABLE)
+	@echo "wrote $(PLACEMENT_TABLE)"
