@@ -332,8 +332,8 @@ inflight-rates:
 # ---------------------------------------------------------------------------
 
 CHECKS = $(BUILD)/checks
-.PHONY: checks check-scan check-scan-fault check-xprop check-xprop-fault
-checks: check-scan check-scan-fault check-xprop check-xprop-fault
+.PHONY: checks check-scan check-scan-fault check-xprop check-xprop-fault check-xprop-tables-fault
+checks: check-scan check-scan-fault check-xprop check-xprop-fault check-xprop-tables-fault
 
 # Simulator run line of each bench, which takes the place of the testbench's top
 SCAN_SIM = $(SIM_RUN:rlu_tb=scan_shift_tb)
@@ -398,22 +398,25 @@ scan-fault-run:
 	$(call scan_check,rlu_quad,$(SCAN_FAULT)/rlu_quad.v,$(SCAN_FAULT)/rlu_quad)
 
 # Unknown outputs
-# Run the top's RTL four-state from power-up through idle and traffic, given
-# the RTL files and a folder
+# Run the top's RTL four-state from power-up, given the RTL files, a folder,
+# the bench's plusargs and a title. The power-up run goes through idle and
+# light traffic, the table run writes every table entry and then sends
+# lookups under traffic to all four quads
 XPROP_FILES = $(foreach model,$(TABLE_SRAM) $(STAMP_SRAM) $(LINK_SRAM) RM_IHPSG13_1P_core_behavioral_bm_bist \
   RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(KIT)/sg13g2_sram/verilog/$(model).v) tb/cells/sg13g2_slgcp_1.v
 
 define xprop_check
 	@mkdir -p $(2)
 	@printf '%s\n' +define+FUNCTIONAL +incdir+tb $(XPROP_FILES) $(1) checks/xprop_tb.sv > $(2)/files.f
-	@echo "== rlu_top unknown outputs after reset, log in $(2)/sim.log"
-	@$(XPROP_SIM) -f $(2)/files.f > $(2)/sim.log 2>&1; status=$$?; \
+	@echo "== rlu_top unknown outputs, $(4), log in $(2)/sim.log"
+	@$(XPROP_SIM) -f $(2)/files.f $(3) > $(2)/sim.log 2>&1; status=$$?; \
 	  grep -E "^(xprop|XPROP)" $(2)/sim.log; grep -m 5 "^ERROR" $(2)/sim.log; \
 	  test $$status -eq 0 && tail -1 $(2)/sim.log | grep -q "^XPROP PASS"
 endef
 
 check-xprop: $(rlu_top_RTL) checks/xprop_tb.sv tb/rlu_tb_ports.svh
-	$(call xprop_check,$(rlu_top_RTL),$(CHECKS)/xprop)
+	$(call xprop_check,$(rlu_top_RTL),$(CHECKS)/xprop,,power-up run)
+	$(call xprop_check,$(rlu_top_RTL),$(CHECKS)/xprop-tables,+run=tables,table run)
 
 # Show the check failing on a copy of the AXI4-Lite slave whose BVALID
 # register has lost its reset
@@ -429,7 +432,21 @@ check-xprop-fault: $(rlu_top_RTL) checks/xprop_tb.sv
 
 .PHONY: xprop-fault-run
 xprop-fault-run:
-	$(call xprop_check,$(filter-out rtl/top/rlu_axi_slave.v,$(rlu_top_RTL)) $(XPROP_FAULT)/rlu_axi_slave.v,$(XPROP_FAULT))
+	$(call xprop_check,$(filter-out rtl/top/rlu_axi_slave.v,$(rlu_top_RTL)) $(XPROP_FAULT)/rlu_axi_slave.v,$(XPROP_FAULT),,power-up run)
+
+# Show the table run failing when the level-1 entry that a written level-0
+# entry selects is left unwritten and a header looks it up
+XPROP_TABLES_FAULT = $(CHECKS)/xprop-tables-fault
+check-xprop-tables-fault: $(rlu_top_RTL) checks/xprop_tb.sv tb/rlu_tb_ports.svh
+	@if $(MAKE) --no-print-directory xprop-tables-fault-run; then \
+	  echo "the unknown-output check passed a lookup of an unwritten entry"; exit 1; fi
+	@tail -1 $(XPROP_TABLES_FAULT)/sim.log | grep -q "^XPROP FAIL"
+	@grep -m 1 -E "(dsc[0-3]_valid|hdr[0-3]_in_ready) is x" $(XPROP_TABLES_FAULT)/sim.log
+	@echo "the unknown-output check failed on the unwritten level-1 entry, as it must"
+
+.PHONY: xprop-tables-fault-run
+xprop-tables-fault-run:
+	$(call xprop_check,$(rlu_top_RTL),$(XPROP_TABLES_FAULT),+run=tables +unwritten=level1,table run with one level-1 entry unwritten)
 
 # Flat timing of both levels with extracted parasitics, in each mode at the
 # slow and the fast corner, one session each

@@ -152,9 +152,11 @@ module xprop_tb;
   end
 
   // Count core cycles, and end a run that hangs
+  int watchdog_cycles = 3000;
+
   always @(posedge clk) begin
     cycle++;
-    if (cycle > 3000) begin
+    if (cycle > watchdog_cycles) begin
       $error("watchdog: traffic still waiting at cycle %0d", cycle);
       $display("XPROP FAIL: %0d unknown control samples, run stopped by the watchdog", unknown_control);
       $finish;
@@ -177,6 +179,11 @@ module xprop_tb;
     end
   end
 
+  // Last AXI4-Lite responses
+  logic [1:0]  write_response;
+  logic [1:0]  read_response;
+  logic [31:0] read_data;
+
   task automatic axi_write(input bit [15:0] address, input bit [31:0] data);
     @(posedge axi_clk);
     #1;
@@ -196,6 +203,7 @@ module xprop_tb;
     end
     while (s_axi_bvalid !== 1'b1)
       @(posedge axi_clk);
+    write_response = s_axi_bresp;
     #1;
     s_axi_bready = 0;
   endtask
@@ -213,6 +221,8 @@ module xprop_tb;
     s_axi_arvalid = 0;
     while (s_axi_rvalid !== 1'b1)
       @(posedge axi_clk);
+    read_response = s_axi_rresp;
+    read_data = s_axi_rdata;
     #1;
     s_axi_rready = 0;
   endtask
@@ -233,6 +243,387 @@ module xprop_tb;
     hdr_in_valid[q] = 0;
   endtask
 
+  // Report a failed check of the traffic
+  int failed_checks = 0;
+
+  function automatic void complain(input string message);
+    failed_checks++;
+    $error("%s", message);
+  endfunction
+
+  // Give the verdict and end the run
+  task automatic finish_run();
+    if (unknown_control == 0 && unknown_payload == 0 && failed_checks == 0)
+      $display("XPROP PASS: %0d cycles, %0d control output samples, none unknown", cycle, checks);
+    else
+      $display("XPROP FAIL: %0d unknown control samples, %0d unknown payloads under a valid, %0d failed checks",
+               unknown_control, unknown_payload, failed_checks);
+    $finish;
+  endtask
+
+  // Table run
+  // Write every entry of both levels before the first header, so that any
+  // destination ID reads written entries only. +unwritten=level1 or
+  // +unwritten=level0 leaves out one entry that the probe header of each
+  // quad reads
+  bit        table_run = 0;
+  string     unwritten = "none";
+  localparam bit [7:0] PROBE_HIGH = 8'h2c;
+  localparam bit [7:0] PROBE_LOW = 8'h5a;
+  localparam int HEADERS_PER_QUAD = 400;
+
+  logic [14:0] level0_entry [256];
+  logic [14:0] level1_entry [1024];
+
+  // Draw from the bench's own generator, so that every simulator sees one sequence
+  bit [31:0] random_state = 32'h2545_f491;
+
+  function automatic bit [31:0] random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  // Output port of a lookup in the written tables, or -1 for a miss
+  function automatic int route(input bit [15:0] id);
+    logic [14:0] entry;
+    entry = level0_entry[id[15:8]];
+    if (entry[14:13] == 2'd1)
+      return int'(entry[3:0]);
+    if (entry[14:13] != 2'd2)
+      return -1;
+    entry = level1_entry[{entry[1:0], id[7:0]}];
+    return entry[14] ? int'(entry[3:0]) : -1;
+  endfunction
+
+  function automatic bit reaches_level1(input bit [15:0] id);
+    return level0_entry[id[15:8]][14:13] == 2'd2;
+  endfunction
+
+  // Write the level-1 tables, then every level-0 entry, then read two back
+  task automatic write_tables();
+    int index;
+    int written = 0;
+    bit [31:0] expected;
+    for (int table_number = 0; table_number < 4; table_number++)
+      for (int low = 0; low < 256; low++) begin
+        index = 256 * table_number + low;
+        if (unwritten == "level1" && index == 256 + PROBE_LOW)
+          continue;
+        level1_entry[index] = {low % 8 != 3, 10'(random_word()), 4'(random_word())};
+        axi_write(16'h2000 + 16'(4 * index), {17'd0, level1_entry[index]});
+        if (write_response !== 2'b00)
+          complain($sformatf("level-1 write %0d answered with response %b", index, write_response));
+        written++;
+      end
+    $display("xprop: cycle %0d, %0d of 1024 level-1 entries written", cycle, written);
+
+    for (int i = 0; i < 256; i++) begin
+      case (i % 8)
+        0: level0_entry[i] = {2'd0, 9'(random_word()), 4'(random_word())};
+        1, 2, 3: level0_entry[i] = {2'd1, 9'(random_word()), 4'(random_word())};
+        4, 5, 6: level0_entry[i] = {2'd2, 9'(random_word()), 2'(random_word()), 2'(i / 8)};
+        default: level0_entry[i] = {2'd3, 9'(random_word()), 4'(random_word())};
+      endcase
+      if (unwritten == "level0" && i == PROBE_HIGH)
+        continue;
+      axi_write(16'h1000 + 16'(4 * i), {17'd0, level0_entry[i]});
+      if (write_response !== 2'b00)
+        complain($sformatf("level-0 write %0d answered with response %b", i, write_response));
+      written++;
+    end
+    $display("xprop: cycle %0d, %0d of 1280 entries written, level-1 tables first", cycle, written);
+
+    // Check that one write set both level-0 copies with good parity
+    axi_read(16'h1000 + 16'(4 * (PROBE_HIGH + 1)));
+    expected = {1'b0, level0_entry[PROBE_HIGH + 1], 1'b0, level0_entry[PROBE_HIGH + 1]};
+    if (read_response !== 2'b00 || read_data !== expected)
+      complain($sformatf("level-0 entry %0d reads %h, expected %h", PROBE_HIGH + 1, read_data, expected));
+    axi_read(16'h2000 + 16'(4 * (512 + 8'ha5)));
+    expected = {17'd0, level1_entry[512 + 8'ha5]};
+    if (read_response !== 2'b00 || read_data !== expected)
+      complain($sformatf("level-1 entry %0d reads %h, expected %h", 512 + 8'ha5, read_data, expected));
+  endtask
+
+  // Scoreboard of the table run
+  bit [39:0] sent_header [4][$];
+  bit [39:0] packet_header [4][512];
+  bit        packet_live [4][512];
+  bit        packet_held [4][512];
+  int        early_departure [4][512];
+  bit [3:0]  early_queue [4][512];
+  bit [27:0] early_answer [4][512];
+  bit [15:0] early_report [4][512];
+  bit [3:0]  command_queue [4][$];
+  bit [8:0]  done_fifo [4][$];
+  int        done_due [4][$];
+  bit        queue_nonempty [4][16];
+  int        command_credits [4];
+  int        discard_credits [4];
+  int        next_queue [4];
+  int        accepted [4];
+  int        refused [4];
+  int        dequeued [4];
+  int        discarded [4];
+  int        level1_packets = 0;
+  int        empty_answers = 0;
+  int        early_departures = 0;
+  int        table_errors = 0;
+  bit        traffic_on = 0;
+
+  // Send headers to one quad, random destinations with the probe as the tenth
+  task automatic header_stream(input int q);
+    bit [39:0] header;
+    bit [15:0] destination;
+    @(posedge clk);
+    #1;
+    for (int n = 0; n < HEADERS_PER_QUAD; n++) begin
+      destination = n == 10 ? {PROBE_HIGH, PROBE_LOW} : 16'(random_word());
+      header = {4'(random_word()), 4'(random_word()), destination, 7'(random_word()), 1'b0, 8'(n)};
+      header[8] = ^header;
+      hdr_in_data[q] = header;
+      hdr_in_valid[q] = 1;
+      do
+        @(posedge clk);
+      while (hdr_in_ready_pin[q] !== 1'b1);
+      sent_header[q].push_back(header);
+      #1;
+      hdr_in_valid[q] = 0;
+      if (random_word() % 4 == 0) begin
+        repeat (1 + random_word() % 8)
+          @(posedge clk);
+        #1;
+      end
+    end
+  endtask
+
+  // Check a packet that left by a dequeue or a discard against its header
+  function automatic void check_dequeue(input int q, input bit [39:0] header, input bit [3:0] queue,
+                                        input bit [27:0] answer);
+    int port;
+    port = route(header[31:16]);
+    if (header[39:36] != queue || port < 0 || answer[19:16] != 4'(port) || answer[25:22] != header[35:32]
+        || answer[21:20] != header[37:36] || answer[15:9] != header[15:9])
+      complain($sformatf("cycle %0d: quad %0d dequeued %h from queue %0d for header %h, expected port %0d",
+                         cycle, q, answer, queue, header, port));
+    if (reaches_level1(header[31:16]))
+      level1_packets++;
+  endfunction
+
+  function automatic void check_discard(input int q, input bit [39:0] header, input bit [15:0] report);
+    if (report[15:13] == 3'd2)
+      table_errors++;
+    if (report[15:13] != 3'd1 || report[12:9] != header[39:36] || route(header[31:16]) >= 0)
+      complain($sformatf("cycle %0d: quad %0d discard report %h for header %h", cycle, q, report, header));
+  endfunction
+
+  // Check the responses, dequeues and discards of the table run
+  // A packet can leave before its header's response is taken, while the
+  // response waits for hdr_out_ready, so hold such a departure until then
+  always @(negedge clk) begin
+    bit [19:0] response;
+    bit [27:0] answer;
+    bit [15:0] report;
+    bit [39:0] header;
+    bit [8:0]  descriptor;
+    bit [3:0]  queue;
+    if (table_run && checking) begin
+      for (int q = 0; q < 4; q++) begin
+        if (hdr_out_valid_pin[q] === 1'b1 && hdr_out_ready[q]) begin
+          response = hdr_out_data_pin[q];
+          if (sent_header[q].size() == 0) begin
+            complain($sformatf("cycle %0d: quad %0d answered a header that was not sent", cycle, q));
+          end else begin
+            header = sent_header[q].pop_front();
+            descriptor = response[16:8];
+            if (response[7:0] !== header[7:0])
+              complain($sformatf("cycle %0d: quad %0d answered tag %h, expected %h", cycle, q, response[7:0],
+                                 header[7:0]));
+            if (response[19] !== 1'b1) begin
+              refused[q]++;
+            end else begin
+              accepted[q]++;
+              if (early_departure[q][descriptor] == 1) begin
+                check_dequeue(q, header, early_queue[q][descriptor], early_answer[q][descriptor]);
+              end else if (early_departure[q][descriptor] == 2) begin
+                check_discard(q, header, early_report[q][descriptor]);
+              end else if (packet_live[q][descriptor] || packet_held[q][descriptor]) begin
+                complain($sformatf("cycle %0d: quad %0d gave descriptor %0d while it was in use", cycle, q,
+                                   descriptor));
+              end else begin
+                packet_live[q][descriptor] = 1;
+                packet_header[q][descriptor] = header;
+              end
+              early_departure[q][descriptor] = 0;
+            end
+          end
+        end
+
+        if (deq_cmd_credit_pin[q] === 1'b1)
+          command_credits[q]++;
+        if (deq_stat_valid_pin[q] === 1'b1)
+          queue_nonempty[q][deq_stat_queue_pin[q]] = deq_stat_nonempty_pin[q];
+
+        if (deq_rsp_valid_pin[q] === 1'b1) begin
+          answer = deq_rsp_data_pin[q];
+          queue = command_queue[q].size() != 0 ? command_queue[q].pop_front() : 4'd0;
+          descriptor = answer[8:0];
+          if (answer[27:26] == 2'd1) begin
+            empty_answers++;
+          end else if (answer[27:26] != 2'd0) begin
+            complain($sformatf("cycle %0d: quad %0d dequeue answered with status %0d", cycle, q, answer[27:26]));
+          end else begin
+            if (packet_live[q][descriptor]) begin
+              check_dequeue(q, packet_header[q][descriptor], queue, answer);
+            end else begin
+              early_departure[q][descriptor] = 1;
+              early_departures++;
+              early_queue[q][descriptor] = queue;
+              early_answer[q][descriptor] = answer;
+            end
+            packet_live[q][descriptor] = 0;
+            packet_held[q][descriptor] = 1;
+            dequeued[q]++;
+            done_fifo[q].push_back(descriptor);
+            done_due[q].push_back(cycle + 8 + random_word() % 24);
+          end
+        end
+
+        if (dsc_valid_pin[q] === 1'b1) begin
+          report = dsc_data_pin[q];
+          descriptor = report[8:0];
+          discard_credits[q]--;
+          if (packet_live[q][descriptor]) begin
+            check_discard(q, packet_header[q][descriptor], report);
+          end else begin
+            early_departure[q][descriptor] = 2;
+            early_departures++;
+            early_report[q][descriptor] = report;
+          end
+          packet_live[q][descriptor] = 0;
+          discarded[q]++;
+        end
+      end
+    end
+  end
+
+  // Drive the output scheduler, done reports, discard credits and response back-pressure
+  always @(posedge clk) begin
+    if (traffic_on) begin
+      #1;
+      for (int q = 0; q < 4; q++) begin
+        deq_cmd_valid[q] = 0;
+        deq_done_valid[q] = 0;
+        dsc_credit[q] = 0;
+        hdr_out_ready[q] = random_word() % 2 != 0;
+
+        if (command_credits[q] > 0 && random_word() % 2 == 0)
+          for (int step = 0; step < 16; step++) begin
+            next_queue[q] = (next_queue[q] + 1) % 16;
+            if (queue_nonempty[q][next_queue[q]]) begin
+              deq_cmd_valid[q] = 1;
+              deq_cmd_queue[q] = 4'(next_queue[q]);
+              command_queue[q].push_back(4'(next_queue[q]));
+              command_credits[q]--;
+              break;
+            end
+          end
+
+        if (done_due[q].size() != 0 && done_due[q][0] <= cycle) begin
+          void'(done_due[q].pop_front());
+          deq_done_valid[q] = 1;
+          deq_done_desc[q] = done_fifo[q].pop_front();
+          packet_held[q][deq_done_desc[q]] = 0;
+        end
+
+        if (discard_credits[q] < 8 && random_word() % 4 != 0) begin
+          dsc_credit[q] = 1;
+          discard_credits[q]++;
+        end
+      end
+    end
+  end
+
+  // Rewrite entries under traffic with new stored bits and the same route,
+  // passing over the probe's entries
+  task automatic rewrite_entries(input int count);
+    int index;
+    int rewritten = 0;
+    for (int n = 0; n < count; n++) begin
+      if (n % 2 == 0) begin
+        index = random_word() % 256;
+        if (index == PROBE_HIGH)
+          continue;
+        level0_entry[index][12:4] = 9'(random_word());
+        axi_write(16'h1000 + 16'(4 * index), {17'd0, level0_entry[index]});
+      end else begin
+        index = random_word() % 1024;
+        if (index == 256 + PROBE_LOW)
+          continue;
+        level1_entry[index][13:4] = 10'(random_word());
+        axi_write(16'h2000 + 16'(4 * index), {17'd0, level1_entry[index]});
+      end
+      if (write_response !== 2'b00)
+        complain($sformatf("rewrite of table address %h answered with response %b", s_axi_awaddr, write_response));
+      rewritten++;
+    end
+    $display("xprop: cycle %0d, %0d table entries rewritten under traffic", cycle, rewritten);
+  endtask
+
+  // Traffic on all four quads, then a drain until every packet has left
+  task automatic table_traffic();
+    int finished;
+    int drain_start;
+    traffic_on = 1;
+    fork
+      header_stream(0);
+      header_stream(1);
+      header_stream(2);
+      header_stream(3);
+      rewrite_entries(24);
+    join
+    $display("xprop: cycle %0d, %0d headers sent to each quad", cycle, HEADERS_PER_QUAD);
+
+    drain_start = cycle;
+    do begin
+      @(posedge clk);
+      finished = 0;
+      for (int q = 0; q < 4; q++)
+        if (sent_header[q].size() == 0 && accepted[q] + refused[q] == HEADERS_PER_QUAD
+            && dequeued[q] + discarded[q] == accepted[q] && done_fifo[q].size() == 0)
+          finished++;
+    end while (finished < 4 && cycle < drain_start + 2000);
+    repeat (4) @(posedge clk);
+    traffic_on = 0;
+    #1;
+    for (int q = 0; q < 4; q++) begin
+      deq_cmd_valid[q] = 0;
+      deq_done_valid[q] = 0;
+      dsc_credit[q] = 0;
+      hdr_out_ready[q] = 1;
+    end
+    for (int q = 0; q < 4; q++)
+      $display("xprop: quad %0d, %0d accepted, %0d refused, %0d dequeued, %0d discarded", q, accepted[q],
+               refused[q], dequeued[q], discarded[q]);
+    $display("xprop: cycle %0d, drained: %0d packets routed by level 1, %0d empty answers, %0d left before %s",
+             cycle, level1_packets, empty_answers, early_departures, "their header's response");
+
+    for (int q = 0; q < 4; q++) begin
+      if (accepted[q] + refused[q] != HEADERS_PER_QUAD || dequeued[q] + discarded[q] != accepted[q])
+        complain($sformatf("quad %0d not drained: %0d of %0d headers answered, %0d of %0d packets gone", q,
+                           accepted[q] + refused[q], HEADERS_PER_QUAD, dequeued[q] + discarded[q], accepted[q]));
+      if (refused[q] != 0 || dequeued[q] == 0 || discarded[q] == 0)
+        complain($sformatf("quad %0d: %0d refused, %0d dequeued, %0d discarded", q, refused[q], dequeued[q],
+                           discarded[q]));
+      axi_read(16'h4000 + 16'(16'h0400 * q) + 16'h001c);
+      if (read_response !== 2'b00 || read_data !== 32'd512)
+        complain($sformatf("quad %0d: FREE reads %0d after the drain, expected 512", q, read_data));
+    end
+    if (level1_packets == 0 || table_errors != 0)
+      complain($sformatf("%0d packets routed by level 1, %0d table errors", level1_packets, table_errors));
+  endtask
+
   initial begin
     for (int q = 0; q < 4; q++) begin
       hdr_in_valid[q] = 0;
@@ -247,6 +638,10 @@ module xprop_tb;
     end
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 8.503;
+    table_run = $test$plusargs("run=tables");
+    void'($value$plusargs("unwritten=%s", unwritten));
+    if (table_run)
+      watchdog_cycles = 60000;
 
     // Power up in reset, release both resets, and wait out the synchronizers
     $display("xprop: both resets low from power-up");
@@ -258,6 +653,17 @@ module xprop_tb;
     #1;
     checking = 1;
     $display("xprop: cycle %0d, reset ended, checking every output", cycle);
+
+    // Write the tables and send lookups under traffic, for +run=tables
+    if (table_run) begin
+      $display("xprop: table run, entry left unwritten: %s", unwritten);
+      if (unwritten != "none" && unwritten != "level0" && unwritten != "level1")
+        complain($sformatf("+unwritten=%s names no table level", unwritten));
+      write_tables();
+      table_traffic();
+      repeat (150) @(posedge clk);
+      finish_run();
+    end
 
     // Idle
     repeat (150) @(posedge clk);
@@ -294,18 +700,13 @@ module xprop_tb;
     // Idle again
     repeat (150) @(posedge clk);
     if (headers_answered != 4 || responses_seen != 4)
-      $error("traffic incomplete: %0d of 4 header responses, %0d of 4 dequeue responses", headers_answered,
-             responses_seen);
+      complain($sformatf("traffic incomplete: %0d of 4 header responses, %0d of 4 dequeue responses",
+                         headers_answered, responses_seen));
     for (int q = 0; q < 4; q++)
       if (credits_seen[q] != 5)
-        $error("quad %0d: %0d command credits seen, expected 4 after reset and 1 for the command", q,
-               credits_seen[q]);
-    if (unknown_control == 0 && unknown_payload == 0)
-      $display("XPROP PASS: %0d cycles, %0d control output samples, none unknown", cycle, checks);
-    else
-      $display("XPROP FAIL: %0d unknown control samples, %0d unknown payloads under a valid", unknown_control,
-               unknown_payload);
-    $finish;
+        complain($sformatf("quad %0d: %0d command credits seen, expected 4 after reset and 1 for the command",
+                           q, credits_seen[q]));
+    finish_run();
   end
 
 endmodule

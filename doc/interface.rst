@@ -389,6 +389,32 @@ old entry, and one that starts after it sees the new one. Which lookups start
 before a write is not visible at the ports, so the order between a table
 write and lookups of the same entry issued at about the same time is free.
 
+The table SRAMs are not reset, so after power-up every entry holds arbitrary
+bits. A header can carry any destination ID, so write these entries before
+the first header:
+
+* Every level-0 entry, ``L0[0]`` to ``L0[255]``. One write of ``L0[i]`` sets
+  bits 14:0 of both copies in one table slot, and the hardware sets the
+  parity bit of each copy. There is no write to one copy alone. The parity
+  bit of a copy whose bit in the top's ``ERR_INJ`` is set is written
+  flipped.
+* Every entry of each level-1 table that a written level-0 entry selects,
+  ``L1[256 x t]`` to ``L1[256 x t + 255]`` for table t.
+
+When you later make a level-0 entry select another table, write that table's
+256 entries first. A core reset keeps the tables.
+
+A lookup of an entry that was never written uses whatever bits the SRAM
+holds. A word with odd parity ends the lookup with a table error (discard
+reason 2, recorded in ``TBL_ERR``). A word with even parity is used as an
+entry, so the header misses (discard reason 1), enters its queue with an
+arbitrary output port, or goes on to a level-1 entry that may itself be
+unwritten. The two level-0 copies can hold different bits, so lookups of one
+ID can end differently on the two lanes. The header is still answered and
+leaves by a dequeue, purge or discard like any other. In a four-state
+simulation the entry reads as unknown, which spreads to the quad's
+``hdr<q>_in_ready`` and ``dsc<q>_valid`` and stays there.
+
 Dequeue
 -------
 
