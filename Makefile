@@ -296,12 +296,12 @@ doc/images/%_placed.png: $(BUILD)/%/dplace.odb flow/scripts/picture.tcl
 	  RESOLUTION=$(if $(filter rlu_top,$*),4,2) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/scripts/picture.tcl)
 
 # Testbench runs in the simulator, four-state, outside sign-off
-SIM_RUNS = workload queues deq_done core_reset axi_reset aging sweep errors tables random
+SIM_RUNS = workload queues,deq_done core_reset,axi_reset aging sweep errors tables link_reset,stamp_reset link_traffic random
 SIM_SRAM = $(foreach model,$(TABLE_SRAM) $(STAMP_SRAM) $(LINK_SRAM) RM_IHPSG13_1P_core_behavioral_bm_bist \
   RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(KIT)/sg13g2_sram/verilog/$(model).v)
 SIM_FILES = $(SIM_SRAM) tb/cells/sg13g2_slgcp_1.v $(sort $(wildcard rtl/common/*.v)) \
   $(sort $(wildcard rtl/quad/*.v)) $(sort $(wildcard rtl/top/*.v)) model/rlu_model.sv tb/rlu_tb.sv
-.PHONY: sim inflight-rates
+.PHONY: sim bench-fault inflight-rates
 sim:
 	@mkdir -p $(BUILD)/sim
 	@printf '%s\n' +define+FUNCTIONAL +incdir+tb $(SIM_FILES) > $(BUILD)/sim/files.f
@@ -310,6 +310,29 @@ sim:
 	  echo "$$run: $$(tail -1 $(BUILD)/sim/$$run.log)"; \
 	  tail -1 $(BUILD)/sim/$$run.log | grep -q "^BENCH PASS" || exit 1; \
 	done
+
+# Show the bench failing on a copy of the partition that takes a header at
+# its port and never enqueues it when it carries the fields of the bench's
+# directed marker headers, which link_reset sends among random traffic
+BENCH_FAULT = $(BUILD)/bench-fault
+bench-fault:
+	@rm -rf $(BENCH_FAULT)
+	@mkdir -p $(BENCH_FAULT)/quad
+	@cp rtl/quad/*.v $(BENCH_FAULT)/quad/
+	@sed -i "s/wire in_push = hdr_in_valid & hdr_in_ready;/wire in_push = hdr_in_valid \& hdr_in_ready \& (hdr_in_data[35:9] != {4'h3, 16'h5a5a, 7'h55});/" \
+	  $(BENCH_FAULT)/quad/rlu_quad_header.v
+	@! cmp -s rtl/quad/rlu_quad_header.v $(BENCH_FAULT)/quad/rlu_quad_header.v || { echo "no header push found to break"; exit 1; }
+	@printf '%s\n' +define+FUNCTIONAL +incdir+tb $(SIM_FILES) > $(BENCH_FAULT)/rtl.f
+	@printf '%s\n' +define+FUNCTIONAL +incdir+tb $(filter-out rtl/quad/%,$(SIM_FILES)) $(BENCH_FAULT)/quad/*.v > $(BENCH_FAULT)/fault.f
+	@echo "== link_reset on the RTL and on the copy that drops marker headers, logs in $(BENCH_FAULT)"
+	@$(SIM_RUN) -f $(BENCH_FAULT)/rtl.f --seed 1 +test=link_reset +period_ns=8.503 > $(BENCH_FAULT)/rtl.log 2>&1 & \
+	  $(SIM_RUN) -f $(BENCH_FAULT)/fault.f --seed 1 +test=link_reset +period_ns=8.503 > $(BENCH_FAULT)/fault.log 2>&1; wait
+	@echo "RTL: $$(tail -1 $(BENCH_FAULT)/rtl.log)"
+	@tail -1 $(BENCH_FAULT)/rtl.log | grep -q "^BENCH PASS"
+	@echo "copy that drops marker headers: $$(tail -1 $(BENCH_FAULT)/fault.log)"
+	@grep -m 2 "^ERROR [0-9]" $(BENCH_FAULT)/fault.log
+	@tail -1 $(BENCH_FAULT)/fault.log | grep -q "^BENCH FAIL"
+	@echo "the bench failed on the dropped marker headers, as it must"
 
 # Lookup rate of the workload at each accepted INFLIGHT, from copies of the
 # RTL with the parameter changed; the signed-off design keeps its one value

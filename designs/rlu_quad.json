@@ -56,14 +56,14 @@
     "instance": "dut.u_quad0",
     "plusargs": [
       "+test=workload",
-      "+test=queues",
-      "+test=deq_done",
-      "+test=core_reset",
-      "+test=axi_reset",
+      "+test=queues,deq_done",
+      "+test=core_reset,axi_reset",
       "+test=aging",
       "+test=sweep",
       "+test=errors",
       "+test=tables",
+      "+test=link_reset,stamp_reset",
+      "+test=link_traffic",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -67,17 +67,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=queues",
-      "+test=deq_done",
-      "+test=core_reset",
-      "+test=axi_reset",
+      "+test=queues,deq_done",
+      "+test=core_reset,axi_reset",
       "+test=aging",
       "+test=sweep",
       "+test=errors",
       "+test=tables",
-      "+test=eco",
+      "+test=link_reset,stamp_reset",
+      "+test=link_traffic",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=maint_errors,maintenance,maint_traffic,maint_errors,maintenance,maint_errors,maint_traffic,maintenance,maint_errors"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,14 +1,17 @@
 ECO: the reference model never purges a maintenance packet (type 8, as the decoder corrects it),
-for age or for a timestamp parity error, and keeps replaced times-to-live for marked heads
+for age or for a timestamp parity error, and keeps replaced times-to-live for marked heads,
+and lets no refused head hold off the purges of other queues
 
 --- a/model/rlu_model.sv
 +++ b/model/rlu_model.sv
-@@ -264,6 +264,21 @@
+@@ -283,9 +283,19 @@
        return 4 * port + priority_level;
      endfunction
  
+-    // Link word read back corrected
 +    // Link word read back corrected: one check bit flipped (1), or the type's column (3)
-+    function bit corrected();
+     function bit corrected();
+-      return link_error == 1;
 +      return link_error == 1 || link_error == 3;
 +    endfunction
 +
@@ -20,12 +23,10 @@ for age or for a timestamp parity error, and keeps replaced times-to-live for ma
 +    // Maintenance packets are never aged
 +    function bit maintenance();
 +      return read_kind() == 4'h8;
-+    endfunction
-+
+     endfunction
+ 
      function string describe();
-       return $sformatf("quad %0d seq %0d queue %0d id %04h desc %0d tag %02h", quad, serial,
-                        queue_number(), destination, desc, tag);
-@@ -276,6 +291,12 @@
+@@ -300,6 +310,12 @@
    localparam int OWN_FLIGHT = 2;
    localparam int OWN_STOPPED = 3;
  
@@ -38,7 +39,7 @@ for age or for a timestamp parity error, and keeps replaced times-to-live for ma
    // One partition: queues, descriptors, counters
    class quad_model;
      int index;
-@@ -293,6 +314,7 @@
+@@ -317,6 +333,7 @@
      int free_count;
      longint recent_free[$];
      int ttl[4];
@@ -46,7 +47,7 @@ for age or for a timestamp parity error, and keeps replaced times-to-live for ma
      int tolerance;
  
      int accepted_count;
-@@ -301,6 +323,7 @@
+@@ -325,6 +342,7 @@
      int purged_count;
      int corrected_count;
      int stamp_error_count;
@@ -54,7 +55,7 @@ for age or for a timestamp parity error, and keeps replaced times-to-live for ma
      int route_discard_count;
      int empty_count;
      int table_error_count;
-@@ -327,8 +350,10 @@
+@@ -355,8 +373,10 @@
          owner[d] = OWN_FREE;
          owner_record[d] = null;
        end
@@ -66,7 +67,7 @@ for age or for a timestamp parity error, and keeps replaced times-to-live for ma
        stopped_count = 0;
        free_stopped = 0;
        free_count = NUM_DESC;
-@@ -338,6 +363,7 @@
+@@ -366,6 +386,7 @@
        purged_count = 0;
        corrected_count = 0;
        stamp_error_count = 0;
@@ -74,10 +75,31 @@ for age or for a timestamp parity error, and keeps replaced times-to-live for ma
        route_discard_count = 0;
        empty_count = 0;
        table_error_count = 0;
-@@ -437,13 +463,44 @@
-       accepted_count++;
+@@ -561,33 +582,55 @@
+ 
+     // A queued head that aging must purge: certainly expired, with an entry that permits the purge
+     function bit purge_due(packet_record record, longint tick);
+-      if (record.link_error == 2)
++      if (record.link_error == 2 || record.maintenance())
+         return 0;
+       return record.stamp_bad || certainly_aged(record, tick);
      endfunction
  
+-    // A head with an uncorrectable entry that the scanner may have marked. It is inspected again on every
+-    // visit, and the queues visited just after it may find that inspection in progress every time
++    // A refused head is inspected once and then passed over, so no head holds off the inspections of the
++    // queues after it
+     function bit inspection_hog(longint tick, longint cycle);
+-      packet_record head;
+-      for (int q = 0; q < NUM_QUEUES; q++) begin
+-        if (stopped[q])
+-          continue;
+-        head = design_head(q, cycle);
+-        if (head != null && head.link_error == 2 &&
+-            (head.stamp_bad || tick - head.arrival > ttl[head.priority_level] - tolerance))
++      return 0;
++    endfunction
++
 +    // A head marked under a time-to-live stays marked after a write, so keep the values replaced
 +    function void ttl_written(int priority_level, int value, longint tick);
 +      ttl_past[priority_level].push_back('{value: ttl[priority_level], replaced: tick});
@@ -95,10 +117,11 @@ for age or for a timestamp parity error, and keeps replaced times-to-live for ma
 +      for (int i = 0; i < ttl_past[p].size(); i++)
 +        if (ttl_past[p][i].replaced >= record.arrival &&
 +            ttl_past[p][i].replaced - record.arrival > ttl_past[p][i].value - tolerance)
-+          return 1;
-+      return 0;
-+    endfunction
-+
+           return 1;
+-      end
+       return 0;
+     endfunction
+ 
      // Purge is legal for a head whose age passed its time-to-live
      function bit expirable(packet_record record, longint tick);
 +      if (record.maintenance())
@@ -120,10 +143,10 @@ for age or for a timestamp parity error, and keeps replaced times-to-live for ma
      endfunction
  
      // Skip records ahead of the one a dequeue or purge took
-@@ -486,10 +543,13 @@
-       end
-       if (status == 3) begin
+@@ -632,10 +675,13 @@
          if (!stopped[q]) begin
+           if (queue[q].size() > 0)
+             settle_link_word(q, 0, cycle - REMOVAL_READ, status);
 -          if (queue[q].size() > 0 && queue[q][0].link_error == 2)
 +          if (queue[q].size() > 0 && queue[q][0].link_error == 2) begin
 +            if (queue[q][0].stamp_bad)
@@ -136,15 +159,8 @@ for age or for a timestamp parity error, and keeps replaced times-to-live for ma
          end
          return;
        end
-@@ -533,14 +593,16 @@
-       if (record.link_error == 2)
-         model_error($sformatf("quad %0d queue %0d: uncorrectable entry dequeued with status %0d", index, q,
-                               status));
--      if (status != (record.link_error == 1 ? 2 : 0))
-+      if (status != (record.corrected() ? 2 : 0))
-         model_error($sformatf("quad %0d queue %0d: status %0d for %s, expected %0d", index, q, status,
--                              record.describe(), record.link_error == 1 ? 2 : 0));
-+                              record.describe(), record.corrected() ? 2 : 0));
+@@ -685,9 +731,11 @@
+                               record.describe(), record.corrected() ? 2 : 0));
        if (status == 2)
          corrected_count++;
 -      if (data[25:22] != record.kind || data[21:20] != record.priority_level || data[15:9] != record.length)
@@ -157,7 +173,7 @@ for age or for a timestamp parity error, and keeps replaced times-to-live for ma
        if (!outcome.port_mask[data[19:16]])
          model_error($sformatf("quad %0d queue %0d: port %0d for %s accepted at %0d, allowed %s (%s)", index, q,
                                data[19:16], record.describe(), record.accepted, outcome.describe(),
-@@ -619,16 +681,24 @@
+@@ -767,8 +815,9 @@
          end
          REASON_AGED: begin
            if (record.stamp_bad || record.link_error == 2 || !expirable(record, tick))
@@ -167,10 +183,9 @@ for age or for a timestamp parity error, and keeps replaced times-to-live for ma
 +                                  record.describe(), tick - record.arrival, ttl[record.priority_level],
 +                                  record.read_kind()));
            purged_count++;
-+          if (record.corrected())
-+            corrected_count++;
-         end
-         REASON_STAMP: begin
+           if (record.corrected()) begin
+             corrected_count++;
+@@ -779,6 +828,9 @@
            if (!record.stamp_bad)
              model_error($sformatf("quad %0d: timestamp parity purge of %s, which has a good stamp", index,
                                    record.describe()));
@@ -179,8 +194,4 @@ for age or for a timestamp parity error, and keeps replaced times-to-live for ma
 +                                  record.describe()));
            purged_count++;
            stamp_error_count++;
-+          if (record.corrected())
-+            corrected_count++;
-         end
-         default: model_error($sformatf("quad %0d: discard reason %0d", index, reason));
-       endcase
+           if (record.corrected())

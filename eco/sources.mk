@@ -22,7 +22,11 @@ eco_rlu_quad_RTL = $(addprefix $(ECO_SRC)/,$(rlu_quad_RTL))
 eco_rlu_top_RTL = $(addprefix $(ECO_SRC)/,$(rlu_top_RTL))
 
 # Testbench runs on the ECO's RTL, four-state, outside sign-off
-ECO_SIM_RUNS = $(SIM_RUNS) maintenance maint_errors maint_traffic eco
+ECO_SIM_RUNS = $(SIM_RUNS) maintenance maint_errors maint_traffic $(ECO_ORDERS)
+
+# Every order of the three maintenance runs, as the windows of one chain
+ECO_ORDERS = maint_errors,maintenance,maint_traffic,maint_errors,maintenance,maint_errors,maint_traffic,maintenance,maint_errors
+
 ECO_SIM_FILES = $(SIM_SRAM) $(addprefix $(ECO_SRC)/,$(filter-out $(SIM_SRAM),$(SIM_FILES)))
 .PHONY: eco-src eco-sim
 eco-src: $(ECO_SRC)/stamp

@@ -7,6 +7,15 @@ package rlu_model_pkg;
   localparam int NUM_DESC = 512;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
 
+  // Cycles from a header's acceptance to its enqueue, and from its header response to its enqueue. The
+  // design gives no upper bound, so a packet is taken as queued once ENQUEUE_SETTLE has passed since its
+  // response, about four times the longest delay from acceptance seen in the runs (53)
+  localparam int ENQUEUE_MIN = 8;
+  localparam int ENQUEUE_SETTLE = 200;
+
+  // Cycles from a removal's head read to its response or discard report
+  localparam int REMOVAL_READ = 4;
+
   // Route outcome kinds, as seen at the discard and dequeue ports
   localparam int REASON_AGED = 0;
   localparam int REASON_MISS = 1;
@@ -75,6 +84,7 @@ package rlu_model_pkg;
     table_version_t l1_history[1024][$];
 
     bit inject[3];
+    int write_count;
 
     function new();
       for (int i = 0; i < 256; i++) begin
@@ -95,6 +105,7 @@ package rlu_model_pkg;
     // Open a new version when a write starts, and close the previous one when it is answered
     function void begin_l0_write(int index, bit [14:0] entry, longint cycle);
       int last;
+      write_count++;
       l0_entry[index] = entry;
       l0_known[index] = 1;
       for (int c = 0; c < 2; c++) begin
@@ -119,6 +130,7 @@ package rlu_model_pkg;
 
     function void begin_l1_write(int index, bit [14:0] entry, longint cycle);
       int last;
+      write_count++;
       l1_entry[index] = entry;
       l1_known[index] = 1;
       l1_bad[index] = inject[2];
@@ -244,6 +256,10 @@ package rlu_model_pkg;
     longint arrival;
     bit stamp_bad;
     int link_error;
+    int route_enqueues;
+    int route_writes;
+    longint answered;
+    longint answered_tick;
 
     function new(int quad_index, int number, bit [39:0] data, longint cycle, longint tick);
       quad = quad_index;
@@ -256,12 +272,20 @@ package rlu_model_pkg;
       length = data[15:9];
       tag = data[7:0];
       desc = -1;
+      route_enqueues = -2;
+      answered = -1;
+      answered_tick = -1;
       accepted = cycle;
       arrival = tick;
     endfunction
 
     function int queue_number();
       return 4 * port + priority_level;
+    endfunction
+
+    // Link word read back corrected
+    function bit corrected();
+      return link_error == 1;
     endfunction
 
     function string describe();
@@ -304,6 +328,10 @@ package rlu_model_pkg;
     int route_discard_count;
     int empty_count;
     int table_error_count;
+    int link_race_count;
+    int link_clean_count;
+    int link_flipped_count;
+    int corrected_purge_count;
 
     function new(int quad_index, route_model table_model);
       index = quad_index;
@@ -341,6 +369,10 @@ package rlu_model_pkg;
       route_discard_count = 0;
       empty_count = 0;
       table_error_count = 0;
+      link_race_count = 0;
+      link_clean_count = 0;
+      link_flipped_count = 0;
+      corrected_purge_count = 0;
     endfunction
 
     // Headers accepted at the input handshake
@@ -378,6 +410,8 @@ package rlu_model_pkg;
         model_error($sformatf("quad %0d: descriptor %0d released twice", index, desc));
         return;
       end
+      if (owner[desc] == OWN_STOPPED)
+        stopped_count--;
       owner[desc] = OWN_FREE;
       owner_record[desc] = null;
       free_count++;
@@ -434,7 +468,117 @@ package rlu_model_pkg;
         return;
       end
       bind_desc(record, data[16:8], "header response");
+      record.answered = cycle;
       accepted_count++;
+
+      // A packet that joins a stopped queue stays behind its bad entry
+      if (stopped[record.queue_number()] && find_in_queue(record.queue_number(), record.desc) >= 0) begin
+        owner[record.desc] = OWN_STOPPED;
+        stopped_count++;
+      end
+    endfunction
+
+    // Whether a record's lookup enqueues it: 1 yes, 0 no, -1 when the table allows either. The answer
+    // holds until the next table write, and for good once the lookup has certainly been made
+    function int enqueues(packet_record record, longint cycle);
+      route_outcome outcome;
+      if (record.route_enqueues > -2 && (record.route_writes < 0 || record.route_writes == routes.write_count))
+        return record.route_enqueues;
+      if (record.answered >= 0 && cycle > record.answered + ENQUEUE_SETTLE)
+        cycle = record.answered + ENQUEUE_SETTLE;
+      outcome = routes.lookup(record.destination, record.accepted, cycle);
+      if (outcome.port_mask == 0)
+        record.route_enqueues = 0;
+      else if (outcome.miss_allowed || outcome.error_allowed)
+        record.route_enqueues = -1;
+      else
+        record.route_enqueues = 1;
+      record.route_writes = record.answered >= 0 && cycle == record.answered + ENQUEUE_SETTLE ? -1 : routes.write_count;
+      return record.route_enqueues;
+    endfunction
+
+    // State of an injected link word when a removal reads it: the enqueue of the next packet of its queue
+    // rewrites it clean from the tail's register copy. Returns 1 clean, 0 still flipped, -1 when that
+    // enqueue may fall on either side of the read
+    function int link_word_clean(int q, int position, longint read_cycle);
+      packet_record follower;
+      int outcome;
+      for (int i = position + 1; i < queue[q].size(); i++) begin
+        follower = queue[q][i];
+        outcome = enqueues(follower, read_cycle);
+        if (outcome == 0)
+          continue;
+        if (follower.accepted + ENQUEUE_MIN > read_cycle)
+          return 0;
+        if (outcome < 0 || follower.answered < 0 || follower.answered + ENQUEUE_SETTLE > read_cycle)
+          return -1;
+        return 1;
+      end
+      return 0;
+    endfunction
+
+    // Settle an injected record before a removal is checked. A race is counted, and the observed status
+    // decides it
+    function void settle_link_word(int q, int position, longint read_cycle, int status);
+      int clean;
+      packet_record record;
+      record = queue[q][position];
+      if (record.link_error == 0)
+        return;
+      clean = link_word_clean(q, position, read_cycle);
+      if (clean < 0) begin
+        link_race_count++;
+        $display("quad %0d: %s removed while the packet behind it was enqueued", index, record.describe());
+        clean = status == 0;
+      end
+      if (clean > 0) begin
+        record.link_error = 0;
+        link_clean_count++;
+      end else begin
+        link_flipped_count++;
+      end
+    endfunction
+
+    // Head that the design holds: the first record that enqueues, or null while a route outcome is open
+    function packet_record design_head(int q, longint cycle);
+      int outcome;
+      for (int i = 0; i < queue[q].size(); i++) begin
+        outcome = enqueues(queue[q][i], cycle);
+        if (outcome == 0)
+          continue;
+        if (outcome < 0 || queue[q][i].desc < 0)
+          return null;
+        return queue[q][i];
+      end
+      return null;
+    endfunction
+
+    // Certainly past its time-to-live. The timestamp is written before the header response leaves, so the
+    // time of the response bounds it, and a tick is allowed for the time copy
+    function bit certainly_aged(packet_record record, longint tick);
+      return record.answered_tick >= 0 && tick - record.answered_tick > ttl[record.priority_level] + 1;
+    endfunction
+
+    // A queued head that aging must purge: certainly expired, with an entry that permits the purge
+    function bit purge_due(packet_record record, longint tick);
+      if (record.link_error == 2)
+        return 0;
+      return record.stamp_bad || certainly_aged(record, tick);
+    endfunction
+
+    // A head with an uncorrectable entry that the scanner may have marked. It is inspected again on every
+    // visit, and the queues visited just after it may find that inspection in progress every time
+    function bit inspection_hog(longint tick, longint cycle);
+      packet_record head;
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        if (stopped[q])
+          continue;
+        head = design_head(q, cycle);
+        if (head != null && head.link_error == 2 &&
+            (head.stamp_bad || tick - head.arrival > ttl[head.priority_level] - tolerance))
+          return 1;
+      end
+      return 0;
     endfunction
 
     // Purge is legal for a head whose age passed its time-to-live
@@ -486,6 +630,8 @@ package rlu_model_pkg;
       end
       if (status == 3) begin
         if (!stopped[q]) begin
+          if (queue[q].size() > 0)
+            settle_link_word(q, 0, cycle - REMOVAL_READ, status);
           if (queue[q].size() > 0 && queue[q][0].link_error == 2)
             stop_queue(q);
           else
@@ -501,13 +647,13 @@ package rlu_model_pkg;
         empty_count++;
         for (int i = 0; i < queue[q].size(); i++) begin
           record = queue[q][i];
+          if (!(record.serial < issue_frontier ||
+                (settle > 0 && record.desc >= 0 && record.accepted + settle < issued)))
+            continue;
           if (record.link_error == 2) begin
             model_error($sformatf("quad %0d queue %0d: empty response while a stopping head is queued", index, q));
             break;
           end
-          if (!(record.serial < issue_frontier ||
-                (settle > 0 && record.desc >= 0 && record.accepted + settle < issued)))
-            continue;
           outcome = routes.lookup(record.destination, record.accepted, cycle);
           if (!outcome.miss_allowed && !outcome.error_allowed && !expirable(record, tick)) begin
             model_error($sformatf("quad %0d queue %0d: empty response while %s is queued", index, q,
@@ -526,6 +672,7 @@ package rlu_model_pkg;
                               desc));
         return;
       end
+      settle_link_word(q, position, cycle - REMOVAL_READ, status);
       skip_ahead(q, position, tick, cycle, "dequeue");
       record = queue[q].pop_front();
       queue_frontier[q] = record.serial;
@@ -533,9 +680,9 @@ package rlu_model_pkg;
       if (record.link_error == 2)
         model_error($sformatf("quad %0d queue %0d: uncorrectable entry dequeued with status %0d", index, q,
                               status));
-      if (status != (record.link_error == 1 ? 2 : 0))
+      if (status != (record.corrected() ? 2 : 0))
         model_error($sformatf("quad %0d queue %0d: status %0d for %s, expected %0d", index, q, status,
-                              record.describe(), record.link_error == 1 ? 2 : 0));
+                              record.describe(), record.corrected() ? 2 : 0));
       if (status == 2)
         corrected_count++;
       if (data[25:22] != record.kind || data[21:20] != record.priority_level || data[15:9] != record.length)
@@ -592,6 +739,7 @@ package rlu_model_pkg;
           record = queue[q][position];
           queue[q].delete(position);
         end else begin
+          settle_link_word(q, position, cycle - REMOVAL_READ, 0);
           skip_ahead(q, position, tick, cycle, "purge");
           record = queue[q].pop_front();
         end
@@ -622,6 +770,10 @@ package rlu_model_pkg;
             model_error($sformatf("quad %0d: aged purge of %s at age %0d, time-to-live %0d", index,
                                   record.describe(), tick - record.arrival, ttl[record.priority_level]));
           purged_count++;
+          if (record.corrected()) begin
+            corrected_count++;
+            corrected_purge_count++;
+          end
         end
         REASON_STAMP: begin
           if (!record.stamp_bad)
@@ -629,6 +781,8 @@ package rlu_model_pkg;
                                   record.describe()));
           purged_count++;
           stamp_error_count++;
+          if (record.corrected())
+            corrected_count++;
         end
         default: model_error($sformatf("quad %0d: discard reason %0d", index, reason));
       endcase

@@ -136,6 +136,9 @@ module rlu_tb;
   localparam bit [1:0] RESP_OKAY = 2'b00;
   localparam bit [1:0] RESP_SLVERR = 2'b10;
 
+  // Type, destination and length of the directed marker headers, which random headers meet once in 2^27
+  localparam bit [26:0] MARKER_FIELDS = {4'h3, 16'h5a5a, 7'h55};
+
   function automatic bit [15:0] l0_address(int index);
     return 16'h1000 + 16'(4 * index);
   endfunction
@@ -188,6 +191,8 @@ module rlu_tb;
   int parity_error_rate = 0;
   int out_ready_rate = 0;
   bit header_have[4];
+  bit header_queued[4];
+  longint offered_cycles[4];
   bit stamp_inject_next[4];
   int link_inject_next[4];
   int tag_counter[4];
@@ -248,15 +253,23 @@ module rlu_tb;
   int enqueue_settle = 0;
   longint accepted_total = 0;
   longint refused_total = 0;
+  bit stream_on = 0;
+  longint stream_writes = 0;
+  int slverr_seen = 0;
+  bit markers_on = 0;
+  int markers_sent[4];
+  int markers_accepted[4];
 
   // Buffer read bus history
   bit [287:0] rbus_history[4];
   int rbus_checked = 0;
   int rbus_quiet = 0;
 
+`include "rlu_tb_bounds.svh"
 `include "rlu_tb_axi.svh"
 `include "rlu_tb_tasks.svh"
 `include "rlu_tb_tests.svh"
+`include "rlu_tb_link_errors.svh"
 
   // Drive clk and the half-rate axi_clk with coinciding rising edges
   event sample_point;
@@ -457,8 +470,15 @@ module rlu_tb;
     check_known(deq_stat_valid[q] === 1'b0 || deq_stat_valid[q] === 1'b1, "deq_stat_valid", q);
     check_known(dsc_valid[q] === 1'b0 || dsc_valid[q] === 1'b1, "dsc_valid", q);
 
-    // Header accepted
+    // Header offered and accepted
+    if (hdr_in_valid[q])
+      offered_cycles[q]++;
     if (hdr_in_valid[q] && hdr_in_ready[q] === 1'b1) begin
+      if (header_queued[q] && hdr_in_data[q] !== header_queue[q][0])
+        model_error($sformatf("quad %0d: accepted %010h while the directed header %010h waits", q, hdr_in_data[q],
+                              header_queue[q][0]));
+      if (header_queued[q] && hdr_in_data[q][35:9] == MARKER_FIELDS)
+        markers_accepted[q]++;
       record = quads[q].accept_header(hdr_in_data[q], cycle, tick);
       if (stamp_inject_next[q]) begin
         record.stamp_bad = 1;
@@ -470,8 +490,9 @@ module rlu_tb;
       end
       last_record[q] = record;
       header_have[q] = 0;
-      if (header_queue[q].size() > 0)
+      if (header_queued[q])
         void'(header_queue[q].pop_front());
+      header_queued[q] = 0;
     end
 
     // Header response
@@ -628,11 +649,14 @@ module rlu_tb;
       deq_done_valid[q] <= 0;
       dsc_credit[q] <= 0;
       header_have[q] = 0;
+      header_queued[q] = 0;
       return;
     end
 
-    // Offer a header
+    // Offer a header. A directed header leaves its queue only when it is the one accepted, because it may
+    // be queued while a random header is already offered
     if (!header_have[q]) begin
+      header_queued[q] = header_queue[q].size() > 0;
       if (header_queue[q].size() > 0) begin
         header_have[q] = 1;
         hdr_in_data[q] <= header_queue[q][0];
@@ -717,8 +741,7 @@ module rlu_tb;
     for (int q = 0; q < 4; q++)
       quads[q] = new(q, routes);
     init_inputs();
-    watchdog_cycles = 400000;
-    run_test();
+    run_tests(test_name);
     finish_run();
   end
 

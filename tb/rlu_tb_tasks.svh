@@ -3,8 +3,15 @@
   // Clear bench state, which gate-level runs may otherwise start at random
   function automatic void clear_bench_state();
     for (int q = 0; q < 4; q++) begin
+      header_queue[q].delete();
+      command_queue[q].delete();
       header_auto[q] = 0;
       header_have[q] = 0;
+      header_queued[q] = 0;
+      offered_cycles[q] = 0;
+      markers_sent[q] = 0;
+      markers_accepted[q] = 0;
+      last_record[q] = null;
       stamp_inject_next[q] = 0;
       link_inject_next[q] = 0;
       tag_counter[q] = 0;
@@ -35,6 +42,37 @@
         discard_seen[q][n] = 0;
       rbus_history[q] = 0;
     end
+    drain_mode = 0;
+    accepted_total = 0;
+    refused_total = 0;
+    stream_writes = 0;
+    slverr_seen = 0;
+  endfunction
+
+  // Stimulus settings of a run that has changed none, restored by every power-up reset
+  function automatic void set_default_stimulus();
+    for (int q = 0; q < 4; q++) begin
+      header_auto[q] = 0;
+      scheduler_auto[q] = 0;
+      discard_auto[q] = 1;
+      done_hold[q] = 0;
+      discard_grants[q] = 0;
+    end
+    header_rate = 100;
+    header_period = 0;
+    id_mode = 1;
+    id_high_limit = 16;
+    id_low_limit = 16;
+    fixed_port = -1;
+    fixed_priority = -1;
+    parity_error_rate = 0;
+    out_ready_rate = 100;
+    done_delay_min = 8;
+    done_delay_max = 40;
+    discard_delay = 6;
+    enqueue_settle = 0;
+    bready_rate = 100;
+    rready_rate = 100;
   endfunction
 
   // Hold every input at rest
@@ -63,25 +101,8 @@
       deq_done_valid[q] = 0;
       deq_done_desc[q] = 0;
       dsc_credit[q] = 0;
-      header_auto[q] = 0;
-      scheduler_auto[q] = 0;
-      discard_auto[q] = 1;
-      done_hold[q] = 0;
     end
-    header_rate = 100;
-    header_period = 0;
-    id_mode = 1;
-    id_high_limit = 16;
-    id_low_limit = 16;
-    fixed_port = -1;
-    fixed_priority = -1;
-    parity_error_rate = 0;
-    out_ready_rate = 100;
-    done_delay_min = 8;
-    done_delay_max = 40;
-    discard_delay = 6;
-    bready_rate = 100;
-    rready_rate = 100;
+    set_default_stimulus();
     tb_div = 127;
   endtask
 
@@ -90,13 +111,21 @@
   endtask
 
   // Start both pins high for a few cycles, so that the synchronized resets fall with an edge whatever
-  // state the flops power up in
-  task automatic power_up_reset();
+  // state the flops power up in. In a chained run the run before has left its settings, queues and model
+  // state behind, so all of them are cleared while the core is held in reset. Only the quads in
+  // credit_quads get discard credits after the reset
+  task automatic power_up_reset(input bit [3:0] credit_quads = 4'hf);
     wait_cycles(3);
     #1;
     rst_n = 0;
     axi_rst_n = 0;
     wait_cycles(12);
+    clear_bench_state();
+    set_default_stimulus();
+    for (int q = 0; q < 4; q++)
+      discard_auto[q] = credit_quads[q];
+    reset_quad_state();
+    $display("[%0d] bench settings and model reset", cycle);
     checking = 1;
     wait_cycles(4);
     #1;
@@ -379,6 +408,7 @@
   task automatic finish_run();
     $display("[%0d] run %s: rbus checked %0d cycles, %0d table accesses", cycle, test_name, rbus_checked,
              table_accesses);
+    report_bounds();
     if (error_count == 0)
       $display("BENCH PASS");
     else

@@ -68,9 +68,6 @@
   endtask
 
   // Sustained workload with uniform IDs and the table-write stream
-  bit stream_on = 0;
-  longint stream_writes = 0;
-
   task automatic table_stream();
     int index;
     while (stream_on) begin
@@ -86,6 +83,16 @@
   endtask
 
   task automatic test_workload();
+    power_up_reset();
+    program_full_routes();
+    run_workload("lookup_rate", 8000);
+    drain_and_check();
+  endtask
+
+  // Measure the lookup rate over a window after a warm-up of a quarter of it, with the table-write stream
+  // running. The workload offers a header at every quad in every cycle, and a quad that offers less would
+  // lower the rate for a reason that is not the design's, so the offered share is checked as well
+  task automatic run_workload(input string figure, input int window);
     longint window_start;
     longint window_end;
     longint accepted_start;
@@ -95,11 +102,10 @@
     bit [31:0] lookups_end;
     longint ports_start;
     longint ports_end;
+    longint offered_start[4];
+    longint offered_end[4];
+    real offered;
     real rate;
-    int window;
-    window = 8000;
-    power_up_reset();
-    program_full_routes();
     id_mode = 0;
     out_ready_rate = 100;
     done_delay_min = 16;
@@ -114,12 +120,14 @@
       table_stream();
     join_none
     $display("[%0d] workload: warm-up", cycle);
-    wait_cycles(2000);
+    wait_cycles(window / 4);
     reg_read(ADDR_LOOKUPS, lookups_start);
     ports_start = accepted_total;
     window_start = cycle;
     accepted_start = accepted_total;
     writes_start = stream_writes;
+    for (int q = 0; q < 4; q++)
+      offered_start[q] = offered_cycles[q];
     for (int i = 0; i < window / 1000; i++) begin
       wait_cycles(1000);
       $display("[%0d] workload: %0d accepted, %0d refused, %0d table writes", cycle, accepted_total,
@@ -127,6 +135,8 @@
     end
     window_end = cycle;
     accepted_end = accepted_total;
+    for (int q = 0; q < 4; q++)
+      offered_end[q] = offered_cycles[q];
     reg_read(ADDR_LOOKUPS, lookups_end);
     ports_end = accepted_total;
     rate = real'(accepted_end - accepted_start) / real'(window_end - window_start);
@@ -138,10 +148,24 @@
                             lookups_end - lookups_start, ports_end - ports_start));
     $display("[%0d] workload: table writes in window %0d, one per %0.1f cycles", cycle,
              stream_writes - writes_start, real'(window_end - window_start) / real'(stream_writes - writes_start + 1));
-    $display("FIGURE lookup_rate %0.3f", rate);
+
+    // Offered load at each quad
+    for (int q = 0; q < 4; q++) begin
+      offered = real'(offered_end[q] - offered_start[q]) / real'(window_end - window_start);
+      $display("[%0d] workload: quad %0d offered a header in %0.3f of the window's cycles", cycle, q, offered);
+      if (offered < 0.98)
+        model_error($sformatf("quad %0d offered a header in %0.3f of the workload's cycles, expected every cycle",
+                              q, offered));
+    end
+
+    if (figure != "")
+      $display("FIGURE %s %0.3f", figure, rate);
+    else
+      $display("[%0d] workload: %0.3f lookups per cycle", cycle, rate);
+    if (rate < 1.8)
+      model_error($sformatf("workload %0.3f lookups per cycle, below 1.8", rate));
     stream_on = 0;
     wait (!axi_lock);
-    drain_and_check();
   endtask
 
   // Queue head operations, empty dequeues and descriptor accounting
@@ -384,8 +408,6 @@
   endtask
 
   // A transfer accepted before the core reset takes effect and answered after it gets SLVERR
-  int slverr_seen = 0;
-
   function automatic void check_reset_answer(axi_result_t result, longint effect, string name);
     $display("[%0d] %s: accepted %0d, answered %0d with %b, reset effective %0d", cycle, name, result.accepted,
              result.answered, result.resp, effect);
@@ -818,10 +840,7 @@
     int held_queue[3] = '{1, 8, 13};
     longint window_end;
     bit busy;
-    discard_auto[0] = 0;
-    discard_auto[1] = 0;
-    discard_auto[2] = 0;
-    power_up_reset();
+    power_up_reset(4'b1000);
     program_small_routes();
     enqueue_settle = 0;
     set_tb_div(0);
@@ -1383,8 +1402,155 @@
     drain_and_check();
   endtask
 
-  task automatic run_test();
-    case (test_name)
+  // Level-0 entry of the present tables that gives an output port
+  function automatic bit [7:0] direct_route();
+    for (int i = 0; i < 256; i++)
+      if (routes.l0_known[i] && routes.l0_entry[i][14:13] == 1 && !routes.l0_bad[0][i] && !routes.l0_bad[1][i])
+        return 8'(i);
+    model_error("no level-0 entry gives an output port");
+    return 0;
+  endfunction
+
+  // Directed marker headers among the workload's random ones, one per quad every 200 cycles
+  function automatic bit [39:0] marker_header(int q);
+    bit [39:0] header;
+    header = make_header(2'($urandom), 2'($urandom), MARKER_FIELDS[26:23], MARKER_FIELDS[22:7], MARKER_FIELDS[6:0],
+                         8'(tag_counter[q]));
+    tag_counter[q]++;
+    return header;
+  endfunction
+
+  task automatic marker_feed();
+    while (markers_on) begin
+      wait_cycles(200);
+      for (int q = 0; q < 4 && markers_on; q++) begin
+        send_header(q, marker_header(q));
+        markers_sent[q]++;
+      end
+    end
+  endtask
+
+  function automatic void check_markers();
+    for (int q = 0; q < 4; q++) begin
+      if (markers_accepted[q] != markers_sent[q] || markers_sent[q] == 0)
+        model_error($sformatf("quad %0d: %0d of %0d directed marker headers accepted", q, markers_accepted[q],
+                              markers_sent[q]));
+      else
+        $display("[%0d] quad %0d: %0d directed marker headers accepted among random ones", cycle, q,
+                 markers_accepted[q]);
+    end
+  endfunction
+
+  // Core reset in mid-traffic just after an injected link or timestamp error. The error is armed and
+  // its header sent while the quads are idle, so that the header's enqueue is the next link write. The
+  // bench leaves the header's queue alone, traffic resumes, and the core is reset a few cycles later.
+  // Every register must read its reset value, and the workload that follows must run at full rate
+  task automatic reset_after_errors(input bit stamp);
+    int delays[3] = '{0, 10, 200};
+    string what;
+    bit [8:0] injection;
+    bit [7:0] route;
+    int n;
+    what = stamp ? "stamp_reset" : "link_reset";
+    power_up_reset();
+    program_full_routes();
+    route = direct_route();
+    for (int round = 0; round < 3; round++) begin
+      $display("[%0d] %s: traffic, round %0d", cycle, what, round);
+      for (int q = 0; q < 4; q++) begin
+        header_auto[q] = 1;
+        scheduler_auto[q] = 1;
+      end
+      wait_cycles(500);
+
+      // Let the quads fall idle, done reports held so that no free reaches the link SRAM
+      for (int q = 0; q < 4; q++) begin
+        header_auto[q] = 0;
+        scheduler_auto[q] = 0;
+        done_hold[q] = 1;
+      end
+      wait_quiet(2000, {what, " idle"});
+      wait_cycles(20);
+
+      // Arm one error per quad and send its header
+      n = 4 * round + 1;
+      for (int q = 0; q < 4; q++) begin
+        if (stamp)
+          injection = 9'h100;
+        else
+          injection = q < 2 ? 9'h043 : 9'h040 | 9'(1 << q);
+        reg_write(quad_address(q, REG_ERR_INJ), injection);
+        stamp_inject_next[q] = stamp;
+        link_inject_next[q] = stamp ? 0 : (q < 2 ? 2 : 1);
+        scheduler_stopped[q][n] = 1;
+        send_header(q, header_for(q, n / 4, n % 4, {route, 8'($urandom)}));
+      end
+      wait_headers(400);
+      for (int q = 0; q < 4; q++)
+        while (quads[q].awaiting_response.size() > 0)
+          @(posedge clk);
+      for (int q = 0; q < 4; q++)
+        reg_check(quad_address(q, REG_ERR_INJ), stamp ? 0 : (q < 2 ? 32'h03 : 32'(1 << q)), 32'hffff_ffff,
+                  $sformatf("quad %0d ERR_INJ after use", q));
+
+      // Resume traffic, then reset the core in the middle of it
+      for (int q = 0; q < 4; q++) begin
+        header_auto[q] = 1;
+        scheduler_auto[q] = 1;
+        done_hold[q] = 0;
+      end
+      wait_cycles(delays[round]);
+      $display("[%0d] %s: core reset %0d cycles into the traffic after the %s errors", cycle, what,
+               delays[round], stamp ? "timestamp" : "link");
+      for (int q = 0; q < 4; q++) begin
+        header_auto[q] = 0;
+        scheduler_auto[q] = 0;
+      end
+      core_reset_pulse(8);
+      wait_credits();
+      check_reset_values();
+
+      // Full-rate traffic with directed markers, then every descriptor accounted for
+      markers_on = 1;
+      fork
+        marker_feed();
+      join_none
+      run_workload("", 2000);
+      markers_on = 0;
+      drain_and_check();
+      check_markers();
+    end
+  endtask
+
+  task automatic test_link_reset();
+    reset_after_errors(0);
+  endtask
+
+  task automatic test_stamp_reset();
+    reset_after_errors(1);
+  endtask
+
+  // Runs named in a comma-separated list, each in turn from its own power-up reset
+  task automatic run_tests(input string names);
+    string name;
+    int start;
+    int count;
+    count = 0;
+    start = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i < names.len() && names[i] != ",")
+        continue;
+      name = names.substr(start, i - 1);
+      start = i + 1;
+      count++;
+      $display("[%0d] starting run %s, number %0d of %s", cycle, name, count, names);
+      watchdog_cycles = cycle + 400000;
+      run_test(name);
+    end
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
       "queues": test_queues();
       "deq_done": test_deq_done();
@@ -1395,6 +1561,9 @@
       "errors": test_errors();
       "tables": test_tables();
       "random": test_random();
-      default: model_error($sformatf("unknown run %s", test_name));
+      "link_reset": test_link_reset();
+      "stamp_reset": test_stamp_reset();
+      "link_traffic": test_link_traffic();
+      default: model_error($sformatf("unknown run %s", name));
     endcase
   endtask
