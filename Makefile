@@ -181,7 +181,8 @@ CI_LEVEL = rlu_quad
 CI_DIR = $(BUILD)/$(CI_LEVEL)/ci
 .PHONY: ci ci-checks ci-equivalence
 
-ci: ci-function ci-checks ci-equivalence ci-early check-floorplan-rlu_quad check-floorplan-fault
+ci: ci-function ci-checks ci-equivalence ci-early check-floorplan-rlu_quad check-floorplan-fault bench-fault \
+  check-xprop check-xprop-fault check-xprop-tables-fault
 	@echo "== continuous integration passed"
 
 # Sign-off of the sources and the bench of every configuration, frozen and
@@ -530,7 +531,7 @@ check-cells: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/final.gds)
 # the release bars
 SIGNOFF_CONFIGS = rlu_quad rlu_top rlu_quad_eco rlu_top_eco
 SIGNOFF_FLAGS =
-OWN_CHECKS = checks flat-timing flat-timing-fault flat-timing-eco eco-checks eco-faults check-floorplan \
+OWN_CHECKS = checks bench-fault flat-timing flat-timing-fault flat-timing-eco eco-checks eco-faults check-floorplan \
   check-floorplan-fault check-cells handoff handoff-sdc-fault
 .PHONY: signoff
 signoff: all eco pictures

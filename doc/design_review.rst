@@ -9,7 +9,7 @@ the first reading. Rows S1 to S5 come from a second reading of the revised
 plan. Rows F1 to F6 are faults found while the design was built. Rows E1 to
 E6 come from a reading of the ECO change (maintenance packets are never aged)
 against the requirements and the specification alone, before any ECO work,
-and row E7 from the ECO's testbench. A check marked pending runs when the flow reaches it. The fixes are
+row E7 from the ECO's testbench, and row E8 from the order of its runs. A check marked pending runs when the flow reaches it. The fixes are
 described in *Youngberry-RLU specification* and, where they show at the
 ports, in *Youngberry-RLU interface*.
 
@@ -304,3 +304,24 @@ ports, in *Youngberry-RLU interface*.
      - The ECO's exempt bit is set for every refused head, uncorrectable ones
        included.
      - ``+test=maint_errors`` on the ECO's RTL and netlists
+   * - E8
+     - The ECO's three runs passed in one simulation only with
+       ``maint_traffic`` first. The bench set its stimulus settings once at
+       the start of a simulation, and a power-up reset did not restore them.
+       ``maint_errors`` ends its traffic at a header rate of 30%, so the
+       parked-head workload that followed it offered headers in about 0.3
+       of its cycles at each quad and measured 1.19 lookups per cycle, four
+       times 0.3, against the 1.8 required. The design accepted every header
+       offered, and the model was right.
+     - moderate
+     - Every power-up reset restores all stimulus settings with the same
+       task that sets them at the start, empties the bench's queues, done
+       lists, credits and per-quad arrays, and resets the model, while the
+       core is held in reset. The workload requires each quad to offer a
+       header in at least 98% of its window's cycles. A run can be a
+       comma-separated list of runs.
+     - The ECO's sign-off chain, in which all six orders of the three runs
+       stand as three runs in a row, and the chains ``queues,deq_done``,
+       ``core_reset,axi_reset`` and ``link_reset,stamp_reset`` in both
+       benches. The offered-load check fails on a bench without the restore
+       (0.313 to 0.322 offered, 1.275 lookups per cycle).

@@ -462,7 +462,8 @@ corrupts the free list.
 
 A status event reports a change of a queue between empty and non-empty. For
 each queue, events alternate between non-empty and empty, and the last event
-always gives the queue's present state within 20 cycles of a change. A queue
+always gives the queue's present state within 20 cycles of a change, whether
+the queue filled or emptied. A queue
 that becomes non-empty and empty again between two events may be reported
 not at all. A stopped queue is reported as non-empty. At most one event is
 given per cycle. When a dequeue empties a queue, the event comes one cycle
@@ -515,6 +516,13 @@ while a purge waits. A purge removes the head, reports it with reason 0 (or 3
 for a parity error) and frees the descriptor. A head that was dequeued in the
 meantime is not purged.
 
+A head is purged at most 100 cycles after its age passes the time-to-live,
+counting only cycles in which the quad holds a discard credit. Each other
+purge of the quad in that time adds up to 32 cycles, and each header accepted
+or done report given adds one. In the frozen design this holds only while no
+marked head of the quad has an uncorrectable link entry (see below). The
+derivation is in *Youngberry-RLU specification*, section Purge delay.
+
 A head that cannot be purged holds the aging of the packets behind it until it
 leaves the queue. So that an age never wraps back to young meanwhile, the
 scanner sweeps all 512 timestamps each time the time reaches a multiple of
@@ -535,7 +543,8 @@ After the ECO, a purge is also refused for a maintenance packet (transaction
 type 8, as the link entry reads after correction). A refused head, whether a
 maintenance packet or an uncorrectable entry, is read once and then passed
 over until it leaves its queue, so the other queues' expired heads are
-purged meanwhile. A maintenance packet is never purged, for its age or for a
+purged meanwhile. That one reading adds up to 32 cycles to the purge delay
+above, like a purge. A maintenance packet is never purged, for its age or for a
 timestamp parity error, which is still counted in ``ERR_STAT``. It leaves
 only by a dequeue, and the packets queued behind it are aged only once it
 has left. The output scheduler must therefore dequeue maintenance packets
@@ -573,6 +582,13 @@ free list writes, whichever comes first, and in the enqueue's entry when both
 come in one cycle. The rewrite of a queue's old tail is never altered. It
 rebuilds the word from the tail's fields, so a flipped entry is written clean
 again when another packet joins the queue behind it before the entry is read.
+A dequeue or purge shows the flip only if it reads the entry before the next
+packet of the queue is enqueued, which happens some cycles after that
+packet's header is accepted. To give the flip to the packet of a chosen
+header, arm ``ERR_INJ`` while no other header of the quad is being looked up,
+and free no descriptor (by a done report, purge or discard) until that header
+is enqueued, because a freed descriptor that goes onto the free list can take
+the flip first.
 
 Registers
 ---------

@@ -419,10 +419,13 @@ compares it with the present one, in which a stopped queue counts as
 non-empty. Each cycle it reports one queue whose state differs, taking the
 queues in turn from the one after the last queue reported, and records the
 state that it reported. An event therefore leaves one cycle after the change
-at the earliest and 16 cycles after it at the latest. A queue that changes
-back before its turn is not reported. The queue state changes when a removal
-commits, so the event for a dequeue that empties a queue follows the dequeue
-response by one cycle at the earliest.
+at the earliest and 16 cycles after it at the latest. This holds in both
+directions, for a queue that fills as for one that empties, so the last event
+of a queue gives its present state within 16 cycles, inside the 20 cycles that
+the interface allows. A queue that changes back before its turn is not
+reported. The queue state changes when a removal commits, so the event for a
+dequeue that empties a queue follows the dequeue response by one cycle at the
+earliest.
 
 Aging
 ~~~~~
@@ -471,6 +474,67 @@ credit, or another purge in progress, is inspected on a later visit. Route
 discards wait in the cycle in which the scanner evaluates the purge term and
 while a purge waits in its slot, so that the two never spend one credit.
 
+Purge delay
+~~~~~~~~~~~
+
+A head whose age has passed its time-to-live is purged within 100 cycles,
+counted from the first cycle in which its age is greater than ``TTL<p>``. The
+delay is made up as follows, for the worst case in which the scanner read the
+head's timestamp just before the head fell due.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles at most
+   * - The scanner comes round to the queue again. A round is 16 visits, and
+       a visit takes two cycles when the timestamp read waits for the sweep's
+       turn
+     - 32
+   * - The timestamp read decides and marks the queue, with the time a cycle
+       late
+     - 4
+   * - The scanner comes round once more and starts the inspection
+     - 32
+   * - The inspection read waits for a link SRAM port
+     - 4
+   * - The decoded entry decides the purge, and the slot takes it
+     - 4
+   * - The dequeue unit takes the purge: the queue's busy bit, a held
+       enqueue, the free list's FIFO and a buffered write to the head's
+       address
+     - 6
+   * - Head read to the purge report
+     - 4
+   * - Total
+     - 86
+
+The bound is taken as 100 cycles, which leaves 14 cycles for longer waits at
+the link SRAM ports. With enqueues and dequeues at the ports' full rate, 1.35
+of the 2 port-cycles a cycle (see Link SRAM ports), the inspection read finds a
+port free in most cycles. The bound also assumes the following, and grows
+where they do not hold:
+
+* The quad holds a discard credit. Cycles without one do not count.
+* Each header that header capture accepts meanwhile adds a cycle, since its
+  timestamp write takes the port before the scanner.
+* Each done report meanwhile adds a cycle. A stream of done reports can keep
+  the free list's FIFO above two descriptors, and a purge does not start then.
+* Each other purge of the quad meanwhile adds 32 cycles. Its inspection and
+  purge hold off every other inspection for about nine cycles, so the waiting
+  head can need one more round.
+* In the frozen design no head of the quad has an uncorrectable entry and is
+  marked. Such a head is inspected on every visit, and the queues visited in
+  the next four cycles can find that inspection in progress every time, until
+  a dequeue stops its queue.
+
+Because every other purge adds to the delay, there is no bound for a head that
+waits while the other queues of its quad keep expiring. The scanner still
+purges at least one head in every 100 cycles plus the additions above, as long
+as any purgeable head is marked. The tick rate does not enter the bound, which
+is counted in cycles. At one cycle per tick the sweep runs nearly all the
+time, and its turns at the timestamp port are in the two-cycle visits.
+
 Exempt heads and the timestamp sweep
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -488,7 +552,8 @@ than 2^14, rewrites it with the arrival time that gives an age of exactly
 three cycles without a rewrite and four with one, plus any wait for the
 timestamp port. The derivation of the sweep's bound on ages is under Budgets.
 A time-to-live is at most 2^14 - 1. A packet whose age was cut to 2^14 is
-therefore expired as soon as it becomes the head.
+therefore expired as soon as it becomes the head, and it is purged within the
+delay given under Purge delay.
 
 The rewrite is atomic against header capture. If header capture writes the
 same descriptor between the sweep's read and its write, the sweep's write is
@@ -1788,3 +1853,7 @@ returns the type that was written.
 
 Each refused head costs one inspection read of the link SRAM. This adds at
 most one read for each maintenance packet to the traffic in Link SRAM ports.
+That inspection holds off the other queues' inspections like a purge, so each
+head that the term refuses adds up to one round, 32 cycles, to the purge delay
+of a head that waits meanwhile (see Purge delay). No head is inspected twice,
+so the delay no longer depends on the absence of marked uncorrectable heads.

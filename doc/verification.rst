@@ -17,6 +17,22 @@ exactly once, and ``FREE`` must read 512 after the drain unless a queue was
 stopped on purpose. Every cycle the bench also checks that ``rbus_out`` is
 ``rbus_in`` three cycles late, and that the scan outputs are known.
 
+Every run begins with a power-up reset. While the core is held in reset,
+the bench restores every stimulus setting (header rate and period, fixed
+port and priority, destination ranges, ready rates, done and discard
+delays, credits and the automatic sources) to the values that a new
+simulation starts with, empties its header and command queues, done lists
+and per-quad arrays, and resets the model. ``+test`` takes a
+comma-separated list, for example ``+test=queues,deq_done``, and runs each
+in turn in one simulation. The route tables are the exception. Like the
+table SRAMs, they keep their contents, and every run programs the entries
+that it looks up.
+
+A directed header may be queued while a random header is already offered
+on the same quad. The bench removes a directed header from its queue only
+when that header is the one accepted, and fails if another header is
+accepted while it waits.
+
 .. list-table::
    :header-rows: 1
 
@@ -28,8 +44,10 @@ stopped on purpose. Every cycle the bench also checks that ``rbus_out`` is
        an output scheduler that serves queues only from the status events,
        done reports 16 to 64 cycles after each dequeue, and a table write
        every 32 cycles. Prints ``FIGURE lookup_rate`` over an 8,000-cycle
-       window, checked against the ``LOOKUPS`` register. Gives the activity
-       for power.
+       window, checked against the ``LOOKUPS`` register and required to be
+       at least 1.8. Each quad must offer a header in at least 98% of the
+       window's cycles, so that a lower rate is never the bench's. Gives the
+       activity for power.
      - R2, R7
    * - ``+test=queues``
      - Empty dequeue, a one-entry queue with enqueue and dequeue 10 cycles
@@ -67,13 +85,186 @@ stopped on purpose. Every cycle the bench also checks that ``rbus_out`` is
      - Table writes and read-back, level-0 corruption of either copy looked
        up on both lanes, ``TBL_ERR``, level-1 parity, SLVERR cases.
      - R12
+   * - ``+test=link_reset`` and ``+test=stamp_reset``
+     - A core reset in mid-traffic just after an injected link error (two
+       check bits flipped on quads 0 and 1, one on quads 2 and 3) or an
+       injected timestamp parity error on every quad. Each error is armed
+       and its header sent while the quads are idle, ``ERR_INJ`` is read
+       back to show that it was used, traffic resumes and the core is reset
+       0, 10 or 200 cycles later, one delay per round. After each reset
+       every register reads its reset value (``FREE`` 512, ``QSTOP``,
+       ``ERR_STAT`` and ``ERR_INJ`` 0), and a full-rate workload with a
+       2,000-cycle window must reach 1.8 lookups per cycle, with directed
+       marker headers among its random ones, before a drain accounts for
+       every descriptor.
+     - R3, S5
+   * - ``+test=link_traffic``
+     - Random headers of every transaction type to every queue of all four
+       quads, with 32 injections of one or two flipped check bits armed among
+       them. Packets queue behind the flipped ones, and flipped words are
+       written clean by the enqueue behind them. The model checks every
+       dequeue, purge and status event, ``ERR_STAT`` exactly and ``QSTOP``. The
+       run fails unless it armed at least 8 single and 4 double flips, read a
+       word flipped, read one rewritten clean, purged a corrected entry and
+       stopped a queue. It ends with a drain, and a core reset that frees the
+       stopped queues.
+     - S5
    * - ``+test=random +seed=1`` and ``+seed=2``
      - Mixed random traffic with back-pressure, credits switched on and off,
        held done reports, table changes and random AXI ready signals.
      -
 
-All eleven runs take about 8 s together in Verilator (sign-off's
-``rtl_simulation_s``). ``make sim`` runs them in the simulator, four-state.
+Sign-off allows 12 runs for each design, so related runs are chained. The
+frozen design's sign-off runs the 11 runs above, in the order of the table,
+with ``queues,deq_done``, ``core_reset,axi_reset`` and
+``link_reset,stamp_reset`` as chains, and ``make sim`` runs the same chains
+in the simulator, four-state, with one seed of ``random``. In the ECO's
+bench ``link_traffic`` also sends maintenance packets, which are then never
+purged. Sign-off's ``rtl_simulation_s``, the Verilator time of all runs
+together, was 22.8 s for the partition and 21.3 s for the top in
+``signoff run --only design,bench,coverage`` of commit a5a0f21, with the four
+configurations run side by side.
+
+``make bench-fault`` shows the bench failing on a partition that loses
+directed headers (see Own checks).
+
+Bound checks
+------------
+
+Two checks run in every run, between the clock edges, after the model has
+taken the edge's events. Each run prints the worst figures it reached on its
+``bounds:`` lines.
+
+The purge check follows every queue head from the cycle at which the model is
+certain that the head is expired and queued. A head is certainly expired when
+its age, counted from the tick of its header response, is more than its
+time-to-live plus one tick, since the timestamp is written before the response
+leaves. It fails when no purge or dequeue removes the head within the purge
+delay of the specification: 100 counted cycles, plus 32 for each purge of the
+quad meanwhile and one for each header accepted or done report given
+meanwhile. Cycles in which the quad holds no discard credit are not counted,
+nor, in the frozen design, cycles in which a head of the quad with an
+uncorrectable entry may be marked.
+
+The status check compares the last event of each queue with the model in both
+directions. A queue that the model holds empty must not be reported
+non-empty, and a queue in which the model certainly holds a packet must not be
+reported empty, for more than 20 cycles. A disagreement is counted from the
+later of the model's change and the event.
+
+The worst figures of ``make sim`` and ``make eco-sim`` (the simulator,
+seed 1) on the sources of release 1.0.1 are these. Runs that are left out
+followed no purge and stayed within 3 cycles of the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Heads followed
+     - Cycles beyond the allowances, of 100
+     - Status events behind the model, of 20
+   * - ``workload``
+     - 0
+     - 0
+     - 5
+   * - ``queues,deq_done``
+     - 4
+     - 6
+     - 0
+   * - ``aging``
+     - 1,272
+     - 34
+     - 3
+   * - ``sweep``
+     - 339
+     - 37
+     - 0
+   * - ``link_reset,stamp_reset``
+     - 0
+     - 0
+     - 6
+   * - ``link_traffic``
+     - 542
+     - 34
+     - 2
+   * - ``random``
+     - 470
+     - 17
+     - 4
+   * - ECO ``aging``
+     - 1,226
+     - 34
+     - 3
+   * - ECO ``sweep``
+     - 162
+     - 34
+     - 0
+   * - ECO ``link_traffic``
+     - 630
+     - 38
+     - 2
+   * - ECO ``random``
+     - 308
+     - 26
+     - 4
+   * - ECO ``maintenance``
+     - 56
+     - 34
+     - 0
+   * - ECO ``maint_traffic``
+     - 86
+     - 39
+     - 4
+   * - ECO chain of the six orders
+     - 333
+     - 40
+     - 4
+
+Both checks passed 42 seeds of ``random`` (``+seed=1`` to ``+seed=42``), at
+most 35 cycles beyond the allowances and 9 cycles behind the model.
+
+Each check was seen to fail once on a bad input, on copies made by hand
+outside the repository:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - Purge delay
+     - A copy of the RTL whose scanner visits one queue in four cycles (the
+       visit, the timestamp grant and the inspection start wait for a two-bit
+       counter)
+     - ``aging``, ``sweep`` and ``link_traffic`` fail, ``random`` passes. At
+       half speed every run passes.
+   * - Purge delay
+     - ``+purge_first=33`` on ``link_traffic``, one below the run's worst
+     - Fails, and passes with ``+purge_first=34``.
+   * - Status events, a queue that fills
+     - A copy of the status unit that never reports queue 5 non-empty
+     - ``aging``, ``random`` and ``link_traffic`` fail with "holds a packet
+       ... last status event says empty". The older one-way check passes it.
+   * - Status events, a queue that empties
+     - A copy that always reports queue 5 non-empty
+     - Every run fails from cycle 23.
+   * - Status events
+     - ``+status_bound=4`` on ``workload``, one below the run's worst
+     - Fails, and passes with ``+status_bound=5``.
+   * - ``link_traffic``, rewritten words
+     - A copy of the model that never writes a flipped word clean
+     - Fails: status 0 where 2 was expected.
+   * - ``link_traffic``, the injected word
+     - A copy of the RTL in which an armed flip also goes into the old
+       tail's rewrite
+     - Fails: status 2 where 0 was expected.
+
+The bounds can be tightened by hand, with the file list of ``make sim``::
+
+    <simulator> -f FILES.f --seed 1 +test=link_traffic +period_ns=8.503 +purge_first=33
+    <simulator> -f FILES.f --seed 1 +test=workload +period_ns=8.503 +status_bound=4
+
+``+purge_next`` sets the allowance for each purge in the same way.
 
 Results
 -------
@@ -135,9 +326,15 @@ Own checks
        the simulator, with the kit's cell models.
      - ``make check-scan-fault``: a clock gate's test enable tied low.
    * - ``make check-xprop``
-     - Runs the top's RTL four-state from power-up and checks that no
-       control output is unknown after reset.
+     - Runs the top's RTL four-state from power-up in two runs, and checks
+       every control output in every cycle after reset and every payload
+       while its valid is high. The power-up run idles and sends one header
+       to each quad. The table run writes every table entry before the
+       first header and then sends lookups under traffic to all four quads
+       (see Table run).
      - ``make check-xprop-fault``: the reset of ``s_axi_bvalid`` removed.
+       ``make check-xprop-tables-fault``: the level-1 entry that a written
+       level-0 entry selects left unwritten.
    * - ``make flat-timing``
      - Links both levels' final netlists with every partition's parasitics
        and times both modes at the slow and the fast corner.
@@ -151,11 +348,92 @@ Own checks
      - Placed cells of each level within 10% of the corrected plan, and
        synthesized cells within 2% (see the specification's Cell counts).
      - A partition netlist without its free list (9,667 synthesized cells).
+   * - ``make sim``
+     - Runs the frozen design's sign-off chains in the simulator.
+     - ``make bench-fault``: a copy of the partition's header capture that
+       hands a header with the marker headers' type, destination and length
+       (3, 0x5A5A and 0x55) no further, although it takes it at the port.
+       Random headers carry those fields once in 2^27. ``link_reset``, which
+       sends the markers among random traffic, must pass on the RTL and end
+       with BENCH FAIL on the copy. It fails on the first header response
+       after a lost marker. With the bench's old rule, which removed the
+       queued directed header at any acceptance, no marker reached the port
+       (0 of 30 in the first round on each quad), and without the marker
+       count the same run passed on the copy.
    * - ``make antenna-strict``
      - Runs the kit's antenna deck on the top's GDS with diodes counted only
        where a net's own metal reaches them, and reads its report. It takes
        about ten minutes, so it runs outside ``make signoff``.
      - A report with one marker added, and a report of another cell.
+
+Table run
+~~~~~~~~~
+
+The table run (``+run=tables`` of ``checks/xprop_tb.sv``) follows the rule in
+*Youngberry-RLU interface*, section Lookup. It writes the four level-1 tables
+and then all 256 level-0 entries, with misses of both kinds, output ports and
+level-1 tables mixed, and reads back one level-0 entry (both copies, parity
+flags clear) and one level-1 entry. It then sends 400 headers to each quad
+with random destination IDs over all 256 level-0 entries. The tenth header of
+each quad goes to ID 0x2C5A, which reads level-1 entry 346. Meanwhile the run
+holds ``hdr<q>_out_ready`` low in half of the cycles, sends dequeue commands
+for the queues that the status events report non-empty, reports each dequeued
+descriptor at least 8 cycles later, grants discard credits and rewrites 24
+entries with new stored bits and unchanged routes. It ends with a drain.
+
+Besides the unknown-output check, the run checks every response's tag, that
+no descriptor is given out while in use, each dequeued packet's queue, type,
+priority, length and output port against the written tables, each discard's
+reason and queue, the drain, and ``FREE`` at 512 in every quad. A packet
+whose dequeue or discard comes before its header's response has been taken
+is checked when the response arrives.
+
+``make check-xprop`` gave these figures for the table run, and took 0.66 s
+for both runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cycles, control output samples, unknown
+     - 42,226, 1,393,128, none
+   * - Headers accepted, refused
+     - 1,600, 0
+   * - Packets dequeued, discarded as route misses
+     - 1,157, 443
+   * - Packets routed by level 1
+     - 561
+   * - Packets that left before their header's response was taken
+     - 32
+
+``make check-xprop-tables-fault`` runs the same traffic with level-1 entry 346
+left unwritten (``+unwritten=level1``). The run fails as it must: the first
+unknown output is ``dsc0_valid`` in cycle 41,022, then ``hdr0_in_ready`` in
+cycle 41,024, and the watchdog stops the run with 360,430 unknown control
+samples. With ``+unwritten=level0`` (level-0 entry 0x2C left out, run by
+hand) the first unknown output is ``dsc0_valid`` in cycle 41,022 as well.
+
+The run's own checks were seen to fail by hand, on copies outside the
+repository: a lookup lane that takes the output port from the level-0 entry
+alone (528 failed checks), a lane that ignores the level-1 valid bit (72),
+and a bench that gives no done reports (``FREE`` reads 237 in quad 0 after
+the drain). The verdict line counts these failures as well as unknown
+outputs.
+
+In four-state simulation an entry that was never written reads as unknown.
+The unknown status of the lookup reaches the partition on ``lkr_status`` and
+decides, in the enqueue unit, whether the header is queued or reported as a
+discard. The discard valid, the discard unit's credit count and the freeing
+of the descriptor become unknown, so ``dsc<q>_valid`` is unknown one cycle
+later. The unknown free-list state and lookup-queue count then make the
+header unit's take and its input buffer count unknown, and so
+``hdr<q>_in_ready``. This is a real dependency of these outputs on table
+data: in silicon the bits of such an entry decide whether a discard report is
+given, a credit is spent and the descriptor is freed at once. Four-state
+simulation adds only its persistence, because the unknown stays in the
+counters for the rest of the run, while in silicon they hold some value and
+every outcome is legal.
 
 ECO
 ---
@@ -189,22 +467,49 @@ packet, and the packets behind it, to stay until it is dequeued.
      - E5, E6, E7
    * - ``+test=maint_traffic``
      - The workload with a maintenance head parked in each priority-0 queue
-       (``FIGURE lookup_rate_parked``, at least 1.8), maintenance packets
-       enqueued beside an inspection or a purge of their queue,
-       times-to-live written in mid-traffic, and route misses beside parked
-       heads reported within 30 cycles of their header.
-     - E2, E3
-   * - ``+test=eco``
-     - The three runs above in turn, ``maint_traffic`` first. Sign-off
-       allows at most 12 runs, so the ECO's sign-off takes this one in
-       place of the three.
-     -
+       (``FIGURE lookup_rate_parked``, at least 1.8). Random headers avoid
+       priority 0, and one directed priority-0 header per quad every 32
+       cycles queues behind the parked heads, about 315 per quad over the
+       10,000 cycles, which leaves some 190 descriptors for the rest of the
+       traffic. With time-to-live 0 at 2 ticks, each parked queue must then
+       hold at least 10 packets, all past their time-to-live and none
+       reported, and ``QDEPTH`` and ``FREE`` must agree with the model.
+       Once the heads are dequeued, every packet behind them must be purged
+       as aged, within 100 cycles of the release plus 25 cycles for each
+       packet behind the quad's parked heads. Then
+       maintenance packets enqueued beside an inspection or a purge of their
+       queue, times-to-live written in mid-traffic, and route misses beside
+       parked heads reported within 30 cycles of their header.
+     - E2, E3, E4
+   * - ``+test=maint_errors,maintenance,maint_traffic,maint_errors,``
+       ``maintenance,maint_errors,maint_traffic,maintenance,maint_errors``
+     - The three runs above chained so that every one of their six orders
+       stands in it as three runs in a row. Sign-off allows at most 12
+       runs, so the ECO's sign-off takes this one in place of the three.
+       ``maint_traffic`` appears twice, and each prints its figure.
+     - E8
 
 Each new run fails on the frozen purge term, on an exempt bit that is
 never set or never cleared, and on a compare against type 9;
 ``maint_traffic`` alone also fails on an exempt bit set although the head
 changed, and ``maint_errors`` on an exempt bit set for maintenance heads
-only.
+only. On the frozen RTL, ``maint_traffic`` finds no packet behind the
+parked heads, since the heads are purged at once. With time-to-live 0
+raised to its largest value before the release, the packets behind the
+released heads are reported as not purged.
+
+The ECO's sign-off runs the frozen design's 11 runs and the chain. In the
+same runs of commit a5a0f21 its ``rtl_simulation_s`` was 37.0 s for the
+partition and 38.3 s for the top, inside the 40 s that sign-off asks for
+all runs together, with little to spare.
+
+The offered-load check of the workload was seen to fail on a bench whose
+power-up reset does not restore the stimulus settings. ``+test=errors,workload``
+then offered headers in 0.295 to 0.317 of the frozen workload's cycles,
+and ``+test=maint_errors,maint_traffic`` in 0.313 to 0.322 of the parked
+workload's cycles, which measured 1.275 lookups per cycle. Both runs pass
+with the restore, at 1.000 offered, and measure 1.912 lookups per cycle
+in the simulator.
 
 The project's own checks of the ECO:
 
@@ -272,21 +577,65 @@ Known weaknesses
 
 These are known and not yet answered by a test:
 
-* The three ECO runs pass in turn only with ``maint_traffic`` first. With
-  ``maint_errors`` before it, the parked-head workload measures 1.19
-  lookups per cycle and fails. Each run starts from a power-up reset, so
-  some state of the bench or the model outlives it; this was not traced.
-* The ECO's bench fixes a fault of the frozen bench, in which a directed
-  header sent while random traffic ran on the same quad could be lost
-  without a check failing. The frozen bench keeps it.
-* An injected link error that a later enqueue writes clean again is not
-  modelled, so the ECO runs keep injected packets alone in their queues.
-* The parked-head workload sends no traffic of priority 0, so no packets
-  pile up behind the parked heads there.
-* In four-state simulation a lookup of a table entry that was never written
-  reads unknown data, which reaches ``hdr_in_ready`` and ``dsc_valid``.
-  It was seen in a trial run that looked up entries it had not programmed,
-  and the committed runs do not show it.
+* The design gives no bound on the time from a header to its enqueue. The
+  bench takes a packet as queued 200 cycles after its header response, or once
+  a packet of the quad accepted after it has been dequeued or purged, since
+  the quad enqueues in order (a route discard counts 8 cycles late, because it
+  can pass an enqueue that waits for the write buffer). After a route discard
+  has waited more than 60 cycles for a credit, the 200 cycles start again. A
+  probe of quad 0's enqueues in the ten frozen runs found 10 to 53 cycles from
+  acceptance. The filling direction of the status check and the start of the
+  purge check both wait for this.
+* The purge check starts when the model is certain that a head has expired. At
+  128 cycles per tick that can be two ticks after the head fell due, and a
+  slow purge within that time is not caught. The bound is a worst case, and
+  the runs reach at most 40 cycles beyond the allowances, so a scanner at half
+  speed passes.
+* While the other queues of a quad keep expiring, each of their purges adds 32
+  cycles, so there is no bound for a single head. The check still holds the
+  quad to one purge in every 100 counted cycles, plus the allowances for
+  headers and done reports.
+* A head with an injected uncorrectable entry is never followed, even once the
+  enqueue behind it has written it clean, because after the ECO such a head
+  can stay exempt.
+* After the ECO, the purge check adds nothing for the one inspection of a
+  refused head, which the bench cannot see. The specification allows a round
+  for it, and the runs pass inside the margin.
+* ``link_traffic`` arms an injection only on a quad whose link writes are
+  quiet: its headers and done reports are held, every header has been looked
+  up (200 cycles after its response), no discard has come for 16 cycles and no
+  head can expire within 16 ticks. The other three quads keep their traffic.
+  Under free traffic the bench cannot tell which write takes the flip, because
+  neither the enqueue nor the free list's spill writes are visible at the
+  ports. An injection into a free-list word under traffic is not run.
+* ``link_traffic`` avoids the race between the removal of a flipped entry and
+  the enqueue behind it. It sends no command to such a queue while the
+  enqueue behind may be in flight, and sends no packet behind a flipped tail
+  that may expire within that time. The model counts any race it meets, and
+  ``link_traffic`` fails on one. The other runs accept either outcome of a
+  race.
+* The model takes a removal's head read as four cycles before its response or
+  discard report.
+* The table run has one fixed stimulus. It injects no table parity error,
+  changes no route under traffic and lets no packet age, so the table-error
+  discard, a route change in flight and purges are not run four-state with
+  their outputs checked for unknowns.
+* The four-state check runs on the RTL only, not on the netlists.
+* The power-up run writes level-0 entry 0 alone, and the testbench's small
+  route set writes level-0 entries 0 to 15 and level-1 low bytes 0 to 15 of
+  each table. The runs that use them look up only written entries (the
+  reference model reports a lookup that reaches an unprogrammed entry), but
+  they do not write every entry before the first header, as the interface
+  requires of software.
+* After the parked heads are released, the purges of one quad do not take
+  its four queues in turn. One queue waited up to 4 ticks (about 500 cycles)
+  between two of its purges while the others purged, which the purge delay
+  allows, since each other purge adds up to 32 cycles. The specification
+  gives no order, so ``maint_traffic`` bounds only the time to the quad's
+  last purge.
+* A header queued after a drain has begun is still sent, and then fails
+  the drain's checks. Every source of directed headers must stop before the
+  drain.
 
 * An empty-queue answer is accepted unless a packet is certainly in the
   queue, which the bench judges from later packets of the same queue or
@@ -294,15 +643,9 @@ These are known and not yet answered by a test:
 * A lookup may match any table version between its header's acceptance and
   its result, and the bench keeps 16 versions per entry. A stale entry is
   caught only if its header was accepted after the write's response.
-* There is no general bound on how soon an expired head is purged. Liveness
-  is checked only where a directed test waits, about 1,000 cycles.
-* The 20-cycle bound on status events is checked continuously in one
-  direction only (a queue that the model holds empty).
 * The lane test of R12 needs at least one table error in eight pairs of
   simultaneous lookups per corrupted copy. The interface does not promise
   that two lookups are ever granted together.
-* Link error injection assumes that the next link write is the enqueue of
-  the next header of a quad that has been idle.
 * Data on a port is not checked while its valid is low, because the
   interface leaves it free.
 * In a simulation in which the reset is low from time zero, registers
