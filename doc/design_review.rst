@@ -6,11 +6,11 @@ concrete cases through it and recomputing its budgets. Each row gives the
 failing case, its severity, the fix made to the plan or the reason for none,
 and the testbench run or flow check that covers it. Rows R1 to R12 come from
 the first reading. Rows S1 to S5 come from a second reading of the revised
-plan. Rows F1 to F6 are faults found while the design was built. Rows E1 to
-E6 come from a reading of the ECO change (maintenance packets are never aged)
-against the requirements and the specification alone, before any ECO work,
-row E7 from the ECO's testbench, and row E8 from the order of its runs. A check marked pending runs when the flow reaches it. The fixes are
-described in *Youngberry-RLU specification* and, where they show at the
+plan. Rows F1 to F6 are faults found while the design was built. Rows E1 to E6
+come from a reading of the ECO change (maintenance packets are never aged)
+against the requirements and the specification alone, before any ECO work, row
+E7 from the ECO's testbench, and row E8 from the order of its runs. The fixes
+are described in *Youngberry-RLU specification* and, where they show at the
 ports, in *Youngberry-RLU interface*.
 
 .. list-table::
@@ -86,8 +86,12 @@ ports, in *Youngberry-RLU interface*.
      - ``lkq_*`` outputs get 7.0 ns outside and ``lkq_ready`` 6.3 ns outside.
        The memory-enable setup of up to 0.97 ns is counted in the request
        path, which then totals 6.7 ns.
-     - Partition sign-off with these budgets, and flat timing from
-       ``u_quad0`` and ``u_quad3`` to the arbiter and back (pending)
+     - Partition sign-off with these budgets, runs 011 and 012 (setup
+       +0.651 ns at the slow corner, worst at ``lkq_ready``), and flat timing
+       of the request loop from ``u_quad0`` and ``u_quad3`` to the arbiter
+       and back, runs 011 and 012 (``make flat-timing``, slow corner: +2.042
+       and +2.130 ns through ``lkq_valid``, +2.000 and +1.981 ns through
+       ``lkq_ready``)
    * - R7
      - Table accesses stall both lanes without limit. At one AXI4-Lite write
        every two core cycles only 1.0 lookups per cycle remain.
@@ -113,8 +117,10 @@ ports, in *Youngberry-RLU interface*.
      - moderate
      - The partition's ``deq_*`` and ``dsc_*`` budgets are raised to 6.0 ns
        outside, which gives the crossing 2.2 ns.
-     - Top sign-off and flat timing of the dequeue and discard paths of
-       ``u_quad1`` and ``u_quad2`` (pending)
+     - Partition and top sign-off with these budgets, runs 011 and 012, and
+       flat timing of the dequeue and discard port paths of ``u_quad1`` and
+       ``u_quad2``, run 012 (``make flat-timing``: setup +2.501 ns at the
+       slow corner, hold +0.102 ns at the fast corner, both at ``u_quad2``)
    * - R10
      - The link SRAM's data pins need 1.03 ns of hold at the slow corner and
        0.40 ns at the fast one, more than the 0.85 ns and 0.34 ns of the
@@ -122,7 +128,10 @@ ports, in *Youngberry-RLU interface*.
      - moderate
      - The figures are corrected, the bit-mask pins are tied high, and about
        64 hold delay cells per partition are budgeted.
-     - Partition hold at the slow and fast corners (pending)
+     - Partition sign-off's hold at the slow, typical and fast corners,
+       runs 011 and 012 (+0.269, +0.150 and +0.076 ns), and flat timing's
+       hold into the data and address pins of every link SRAM, run 012
+       (+0.379 ns slow, +0.153 ns fast)
    * - R11
      - The first partition outline (1.32 by 0.66 mm) gives 51% utilization
        when the die is taken as the core.

@@ -121,9 +121,8 @@ with ``queues,deq_done``, ``core_reset,axi_reset`` and
 in the simulator, four-state, with one seed of ``random``. In the ECO's
 bench ``link_traffic`` also sends maintenance packets, which are then never
 purged. Sign-off's ``rtl_simulation_s``, the Verilator time of all runs
-together, was 22.8 s for the partition and 21.3 s for the top in
-``signoff run --only design,bench,coverage`` of commit a5a0f21, with the four
-configurations run side by side.
+together, was 20.6 s for the partition and 19.5 s for the top in run 012,
+against 9.4 s and 8.6 s in run 011.
 
 ``make bench-fault`` shows the bench failing on a partition that loses
 directed headers (see Own checks).
@@ -269,7 +268,8 @@ The bounds can be tightened by hand, with the file list of ``make sim``::
 Results
 -------
 
-Figures from sign-off's function checks (see runs/):
+Figures from sign-off's function checks in run 012, the release run of
+release 1.0.1, equal to those of run 011:
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +284,7 @@ Figures from sign-off's function checks (see runs/):
      - 99.7% (309 of 310)
      - 99.3% (451 of 454)
    * - Mutants caught, all modules
-     - 28 of 30
+     - 27 of 30 (one more set aside by sign-off's rule)
      - 29 of 30
    * - Mutants caught, control logic
      - 20 of 20
@@ -498,10 +498,11 @@ parked heads, since the heads are purged at once. With time-to-live 0
 raised to its largest value before the release, the packets behind the
 released heads are reported as not purged.
 
-The ECO's sign-off runs the frozen design's 11 runs and the chain. In the
-same runs of commit a5a0f21 its ``rtl_simulation_s`` was 37.0 s for the
-partition and 38.3 s for the top, inside the 40 s that sign-off asks for
-all runs together, with little to spare.
+The ECO's sign-off runs the frozen design's 11 runs and the chain. In run 012
+its ``rtl_simulation_s`` was 37.5 s for the partition and 35.6 s for the
+top (12.0 s and 12.8 s in run 011), inside the 40 s that sign-off asks for
+all runs together, with little to spare. The purge and status monitors
+about double the time of the traffic runs.
 
 The offered-load check of the workload was seen to fail on a bench whose
 power-up reset does not restore the stimulus settings. ``+test=errors,workload``

@@ -184,3 +184,15 @@ reached. Runs that decided something have a record of their own.
      - 0
      - 292,828 / 174,410; ECO 294,811 / 174,410
      - ``011-release.rst``
+   * - 012
+     - all four
+     - release 1.0.1: make signoff with the release bars, clean checkout
+       (SIGNOFF PASS, frozen and ECO, at both levels; every own check
+       passing; layouts byte-identical to run 011's)
+     - +0.651 / +1.143; ECO +0.648 / +1.147
+     - 0
+     - +0.076 / +0.052; ECO +0.065 / +0.052
+     - 0
+     - 0
+     - 292,828 / 174,410; ECO 294,811 / 174,410
+     - ``012-release-1.0.1.rst``

@@ -13,7 +13,7 @@ rlu_quad,synth_cells,9868
 rlu_quad,timed_endpoints,17317
 rlu_quad,wire_length_um,867111
 rlu_quad_eco,bench_lookup_rate,1.912
-rlu_quad_eco,bench_lookup_rate_parked,1.914
+rlu_quad_eco,bench_lookup_rate_parked,1.91
 rlu_quad_eco,cell_area_um2,294811
 rlu_quad_eco,core_area_um2,881134
 rlu_quad_eco,die_area_um2,925888
@@ -42,7 +42,7 @@ rlu_top,synth_cells,3018
 rlu_top,timed_endpoints,9029
 rlu_top,wire_length_um,2.33482e+06
 rlu_top_eco,bench_lookup_rate,1.912
-rlu_top_eco,bench_lookup_rate_parked,1.914
+rlu_top_eco,bench_lookup_rate_parked,1.91
 rlu_top_eco,cell_area_um2,174415
 rlu_top_eco,core_area_um2,6.58088e+06
 rlu_top_eco,die_area_um2,6.6171e+06
