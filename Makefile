@@ -181,7 +181,7 @@ CI_LEVEL = rlu_quad
 CI_DIR = $(BUILD)/$(CI_LEVEL)/ci
 .PHONY: ci ci-checks ci-equivalence
 
-ci: ci-function ci-checks ci-equivalence ci-early check-floorplan-rlu_quad check-floorplan-fault bench-fault \
+ci: ci-function ci-checks ci-equivalence ci-early check-floorplan-rlu_quad check-floorplan-fault check-floorplan-region-fault bench-fault \
   check-xprop check-xprop-fault check-xprop-tables-fault
 	@echo "== continuous integration passed"
 
@@ -235,7 +235,7 @@ ci-equivalence: $(CI_DIR)/stitch.v
 	  $(EQUIV_RUN) $(CI_LEVEL) $(CI_DIR)/stitch.noscan.v $(BUILD)/$(CI_LEVEL)/synth/stages $(CI_DIR)/equiv
 
 # Floorplan and scan checks of each placed level
-.PHONY: check-floorplan check-floorplan-fault
+.PHONY: check-floorplan check-floorplan-fault check-floorplan-region-fault
 check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
 
 check-floorplan-%: $(BUILD)/%/dplace.odb flow/scripts/check_floorplan.tcl
@@ -253,6 +253,20 @@ check-floorplan-fault: $(BUILD)/rlu_quad/dplace.odb flow/scripts/check_floorplan
 	  > $(BUILD)/rlu_quad/logs/check_floorplan_fault.log 2>&1
 	@grep -E "^FAIL .*RM_IHPSG13_2P|^FAIL .*u_link|^FAIL .*pins on the north" $(BUILD)/rlu_quad/logs/check_floorplan_fault.log
 	@echo "the check failed on the flipped SRAM, as it must"
+
+# Show the check failing on a partition placed as if the scanner had no
+# region, here with one of the scanner's registers moved to the middle of
+# the core, and with one spare gate's input taken off its tie cell
+check-floorplan-region-fault: $(BUILD)/rlu_quad/dplace.odb flow/scripts/check_floorplan.tcl
+	@echo "== rlu_quad floorplan check on a scanner register outside its region and a spare input left open"
+	@sed -E -e '/^ *- u_aging\.check1_valid\S* /s/\( [0-9]+ [0-9]+ \)/( 680160 340200 )/' \
+	  -e 's/\( spare_header_0 A \) //' $(BUILD)/rlu_quad/dplace.def > $(BUILD)/rlu_quad/region_fault.def
+	@! cmp -s $(BUILD)/rlu_quad/dplace.def $(BUILD)/rlu_quad/region_fault.def || { echo "no scanner register found to move"; exit 1; }
+	@! $(rlu_quad_ENV) DEF_FILE=$(BUILD)/rlu_quad/region_fault.def $(PNR_RUN) flow/scripts/check_floorplan.tcl \
+	  > $(BUILD)/rlu_quad/logs/check_floorplan_region_fault.log 2>&1
+	@grep -E "^FAIL .*serve only the scanner" $(BUILD)/rlu_quad/logs/check_floorplan_region_fault.log
+	@grep -E "^FAIL spare island header has every input on a tie cell" $(BUILD)/rlu_quad/logs/check_floorplan_region_fault.log
+	@echo "the check failed on the register outside the scanner region and on the open spare input, as it must"
 
 # Placed DEF of each level for the sign-off's early checks
 .PHONY: early-def early
@@ -273,7 +287,15 @@ FORCE:
 # Layout pictures for the documents, drawn by OpenROAD from each placed DEF
 .PHONY: pictures
 pictures: doc/images/rlu_quad_placed.png doc/images/rlu_top_placed.png doc/images/rlu_quad_routed.png \
-  doc/images/rlu_top_routed.png doc/images/rlu_quad_eco_cells.png
+  doc/images/rlu_top_routed.png doc/images/rlu_quad_eco_cells.png doc/images/rlu_quad_map.png
+
+# Map of the ECO's partition: the scanner region and its cells, the spare
+# islands and the ECO's added cells, drawn from the routed DEF
+doc/images/rlu_quad_map.png: $(BUILD)/eco/rlu_quad/final/final.gds flow/scripts/partition_map.py
+	@mkdir -p $(@D)
+	@echo "== rlu_quad map of the scanner region, spare islands and ECO cells"
+	@python3 flow/scripts/partition_map.py --def $(BUILD)/eco/rlu_quad/final/final.def \
+	  --lef $(SC_LEF) $(rlu_quad_MACRO_LEFS) --added $(BUILD)/eco/rlu_quad/reports/changed_cells.txt --out $@
 
 # The ECO's added cells alone, with the partition's SRAMs
 doc/images/rlu_quad_eco_cells.png: $(BUILD)/eco/rlu_quad/final/final.gds flow/scripts/eco_cells_def.py flow/scripts/picture.tcl
@@ -532,7 +554,7 @@ check-cells: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/final.gds)
 SIGNOFF_CONFIGS = rlu_quad rlu_top rlu_quad_eco rlu_top_eco
 SIGNOFF_FLAGS =
 OWN_CHECKS = checks bench-fault flat-timing flat-timing-fault flat-timing-eco eco-checks eco-faults check-floorplan \
-  check-floorplan-fault check-cells handoff handoff-sdc-fault
+  check-floorplan-fault check-floorplan-region-fault check-cells placement-facts placement-facts-fault handoff handoff-sdc-fault
 .PHONY: signoff
 signoff: all eco pictures
 	@status=0; \

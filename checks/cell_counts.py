@@ -5,7 +5,7 @@ import sys
 
 # Keep the import from leaving a bytecode folder in the sources
 sys.dont_write_bytecode = True
-from cell_units import Failure, kind_of_master, read_def, read_netlist
+from cell_units import SPARE_PREFIX, Failure, kind_of_master, read_def, read_netlist
 
 # Planned placed cells of each level, fill, SRAMs and partitions left out
 PLAN = {"rlu_quad": 13200, "rlu_top": 9700}
@@ -24,11 +24,14 @@ BAND_SYNTHESIZED = 0.02
 BAND = 0.10
 
 
+# Placed cells of a level, and apart from them its spare cells
 def placed_cells(def_path, level):
     design, components = read_def(def_path)
     if design != level:
         raise Failure(f"{def_path} holds {design}, not {level}")
-    return sum(1 for name, master in components if kind_of_master(master) not in ("fill", "sram", "partition"))
+    cells = [name for name, master in components if kind_of_master(master) not in ("fill", "sram", "partition")]
+    spares = sum(1 for name in cells if name.startswith(SPARE_PREFIX))
+    return len(cells) - spares, spares
 
 
 def synthesized_cells(netlist_path, level):
@@ -52,13 +55,14 @@ def main(arguments):
         try:
             if level not in PLAN:
                 raise Failure(f"the plan has no figure for {level}")
-            placed = placed_cells(def_path, level)
+            placed, spares = placed_cells(def_path, level)
             synthesized = synthesized_cells(netlist_path, level)
         except (Failure, OSError) as error:
             print(f"FAIL {level}: {error}")
             failures += 1
             continue
         failures += judge(level, "placed", placed, PLAN[level], BAND)
+        print(f"NOTE {level}: {spares:,} spare cells besides, counted apart from the plan")
         failures += judge(level, "synthesized", synthesized, PLAN_SYNTHESIZED[level], BAND_SYNTHESIZED)
     return 1 if failures else 0
 

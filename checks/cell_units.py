@@ -63,6 +63,8 @@ LAYOUT_CLASSES = [
     ("Repair buffers and gates", r"(rebuffer|fanout|load_slew|max_length|max_cap|split|wire|remap)\d+(_\d+)?"),
 ]
 EXTRA_ROWS = ["Port buffers", "Clock tree", "Repair buffers and gates", "Hold delay cells", "Tie cells and constant buffers", "Antenna diodes"]
+# Spare cells serve no function and are counted apart
+SPARE_PREFIX = "spare_"
 OUTPUT_PINS = {"Y", "X", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "A_DOUT", "B_DOUT"}
 
 
@@ -279,7 +281,9 @@ def count_level(level, def_path, netlist_path):
     others = collections.Counter()
     for name, master in components:
         kind = kind_of_master(master)
-        if kind in ("fill", "sram", "partition"):
+        if name.startswith(SPARE_PREFIX):
+            others["spare"] += 1
+        elif kind in ("fill", "sram", "partition"):
             others[kind] += 1
         elif kind == "antenna":
             placed["Antenna diodes"] += 1
@@ -302,7 +306,7 @@ def count_level(level, def_path, netlist_path):
     print(f"  {'Total':{width}} {sum(flops.values()):>6,} {sum(synthesized.values()):>12,} {sum(placed.values()):>8,}")
     sram_synthesized = sum(1 for master, connections in cells.values() if kind_of_master(master) == "sram")
     partitions = sum(1 for master, connections in cells.values() if kind_of_master(master) == "partition")
-    print(f"  left out: {others['fill']:,} fill cells, {others['sram']} SRAMs "
+    print(f"  left out: {others['spare']:,} spare cells, {others['fill']:,} fill cells, {others['sram']} SRAMs "
           f"({sram_synthesized} synthesized), {others['partition']} partitions ({partitions} synthesized)")
     return sum(placed.values())
 

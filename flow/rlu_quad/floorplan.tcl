@@ -41,8 +41,8 @@ source flow/scripts/tracks.tcl
 # SRAMs along the north edge, pins facing south into the logic
 # The timestamp SRAM takes the north-west corner above the header capture,
 # which writes it. The link SRAM takes the north-east corner above the
-# enqueue and dequeue logic. The aging scanner reads both and fills the
-# notch between them
+# enqueue and dequeue logic. The aging scanner is held under the timestamp
+# SRAM by the region below
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
@@ -86,3 +86,42 @@ if {$last_start < $position} {
   error "east pins overlap: the last group starts at $last_start um, below $position um"
 }
 place_pin_group east Metal3 $last $last_start $pin_pitch
+
+# Scanner region
+# The aging scanner, the timestamp SRAM's read data registers and the gates
+# that serve only them are held beside the timestamp SRAM: in a strip of
+# the notch along its east side, toward the link SRAM whose read data the
+# inspection takes, and in a box under it as wide as the SRAM and its halo,
+# deep enough for the rest of their area at the region's utilization.
+# Buffers of later stages that serve only these cells join them
+set members [scanner_cells $block $stamp]
+set member_area 0.0
+foreach inst $members {
+  set master [$inst getMaster]
+  if {[dict exists $scan_swap [$master getName]]} {
+    set master [[ord::get_db] findMaster [dict get $scan_swap [$master getName]]]
+  }
+  set member_area [expr {$member_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+lassign [macro_box $stamp] stamp_left stamp_bottom stamp_right
+set under_right [snap_site [expr {$stamp_right + $macro_halo}]]
+set region_top [snap_row [expr {$stamp_bottom - $macro_halo}]]
+set notch_left [snap_site [expr {$stamp_right + $macro_halo + $site_width - 0.001}]]
+set notch_right [expr {$notch_left + $scanner_notch_width}]
+set notch_area [expr {$scanner_notch_width * ($core_top - $region_top)}]
+set under_width [expr {$under_right - $core_left}]
+set under_depth [expr {ceil(($member_area / $scanner_utilization - $notch_area) / $under_width / $row_height) * $row_height}]
+set region_bottom [expr {$region_top - $under_depth}]
+set boxes [list [list $core_left $region_bottom $under_right $region_top] [list $notch_left $region_top $notch_right $core_top]]
+set region [odb::dbRegion_create $block scanner]
+$region setRegionType INCLUSIVE
+foreach box $boxes {
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+}
+set group [odb::dbGroup_create $region scanner]
+foreach inst $members {
+  $group addInst $inst
+}
+puts [format "scanner region: %d cells, %.0f um2, boxes %s um, utilization %.3f" [llength $members] $member_area \
+  [join [lmap box $boxes {format "(%.2f, %.2f) to (%.2f, %.2f)" {*}$box}] " and "] \
+  [expr {$member_area / ($under_width * $under_depth + $notch_area)}]]

@@ -12,6 +12,28 @@ set macro_halo 12.0
 # Outline ratio, long side over short side
 set outline_ratio 2.0
 
+# Scanner region beside the timestamp SRAM, by the names of its registers,
+# with the width of its strip in the notch
+set scanner_patterns {u_aging.* u_stamp_sram.*}
+set scanner_macro RM_IHPSG13_1P_512x16_c2_bm_bist
+set scanner_utilization 0.5
+set scanner_notch_width 75.84
+
+# Spare-cell islands, by the registers of the units that they serve, and
+# the mix of each island: about 1% of the partition's cells in all
+set spare_islands {
+  scanner {u_aging.*}
+  header {u_header.*}
+  link {u_link_sched.*}
+  dequeue {u_dequeue.* u_discard.* u_regs.*}
+  queues {u_queue_state.* u_enqueue.*}
+}
+set spare_mix {
+  sg13g2_nand2_1 4 sg13g2_nor2_1 4 sg13g2_inv_1 4 sg13g2_and2_1 2 sg13g2_or2_1 2
+  sg13g2_mux2_1 2 sg13g2_buf_2 2 sg13g2_sdfrbp_1 2
+}
+set spare_ties {low sg13g2_tielo high sg13g2_tiehi}
+
 # Pins by interface group and edge
 # The east groups run south to north: the lookup ports first, so that they
 # face the lookup cluster at the top in both orientations, and the dequeue

@@ -79,6 +79,111 @@ foreach blockage [$block getBlockages] {
 }
 verdict [expr {$blocked == 0}] "placement blockages ([llength [$block getBlockages]]): $blocked cells on them"
 
+# Scanner region: its box under the timestamp SRAM as the floorplan derives
+# it, and every cell that serves only the scanner placed inside it
+if {[info exists scanner_patterns]} {
+  set region [$block findRegion scanner]
+  set group [$block findGroup scanner]
+  verdict [expr {$region ne "NULL" && $group ne "NULL"}] "scanner region and group present"
+  if {$region ne "NULL" && $group ne "NULL"} {
+    set stamp [macro_of $scanner_macro]
+    lassign [macro_box $stamp] stamp_left stamp_bottom stamp_right
+    set boxes [lmap box [$region getBoundaries] {
+      list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
+    }]
+    set boxes [lsort -real -index 0 $boxes]
+    set core_left [expr {[$core xMin] / double($dbu)}]
+    set core_top [expr {[$core yMax] / double($dbu)}]
+    set region_top [snap_row [expr {$stamp_bottom - $macro_halo}]]
+    set notch_left [snap_site [expr {$stamp_right + $macro_halo + $site_width - 0.001}]]
+    set expected [list [list $core_left {} [snap_site [expr {$stamp_right + $macro_halo}]] $region_top] \
+      [list $notch_left $region_top [expr {$notch_left + $scanner_notch_width}] $core_top]]
+    set shaped [expr {[llength $boxes] == 2}]
+    foreach box $boxes want $expected {
+      foreach value $box wanted $want {
+        if {$wanted ne "" && ($value eq "" || abs($value - $wanted) > 0.01)} {
+          set shaped 0
+        }
+      }
+    }
+    verdict $shaped "scanner region [join [lmap box $boxes {format "(%.2f, %.2f) to (%.2f, %.2f)" {*}$box}] " and "] um,\
+ under the timestamp SRAM from the core's west edge and in a strip of the notch [format %.2f $scanner_notch_width] um wide"
+    set region_area 0.0
+    foreach box $boxes {
+      lassign $box left bottom right top
+      set region_area [expr {$region_area + ($right - $left) * ($top - $bottom)}]
+    }
+    set members [scanner_cells $block $stamp]
+    set area 0.0
+    set outside {}
+    set ungrouped {}
+    foreach inst $members {
+      set cell [$inst getBBox]
+      set area [expr {$area + double([$cell dx]) * [$cell dy] / $dbu / $dbu}]
+      set inside 0
+      foreach box $boxes {
+        lassign [lmap value $box {expr {round($value * $dbu)}}] left bottom right top
+        if {[$cell xMin] >= $left && [$cell xMax] <= $right && [$cell yMin] >= $bottom && [$cell yMax] <= $top} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        lappend outside [$inst getName]
+      }
+      if {[$inst getGroup] ne $group} {
+        lappend ungrouped [$inst getName]
+      }
+    }
+    verdict [expr {[llength $members] > 0 && ![llength $outside]}] \
+      "[llength $members] cells that serve only the scanner inside its region, [llength $outside] outside [lrange $outside 0 2]"
+    verdict [expr {![llength $ungrouped]}] "every such cell in the scanner group, [llength $ungrouped] not [lrange $ungrouped 0 2]"
+    set usage [expr {$area / $region_area}]
+    verdict [expr {$usage >= $scanner_utilization - 0.1 && $usage <= $scanner_utilization + 0.05}] \
+      [format "scanner region utilization %.3f, planned %.2f" $usage $scanner_utilization]
+  }
+}
+
+# Spare cells: each island's full mix, inputs on tie cells alone, placed
+# near the registers of the units that it serves
+if {[info exists spare_islands]} {
+  set per_island [tcl::mathop::+ {*}[dict values $spare_mix]]
+  dict for {island patterns} $spare_islands {
+    set found {}
+    set loose {}
+    foreach inst [$block getInsts] {
+      if {![string match "spare_${island}_*" [$inst getName]]} continue
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_tie* $master]} continue
+      dict incr found $master
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        set tied 0
+        if {$net ne "NULL"} {
+          foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+              set tied 1
+            }
+          }
+        }
+        if {!$tied} {
+          lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+    set mix_ok 1
+    foreach {master copies} $spare_mix {
+      if {![dict exists $found $master] || [dict get $found $master] != $copies} {
+        set mix_ok 0
+      }
+    }
+    verdict [expr {$mix_ok && [tcl::mathop::+ 0 {*}[dict values $found]] == $per_island}] \
+      "spare island $island holds its mix of $per_island cells: $found"
+    verdict [expr {![llength $loose]}] "spare island $island has every input on a tie cell [lrange $loose 0 2]"
+  }
+}
+
 # Macro pins facing the logic: the edge that holds the signal pins must
 # face the middle of the core
 foreach macro $macros {
@@ -218,9 +323,16 @@ dict for {clock ports} $scan_chains {
     dict lappend lengths $clock $length
   }
 }
-set flops [llength [lmap inst [$block getInsts] {if {[$inst findITerm SCD] ne "NULL"} {set inst} else continue}]]
+# Spare flops, whose clock is tied low, stand apart from the chains
+set flops [llength [lmap inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} {set inst} else continue
+}]]
+set spare_flops [llength [lmap inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL" && [string match spare_* [$inst getName]]} {set inst} else continue
+}]]
 set plain [llength [lmap inst [$block getInsts] {if {[dict exists $scan_swap [[$inst getMaster] getName]]} {set inst} else continue}]]
-verdict [expr {$on_chains == $flops && $plain == 0}] "every flop on a chain: $on_chains of $flops scan flops, $plain plain flops"
+verdict [expr {$on_chains == $flops && $plain == 0}] \
+  "every flop on a chain: $on_chains of $flops scan flops, $plain plain flops, $spare_flops spare flops apart"
 dict for {clock counts} $lengths {
   verdict [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] <= [llength $counts]}] "chains of $clock balanced: $counts"
 }

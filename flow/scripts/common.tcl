@@ -243,6 +243,81 @@ proc macro_box {inst} {
     [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
 }
 
+# Add the cells that serve only the scanner to its group, the buffers of
+# later stages included, so that legalization keeps them in its region
+proc join_scanner_group {} {
+  set block [ord::get_db_block]
+  set group [$block findGroup scanner]
+  if {$group eq "NULL"} {
+    return
+  }
+  set added 0
+  foreach inst [scanner_cells $block [macro_of $::scanner_macro]] {
+    if {[$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+      incr added
+    }
+  }
+  puts "scanner group: $added cells joined"
+}
+
+# Cells of the scanner region: the registers named by scanner_patterns,
+# then every gate whose loads all lie among them or on the given macro,
+# traced back from their inputs
+proc scanner_cells {block macro} {
+  set members [dict create]
+  set work {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} continue
+    foreach pattern $::scanner_patterns {
+      if {[string match $pattern [$inst getName]]} {
+        dict set members $inst 1
+        lappend work $inst
+        break
+      }
+    }
+  }
+  lappend work $macro
+  while {[llength $work]} {
+    set inst [lindex $work end]
+    set work [lrange $work 0 end-1]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach source [[$iterm getNet] getITerms] {
+        if {![$source isOutputSignal]} continue
+        set driver [$source getInst]
+        if {[dict exists $members $driver] || [[$driver getMaster] isBlock] || [$driver findITerm CLK] ne "NULL"} continue
+        if {[serves_only $driver $members $macro]} {
+          dict set members $driver 1
+          lappend work $driver
+        }
+      }
+    }
+  }
+  dict keys $members
+}
+
+# Whether every load of a cell's outputs is a member or the macro
+proc serves_only {inst members macro} {
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]]} {
+      return 0
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set other [$load getInst]
+      if {$other ne $macro && ![dict exists $members $other]} {
+        return 0
+      }
+      incr loads
+    }
+  }
+  expr {$loads > 0}
+}
+
 # Ports whose names match any of the patterns, bus bits in order
 proc pins_matching {patterns} {
   set found {}

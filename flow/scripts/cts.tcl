@@ -66,6 +66,7 @@ repair_timing -hold -hold_margin $hold_margin
 hold_margins 0
 
 # Legalize
+join_scanner_group
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -8,7 +8,13 @@ set_routing_layers -signal [join $signal_layers -]
 estimate_parasitics -placement
 repair_design -case_ports
 
+# Add the level's own cells before legalizing
+if {[file exists flow/$::env(DESIGN_NAME)/dplace.tcl]} {
+  source flow/$::env(DESIGN_NAME)/dplace.tcl
+}
+
 # Legalize
+join_scanner_group
 detailed_placement
 optimize_mirroring
 check_placement -verbose

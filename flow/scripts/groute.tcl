@@ -35,6 +35,7 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   hold_margins 1
   repair_timing -hold -hold_margin $hold_margin
   hold_margins 0
+  join_scanner_group
   detailed_placement
   global_route -end_incremental -verbose
   estimate_parasitics -global_routing
