@@ -204,7 +204,7 @@ PLACEMENT_ENV = $(rlu_quad_ENV) RESULTS_DIR=$(PLACEMENT) REPORTS_DIR=$(PLACEMENT
 .PHONY: placement-facts
 placement-facts: flow/scripts/placement_facts.tcl
 	@for file in $(ECO_FROZEN)/final/final.odb $(ECO_FROZEN)/final/final.spef $(ECO_FINAL).odb $(ECO_FINAL).spef \
-	  $(ECO_QUAD)/edit.cells; do \
+	  $(ECO_QUAD)/reports/changed_cells.txt; do \
 	  test -f $$file || { echo "missing $$file, build the partition and the ECO first"; exit 1; }; \
 	done
 	@mkdir -p $(PLACEMENT)
@@ -215,8 +215,34 @@ placement-facts: flow/scripts/placement_facts.tcl
 	@grep "^placement:" $(PLACEMENT)/frozen.log
 	@echo "== rlu_quad placement facts, ECO layout"
 	$(call logged,$(PLACEMENT)/eco.log,$(PLACEMENT_ENV) TITLE="ECO partition" APPEND=1 IN_DB=$(ECO_FINAL).odb \
-	  SPEF_FILE=$(ECO_FINAL).spef FINAL_REPORT=$(ECO_QUAD)/reports/final.rpt ECO_CELLS=$(ECO_QUAD)/edit.cells \
+	  SPEF_FILE=$(ECO_FINAL).spef FINAL_REPORT=$(ECO_QUAD)/reports/final.rpt ECO_CELLS=$(ECO_QUAD)/reports/changed_cells.txt \
 	  $(PNR_RUN) flow/scripts/placement_facts.tcl)
 	@grep "^placement:" $(PLACEMENT)/eco.log
 	@cp $(PLACEMENT)/table.rst $(PLACEMENT_TABLE)
 	@echo "wrote $(PLACEMENT_TABLE)"
+
+# The same figures of the frozen partition after detailed placement, on
+# estimated wires, to judge a floorplan before routing
+.PHONY: placement-facts-placed
+placement-facts-placed: $(ECO_FROZEN)/dplace.odb flow/scripts/placement_facts.tcl
+	@mkdir -p $(PLACEMENT)
+	@echo "== rlu_quad placement facts, placed partition"
+	$(call logged,$(PLACEMENT)/placed.log,$(PLACEMENT_ENV) TITLE="Placed partition" PLACED=1 \
+	  IN_DB=$(ECO_FROZEN)/dplace.odb OUT_TABLE=$(PLACEMENT)/placed.rst $(PNR_RUN) flow/scripts/placement_facts.tcl)
+	@grep "^placement:" $(PLACEMENT)/placed.log
+
+# Show the ECO's placement check failing on a list of added cells that
+# also names a register of the register block, which stands far from the
+# timestamp SRAM
+.PHONY: placement-facts-fault
+placement-facts-fault: flow/scripts/placement_facts.tcl
+	@mkdir -p $(PLACEMENT)/fault
+	@far=$$(grep -m 1 -oE '^ *- u_regs\.[^ ]+' $(ECO_FINAL).def | sed -E 's/^ *- //'); \
+	  test -n "$$far" || { echo "no register of u_regs found"; exit 1; }; \
+	  { cat $(ECO_QUAD)/reports/changed_cells.txt; echo "added $$far"; } > $(PLACEMENT)/fault/changed_cells.txt
+	@echo "== rlu_quad placement facts, ECO layout, with a register of the register block listed as added"
+	@! $(PLACEMENT_ENV) TITLE="ECO partition" IN_DB=$(ECO_FINAL).odb OUT_TABLE=$(PLACEMENT)/fault/table.rst \
+	  SPEF_FILE=$(ECO_FINAL).spef FINAL_REPORT=$(ECO_QUAD)/reports/final.rpt ECO_CELLS=$(PLACEMENT)/fault/changed_cells.txt \
+	  $(PNR_RUN) flow/scripts/placement_facts.tcl > $(PLACEMENT)/fault/eco.log 2>&1
+	@grep "^FAIL ECO's added cells" $(PLACEMENT)/fault/eco.log
+	@echo "the placement check failed on the far cell, as it must"

@@ -87,8 +87,17 @@ while {[llength $waiting]} {
   set waiting $still
 }
 
-# Legalize the new cells alone: every other cell is locked meanwhile
+# Legalize the new cells alone: every other cell is locked meanwhile. The
+# change lies in the aging scanner alone, so every new cell joins the
+# scanner's group and is legalized in its region
 set locked [lock_cells $free]
+set group [$block findGroup scanner]
+if {$group eq "NULL"} {
+  error "no scanner group in $::env(IN_DB)"
+}
+foreach inst $added {
+  $group addInst $inst
+}
 detailed_placement
 unlock_cells $locked
 check_placement -verbose
@@ -204,7 +213,7 @@ proc link_end {net} {
 set chained {}
 foreach inst [$block getInsts] {
   set data [$inst findITerm SCD]
-  if {$data ne "NULL" && [$data getNet] ne "NULL"} {
+  if {$data ne "NULL" && [$data getNet] ne "NULL" && ![string match spare_* [$inst getName]]} {
     lappend chained $inst
   }
 }

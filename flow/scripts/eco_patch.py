@@ -1213,6 +1213,7 @@ def main():
     parser.add_argument('--ignore-port', nargs='*', default=['scan_out*'])
     parser.add_argument('--clock', default='clk')
     parser.add_argument('--scan-twin', nargs='*', default=['sg13g2_dfrbp_1=sg13g2_sdfrbp_1'])
+    parser.add_argument('--spare-prefix', default='spare_', help='name prefix of the spare cells')
     parser.add_argument('--patterns', type=int, default=8192)
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--tcl', required=True, help='patch to write, in odb commands')
@@ -1229,6 +1230,14 @@ def main():
     print(f'eco_patch: {len(library)} cells in {len(args.liberty)} Liberty files')
     new = Netlist(args.new, library)
     routed = Netlist(args.routed, library)
+
+    # Leave the spare cells out of the patch: they serve no function, and a
+    # new register must never take a spare's tie as its scan enable
+    spares = [name for name in routed.instances if db_name(name).startswith(args.spare_prefix)]
+    for name in spares:
+        del routed.instances[name]
+    routed.index()
+    print(f'eco_patch: {len(spares)} spare cells left out of the routed netlist')
     print(f'eco_patch: new netlist {len(new.instances)} instances, routed {len(routed.instances)}')
     places, pin_places = read_def(args.def_file)
 

@@ -128,6 +128,7 @@ if {[short $figures]} {
     }
   }
   set locked [lock_cells $free]
+  join_scanner_group
   detailed_placement
   unlock_cells $locked
   check_placement -verbose

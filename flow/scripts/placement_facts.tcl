@@ -2,26 +2,35 @@
 
 source flow/scripts/common.tcl
 load_corners
-read_spef $::env(SPEF_FILE)
-read_constraints
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-puts "placement: $::env(TITLE), $::env(IN_DB) with $::env(SPEF_FILE)"
+set placed [expr {[info exists ::env(PLACED)] && $::env(PLACED)}]
 
-# Hold the timing set-up to the figures that the final stage reported for
-# the same database, so that every slack below is the signed-off one
-set report [open $::env(FINAL_REPORT)]
-set final [read $report]
-close $report
-foreach {figure corner check} {setup_wns_slow slow max hold_wns_fast fast min} {
-  if {![regexp -line "^$figure (\\S+)" $final -> expected]} {
-    error "no $figure in $::env(FINAL_REPORT)"
+# A placed database is judged on estimated wires and an ideal clock. A
+# routed one must give the figures that the final stage reported for it,
+# so that every slack below is the signed-off one
+if {$placed} {
+  set_routing_layers -signal [join $signal_layers -]
+  read_sdc $::env(SDC_FILE)
+  estimate_parasitics -placement
+  puts "placement: $::env(TITLE), $::env(IN_DB) placed, wires estimated, clock ideal"
+} else {
+  read_spef $::env(SPEF_FILE)
+  read_constraints
+  puts "placement: $::env(TITLE), $::env(IN_DB) with $::env(SPEF_FILE)"
+  set report [open $::env(FINAL_REPORT)]
+  set final [read $report]
+  close $report
+  foreach {figure corner check} {setup_wns_slow slow max hold_wns_fast fast min} {
+    if {![regexp -line "^$figure (\\S+)" $final -> expected]} {
+      error "no $figure in $::env(FINAL_REPORT)"
+    }
+    set measured [format %.3f [sta::worst_slack -$check -corner $corner]]
+    if {$measured != $expected} {
+      error "$figure is $measured here and $expected in $::env(FINAL_REPORT)"
+    }
+    puts "placement: $figure $measured, as in the final report"
   }
-  set measured [format %.3f [sta::worst_slack -$check -corner $corner]]
-  if {$measured != $expected} {
-    error "$figure is $measured here and $expected in $::env(FINAL_REPORT)"
-  }
-  puts "placement: $figure $measured, as in the final report"
 }
 
 # Measure cells and pins in microns
@@ -68,13 +77,21 @@ if {![llength $scanner]} {
   error "no register of u_aging found"
 }
 set groups [list "Scanner registers" $scanner]
+set scanner_group [$block findGroup scanner]
+if {$scanner_group eq "NULL"} {
+  error "no scanner group in $::env(IN_DB)"
+}
+lappend groups "Scanner region's cells" [$scanner_group getInsts]
 puts "placement: [llength $scanner] scanner registers"
 
-# Find the cells that the ECO's edit added, by the names it listed
+# Find the cells that the ECO added, by the names that its count lists,
+# the timing stage's buffers included
 if {[info exists ::env(ECO_CELLS)]} {
   set file [open $::env(ECO_CELLS)]
   set added {}
-  foreach name [split [string trim [read $file]] \n] {
+  foreach line [split [string trim [read $file]] \n] {
+    if {[lindex $line 0] ne "added"} continue
+    set name [lindex $line 1]
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       error "the ECO's cell $name is not in $::env(IN_DB)"
@@ -82,6 +99,9 @@ if {[info exists ::env(ECO_CELLS)]} {
     lappend added $inst
   }
   close $file
+  if {![llength $added]} {
+    error "$::env(ECO_CELLS) lists no added cell"
+  }
   lappend groups "ECO's added cells" $added
   puts "placement: [llength $added] cells added by the ECO"
 }
@@ -106,41 +126,53 @@ proc nearest_edge {point box} {
   expr {max($left - $x, 0, $x - $right) + max($bottom - $y, 0, $y - $top)}
 }
 
-# Sort a cell by where it stands: between the SRAMs and north of the lower
-# macro's south edge is the notch
+# Distances of the ECO's added cells from the timestamp SRAM's box, at most
+set eco_centroid_limit 100
+set eco_farthest_limit 200
+
+# Find the scanner region's boxes
 set stamp_box [macro_box [lindex $srams 1]]
 set link_box [macro_box [lindex $srams 4]]
-proc region {point} {
+set region_boxes {}
+set scanner_region [$block findRegion scanner]
+if {$scanner_region eq "NULL"} {
+  error "no scanner region in $::env(IN_DB)"
+}
+foreach box [$scanner_region getBoundaries] {
+  lappend region_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+puts "placement: scanner region [join $region_boxes {, }] um"
+
+proc in_region {point} {
   lassign $point x y
-  lassign $::stamp_box stamp_left stamp_bottom stamp_right
-  lassign $::link_box link_left link_bottom link_right
-  if {$x <= $stamp_right} {
-    return below_stamp
+  foreach box $::region_boxes {
+    lassign $box left bottom right top
+    if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+      return 1
+    }
   }
-  if {$x >= $link_left} {
-    return below_link
-  }
-  if {$y >= min($stamp_bottom, $link_bottom)} {
-    return notch
-  }
-  return between
+  return 0
 }
 
-# Give the box, centroid and regions of a group of cells
+# Give the box, centroid, distances and region share of a group of cells
 proc place_row {label insts} {
   set xs {}
   set ys {}
   set boxes {}
-  set regions {notch 0 below_stamp 0 between 0 below_link 0}
+  set inside 0
+  set farthest 0.0
   foreach inst $insts {
     lassign [center $inst] x y
     lappend xs $x
     lappend ys $y
     set box [$inst getBBox]
     lappend boxes [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    dict incr regions [region [list $x $y]]
+    incr inside [in_region [list $x $y]]
+    set farthest [expr {max($farthest, [nearest_edge [list $x $y] $::stamp_box])}]
   }
   set centroid [list [mean $xs] [mean $ys]]
+  dict set ::group_figures $label [list [nearest_edge $centroid $::stamp_box] $farthest]
   set left [expr {[tcl::mathfunc::min {*}[lmap {a b c d} $boxes {set a}]] / double($::dbu)}]
   set bottom [expr {[tcl::mathfunc::min {*}[lmap {a b c d} $boxes {set b}]] / double($::dbu)}]
   set right [expr {[tcl::mathfunc::max {*}[lmap {a b c d} $boxes {set c}]] / double($::dbu)}]
@@ -148,7 +180,7 @@ proc place_row {label insts} {
   set row [list $label [llength $insts] [format "(%.0f, %.0f) to (%.0f, %.0f)" $left $bottom $right $top] \
     [format "(%.0f, %.0f)" {*}$centroid] \
     [format "%.0f, %.0f" [nearest_edge $centroid $::stamp_box] [nearest_edge $centroid $::link_box]] \
-    [join [dict values $regions] ", "]]
+    [format %.0f $farthest] $inside]
   puts "placement: [join $row {; }]"
   return $row
 }
@@ -313,7 +345,7 @@ proc table {out title headers rows} {
 set append [expr {[info exists ::env(APPEND)] && $::env(APPEND)}]
 set out [open $::env(OUT_TABLE) [expr {$append ? "a" : "w"}]]
 if {!$append} {
-  puts $out [string trim {
+  puts $out [string map [list %CENTROID% $::eco_centroid_limit %FARTHEST% $::eco_farthest_limit] [string trim {
 .. Generated by make placement-facts from the routed partition, frozen and with the ECO. Do not edit.
 
 Aging scanner placement as built
@@ -334,25 +366,53 @@ the fast corner, on the parasitics of the final stage. Before measuring,
 the script requires the design's worst setup and hold slack to match the
 final stage's report.
 
-A cell within an SRAM's span from west to east counts as below it. The
-notch is the strip between the two SRAMs north of the lower one's south
-edge, and "between" is the strip south of the notch.
-}]
+The scanner region is the placement region that holds the scanner, the
+timestamp SRAM's read data registers and the gates that serve only them
+under the timestamp SRAM. A cell counts as in it when its centre lies in
+the region's box. The farthest distance is that of the group's cell
+farthest from the timestamp SRAM's box. The ECO's added cells must have
+their centroid within %CENTROID% um of that box and every cell within
+%FARTHEST% um, and the last line of the ECO partition's section gives
+the verdict.
+}]]
   puts $out ""
 }
 puts $out $::env(TITLE)
 puts $out [string repeat - [string length $::env(TITLE)]]
 puts $out ""
-puts $out "Database ``$::env(IN_DB)``, parasitics ``$::env(SPEF_FILE)``."
+if {$placed} {
+  puts $out "Database ``$::env(IN_DB)``, placed, with estimated wires and an ideal clock."
+} else {
+  puts $out "Database ``$::env(IN_DB)``, parasitics ``$::env(SPEF_FILE)``."
+}
+puts $out ""
+puts $out "Scanner region: [join [lmap box $region_boxes {format "(%.2f, %.2f) to (%.2f, %.2f) um" {*}$box}] {, }]."
 puts $out ""
 table $out "Cells" {Cells Count "Bounding box (um)" "Centroid (um)" "Centroid to timestamp SRAM, link SRAM (um)" \
-  "In the notch, below the timestamp SRAM, between, below the link SRAM"} $cell_rows
+  "Farthest from timestamp SRAM (um)" "In the scanner region"} $cell_rows
 table $out "Scanner registers by name" {Registers Count "Bounding box (um)" "Centroid (um)" \
-  "Centroid to timestamp SRAM, link SRAM (um)" "In the notch, below the timestamp SRAM, between, below the link SRAM"} $name_rows
+  "Centroid to timestamp SRAM, link SRAM (um)" "Farthest from timestamp SRAM (um)" "In the scanner region"} $name_rows
 table $out "Paths to the SRAM pins" {Cells "SRAM pins" "Pins, cells joined" "Distance min / median / max (um)" \
   "Setup, slow (ns)" "Hold, fast (ns)"} $pin_rows
 puts $out "The link SRAM pins that the scanner reaches lie $span um (min / median / max)"
 puts $out "from the middle of the timestamp SRAM pins that it reaches."
 puts $out ""
+
+# Judge the ECO's added cells against the timestamp SRAM
+set verdict ""
+if {[dict exists $group_figures "ECO's added cells"]} {
+  lassign [dict get $group_figures "ECO's added cells"] centroid farthest
+  set ok [expr {$centroid <= $eco_centroid_limit && $farthest <= $eco_farthest_limit}]
+  set verdict [format "%s ECO's added cells beside the timestamp SRAM: centroid %.0f um from it (at most %d), farthest cell %.0f um (at most %d)" \
+    [expr {$ok ? "PASS" : "FAIL"}] $centroid $eco_centroid_limit $farthest $eco_farthest_limit]
+  puts $out "$verdict."
+  puts $out ""
+}
 close $out
 puts "placement: wrote $::env(OUT_TABLE)"
+if {$verdict ne ""} {
+  puts $verdict
+  if {!$ok} {
+    exit 1
+  }
+}
