@@ -264,7 +264,7 @@ check-floorplan-region-fault: $(BUILD)/rlu_quad/dplace.odb flow/scripts/check_fl
 	@! cmp -s $(BUILD)/rlu_quad/dplace.def $(BUILD)/rlu_quad/region_fault.def || { echo "no scanner register found to move"; exit 1; }
 	@! $(rlu_quad_ENV) DEF_FILE=$(BUILD)/rlu_quad/region_fault.def $(PNR_RUN) flow/scripts/check_floorplan.tcl \
 	  > $(BUILD)/rlu_quad/logs/check_floorplan_region_fault.log 2>&1
-	@grep -E "^FAIL .*serve only the scanner" $(BUILD)/rlu_quad/logs/check_floorplan_region_fault.log
+	@grep -E "^FAIL .*cells of the scanner group inside its region" $(BUILD)/rlu_quad/logs/check_floorplan_region_fault.log
 	@grep -E "^FAIL spare island header has every input on a tie cell" $(BUILD)/rlu_quad/logs/check_floorplan_region_fault.log
 	@echo "the check failed on the register outside the scanner region and on the open spare input, as it must"
 

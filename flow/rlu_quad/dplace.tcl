@@ -31,6 +31,21 @@ dict for {island patterns} $spare_islands {
   set x [expr {round($sum_x / $count)}]
   set y [expr {round($sum_y / $count)}]
 
+  # Keep the scanner's island in the scanner region, at the point of the
+  # region nearest to the centroid
+  if {$island eq "scanner"} {
+    set best {}
+    foreach box [[$block findRegion scanner] getBoundaries] {
+      set near_x [expr {min(max($x, [$box xMin] + 5 * $dbu), [$box xMax] - 5 * $dbu)}]
+      set near_y [expr {min(max($y, [$box yMin] + 5 * $dbu), [$box yMax] - 5 * $dbu)}]
+      set distance [expr {abs($near_x - $x) + abs($near_y - $y)}]
+      if {![llength $best] || $distance < [lindex $best 0]} {
+        set best [list $distance $near_x $near_y]
+      }
+    }
+    lassign $best distance x y
+  }
+
   # Create the island's cells at its centre, for legalization to spread
   set members {}
   foreach {master_name copies} $spare_mix {

@@ -12,11 +12,14 @@ set macro_halo 12.0
 # Outline ratio, long side over short side
 set outline_ratio 2.0
 
-# Scanner region beside the timestamp SRAM, by the names of its registers,
-# with the width of its strip in the notch
+# Scanner region beside the timestamp SRAM, by the names of its registers.
+# Its utilization at the floorplan leaves room for the spare island, the
+# buffers that join later and an ECO of the scanner's size. The strip in
+# the notch is 158 sites wide, so that it reaches no farther than 88 um
+# east of the SRAM
 set scanner_patterns {u_aging.* u_stamp_sram.*}
 set scanner_macro RM_IHPSG13_1P_512x16_c2_bm_bist
-set scanner_utilization 0.5
+set scanner_utilization 0.45
 set scanner_notch_width 75.84
 
 # Spare-cell islands, by the registers of the units that they serve, and

@@ -114,10 +114,9 @@ if {[info exists scanner_patterns]} {
       lassign $box left bottom right top
       set region_area [expr {$region_area + ($right - $left) * ($top - $bottom)}]
     }
-    set members [scanner_cells $block $stamp]
+    set members [$group getInsts]
     set area 0.0
     set outside {}
-    set ungrouped {}
     foreach inst $members {
       set cell [$inst getBBox]
       set area [expr {$area + double([$cell dx]) * [$cell dy] / $dbu / $dbu}]
@@ -131,13 +130,22 @@ if {[info exists scanner_patterns]} {
       if {!$inside} {
         lappend outside [$inst getName]
       }
-      if {[$inst getGroup] ne $group} {
-        lappend ungrouped [$inst getName]
-      }
     }
     verdict [expr {[llength $members] > 0 && ![llength $outside]}] \
-      "[llength $members] cells that serve only the scanner inside its region, [llength $outside] outside [lrange $outside 0 2]"
-    verdict [expr {![llength $ungrouped]}] "every such cell in the scanner group, [llength $ungrouped] not [lrange $ungrouped 0 2]"
+      "[llength $members] cells of the scanner group inside its region, [llength $outside] outside [lrange $outside 0 2]"
+    set named {}
+    foreach inst [$block getInsts] {
+      if {[$inst findITerm CLK] eq "NULL" || [[$inst getMaster] isBlock] || [$inst getGroup] eq $group} continue
+      foreach pattern $scanner_patterns {
+        if {[string match $pattern [$inst getName]]} {
+          lappend named [$inst getName]
+        }
+      }
+    }
+    verdict [expr {![llength $named]}] "every register of $scanner_patterns in the scanner group, [llength $named] not [lrange $named 0 2]"
+    set left_out [lmap inst [scanner_joiners $block $group $stamp] {$inst getName}]
+    verdict [expr {![llength $left_out]}] \
+      "every gate between the group's cells in the group, [llength $left_out] not [lrange $left_out 0 2]"
     set usage [expr {$area / $region_area}]
     verdict [expr {$usage >= $scanner_utilization - 0.1 && $usage <= $scanner_utilization + 0.05}] \
       [format "scanner region utilization %.3f, planned %.2f" $usage $scanner_utilization]

@@ -243,22 +243,75 @@ proc macro_box {inst} {
     [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
 }
 
-# Add the cells that serve only the scanner to its group, the buffers of
-# later stages included, so that legalization keeps them in its region
+# Add the buffers and gates of later stages that stand wholly inside the
+# scanner's logic to its group, so that legalization keeps them in its
+# region: each is driven by a member and drives only members or the
+# timestamp SRAM. A buffer on a net that comes from outside, a port buffer
+# and a clock buffer keep the place that their stage gave them
 proc join_scanner_group {} {
   set block [ord::get_db_block]
   set group [$block findGroup scanner]
   if {$group eq "NULL"} {
     return
   }
-  set added 0
-  foreach inst [scanner_cells $block [macro_of $::scanner_macro]] {
-    if {[$inst getGroup] eq "NULL"} {
-      $group addInst $inst
-      incr added
+  set joined [scanner_joiners $block $group [macro_of $::scanner_macro]]
+  foreach inst $joined {
+    $group addInst $inst
+  }
+  puts "scanner group: [llength $joined] cells joined"
+}
+
+# Cells outside the group that are driven by its members and drive only
+# members or the macro, followed through chains of such cells
+proc scanner_joiners {block group macro} {
+  set members [dict create]
+  foreach inst [$group getInsts] {
+    dict set members $inst 1
+  }
+  set found {}
+  set grown 1
+  while {$grown} {
+    set grown 0
+    foreach inst [$block getInsts] {
+      if {[dict exists $members $inst] || ![free_gate $inst]} continue
+      if {![serves_only $inst $members $macro]} continue
+      set inside 1
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set drivers [lmap source [[$iterm getNet] getITerms] {
+          if {[$source isOutputSignal]} {$source getInst} else continue
+        }]
+        if {![llength $drivers] || [llength [[$iterm getNet] getBTerms]]} {
+          set inside 0
+        }
+        foreach driver $drivers {
+          if {![dict exists $members $driver]} {
+            set inside 0
+          }
+        }
+      }
+      if {$inside} {
+        dict set members $inst 1
+        lappend found $inst
+        set grown 1
+      }
     }
   }
-  puts "scanner group: $added cells joined"
+  return $found
+}
+
+# A gate that a region may take: no register, clock gate, macro or
+# don't-touch cell, and no input straight from a port
+proc free_gate {inst} {
+  if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL" || [$inst isDoNotTouch]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
+      return 0
+    }
+  }
+  return 1
 }
 
 # Cells of the scanner region: the registers named by scanner_patterns,
@@ -286,7 +339,7 @@ proc scanner_cells {block macro} {
       foreach source [[$iterm getNet] getITerms] {
         if {![$source isOutputSignal]} continue
         set driver [$source getInst]
-        if {[dict exists $members $driver] || [[$driver getMaster] isBlock] || [$driver findITerm CLK] ne "NULL"} continue
+        if {[dict exists $members $driver] || ![free_gate $driver]} continue
         if {[serves_only $driver $members $macro]} {
           dict set members $driver 1
           lappend work $driver
