@@ -57,6 +57,11 @@ dict for {name latency} $means {
   puts [format "clock %s: %d delay buffers, mean latency %.3f ns against %.3f ns" $name $delays $latency $target]
 }
 
+# Add the level's own steps on the built tree
+if {[file exists flow/$::env(DESIGN_NAME)/cts.tcl]} {
+  source flow/$::env(DESIGN_NAME)/cts.tcl
+}
+
 # Repair slew and load, then setup and hold at both corners
 read_constraints
 repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
