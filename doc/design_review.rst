@@ -9,7 +9,10 @@ the first reading. Rows S1 to S5 come from a second reading of the revised
 plan. Rows F1 to F6 are faults found while the design was built. Rows E1 to E6
 come from a reading of the ECO change (maintenance packets are never aged)
 against the requirements and the specification alone, before any ECO work, row
-E7 from the ECO's testbench, and row E8 from the order of its runs. The fixes
+E7 from the ECO's testbench, and row E8 from the order of its runs. Row P1
+is the placement miss that started the floorplan revision of release 1.1,
+and rows P2 to P8 come from a reading of the revised floorplan against the
+requirements alone, with its layouts (run 014). The fixes
 are described in *Youngberry-RLU specification* and, where they show at the
 ports, in *Youngberry-RLU interface*.
 
@@ -334,3 +337,84 @@ ports, in *Youngberry-RLU interface*.
        ``core_reset,axi_reset`` and ``link_reset,stamp_reset`` in both
        benches. The offered-load check fails on a bench without the restore
        (0.313 to 0.322 offered, 1.275 lookups per cycle).
+   * - P1
+     - The plan put the aging scanner beside the timestamp SRAM, but no
+       region held it there. Global placement left 59 of its 108 registers
+       below the link SRAM, and the ECO's 92 cells stood 918 um from the
+       timestamp SRAM (releases 1.0 and 1.0.1), against the requirements'
+       placement of the change beside it.
+     - serious
+     - The floorplan holds the scanner, the timestamp SRAM's read registers
+       and the gates that serve only them in a region of two boxes beside
+       the timestamp SRAM. The ECO's edit puts every new cell into the
+       region. A one-box region under the SRAM left the ECO's centroid 97 um
+       from it (run 013), so the region also takes a strip of the notch.
+     - ``make check-floorplan`` and its fault target, ``make
+       placement-facts`` (centroid 63 um and farthest cell 87 um, limits 100
+       and 200), runs 013, 014 and 015
+   * - P2
+     - The rule that put each later cell serving only the scanner into the
+       region took the 15 ``tb_time`` port buffers 1.3 mm from their pins.
+       Each pin then drove about 1.35 mm of wire, 0.148 to 0.213 pF in the
+       timing view, against at most 0.014 pF at every other input, in all
+       four placements.
+     - serious
+     - A later cell joins the region only when a member drives it and it
+       drives only members or the timestamp SRAM. Port buffers, clock
+       buffers, don't-touch cells and gates with a port input never join.
+     - ``make check-floorplan`` (no gate between the group's cells outside
+       it), the legalization moves in the stage logs (at most 83.8 um in
+       run 015, against 1,305.8 um), sign-off of both levels (run 015)
+   * - P3
+     - The same rule moved the ECO timing stage's eight slew buffers up to
+       902 um into the region, away from the long nets that they split.
+       Their inputs' slews reached 1.53 to 1.89 ns.
+     - serious
+     - As P2: a buffer on a net from outside keeps its place. The ECO of
+       run 015 needs no slew buffer.
+     - Sign-off of the ECO partition's slew and load (run 015)
+   * - P4
+     - The region was sized for the floorplan's cells alone, at 50%. With
+       the spare island, the buffers that joined later and the ECO it
+       reached 59.9% in the frozen layout and 67.4% with the ECO.
+     - moderate
+     - The region is sized at 45%, and the specification gives its
+       utilization at each stage (43.6% at the floorplan, 48.1% routed,
+       54.8% with the ECO in run 015).
+     - ``make check-floorplan`` (utilization), run 015
+   * - P5
+     - The text put the slack of the scanner's paths to the link SRAM down
+       to short setup times at the address and enable pins. The worst path
+       starts at the purge slot and ends at the write data ``B_DIN[4]``,
+       whose setup time is 0.77 ns, and the ECO's figures were not given.
+     - moderate
+     - The specification names the paths, their endpoints and both
+       layouts' figures.
+     - ``make placement-facts``, run 015
+   * - P6
+     - The power grid section described horizontal Metal5 straps across the
+       partition. The grid has Metal5 straps only over the SRAMs, and the
+       logic's rails join TopMetal1 directly.
+     - moderate
+     - The section describes the built grid.
+     - Sign-off's grid and IR drop checks of the partition
+   * - P7
+     - In the ECO of run 014, the five registers behind the inspection's
+       clock gate arrived last (skew 0.299 ns at the slow corner), and the
+       gate's input net, a leaf of the tree, was 1,223 um long. The flow's
+       fast-corner hold slack was 0.001 ns.
+     - minor
+     - With the narrower rule of P2 no clock buffer joins the region. The
+       ECO of run 015 has a skew of 0.221 ns and a hold slack of 0.055 ns
+       in the flow's final report.
+     - Sign-off of the ECO partition (run 015)
+   * - P8
+     - Text faults: the scanner island's stated place lay inside the SRAM,
+       the registers' split between the boxes was wrong, distances were not
+       named Manhattan, and the generated tables counted the spare island
+       among the region's cells.
+     - minor
+     - The island starts at the nearest point of the region, and the text,
+       the splits and the generated tables were corrected.
+     - ``make placement-facts``, run 015
+

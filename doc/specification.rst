@@ -808,14 +808,15 @@ that their pins face south into the logic. The timestamp SRAM takes the
 north-west corner, above header capture, which writes a timestamp for each
 accepted header. The link SRAM takes the north-east corner, above the
 enqueue and dequeue logic. The two macros take 922 um of the 1,300 um edge.
-The aging scanner, which reads both, was planned for the notch between
-them, but no region holds it there (see Aging scanner as placed). Each
-macro has a 12 um placement halo.
+The aging scanner, which reads both, is held beside the timestamp SRAM by a
+placement region (see Scanner region). Each macro has a 12 um placement
+halo.
 
 Header capture is at the west end, and the lookup queue, the link scheduler
-and the dequeue, discard and register logic at the east end. No spare cells
-are placed in the frozen layout. The ECO adds its cells by an incremental
-placement of the routed database.
+and the dequeue, discard and register logic at the east end. Islands of
+spare cells stand among the units (see Spare-cell islands). The ECO adds its
+cells by an incremental placement of the routed database, in the scanner
+region.
 
 .. list-table::
    :header-rows: 1
@@ -835,95 +836,190 @@ Pins are on Metal3, a horizontal layer. The lookup pins are at the south end
 so that the placements described below bring them next to the lookup
 cluster.
 
-Aging scanner as placed
-^^^^^^^^^^^^^^^^^^^^^^^
+Scanner region
+^^^^^^^^^^^^^^
 
-The figures in this part were measured on the layout of release 1.0
-(run 011) with ``make placement-facts``. The target reads the routed
-partition, frozen and with the ECO, and writes every figure to the
-generated document Aging scanner placement as built. Distances are
-Manhattan, from a cell's centre to a pin's centre. Slacks are taken on the
-final stage's parasitics, setup at the slow corner and hold at the fast
-corner.
+The aging scanner reads the timestamp SRAM on every visit and decides each
+purge from the age compare and the inspected link entry, so it is held
+beside the timestamp SRAM. The partition's floorplan script finds its
+cells by query in the synthesized netlist and puts them in an inclusive
+placement region named ``scanner``:
 
-The global placer did not keep the scanner in the notch. Of its 108
-registers, 6 lie in the notch, 17 below the timestamp SRAM, 26 south of
-the notch and 59 below the link SRAM, and their centroid is at (666, 338)
-um. The scanner is split by function. The time capture and the timestamp
-sweep (``now``, ``time_low_nonzero``, ``sweep_*``) stand at the east end of
-the timestamp SRAM, and most of the age compare (``check3_*``) south of the
-notch. The inspection, slot and visit registers stand below the link SRAM,
-800 to 1,040 um from the partition's west edge, with most of the other
-check stages. The scanner's paths to the SRAM pins in the frozen layout
-are:
+* The registers and the clock gate of ``u_aging``, and the timestamp SRAM
+  wrapper's read data registers (``u_stamp_sram.rdata``).
+* Every gate whose loads all lie among those cells or on the timestamp
+  SRAM's pins, traced back from their inputs, except a gate with an input
+  straight from a port. This takes the sweep, the age compare, the expiry
+  decision, the inspection and purge slot, the multiplexer that chooses the
+  visited queue's head for the timestamp address, and the SRAM's address,
+  data and enable logic.
+
+Gates that the scanner shares with another unit stay outside, as do the
+gates of its outputs to the queue state, the link scheduler and the discard
+port. A later stage puts a new buffer or gate into the region only when a
+member of the region drives it and it drives only members or the timestamp
+SRAM, so that a port buffer, a clock buffer or a repair buffer on a net
+that comes from outside keeps the place that its stage chose. The ECO's
+edit puts every cell that it adds into the region, because the change lies
+in the scanner alone.
+
+The region has two boxes. One lies under the timestamp SRAM, whose pins
+are all on its south edge, from the core's west edge to the SRAM's halo,
+as wide as the SRAM and its halo. The other is a strip of the notch along
+the SRAM's east side, 158 sites (75.84 um) wide, from just below the SRAM's
+south edge up to the core's north edge. Its width keeps every point of it
+within 88 um of the SRAM in x. The strip faces the link SRAM, whose read
+data the inspection takes. The box under the SRAM is made deep enough, in
+whole rows, for the rest of the cells' area at 45%, with each flop counted
+at the area of its scan twin. The utilization is set below the
+partition's 53% so that the scanner's spare island, the buffers that join
+later and an ECO of the scanner's size fit.
 
 .. list-table::
    :header-rows: 1
 
-   * - SRAM pins
-     - Pins, registers
+   * - Item
+     - Value
+   * - Cells at the floorplan, synthesized netlist
+     - 573 cells, 13,031 um2
+   * - Strip in the notch
+     - (259.68, 461.16) to (335.52, 669.06) um, 75.84 x 207.90 um
+   * - Box under the timestamp SRAM
+     - (10.56, 404.46) to (259.20, 461.16) um, 248.64 x 56.70 um
+   * - Region
+     - 29,865 um2
+   * - Farthest point from the timestamp SRAM's box, Manhattan
+     - 103 um, at the strip's south-east corner
+
+Distances in this part are Manhattan, from a cell's centre. The region
+fills up as the layout grows. The table gives the area of its cells, the
+spare island included, over the area of its boxes (run 015):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Utilization, under the SRAM, strip, whole region
+   * - Floorplan, synthesized netlist
+     - 573
+     - 43.6% for the whole region
+   * - Detailed placement
+     - 701
+     - 50.2%, 44.7%, 47.3%
+   * - Routed partition
+     - 715
+     - 52.2%, 44.5%, 48.1%
+   * - ECO partition
+     - 806
+     - 52.2%, 57.1%, 54.8%
+
+``make check-floorplan`` holds both boxes to these rules, every cell of
+the group inside the region, every scanner register in the group and no
+gate between the group's cells outside it. ``make
+check-floorplan-region-fault`` shows it failing on a placement with one
+scanner register moved out.
+
+Of the scanner's 108 registers, 57 stand in the strip and 51 under the
+SRAM. The time capture, the sweep and most of the age compare are under
+the SRAM. The inspection, visit and purge slot registers and the first two
+stages of each timestamp read are in the strip. The scanner's paths to the
+link SRAM therefore cross the partition from the strip, up to 1.2 mm:
+
+* The purge slot offers a purge to the link scheduler, whose choice of
+  access for each port depends on it. The worst of these paths runs from
+  ``u_aging.slot_started`` through the scheduler's port choice to the link
+  SRAM's write data (``B_DIN``), whose setup time is 0.77 ns at the slow
+  corner, and others end at its address and enable pins.
+* The inspection's request and descriptor become a read on port A or B,
+  through the same port choice to the address and enable pins.
+* The read data reaches the inspection register from the link SRAM's read
+  registers through the SEC-DED decoders.
+
+The routed partition of run 015, measured by ``make placement-facts``,
+gives the worst path of each kind, setup at the slow corner and hold at
+the fast corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scanner registers to
      - Distance, min, median, max (um)
      - Setup (ns)
      - Hold (ns)
    * - Timestamp SRAM address (``A_ADDR``)
-     - 9, 17
-     - 88, 285, 1,021
-     - +1.766
-     - +0.111
+     - 27, 78, 192
+     - +2.445
+     - +0.161
    * - Timestamp SRAM data (``A_DIN``)
-     - 16, 15
-     - 47, 85, 304
-     - +6.364
-     - +0.130
-   * - Timestamp SRAM write enable (``A_WEN``)
-     - 1, 18
-     - 95, 151, 1,008
-     - +2.871
-     - +0.133
+     - 48, 90, 232
+     - +6.276
+     - +0.138
    * - Timestamp SRAM read data, from the wrapper's register
-     - 16, 30
-     - 41, 219, 779
-     - +1.616
-     - +0.166
-   * - Link SRAM port A
-     - 12, 27
-     - 191, 268, 368
-     - +1.777
-     - +0.199
-   * - Link SRAM port B
-     - 44, 27
-     - 143, 291, 633
-     - +1.098
-     - +0.212
+     - 24, 137, 279
+     - +1.590
+     - +0.161
+   * - Link SRAM port A, address and enables
+     - 749, 803, 879
+     - +1.241
+     - +0.337
+   * - Link SRAM port B, write data, address and enables
+     - 419, 765, 1,182
+     - +0.814 (``B_DIN[4]``)
+     - +0.360
+   * - Link SRAM read data, port B (port A +3.427)
+     - 459, 800, 1,140
+     - +3.135
+     - +0.790
 
-The timestamp SRAM's address and enable paths of about 1 mm start at the
-registers below the link SRAM, which choose the queue whose head is read.
+In the ECO partition the same paths give +0.754 ns at ``B_DIN[4]`` and
++2.430 ns from the read data, where the ECO's type decode joins it. The
+generated document Aging scanner placement as built gives these and the
+other figures of both routed partitions, with the registers by name.
 
-The ECO's 92 cells (20 registers and 72 gates) lie between (867, 204) and
-(1,102, 393) um, all below the link SRAM. Their centroid is 918 um from the
-nearest point of the timestamp SRAM and 173 um from the link SRAM. They
-make the purge term and the exempt bits, and none of them reaches a
-timestamp SRAM pin. They take the link SRAM's read data from the wrapper's
-registers, 62 to 496 um from the read data pins, with +3.853 ns of setup
-and +0.295 ns of hold slack. The ECO's edit puts each new cell at the
-centroid of the placed pins of its nets and legalizes it with every other
-cell locked, so the new cells stand beside the inspection logic that they
-join.
+Spare-cell islands
+^^^^^^^^^^^^^^^^^^
 
-The requirements place the change beside the timestamp SRAM, and the ECO
-can't put it there. The logic that its cells join stays below the link
-SRAM, so their nets would cross the partition instead. To move the change,
-the scanner's inspection registers must move with it. That takes a region
-for ``u_aging`` beside the timestamp SRAM, made as the top's floorplan
-makes its bus station regions, and a new placement of the frozen partition
-from global placement on. The result is a new layout, new timing views and
-a new sign-off of both levels, which the ECO was made to avoid. The
-scanner's paths to the link SRAM would then start beside the timestamp
-SRAM, and the link SRAM pins that the scanner reaches lie 568 to 1,249 um
-(median 909 um) from the middle of the timestamp SRAM pins that it
-reaches, against 139 to 633 um from the scanner's registers today, and
-port B already has the least setup slack in the table above. Placing the
-change beside the timestamp SRAM is left open.
+The partition holds five islands of spare cells for a later metal-only
+change. Each island starts at the centroid of the registers of the units
+that it serves, as global placement left them, and detailed placement
+spreads it among their cells. The scanner's island joins the scanner's
+group and starts at the point of the region nearest to that centroid,
+which lies over the timestamp SRAM, so it stands at the west edge of the
+strip. The integration notes give each island's place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Island
+     - Units whose registers place it
+   * - ``spare_scanner``
+     - aging scanner
+   * - ``spare_header``
+     - header capture
+   * - ``spare_link``
+     - link scheduler
+   * - ``spare_dequeue``
+     - dequeue, discard and registers
+   * - ``spare_queues``
+     - queue state and enqueue
+
+Every island holds the same mix, which covers a small logic fix: four
+``sg13g2_nand2_1``, four ``sg13g2_nor2_1``, four ``sg13g2_inv_1``, two each
+of ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_mux2_1`` and
+``sg13g2_buf_2``, and two scan flops (``sg13g2_sdfrbp_1``). Every input is
+tied low through ``sg13g2_tielo`` cells of at most eight loads, and each
+flop's reset high through an ``sg13g2_tiehi``, which adds seven tie cells
+to an island's 22 cells. The five islands hold 145 cells, 1.1% of the
+partition's 13,196 other cells. A spare flop's clock is tied low, so it stays out of the
+clock tree and the scan chains, and it is never clocked in the frozen
+design. Spare cells and their tie nets are marked don't-touch, and the
+ECO's patch leaves them out.
+
+Spare cells serve no function, so every cell count in this document
+counts them apart. ``make check-floorplan`` holds each island to its mix
+and every spare input to a tie cell, and the placed count of ``make
+check-cells`` leaves them out and names their number.
 
 Top
 ~~~
@@ -1038,10 +1134,11 @@ Signals are routed on Metal1 to Metal5 at both levels.
 Power grid
 ----------
 
-The partition grid has Metal1 rails along the rows, horizontal Metal5 straps,
-and vertical TopMetal1 straps, which are the partition's supply pins. The
-Metal5 straps also cross the SRAMs' vertical Metal4 supply stripes and
-connect them.
+The partition grid has Metal1 rails along the rows, joined straight to
+vertical TopMetal1 straps, which are the partition's supply pins. Metal5
+carries no strap over the logic and stays free for signals there. Over each
+SRAM, horizontal Metal5 straps cross the SRAM's vertical Metal4 supply
+stripes and join them to the TopMetal1 straps.
 
 The top grid has Metal1 rails in the top's rows, vertical TopMetal1 straps
 over the spine and the strip, and horizontal TopMetal2 straps across the whole
@@ -1746,7 +1843,12 @@ repeats exactly for the same RTL, so ``make check-cells`` also holds it
 within 2% of the table above, which a change that removes a unit's logic
 fails. The released layout (run 011) has 9,741 cells at the top, since
 the top's tree and repairs were redone with the partition's corrected timing
-views, and the partition's count is unchanged.
+views, and the partition's count is unchanged. The layout of run 015, with
+the scanner region and the spare islands, places 13,196 cells in the
+partition and 9,974 at the top, 62,758 in the whole design. The
+partition's 145 spare cells, 580 in the design, are counted apart: they
+serve no function, and ``make check-cells`` leaves them out of the placed
+count and names their number.
 
 .. list-table::
    :header-rows: 1
@@ -1778,11 +1880,18 @@ ECO: maintenance packets
 After the ECO, maintenance packets (transaction type 8) are never aged. The
 change is in the aging scanner, and the partition's outline and pins stay
 as they were signed off. The requirements place the change beside the
-timestamp SRAM. Its cells stand below the link SRAM instead, beside the
-inspection logic that they join, and moving them is left open (see Aging
-scanner as placed). The RTL change and the testbench and model changes are
-patches to the frozen sources, and the ECO is placed and routed on the
-frozen partition's routed database.
+timestamp SRAM. The ECO's edit puts every new cell into the scanner's
+group, so legalization places it in the scanner region (see Scanner
+region), and the timing stage's buffers that serve only the region's
+cells join it too. The centroid of the ECO's added cells must lie within
+100 um of the timestamp SRAM's box and every added cell within 200 um. In
+run 014 the 105 added cells (92 of the edit and 13 buffers of the timing
+stage) all stand in the region's strip in the notch, with their centroid
+67 um from the SRAM's box and the farthest 87 um from it. ``make
+placement-facts`` measures both figures and fails when either is missed.
+The RTL change and the testbench and model changes are patches to the
+frozen sources, and the ECO is placed and routed on the frozen partition's
+routed database.
 
 Two things change in the scanner:
 

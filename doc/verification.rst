@@ -342,12 +342,34 @@ Own checks
    * - ``make check-floorplan``
      - Holds both placed levels to utilization, outline ratio, channel
        widths, keep-outs, pin sides, macro orientation, signal layers and
-       scan chains.
-     - ``make check-floorplan-fault``: the link SRAM flipped.
+       scan chains. In the partition it also holds the scanner region's two
+       boxes to the rules of the specification's Scanner region, every cell
+       of the scanner's group inside them, every scanner register in the
+       group, no gate between the group's cells outside it, and the
+       region's utilization. It holds each spare island to its mix and
+       every spare input to a tie cell, and counts the spare flops apart
+       from the chains.
+     - ``make check-floorplan-fault``: the link SRAM flipped. ``make
+       check-floorplan-region-fault``: one scanner register moved to the
+       middle of the core, and one spare gate's input taken off its tie
+       cell.
    * - ``make check-cells``
      - Placed cells of each level within 10% of the corrected plan, and
        synthesized cells within 2% (see the specification's Cell counts).
+       Spare cells are left out of the placed count and their number is
+       given.
      - A partition netlist without its free list (9,667 synthesized cells).
+   * - ``make placement-facts``
+     - Measures where the scanner's registers, the scanner region's cells
+       and the ECO's added cells stand in both routed partitions, their
+       distances to the SRAM pins that they reach and those paths' slacks,
+       and writes the generated document Aging scanner placement as built.
+       It fails when the centroid of the ECO's added cells lies more than
+       100 um from the timestamp SRAM's box or any added cell more than
+       200 um. Before measuring, it requires the database's worst slacks to
+       match the final stage's report.
+     - ``make placement-facts-fault``: the ECO's list of added cells with a
+       register of the register block added.
    * - ``make sim``
      - Runs the frozen design's sign-off chains in the simulator.
      - ``make bench-fault``: a copy of the partition's header capture that

@@ -16,7 +16,7 @@ keep = ["pins", "pin_order", "outline"]
 reason = "the four placements at the top take the partition's abstract as it was signed off, so its outline and pins must not move"
 
 # Instances added, removed, resized and moved, under 2% of the frozen
-# partition's 13,152 placed instances (run 007)
+# partition's 13,196 placed instances, its 145 spare cells left out (run 015)
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_removed + cells_resized + cells_moved"

@@ -81,7 +81,10 @@ set scanner_group [$block findGroup scanner]
 if {$scanner_group eq "NULL"} {
   error "no scanner group in $::env(IN_DB)"
 }
-lappend groups "Scanner region's cells" [$scanner_group getInsts]
+lappend groups "Scanner region's cells" [lmap inst [$scanner_group getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
+  set inst
+}]
 puts "placement: [llength $scanner] scanner registers"
 
 # Find the cells that the ECO added, by the names that its count lists,
@@ -368,8 +371,9 @@ final stage's report.
 
 The scanner region is the placement region that holds the scanner, the
 timestamp SRAM's read data registers and the gates that serve only them
-under the timestamp SRAM. A cell counts as in it when its centre lies in
-the region's box. The farthest distance is that of the group's cell
+beside the timestamp SRAM. A cell counts as in it when its centre lies in
+one of the region's boxes. The region's cells leave out the spare island
+that stands in the region. The farthest distance is that of the group's cell
 farthest from the timestamp SRAM's box. The ECO's added cells must have
 their centroid within %CENTROID% um of that box and every cell within
 %FARTHEST% um, and the last line of the ECO partition's section gives
