@@ -19,7 +19,7 @@ def main(arguments):
         print(f"FAIL {changed_path} names no added cell")
         return 1
 
-    # Keep the macros and the added cells, and no nets
+    # Keep the macros and the added cells, and no nets or groups
     text = open(def_path).read()
     start = text.index("\nCOMPONENTS")
     end = text.index("END COMPONENTS") + len("END COMPONENTS")
@@ -34,7 +34,7 @@ def main(arguments):
         return 1
     body = f"\nCOMPONENTS {len(kept)} ;\n" + "\n".join(kept) + "\nEND COMPONENTS"
     text = text[:start] + body + text[end:]
-    for section in ("SPECIALNETS", "NETS"):
+    for section in ("SPECIALNETS", "NETS", "GROUPS"):
         text = re.sub(rf"\n{section} \d+ ;.*?\nEND {section}", "", text, flags=re.DOTALL)
     open(out_path, "w").write(text)
     print(f"kept {len(kept) - found} macros and {found} added cells in {out_path}")
