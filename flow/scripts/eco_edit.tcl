@@ -87,6 +87,23 @@ while {[llength $waiting]} {
   set waiting $still
 }
 
+# Put each new register that a clock gate drives at the gate. The gate's
+# output has no buffer after it, and from the centroids of their data nets
+# such registers stood up to 106 um from it, which took the clock's slew
+# over its limit
+foreach inst $added {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+  foreach iterm [[$clock getNet] getITerms] {
+    if {![$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getName] ne $clock_gate} continue
+    set gate [$iterm getInst]
+    set master [$inst getMaster]
+    lassign [center $gate] x y
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    puts "placement: [$inst getName] at its clock gate [$gate getName]"
+  }
+}
+
 # Legalize the new cells alone: every other cell is locked meanwhile. The
 # change lies in the aging scanner alone, so every new cell joins the
 # scanner's group and is legalized in its region
