@@ -350,7 +350,7 @@ ports, in *Youngberry-RLU interface*.
        region. A one-box region under the SRAM left the ECO's centroid 97 um
        from it (run 013), so the region also takes a strip of the notch.
      - ``make check-floorplan`` and its fault target, ``make
-       placement-facts`` (centroid 63 um and farthest cell 87 um, limits 100
+       placement-facts`` (centroid 64 um and farthest cell 87 um, limits 100
        and 200), runs 013, 014 and 015
    * - P2
      - The rule that put each later cell serving only the scanner into the
@@ -403,11 +403,14 @@ ports, in *Youngberry-RLU interface*.
        clock gate arrived last (skew 0.299 ns at the slow corner), and the
        gate's input net, a leaf of the tree, was 1,223 um long. The flow's
        fast-corner hold slack was 0.001 ns.
-     - minor
+     - moderate
      - With the narrower rule of P2 no clock buffer joins the region. The
-       ECO of run 015 has a skew of 0.221 ns and a hold slack of 0.055 ns
-       in the flow's final report.
-     - Sign-off of the ECO partition (run 015)
+       ECO's registers then stood up to 106 um from the unbuffered gate,
+       and sign-off's clock check failed on a slew of 156 ps against 150
+       at their clock pins. The ECO's edit now starts a new register behind
+       a clock gate at the gate. The ECO of run 015 has a skew of 0.176 ns
+       and a hold slack of 0.055 ns in the flow's final report.
+     - Sign-off's clock check of the ECO partition (run 015)
    * - P8
      - Text faults: the scanner island's stated place lay inside the SRAM,
        the registers' split between the boxes was wrong, distances were not

@@ -972,8 +972,8 @@ the fast corner:
      - +3.135
      - +0.790
 
-In the ECO partition the same paths give +0.754 ns at ``B_DIN[4]`` and
-+2.430 ns from the read data, where the ECO's type decode joins it. The
+In the ECO partition the same paths give +0.762 ns on port B and +1.907 ns
+from the read data, where the ECO's type decode joins it. The
 generated document Aging scanner placement as built gives these and the
 other figures of both routed partitions, with the registers by name.
 
@@ -1882,13 +1882,14 @@ change is in the aging scanner, and the partition's outline and pins stay
 as they were signed off. The requirements place the change beside the
 timestamp SRAM. The ECO's edit puts every new cell into the scanner's
 group, so legalization places it in the scanner region (see Scanner
-region), and the timing stage's buffers that serve only the region's
-cells join it too. The centroid of the ECO's added cells must lie within
-100 um of the timestamp SRAM's box and every added cell within 200 um. In
-run 014 the 105 added cells (92 of the edit and 13 buffers of the timing
-stage) all stand in the region's strip in the notch, with their centroid
-67 um from the SRAM's box and the farthest 87 um from it. ``make
-placement-facts`` measures both figures and fails when either is missed.
+region). A new register behind the inspection's clock gate starts at the
+gate, so that the gate's unbuffered output reaches it over a short net.
+The centroid of the ECO's added cells must lie within 100 um of the
+timestamp SRAM's box and every added cell within 200 um, Manhattan. In run
+015 the 92 added cells all stand in the region, most of them in its strip
+in the notch, with their centroid 64 um from the SRAM's box and the
+farthest 87 um from it. ``make placement-facts`` measures both figures and
+fails when either is missed.
 The RTL change and the testbench and model changes are patches to the
 frozen sources, and the ECO is placed and routed on the frozen partition's
 routed database.

@@ -388,6 +388,13 @@ Own checks
        about ten minutes, so it runs outside ``make signoff``.
      - A report with one marker added, and a report of another cell.
 
+The partition's 145 spare cells stand in every netlist after detailed
+placement. Sign-off's equivalence, LVS and gate-level runs of the bench
+read the final netlist with them, and so does ``make check-scan``, whose
+chains leave out the spare flops. The four-state check runs on the RTL,
+which has no spare cells, so the spares' tied inputs are not simulated
+four-state.
+
 Table run
 ~~~~~~~~~
 

@@ -196,3 +196,27 @@ reached. Runs that decided something have a record of their own.
      - 0
      - 292,828 / 174,410; ECO 294,811 / 174,410
      - ``012-release-1.0.1.rst``
+   * - 013
+     - rlu_quad / rlu_top
+     - final, with the ECO: scanner region of one box under the timestamp
+       SRAM, spare islands (flow's final reports; sign-off not run)
+     - +0.375 / +0.862
+     - 0
+     - +0.043 / +0.051
+     - 0 / 1
+     - 0
+     - 297,707 / 175,356
+     - ``013-scanner-region-first.rst``
+   * - 014
+     - rlu_quad / rlu_top
+     - sign-off with the release bars: scanner region with a strip in the
+       notch (FAIL on the record of the old figures, and the top's levels;
+       every other check passing); reviewed
+     - +0.623 / +1.338
+     - 0
+     - +0.063 / +0.055
+     - 0 / 0
+     - 0
+     - 299,463 / about 172,090
+     - ``014-scanner-region-strip.rst``
+

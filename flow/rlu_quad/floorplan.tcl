@@ -41,8 +41,8 @@ source flow/scripts/tracks.tcl
 # SRAMs along the north edge, pins facing south into the logic
 # The timestamp SRAM takes the north-west corner above the header capture,
 # which writes it. The link SRAM takes the north-east corner above the
-# enqueue and dequeue logic. The aging scanner is held under the timestamp
-# SRAM by the region below
+# enqueue and dequeue logic. The aging scanner is held beside the
+# timestamp SRAM, under it and in the notch, by the region below
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
