@@ -1182,11 +1182,10 @@ whose reset starts low and never falls.
 As built
 ~~~~~~~~
 
-The trees below are those of the released layout (run 011). Levels are
-counted in buffers from the clock pin to a register's clock pin, clock
-gates included. Latency is the mean arrival at the registers, with the
-flow's own extraction at each corner, and skew is the spread of those
-arrivals.
+The trees below are those of the layout of run 015. Levels are counted in
+buffers from the clock pin to a register's clock pin, clock gates
+included. Latency is the mean arrival at the registers, with the flow's own
+extraction at each corner, and skew is the spread of those arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -1197,38 +1196,41 @@ arrivals.
      - Latency slow / fast (ns)
      - Skew slow / fast (ns)
    * - ``rlu_quad`` ``clk``
-     - 2,794 registers
-     - 6 to 7
-     - 1.385 / 0.605
-     - 0.133 / 0.068
+     - 2,791 registers
+     - 7 to 8
+     - 1.259 / 0.557
+     - 0.177 / 0.076
    * - ``rlu_top`` ``clk``
      - 1,377 registers, four partition clock pins
-     - 11 to 12 to the registers, 4 to the partitions
-     - 2.203 / 1.028
-     - 0.474 / 0.339
+     - 14 to the registers, 6 to the partitions
+     - 2.453 / 1.125
+     - 0.421 / 0.253
    * - ``rlu_top`` ``axi_clk``
      - 114 registers
-     - 13 to 14, 10 of them at the source
-     - 1.971 / 0.836
-     - 0.081 / 0.037
+     - 16 to 17, 13 of them at the source
+     - 2.350 / 1.000
+     - 0.017 / 0.016
 
 The top's tree is deep because it balances the top's registers against the
-partitions' registers, which lie another 6 to 7 levels inside their clock
-pins. The partition clock pins are reached after 4 levels, at 0.95 to
-0.97 ns at the slow corner for ``u_quad0`` to ``u_quad2`` and 0.73 ns for
-``u_quad3`` next to the clock pin (0.50 to 0.52 and 0.33 ns at the fast
-corner, flat timing of run 011). The partitions' registers then see 2.24 to
-2.26 ns, and 1.99 ns in ``u_quad3``. The tree builder adds about 7 levels
-ahead of the top's registers to meet them, which brings them to a mean of
-2.20 ns. The skew between the top's mean arrival and each partition's is
-at most 0.217 ns at the slow corner and 0.140 ns at the fast one, against
-the 0.3 ns that the flat timing allows.
+partitions' registers, which lie another 7 to 8 levels inside their clock
+pins. After the tree is built, delay buffers (``sg13g2_buf_4``) go in front
+of each partition's clock pin, one at a time, while the pin's arrival plus
+the insertion delay of the partition's timing view is early against the
+top's registers, as estimated at that stage. The tree builder had put
+``u_quad2``'s pin on a shorter branch than the other three (0.83 against
+1.25 ns at the slow corner), which gave 0.672 ns of skew between the
+levels. With one delay buffer each, the partition clock pins are reached
+at 1.06 to 1.08 ns at the slow corner (flat timing of run 015), the
+partitions' registers see 2.47 to 2.49 ns against the top's 2.45 ns, and
+the skew between the top's mean arrival and each partition's is at most
+0.037 ns at the slow corner and 0.038 ns at the fast one, against the
+0.3 ns that the flat timing allows.
 
-``axi_clk`` has 10 buffers (``sg13g2_buf_4``) in series at its pin. They
+``axi_clk`` has 13 buffers (``sg13g2_buf_4``) in series at its pin. They
 are added one at a time after the tree is built, until its registers' mean
 arrival, as estimated at that stage, lies within 0.05 ns of the mean of
 ``clk``, since the two clocks are timed as one synchronous family. In the
-routed layout its registers see 1.97 ns, against 2.20 ns for ``clk``.
+routed layout its registers see 2.35 ns, against 2.45 ns for ``clk``.
 
 Test
 ----

@@ -219,4 +219,18 @@ reached. Runs that decided something have a record of their own.
      - 0
      - 299,463 / about 172,090
      - ``014-scanner-region-strip.rst``
+   * - 015
+     - all four
+     - sign-off with the release bars in the working build: revised
+       scanner region, top's partition clock pins balanced, ECO registers
+       at their clock gate (SIGNOFF PASS for rlu_quad and rlu_quad_eco;
+       the tops passing all but the record of the old figures, then
+       recorded; flat timing and every own check passing)
+     - +0.582 / +1.747; ECO +0.383 / +1.595
+     - 0
+     - +0.075 / +0.048; ECO +0.076 / +0.048
+     - 0 / 0
+     - 0
+     - 294,296 / 171,729; ECO 296,279 / 171,729
+     - ``015-floorplan-revision.rst``
 

@@ -1,58 +1,58 @@
 name,figure,value
 rlu_quad,bench_lookup_rate,1.912
-rlu_quad,cell_area_um2,292828
+rlu_quad,cell_area_um2,294296
 rlu_quad,core_area_um2,881134
 rlu_quad,die_area_um2,925888
 rlu_quad,excepted_endpoints,3
 rlu_quad,exceptions,3
-rlu_quad,hold_slack_ns,0.075881
+rlu_quad,hold_slack_ns,0.075264
 rlu_quad,period_ns,8.503
-rlu_quad,power_mw,11.075
-rlu_quad,setup_slack_ns,0.650913
+rlu_quad,power_mw,10.9671
+rlu_quad,setup_slack_ns,0.582453
 rlu_quad,synth_cells,9868
 rlu_quad,timed_endpoints,17317
-rlu_quad,wire_length_um,867111
+rlu_quad,wire_length_um,926806
 rlu_quad_eco,bench_lookup_rate,1.912
 rlu_quad_eco,bench_lookup_rate_parked,1.91
-rlu_quad_eco,cell_area_um2,294811
+rlu_quad_eco,cell_area_um2,296279
 rlu_quad_eco,core_area_um2,881134
 rlu_quad_eco,die_area_um2,925888
 rlu_quad_eco,eco_changed_cells,94
 rlu_quad_eco,excepted_endpoints,3
 rlu_quad_eco,exceptions,3
-rlu_quad_eco,hold_slack_ns,0.064671
+rlu_quad_eco,hold_slack_ns,0.075938
 rlu_quad_eco,period_ns,8.503
-rlu_quad_eco,power_mw,11.2139
-rlu_quad_eco,setup_slack_ns,0.648354
+rlu_quad_eco,power_mw,11.0933
+rlu_quad_eco,setup_slack_ns,0.382929
 rlu_quad_eco,synth_cells,9950
 rlu_quad_eco,timed_endpoints,17437
-rlu_quad_eco,wire_length_um,876770
+rlu_quad_eco,wire_length_um,943650
 rlu_top,bench_lookup_rate,1.912
-rlu_top,cell_area_um2,174415
+rlu_top,cell_area_um2,171729
 rlu_top,core_area_um2,6.58088e+06
 rlu_top,die_area_um2,6.6171e+06
 rlu_top,excepted_endpoints,855
 rlu_top,exceptions,5
-rlu_top,hold_slack_ns,0.052153
+rlu_top,hold_slack_ns,0.047873
 rlu_top,max_delays_ns,24
 rlu_top,period_ns,8.503
-rlu_top,power_mw,68.8989
-rlu_top,setup_slack_ns,1.143
+rlu_top,power_mw,68.3048
+rlu_top,setup_slack_ns,1.7466
 rlu_top,synth_cells,3018
 rlu_top,timed_endpoints,9029
-rlu_top,wire_length_um,2.33482e+06
+rlu_top,wire_length_um,2.32333e+06
 rlu_top_eco,bench_lookup_rate,1.912
 rlu_top_eco,bench_lookup_rate_parked,1.91
-rlu_top_eco,cell_area_um2,174415
+rlu_top_eco,cell_area_um2,171729
 rlu_top_eco,core_area_um2,6.58088e+06
 rlu_top_eco,die_area_um2,6.6171e+06
 rlu_top_eco,excepted_endpoints,855
 rlu_top_eco,exceptions,5
-rlu_top_eco,hold_slack_ns,0.052153
+rlu_top_eco,hold_slack_ns,0.047873
 rlu_top_eco,max_delays_ns,24
 rlu_top_eco,period_ns,8.503
-rlu_top_eco,power_mw,69.4545
-rlu_top_eco,setup_slack_ns,1.14678
+rlu_top_eco,power_mw,68.8097
+rlu_top_eco,setup_slack_ns,1.59506
 rlu_top_eco,synth_cells,3018
 rlu_top_eco,timed_endpoints,9029
-rlu_top_eco,wire_length_um,2.33482e+06
+rlu_top_eco,wire_length_um,2.32333e+06
