@@ -283,13 +283,15 @@ module rlu_tb;
       axi_clk = ~axi_clk;
       #(half_high_ns);
       clk = 0;
-      #(half_low_ns - 0.010);
       -> sample_point;
-      #0.010;
+      #(half_low_ns);
     end
   end
 
-  // Sample every output just ahead of the rising edge, so that the bench never races the design's flops
+  // Sample every output at the falling edge, so that the bench never races the design's flops. The bench
+  // drives inputs only at a rising edge or 1 ns after it, and no output changes on a falling edge, so every
+  // output has settled there and holds until the next rising edge. Sampling in the falling edge's time step,
+  // rather than in a step of its own just ahead of the rising edge, leaves two steps in each cycle
   always @(sample_point) begin
     for (int q = 0; q < 4; q++) begin
       hdr_in_ready[q] = hdr_in_ready_pin[q];
