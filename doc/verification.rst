@@ -122,7 +122,9 @@ in the simulator, four-state, with one seed of ``random``. In the ECO's
 bench ``link_traffic`` also sends maintenance packets, which are then never
 purged. Sign-off's ``rtl_simulation_s``, the Verilator time of all runs
 together, was 20.6 s for the partition and 19.5 s for the top in run 012,
-against 9.4 s and 8.6 s in run 011.
+against 9.4 s and 8.6 s in run 011, and 14.0 s and 14.0 s in run 016 on
+an otherwise idle machine. The section Bench run time gives the ECO's
+figures.
 
 ``make bench-fault`` shows the bench failing on a partition that loses
 directed headers (see Own checks).
@@ -527,11 +529,8 @@ parked heads, since the heads are purged at once. With time-to-live 0
 raised to its largest value before the release, the packets behind the
 released heads are reported as not purged.
 
-The ECO's sign-off runs the frozen design's 11 runs and the chain. In run 012
-its ``rtl_simulation_s`` was 37.5 s for the partition and 35.6 s for the
-top (12.0 s and 12.8 s in run 011), inside the 40 s that sign-off asks for
-all runs together, with little to spare. The purge and status monitors
-about double the time of the traffic runs.
+The ECO's sign-off runs the frozen design's 11 runs and the chain. The
+section Bench run time gives their time.
 
 The offered-load check of the workload was seen to fail on a bench whose
 power-up reset does not restore the stimulus settings. ``+test=errors,workload``
@@ -564,6 +563,72 @@ The project's own checks of the ECO:
    * - ``make flat-timing-eco``
      - Flat timing with the ECO's partition in all four places.
      - As ``make flat-timing``.
+
+Bench run time
+--------------
+
+Sign-off asks that all runs of a configuration take under 40 s together in
+Verilator, since its gate-level and mutant checks repeat them. The ECO's
+configurations take the longest: the chain of maintenance runs alone took
+10.1 s of the ECO partition's 23.6 s in run 016. Sign-off's
+``rtl_simulation_s`` in seconds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Machine
+     - ``rlu_quad``
+     - ``rlu_top``
+     - ``rlu_quad_eco``
+     - ``rlu_top_eco``
+   * - 012
+     - release run
+     - 20.6
+     - 19.5
+     - 37.5
+     - 35.6
+   * - 015
+     - working build, other runs beside it
+     - 16.5
+     - 15.8
+     - 31.3
+     - 27.8
+   * - 016
+     - rebuild of the same commit, nothing else running
+     - 14.0
+     - 14.0
+     - 23.6
+     - 24.0
+
+The same bench and RTL took 37.5 s, 31.3 s and 23.6 s, so the figure
+follows the machine's load more than the bench. Sign-off builds the bench
+itself, with its own Verilator options and optimization, and runs the runs
+one after another, so neither the build options nor the order of the runs
+is the project's to change. Profiling the chain (``perf``) showed the time
+spread over the design's evaluation, the evaluation of the active region's
+triggers and the bound checks' model handles, with no function above 8% of the
+samples.
+
+One change of the bench's scheduling was made. The bench sampled the
+outputs in a time step of its own, 10 ps ahead of each rising edge, so each
+cycle had three time steps, and each step evaluates the design. It now
+samples them in the falling edge's step, where they have settled and hold
+until the next rising edge, since the bench drives inputs only at a rising
+edge or 1 ns after it and no output changes on a falling edge. Cycles,
+checks and figures are unchanged (lookup rates 1.912 and 1.910, every run
+passing). In run 016 both benches were run by sign-off's bench check side by
+side (``--only design,bench``): the ECO partition's ``rtl_simulation_s``
+fell from 22.7 s to 19.2 s, and the maintenance chain, run three times with
+each binary, from 11.0 s to 8.8 s (medians; 10.5 to 12.0 s and 8.7 to
+11.7 s). Taking each quad's model handle once in each bound-check function
+was also tried and changed nothing beyond the spread of the measurement
+(20.1 s); it was not kept.
+
+What stays: on a machine as loaded as in run 012 the ECO's runs could again
+come near the bar. A larger gain needs the purge and status bound checks,
+which about double the time of the traffic runs, rewritten to follow only
+the queues that changed; that was not done.
 
 Checks that are not run
 -----------------------

@@ -234,3 +234,16 @@ reached. Runs that decided something have a record of their own.
      - 294,296 / 171,729; ECO 296,279 / 171,729
      - ``015-floorplan-revision.rst``
 
+   * - 016
+     - all four
+     - rebuild of run 015's commit on another machine, make signoff with
+       the release bars (SIGNOFF PASS, frozen and ECO, at both levels;
+       every own check passing; figures equal to run 015's); the bench's
+       run time, and its sample point moved to the falling edge
+     - +0.582 / +1.747; ECO +0.383 / +1.595
+     - 0
+     - +0.075 / +0.048; ECO +0.076 / +0.048
+     - 0 / 0
+     - 0
+     - 294,296 / 171,729; ECO 296,279 / 171,729
+     - ``016-rebuild-bench-time.rst``
