@@ -1847,7 +1847,9 @@ fails. The released layout (run 011) has 9,741 cells at the top, since
 the top's tree and repairs were redone with the partition's corrected timing
 views, and the partition's count is unchanged. The layout of run 015, with
 the scanner region and the spare islands, places 13,196 cells in the
-partition and 9,974 at the top, 62,758 in the whole design. The
+partition and 9,452 at the top, 62,236 in the whole design (``make
+check-cells`` in runs 016 and 017; run 015's record first gave the top
+9,974). The
 partition's 145 spare cells, 580 in the design, are counted apart: they
 serve no function, and ``make check-cells`` leaves them out of the placed
 count and names their number.

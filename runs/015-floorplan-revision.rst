@@ -96,7 +96,8 @@ Before and after
      - 13,196 and 145 spare
    * - Top cells placed
      - 9,741
-     - 9,974
+     - 9,974 as first recorded; ``make check-cells`` and sign-off's
+       ``placed_cells`` count 9,452 on the same layout in runs 016 and 017
    * - Partition wire length (um)
      - 867,111
      - 926,806

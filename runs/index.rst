@@ -247,3 +247,15 @@ reached. Runs that decided something have a record of their own.
      - 0
      - 294,296 / 171,729; ECO 296,279 / 171,729
      - ``016-rebuild-bench-time.rst``
+   * - 017
+     - all four
+     - release 1.1: make signoff with the release bars, clean checkout of
+       commit 36a221d (SIGNOFF PASS, frozen and ECO, at both levels; every
+       own check passing; GDS byte-identical to run 016's)
+     - +0.582 / +1.747; ECO +0.383 / +1.595
+     - 0
+     - +0.075 / +0.048; ECO +0.076 / +0.048
+     - 0 / 0
+     - 0
+     - 294,296 / 171,729; ECO 296,279 / 171,729
+     - ``017-release-1.1.rst``
