@@ -600,6 +600,13 @@ configurations take the longest: the chain of maintenance runs alone took
      - 14.0
      - 23.6
      - 24.0
+   * - 017
+     - release run, bench sampling at the falling edge, nothing else
+       running
+     - 12.6
+     - 13.2
+     - 22.5
+     - 23.6
 
 The same bench and RTL took 37.5 s, 31.3 s and 23.6 s, so the figure
 follows the machine's load more than the bench. Sign-off builds the bench
