@@ -152,3 +152,7 @@ the top's GDS::
 The continuous integration entry (``.ci/run``, which calls ``make ci``)
 passed in another fresh clone of commit 36a221d with an empty home folder,
 in about 16 minutes. ``signoff/pending`` is empty.
+
+Release 1.0.1 stays buildable from its commit: ``make`` in a fresh clone
+of commit 2ddc3be, with an empty home folder on the same machine, exited 0,
+and the top's GDS has the SHA-256 digest recorded in run 012 (0b52e129...).
