@@ -6,11 +6,12 @@ ECO_QUAD_ENV = $(rlu_quad_ENV) RESULTS_DIR=$(ECO_QUAD) REPORTS_DIR=$(ECO_QUAD)/r
 # The whole ECO from the patched sources and the frozen databases, its
 # checks, and the checks shown failing on faulty inputs
 .PHONY: eco eco-checks eco-faults
-eco: $(ECO_QUAD)/final/final.gds eco-views $(ECO)/rlu_top/final/final.gds $(ECO)/rlu_top/route.def eco-checks
+eco: $(ECO_QUAD)/final/final.gds eco-views $(ECO)/rlu_top/final/final.gds $(ECO)/rlu_top/route.def \
+  $(ECO_QUAD)/reports/changed_cells.txt eco-checks
 	@echo "== ECO built"
 
-eco-checks: eco-equivalence eco-count eco-scan
-eco-faults: eco-equivalence-fault eco-count-fault
+eco-checks: eco-equivalence eco-scan
+eco-faults: eco-equivalence-fault
 
 # Synthesis of the patched RTL, with the frozen partition's script and settings
 $(ECO_QUAD)/synth/synth.stamp: $(ECO_SRC)/stamp FORCE
@@ -145,7 +146,7 @@ $(ECO)/rlu_top/route.def: $(BUILD)/rlu_top/route.odb flow/scripts/checkpoint_def
 # Checks of the ECO
 # Equivalence of the routed ECO partition to the patched RTL
 ECO_EQUIV = $(ECO_QUAD)/equiv
-.PHONY: eco-equivalence eco-count
+.PHONY: eco-equivalence
 
 $(ECO_EQUIV)/final.v: $(ECO_FINAL).odb flow/scripts/netlist.tcl
 	@echo "== rlu_quad ECO netlist"
@@ -158,11 +159,11 @@ eco-equivalence: $(ECO_EQUIV)/final.v
 	  RESETS="rst_n: 0" $(EQUIV_RUN) rlu_quad $(ECO_EQUIV)/final.noscan.v $(ECO_QUAD)/synth/stages $(ECO_EQUIV)/run
 
 # Cells added, removed, resized and moved against the frozen routed layout,
-# under 2% of its cells
-eco-count: $(ECO_FINAL).odb flow/scripts/eco_count.py
+# for the placement facts and the pictures. Sign-off's frozen check counts
+# them against the goal
+$(ECO_QUAD)/reports/changed_cells.txt: $(ECO_FINAL).odb flow/scripts/eco_cells.py
 	@echo "== rlu_quad ECO cells against the frozen layout"
-	@python3 flow/scripts/eco_count.py --start $(ECO_FROZEN)/final/final.def --end $(ECO_FINAL).def \
-	  --list $(ECO_QUAD)/reports/changed_cells.txt
+	@python3 flow/scripts/eco_cells.py --start $(ECO_FROZEN)/final/final.def --end $(ECO_FINAL).def --list $@
 
 # Show the equivalence failing on the frozen routed netlist, which lacks the
 # ECO
@@ -177,16 +178,6 @@ eco-equivalence-fault: $(ECO_FROZEN)/final/final.odb $(ECO_QUAD)/synth/synth.v f
 	  $(ECO_EQUIV_FAULT)/run > $(ECO_EQUIV_FAULT)/equiv.log 2>&1
 	@grep "^equivalence: FAIL" $(ECO_EQUIV_FAULT)/equiv.log
 	@echo "the equivalence failed on the frozen netlist, as it must"
-
-# Show the cell count failing on the frozen partition's placed layout,
-# which the clock tree and routing stages changed a good deal since
-.PHONY: eco-count-fault
-eco-count-fault: $(ECO_FROZEN)/final/final.odb flow/scripts/eco_count.py
-	@echo "== rlu_quad ECO cell count on the frozen placed layout"
-	@! python3 flow/scripts/eco_count.py --start $(ECO_FROZEN)/final/final.def --end $(ECO_FROZEN)/dplace.def \
-	  > $(ECO_QUAD)/reports/count_fault.txt
-	@grep "^FAIL" $(ECO_QUAD)/reports/count_fault.txt
-	@echo "the cell count failed on the placed layout, as it must"
 
 # Scan chains of the routed ECO partition, traced and shifted as the
 # project's scan check does

@@ -4,7 +4,6 @@
 import argparse
 import fnmatch
 import re
-import sys
 
 
 # Instances of a DEF: name to master, status and place
@@ -12,13 +11,13 @@ def read_components(path):
     text = open(path).read()
     section = re.search(r'^COMPONENTS (\d+) ;(.*?)^END COMPONENTS', text, re.S | re.M)
     if section is None:
-        raise SystemExit(f'eco_count: no COMPONENTS in {path}')
+        raise SystemExit(f'eco_cells: no COMPONENTS in {path}')
     components = {}
     for match in re.finditer(r'^\s*-\s+(\S+)\s+(\S+)(.*?);', section.group(2), re.S | re.M):
         place = re.search(r'\+\s*(PLACED|FIXED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)', match.group(3))
         components[match.group(1)] = (match.group(2), place.groups() if place else None)
     if len(components) != int(section.group(1)):
-        raise SystemExit(f'eco_count: {path} declares {section.group(1)} components, read {len(components)}')
+        raise SystemExit(f'eco_cells: {path} declares {section.group(1)} components, read {len(components)}')
     return components
 
 
@@ -27,8 +26,7 @@ def main():
     parser.add_argument('--start', required=True, help='DEF before the ECO')
     parser.add_argument('--end', required=True, help='DEF after the ECO')
     parser.add_argument('--fill', nargs='*', default=['sg13g2_fill_*', 'sg13g2_decap_*'])
-    parser.add_argument('--limit', type=float, default=2.0, help='limit in percent of the start cells, which the count must stay under')
-    parser.add_argument('--list', help='file for the changed cells by name')
+    parser.add_argument('--list', required=True, help='file for the changed cells by name')
     args = parser.parse_args()
 
     start = read_components(args.start)
@@ -63,24 +61,15 @@ def main():
             else:
                 counts['removed'].append(name)
 
-    cells = sum(1 for master, place in start.values() if not is_fill(master) and place is not None)
-    changed = sum(len(names) for names in counts.values())
-    limit = cells * args.limit / 100
     for kind in ('added', 'removed', 'resized', 'moved'):
         print(f'cells_{kind} {len(counts[kind])}')
     print(f'fill_added {fill["added"]}')
     print(f'fill_removed {fill["removed"]}')
-    print(f'start_cells {cells}')
-    print(f'changed_cells {changed} ({100 * changed / cells:.2f}% of the start cells, limit {args.limit}%)')
-    if args.list:
-        with open(args.list, 'w') as out:
-            for kind, names in counts.items():
-                for name in names:
-                    out.write(f'{kind} {name} {end.get(name, start.get(name))[0]}\n')
-    if changed >= limit:
-        print(f'FAIL {changed} changed cells, {args.limit}% of {cells} is {limit:.0f}')
-        sys.exit(1)
-    print(f'PASS {changed} changed cells, under {args.limit}% of {cells}')
+    with open(args.list, 'w') as out:
+        for kind, names in counts.items():
+            for name in names:
+                out.write(f'{kind} {name} {end.get(name, start.get(name))[0]}\n')
+    print(f'wrote {args.list}')
 
 
 if __name__ == '__main__':
