@@ -182,22 +182,23 @@ CI_DIR = $(BUILD)/$(CI_LEVEL)/ci
 .PHONY: ci ci-checks ci-equivalence
 
 ci: ci-function ci-checks ci-equivalence ci-early check-floorplan-rlu_quad check-floorplan-fault check-floorplan-region-fault bench-fault \
+  metal-bench-fault \
   check-xprop check-xprop-fault check-xprop-tables-fault
 	@echo "== continuous integration passed"
 
-# Sign-off of the sources and the bench of every configuration, frozen and
-# ECO, each in its own folder, since a run empties its folder
-# The ECO's configurations leave their mutants to make signoff, which keeps
+# Sign-off of the sources and the bench of every configuration, frozen, ECO
+# and metal-only, each in its own folder, since a run empties its folder.
+# The later configurations leave their mutants to make signoff, which keeps
 # continuous integration near 20 minutes
 CI_FUNCTION = lock,design,bench,coverage,mutants
 CI_FUNCTION_ECO = lock,design,bench,coverage
 .PHONY: ci-function ci-early
-ci-function: eco-src
+ci-function: eco-src metal-src
 	@for config in $(LEVELS); do \
 	  echo "== $$config sign-off: $(CI_FUNCTION)"; \
 	  signoff run signoff/$$config.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci-$$config || exit 1; \
 	done
-	@for config in $(addsuffix _eco,$(LEVELS)); do \
+	@for config in $(addsuffix _eco,$(LEVELS)) $(addsuffix _metal,$(LEVELS)); do \
 	  echo "== $$config sign-off: $(CI_FUNCTION_ECO)"; \
 	  signoff run signoff/$$config.toml --only $(CI_FUNCTION_ECO) --out $(BUILD)/signoff/ci-$$config || exit 1; \
 	done
@@ -287,7 +288,17 @@ FORCE:
 # Layout pictures for the documents, drawn by OpenROAD from each placed DEF
 .PHONY: pictures
 pictures: doc/images/rlu_quad_placed.png doc/images/rlu_top_placed.png doc/images/rlu_quad_routed.png \
-  doc/images/rlu_top_routed.png doc/images/rlu_quad_eco_cells.png doc/images/rlu_quad_map.png
+  doc/images/rlu_top_routed.png doc/images/rlu_quad_eco_cells.png doc/images/rlu_quad_map.png doc/images/rlu_quad_metal_map.png
+
+# The metal-only change: the cells round it, the spare cells and the one it
+# uses, the cells whose pins it moved, the removed wires and the new ones
+doc/images/rlu_quad_metal_map.png: $(BUILD)/metal/rlu_quad/final/final.gds $(METAL_EDIT) flow/scripts/metal_map.py \
+  flow/scripts/partition_map.py
+	@mkdir -p $(@D)
+	@echo "== rlu_quad map of the metal-only change"
+	@python3 flow/scripts/metal_map.py --before $(BUILD)/eco/rlu_quad/final/final.def \
+	  --after $(BUILD)/metal/rlu_quad/final/final.def --lef $(SC_LEF) $(rlu_quad_MACRO_LEFS) \
+	  --edits $(METAL_EDIT) --out $@
 
 # Map of the ECO's partition: the scanner region and its cells, the spare
 # islands and the ECO's added cells, drawn from the routed DEF
@@ -551,12 +562,13 @@ check-cells: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/final.gds)
 # run, then the project's own checks. Each check runs even when one before
 # it fails, and the target fails if any did. SIGNOFF_FLAGS=--release runs
 # the release bars
-SIGNOFF_CONFIGS = rlu_quad rlu_top rlu_quad_eco rlu_top_eco
+SIGNOFF_CONFIGS = rlu_quad rlu_top rlu_quad_eco rlu_top_eco rlu_quad_metal rlu_top_metal
 SIGNOFF_FLAGS =
 OWN_CHECKS = checks bench-fault flat-timing flat-timing-fault flat-timing-eco eco-checks eco-faults check-floorplan \
-  check-floorplan-fault check-floorplan-region-fault check-cells placement-facts placement-facts-fault handoff handoff-sdc-fault
+  check-floorplan-fault check-floorplan-region-fault check-cells placement-facts placement-facts-fault handoff handoff-sdc-fault \
+  metal-checks metal-spares-fault metal-bench-fault flat-timing-metal
 .PHONY: signoff
-signoff: all eco pictures
+signoff: all eco metal pictures
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  echo "== $$config sign-off"; \
@@ -587,7 +599,9 @@ antenna-strict: $(BUILD)/rlu_top/final/final.gds
 
 # ECO of the partition, built beside the frozen design
 include eco/sources.mk
+include metal/sources.mk
 include flow/eco.mk
+include flow/metal.mk
 
 # Hand-off views of both levels, frozen and ECO
 include flow/handoff.mk
