@@ -7,13 +7,15 @@ its AXI4-Lite slave and the stations of the packet buffer's read bus, and it
 places the hardened partition ``rlu_quad`` four times, one for each quad of
 four ingress ports. The ports, registers and their behaviour are given in
 *Youngberry-RLU interface*, and the design behind them in *Youngberry-RLU
-specification*. The figures on this page are those of release 1.1 (commit
-36a221d, signed off in run 017), whose layouts are those first signed off
-in run 015 with the same figures, unless a table says otherwise. Release
-1.1 revised the partition's floorplan (the aging scanner's region and the
-spare cells), so its partition and top layouts and views differ from those
-of releases 1.0 and 1.0.1, while the outlines, pins and pin order stay the
-same.
+specification*. The figures on this page are those of release 1.2, signed
+off in run 018, unless a table says otherwise. Release 1.1 revised the
+partition's floorplan (the aging scanner's region and the spare cells), so
+its partition and top layouts and views differ from those of releases 1.0
+and 1.0.1, while the outlines, pins and pin order stay the same. Release 1.2
+adds the metal-only change (doorbell packets are never aged), made in metal
+and vias on release 1.1's ECO partition. Its set, ``metal``, is the one to
+fabricate. Its base layers are those of the ECO set, and the frozen and ECO
+sets stay as released in 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -41,9 +43,10 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels into ``build/handoff``,
-under ``frozen`` for the frozen design and under ``eco`` for the ECO. Each
-set has a folder for each level, and ``build/handoff/README.rst`` lists
-every file with its SHA-256 checksum.
+under ``frozen`` for the frozen design, under ``eco`` for the ECO and under
+``metal`` for the metal-only change. Each set has a folder for each level,
+and ``build/handoff/README.rst`` lists every file with its SHA-256
+checksum.
 
 .. list-table::
    :header-rows: 1
@@ -108,10 +111,12 @@ the project's constraints: the same clocks, port delays, uncertainties,
 loads, drivers, derates and exceptions, and the same slack through every
 port at both corners.
 
-The ECO changes only the partition. The ECO set has the partition's new
-views and GDS, and the top's GDS merged with the new partition. The top's
-netlist, abstract and parasitics equal the frozen set's, and its timing
-views and constraints are written again over the new partition's views.
+The ECO and the metal-only change change only the partition. Their sets
+have the partition's new views and GDS, and the top's GDS merged with the
+new partition. The top's netlist, abstract and parasitics equal the frozen
+set's, and its timing views and constraints are written again over the new
+partition's views. The metal set's partition abstract equals the ECO set's,
+since the change moves no pin and no obstruction.
 
 Pins
 ----
@@ -692,6 +697,86 @@ with every other wire kept, then extract, time both levels and run the
 sign-off again. The base layers, and so the partition's abstract and
 outline, stay the same.
 
+The metal-only change of release 1.2 was made this way, by ``make metal``:
+
+#. The change was read off the ECO partition's netlist. The refused type's
+   decode is one NAND4, ``eco_cell_5``, and types 8 and 10 differ only in
+   bit 1, so dropping that input is the whole change (see *Youngberry-RLU
+   specification*, section Metal-only change: doorbell packets). No spare
+   gate is needed. The nearest island is the scanner's, and its tie-high
+   cell ``spare_scanner_28`` gives the constant.
+#. The edit list ``metal/edit.txt`` names each pin move: the NAND4's B input
+   from ``eco_net_1`` to ``spare_scanner_28_net``, and the register's Q_N,
+   which no longer has a load, off ``eco_net_1``. The edit stage applies it
+   to the ECO's final database, fill included, lifting the spare net's
+   don't-touch for the move alone, and removes the empty net with its
+   wires.
+#. The route stage reroutes the moved nets incrementally on Metal1 to
+   Metal5. It inserts no antenna diode, which would be a new cell, and stops
+   on an antenna fault instead. The router rerouted three nets: the new
+   connection, the removed one and type bit 3's, whose pin stands beside the
+   moved one.
+#. The final, GDS and view stages are those of the ECO. The sign-off of
+   ``rlu_quad_metal`` holds the base layers, fill included, the pins, the
+   pin order, the outline and the layers from TopVia1 up against the ECO's
+   final database, and proves the layout against the RTL with both patches.
+
+``make metal-spares`` counts the spare cells that each island still has.
+A gate or flop counts as left while every input is on a tie cell and no
+output is joined, and a tie cell counts as used once its net reaches a cell
+that is not a spare. The check fails on a spare that drives a net with an
+input still on a tie, or that has inputs off its ties and drives nothing.
+After the metal-only change (run 018):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Island
+     - Cells
+     - Gates used
+     - Flops used
+     - Tie cells used
+     - Cells left
+   * - ``spare_dequeue_*``
+     - 29
+     - 0
+     - 0
+     - 0
+     - 29
+   * - ``spare_header_*``
+     - 29
+     - 0
+     - 0
+     - 0
+     - 29
+   * - ``spare_link_*``
+     - 29
+     - 0
+     - 0
+     - 0
+     - 29
+   * - ``spare_queues_*``
+     - 29
+     - 0
+     - 0
+     - 0
+     - 29
+   * - ``spare_scanner_*``
+     - 29
+     - 0
+     - 0
+     - 1
+     - 28
+
+Every spare gate and flop is still free, so each island can still take a
+change of up to four NAND2, four NOR2, four inverters, two each of AND2,
+OR2, MUX2 and BUF2 and two flops. The scanner's tie-high cell now also
+drives the NAND4, and still holds its two spare flops' resets high, so a
+later change that uses those flops takes their resets from a functional
+reset net, as above. A constant 1 that a later change needs near the
+scanner can share the same tie net. The other islands' tie-high cells are
+free.
+
 Checks left to the chip
 -----------------------
 
@@ -748,21 +833,32 @@ Rebuilding the views
      - Both levels of the frozen design from the RTL to GDS, with the
        partition's views.
    * - ``make signoff``
-     - The same and the ECO, then sign-off of both levels of the frozen
-       design and of the ECO, the project's own checks and the hand-off
+     - The same, the ECO and the metal-only change, then sign-off of both
+       levels of all three, the project's own checks and the hand-off
        views.
    * - ``make eco``
      - The ECO partition from the frozen partition's routed database, its
        views, the top's GDS with the new partition, and the ECO's checks.
+   * - ``make metal``
+     - The metal-only change from the ECO partition's final database, its
+       views, the top's GDS with the edited partition, the scan check and
+       the spare-cell count.
+   * - ``make drc-extra``
+     - Sign-off's DRC with the kit's extra rules, which a release leaves out
+       on a design of over 10,000 cells, on every configuration's layout.
    * - ``make handoff-frozen``
      - The hand-off views of the frozen design, from its final databases.
    * - ``make handoff-eco``
      - The hand-off views of the ECO, from its final databases.
+   * - ``make handoff-metal``
+     - The hand-off views of the metal-only change, from its final
+       databases.
    * - ``make handoff``
-     - Both sets and the list of files.
+     - The three sets and the list of files.
    * - ``make handoff-sdc-fault``
      - Shows the check of the written constraints failing on a copy that
        lacks one output delay and on one that sources a script.
 
 The hand-off rules read the final databases without rebuilding them, and
-they stop if one is missing, so build the frozen design and the ECO first.
+they stop if one is missing, so build the frozen design, the ECO and the
+metal-only change first.

@@ -284,7 +284,8 @@ Header format
    * - 37:36
      - Priority
    * - 35:32
-     - Transaction type (the RapidIO format type; 8 is maintenance)
+     - Transaction type (the RapidIO format type; 8 is maintenance, 10 is
+       doorbell)
    * - 31:16
      - Destination ID
    * - 15:9
@@ -549,6 +550,14 @@ timestamp parity error, which is still counted in ``ERR_STAT``. It leaves
 only by a dequeue, and the packets queued behind it are aged only once it
 has left. The output scheduler must therefore dequeue maintenance packets
 like any other.
+
+After the metal-only change, a doorbell packet (transaction type 10, as the
+link entry reads after correction) is refused exactly like a maintenance
+packet. Doorbells carry interrupts, so they are never purged, for their age
+or for a timestamp parity error, which is still counted in ``ERR_STAT``. A
+refused doorbell is read once and adds up to 32 cycles to the purge delay,
+as a maintenance packet does. The output scheduler must dequeue doorbells
+like any other packet.
 
 Link errors
 -----------

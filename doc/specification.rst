@@ -447,7 +447,9 @@ evaluates the purge term on the decoded and corrected entry, once for each
 inspection. In the frozen design the term is true unless the entry is
 uncorrectable. The ECO (see ECO: maintenance packets) adds that the
 transaction type is not maintenance (8), and a bit per queue that keeps a
-refused head from being inspected again.
+refused head from being inspected again. The metal-only change (see
+Metal-only change: doorbell packets) adds that the type is not doorbell (10)
+either.
 
 The purge is decided when the term is true, the head has not changed since the
 inspection began and a discard credit is still available. The decision
@@ -527,6 +529,13 @@ where they do not hold:
   marked. Such a head is inspected on every visit, and the queues visited in
   the next four cycles can find that inspection in progress every time, until
   a dequeue stops its queue.
+* After the ECO and the metal-only change, each head that the term refuses
+  meanwhile adds 32 cycles, since its one inspection holds off the others
+  like a purge. Maintenance packets, doorbells and uncorrectable heads count
+  alike. The exempt bit clears when the head changes, so refused packets
+  queued one behind another (a doorbell with a maintenance packet behind it,
+  say) are each inspected once as they become the head, and n of them add up
+  to n rounds while they are dequeued.
 
 Because every other purge adds to the delay, there is no bound for a head that
 waits while the other queues of its quad keep expiring. The scanner still
@@ -1971,3 +1980,46 @@ That inspection holds off the other queues' inspections like a purge, so each
 head that the term refuses adds up to one round, 32 cycles, to the purge delay
 of a head that waits meanwhile (see Purge delay). No head is inspected twice,
 so the delay no longer depends on the absence of marked uncorrectable heads.
+
+Metal-only change: doorbell packets
+-----------------------------------
+
+After the metal-only change, doorbell packets (transaction type 10, as the
+link entry reads after correction) are never aged either, because they carry
+interrupts. The purge term is true only when the inspected entry is
+correctable and its corrected type is neither 8 nor 10. Everything else in
+ECO: maintenance packets holds for doorbells as written for maintenance
+packets: a refused doorbell is marked, inspected once and passed over by its
+exempt bit until it leaves, its timestamp parity error is counted in
+``ERR_STAT`` bits 31:16 and not purged, and the sweep keeps the ages of the
+packets behind it from wrapping. A doorbell that the output scheduler never
+dequeues holds its queue for good, so doorbells must be served like any
+other packet.
+
+The ``ERR_INJ`` 0x1F injection flips the column of type bit 3, so the
+decoder reads type 2 as 10 and type 10 as 2 while the word holds the flip.
+An injected type-2 packet is then refused as a doorbell and adds a round to
+the purge delay, and an injected doorbell is purged as type 2 and adds 32
+cycles like any other purge.
+
+The change is made in metal and vias only, on the ECO partition's final
+database, whose base layers are taken as fixed. Types 8 and 10 differ only in
+bit 1, so the refusal's type decode needs no new gate: it drops bit 1. In the
+ECO's netlist the decode is ``eco_cell_5``, a NAND4 of type bit 3
+(``u_aging.inspected_entry[25]``) and the complements of bits 1, 2 and 0
+(``eco_net_1``, ``eco_net_2`` and ``eco_net_3``, the Q_N outputs of
+``u_aging.inspected_entry[23]``, ``[24]`` and ``[22]``). Its output
+``eco_net_4`` is the complement of the refused type, and ``eco_cell_8`` joins
+it with the uncorrectable flag's complement (``eco_net_6``) into the
+refusal ``eco_net_7``, which feeds the exempt bits and the purge decision. The
+edit moves the NAND4's B input from ``eco_net_1`` to the tie-high cell of the
+scanner's spare island (``spare_scanner_28``), and leaves the now unread Q_N
+of ``u_aging.inspected_entry[23]`` open. The edit list is
+``metal/edit.txt``, and *Youngberry-RLU integration guide*, section Spare
+cells, gives the procedure and what the islands can still take.
+
+The new wire runs about 50 um from the tie cell, east of the scanner island,
+to the NAND4, on Metal2 to Metal5. The router also rerouted type bit 3's net,
+whose pin on the NAND4 stands beside the moved one. Every cell, fill cell
+and pin stays where it was, and TopMetal1, TopMetal2 and their vias, which
+carry the supply grid, are unchanged.
