@@ -12,7 +12,10 @@ against the requirements and the specification alone, before any ECO work, row
 E7 from the ECO's testbench, and row E8 from the order of its runs. Row P1
 is the placement miss that started the floorplan revision of release 1.1,
 and rows P2 to P8 come from a reading of the revised floorplan against the
-requirements alone, with its layouts (run 014). The fixes
+requirements alone, with its layouts (run 014). Rows M1 to M4 are the
+findings of the review of release 1.1, and rows D1 and D2 come from a
+reading of the metal-only change (doorbell packets are never aged) against
+the requirements and the specification. The fixes
 are described in *Youngberry-RLU specification* and, where they show at the
 ports, in *Youngberry-RLU interface*.
 
@@ -420,4 +423,84 @@ ports, in *Youngberry-RLU interface*.
      - The island starts at the nearest point of the region, and the text,
        the splits and the generated tables were corrected.
      - ``make placement-facts``, run 015
-
+   * - M1
+     - The ECO partition's worst setup slack, +0.383 ns at the slow corner
+       (run 017), is 0.2 ns below the frozen partition's +0.582 ns, and no
+       document named its path. It is the recovery check of
+       ``u_aging.slot_desc[0]`` from ``rst_n``, which has an input delay of
+       5.0 ns. The reset enters at the east edge at (1360.4, 101.2) um and
+       crosses the partition through eight buffers: ``rebuffer1987`` at
+       (1088.6, 117.2), ``rebuffer2074`` and ``rebuffer1757`` near (676,
+       183), ``rebuffer2030`` and ``rebuffer2040`` at x = 496 um from y =
+       212 to 306 um, ``rebuffer2125`` at (489.6, 483.8), and
+       ``rebuffer2013`` and ``rebuffer2011`` near (342, 507 to 541). The
+       last buffer drives ``fanout2873``, an ``sg13g2_buf_1`` at (335.5,
+       533.0) in the scanner region. The ECO's edit joined the resets of
+       five of its sixteen exempt registers to that buffer's net, which drove
+       three slot registers before. It now drives eight pins spread from
+       y = 499 to 605 um, with a slew of 0.471 ns and a delay of 0.501 ns,
+       and the registers' recovery time grows with the slew. The same
+       endpoint has +0.948 ns in the frozen partition.
+     - moderate
+     - None in the base layers, which are fixed. The metal-only change
+       leaves the reset nets alone, and the worst setup path of
+       ``rlu_quad_metal`` is the same, at +0.384 ns (run 018). A later
+       base-layer revision would give the exempt registers a reset buffer of
+       their own in the ECO's edit, or let the ECO's timing stage resize
+       ``fanout2873`` and split its net, which brings the path back to about
+       the frozen figure.
+     - The worst-path table of run 018
+   * - M2
+     - Since run 007 no run record gave the worst paths, only the worst
+       slacks, so a path that became the worst, as in M1, went unnamed.
+     - moderate
+     - ``flow/scripts/worst_paths.py`` reads sign-off's timing facts of
+       every configuration and writes its worst setup and hold path in each
+       mode at each corner, and, where that path starts or ends at a port,
+       the worst path between registers and macros. The release record
+       carries the table.
+     - Run 018
+   * - M3
+     - The kit's extra DRC rules, which the release bars leave out on a
+       design of over 10,000 cells, had not been run on any layout since run
+       010, so nothing showed that the layouts of release 1.1 pass them.
+     - serious
+     - ``make drc-extra`` runs sign-off's DRC alone, with the extra rules,
+       on every configuration's layout, each in a folder of its own. Run 018
+       records the markers of the frozen design, the ECO and the metal-only
+       change at both levels.
+     - ``make drc-extra``, run 018
+   * - M4
+     - The project's own ECO cell count repeated sign-off's ``frozen``
+       figures against a looser base: 2% of 13,343 cells, spare cells
+       included, which is 267, where the goal allows 263.
+     - minor
+     - The count is retired, and its list of the ECO's changed cells stays
+       for the placement facts and the pictures. The metal-only change has
+       no own copy of sign-off's base-layer, cell-count or equivalence
+       checks. Continuous integration runs sign-off's function checks of
+       the metal configurations, since the layout does not exist there.
+     - Sign-off's ``frozen`` and ``goals`` checks
+   * - D1
+     - A doorbell is refused like a maintenance packet, so a queue whose
+       refused packets stand one behind another is inspected once for each
+       as it becomes the head. The purge delay's additions counted only
+       maintenance heads, and the ``ERR_INJ`` 0x1F injection now also turns
+       type 2 into a doorbell.
+     - minor
+     - The specification's Purge delay counts every refused head, of either
+       type or uncorrectable, as one round each time one becomes the head,
+       and its metal-only section gives the injection's outcome for types 2
+       and 10.
+     - ``+test=doorbell`` (0x1F injection on types 2 and 10, refused heads
+       one behind another), ``+test=doorbell_traffic``
+   * - D2
+     - The change is possible in metal only if the spare cells can take it.
+       The ECO's decode compares the corrected type with 8 in one NAND4, and
+       type 10 differs from 8 only in bit 1.
+     - minor
+     - The edit drops bit 1 from the decode, with the scanner island's
+       tie-high cell on the NAND4's B input, so no spare gate is used and
+       every island keeps its gates and flops for a later change.
+     - Sign-off of ``rlu_quad_metal`` (``equiv`` against the RTL with both
+       patches, ``frozen``, ``goals``), ``make metal-spares``
