@@ -120,7 +120,8 @@ with ``queues,deq_done``, ``core_reset,axi_reset`` and
 ``link_reset,stamp_reset`` as chains, and ``make sim`` runs the same chains
 in the simulator, four-state, with one seed of ``random``. In the ECO's
 bench ``link_traffic`` also sends maintenance packets, which are then never
-purged. Sign-off's ``rtl_simulation_s``, the Verilator time of all runs
+purged, and in the metal-only change's bench doorbells are never purged
+either. Sign-off's ``rtl_simulation_s``, the Verilator time of all runs
 together, was 20.6 s for the partition and 19.5 s for the top in run 012,
 against 9.4 s and 8.6 s in run 011, and 14.0 s and 14.0 s in run 016 on
 an otherwise idle machine. The section Bench run time gives the ECO's
@@ -154,7 +155,8 @@ reported empty, for more than 20 cycles. A disagreement is counted from the
 later of the model's change and the event.
 
 The worst figures of ``make sim`` and ``make eco-sim`` (the simulator,
-seed 1) on the sources of release 1.0.1 are these. Runs that are left out
+seed 1) on the sources of release 1.0.1 are these, and those of ``make
+metal-sim`` on the metal-only change's sources. Runs that are left out
 followed no purge and stayed within 3 cycles of the model.
 
 .. list-table::
@@ -220,6 +222,34 @@ followed no purge and stayed within 3 cycles of the model.
      - 333
      - 40
      - 4
+   * - Metal ``aging``
+     - 1,142
+     - 38
+     - 3
+   * - Metal ``sweep``
+     - 104
+     - 34
+     - 0
+   * - Metal ``link_traffic``
+     - 615
+     - 40
+     - 2
+   * - Metal ``random``
+     - 209
+     - 29
+     - 4
+   * - Metal ``doorbell``
+     - 66
+     - 34
+     - 1
+   * - Metal ``doorbell_traffic``
+     - 173
+     - 39
+     - 3
+   * - Metal chain of the ECO's orders and the doorbell runs
+     - 645
+     - 40
+     - 4
 
 Both checks passed 42 seeds of ``random`` (``+seed=1`` to ``+seed=42``), at
 most 35 cycles beyond the allowances and 9 cycles behind the model.
@@ -271,7 +301,8 @@ Results
 -------
 
 Figures from sign-off's function checks in run 012, the release run of
-release 1.0.1, equal to those of run 011:
+release 1.0.1, equal to those of run 011, and for the metal-only change's
+configurations from the same checks in run 018:
 
 .. list-table::
    :header-rows: 1
@@ -279,25 +310,48 @@ release 1.0.1, equal to those of run 011:
    * - Check
      - ``rlu_quad``
      - ``rlu_top``
+     - ``rlu_quad_metal``
+     - ``rlu_top_metal``
    * - Lines covered
      - 100% (699 of 699)
      - 99.8% (1,027 of 1,029)
+     - 100% (703 of 703)
+     - 99.8% (1,031 of 1,033)
    * - Branches covered
      - 99.7% (309 of 310)
      - 99.3% (451 of 454)
+     - 99.7% (311 of 312)
+     - 99.3% (453 of 456)
    * - Mutants caught, all modules
      - 27 of 30 (one more set aside by sign-off's rule)
      - 29 of 30
+     - 29 of 30 (two more set aside by sign-off's rule)
+     - 29 of 30 (one more proved equivalent)
    * - Mutants caught, control logic
      - 20 of 20
+     - 18 of 20
+     - 20 of 20 (one more proved equivalent)
      - 18 of 20
    * - Lookup rate, workload
      - 1.912
      - 1.912
+     - 1.912
+     - 1.912
+   * - Lookup rate, maintenance heads parked
+     - \-
+     - \-
+     - 1.909
+     - 1.909
+   * - Lookup rate, doorbells and maintenance heads parked
+     - \-
+     - \-
+     - 1.906
+     - 1.906
 
 The uncovered code is the test-mode bypass of the reset synchronizer (the
 scan shift check runs it on the netlist), the saturation of the corrected
 error count (65,536 errors), and the unreachable default of a state machine.
+The metal configurations leave the same code uncovered.
 
 These mutants survive, and no legal input shows them:
 
@@ -312,6 +366,13 @@ These mutants survive, and no legal input shows them:
   stale purge is still dropped because the head no longer matches the
   checked descriptor, and the slot is dropped in the first cycle after reset
   because every queue is empty then.
+
+In the metal configurations the survivors are the scanner's slot flag
+without reset in the partition, and the link scheduler's pop check, the
+dequeue unit's command valid without reset and the gap counter's hold value
+in the top, all of them in the list above. The stale-slot flag inverted was
+caught in ``rlu_quad_metal`` only because ``link_traffic`` then purged no
+corrected entry, which the run requires, and no check saw a wrong purge.
 
 Own checks
 ----------
@@ -564,6 +625,87 @@ The project's own checks of the ECO:
      - Flat timing with the ECO's partition in all four places.
      - As ``make flat-timing``.
 
+Metal-only change
+-----------------
+
+The metal-only change makes doorbell packets (transaction type 10, as the
+link entry reads after correction) exempt from aging in the same way as
+maintenance packets. Its testbench and model changes are the patches
+``metal/tb.patch`` and ``metal/model.patch``, applied after the ECO's. The
+model never purges a packet whose corrected type is 8 or 10. The packets
+that the ECO's runs send as ordinary now avoid type 10 as well, and the older
+runs expect a doorbell, and the packets behind it, to stay until it is
+dequeued. ``make metal-sim`` runs every run on the patched RTL, four-state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``+test=doorbell``
+     - A lone doorbell head held past its time-to-live: no discard, all eight
+       discard credits free, then dequeued with type 10. Expired heads in the
+       two queues visited just after it, with the wrap from queue 15 to 0,
+       each purged within 100 cycles. The first of them has type 11, 14 or 2,
+       one bit away from 10. Doorbell heads with an ordinary or a maintenance
+       packet behind them, and the packets behind purged in turn once the
+       refused heads are dequeued. Doorbells parked in queues 0 and 8 beside
+       maintenance packets in queues 4 and 12, with an expired packet in each
+       other queue, each purged within 100 cycles plus 25 for each of the
+       other eleven. Doorbell heads with a timestamp parity error (counted in
+       ``ERR_STAT``, not purged), with a corrected link word (dequeued with
+       status 2) and with an uncorrectable one (status 3, queue stopped). The
+       0x1F injection on type 2, which is refused and dequeued as type 10, and
+       on type 10, which is purged as aged, or for its timestamp when that has
+       a parity error too. Traffic beside the stopped queue and a core reset
+       end the run.
+   * - ``+test=doorbell_traffic``
+     - The workload with doorbells parked in queues 0 and 8 and maintenance
+       packets in queues 4 and 12 of each quad, and the priority-0 feed of
+       ``maint_traffic``, over a 4,000-cycle window (``FIGURE
+       lookup_rate_doorbell``, at least 1.8). Each parked queue must then
+       hold at least 10 packets past their time-to-live, none reported, and
+       ``QDEPTH`` and ``FREE`` must agree with the model. Once the heads are
+       dequeued, every packet behind them must be purged as aged within 100
+       cycles of the release plus 25 cycles for each packet behind the quad's
+       parked heads. Then the three races of ``maint_traffic`` with a
+       doorbell in place of the maintenance packet: a doorbell enqueued
+       behind an expired head at 48 offsets around its inspection and purge,
+       a doorbell head dequeued at 32 offsets from its inspection, and an
+       expired head dequeued with a doorbell behind it.
+   * - ``+test=maint_errors,maintenance,maint_traffic,maint_errors,``
+       ``maintenance,maint_errors,maint_traffic,maintenance,maint_errors,``
+       ``doorbell,doorbell_traffic,doorbell``
+     - The ECO's chain, then both orders of the two new runs. The metal
+       configurations' sign-off takes it in place of the ECO's chain, so
+       their bench keeps 12 entries.
+
+A power-up reset restores every stimulus setting and the model, so a run
+can only be disturbed by what the run before it leaves in the tables or in
+the design. The orders that matter are therefore each new run after a run
+that ends with traffic beside a stopped queue and a core reset, which both
+``maint_errors`` and ``doorbell`` do, and each new run after the other. In
+the chain ``doorbell`` follows ``maint_errors`` and ``doorbell_traffic``,
+and ``doorbell_traffic`` follows ``doorbell``.
+
+Both new runs fail on copies of the patched RTL, made by hand outside the
+repository, whose doorbell compare is against type 11, 14, 2 or 15, or
+ignores bit 0 or bit 2 of the type. The compares that ignore a bit refuse
+the neighbour of type 11 or 14, and ``doorbell`` reports it as not purged
+within 100 cycles.
+
+``make metal-bench-fault`` builds the sources with the ECO's patches and
+the metal-only bench and model, but without ``metal/rtl.patch``, which is
+release 1.1's RTL that purges doorbells. It runs ``doorbell`` and
+``doorbell_traffic`` on that copy and requires each to end with BENCH FAIL.
+Both fail at the first purge of a doorbell::
+
+    doorbell: BENCH FAIL
+    ERROR 26912000: quad 0: aged purge of quad 0 seq 0 queue 15 id 0000 desc 0 tag 00 at age 327, time-to-live 300, type a
+    doorbell_traffic: BENCH FAIL
+    ERROR 142969000: quad 0: aged purge of quad 0 seq 0 queue 0 id 0000 desc 0 tag 00 at age 3, time-to-live 2, type a
+    the bench failed on the ECO's RTL, which purges doorbells, as it must
+
 Bench run time
 --------------
 
@@ -631,6 +773,11 @@ each binary, from 11.0 s to 8.8 s (medians; 10.5 to 12.0 s and 8.7 to
 11.7 s). Taking each quad's model handle once in each bound-check function
 was also tried and changed nothing beyond the spread of the measurement
 (20.1 s); it was not kept.
+
+The metal configurations' chain runs ``doorbell``, ``doorbell_traffic``
+and ``doorbell`` after the ECO's nine runs, about 71,000 cycles more than
+its 277,000. The release record of the metal-only change gives sign-off's
+``rtl_simulation_s`` for ``rlu_quad_metal`` and ``rlu_top_metal``.
 
 What stays: on a machine as loaded as in run 012 the ECO's runs could again
 come near the bar. A larger gain needs the purge and status bound checks,
@@ -701,8 +848,9 @@ These are known and not yet answered by a test:
   enqueue behind it has written it clean, because after the ECO such a head
   can stay exempt.
 * After the ECO, the purge check adds nothing for the one inspection of a
-  refused head, which the bench cannot see. The specification allows a round
-  for it, and the runs pass inside the margin.
+  refused head, maintenance packet or doorbell, which the bench cannot see.
+  The specification allows a round for it, and the runs pass inside the
+  margin.
 * ``link_traffic`` arms an injection only on a quad whose link writes are
   quiet: its headers and done reports are held, every header has been looked
   up (200 cycles after its response), no discard has come for 16 cycles and no
@@ -738,6 +886,10 @@ These are known and not yet answered by a test:
 * A header queued after a drain has begun is still sent, and then fails
   the drain's checks. Every source of directed headers must stop before the
   drain.
+* The doorbell runs hold no doorbell past 2^15 ticks. The sweep does not
+  read the type, and ``maintenance`` holds refused heads through the wrap.
+* ``doorbell_traffic`` measures its lookup rate over 4,000 cycles, half the
+  workload's window, so that the chain stays within the bench's time.
 
 * An empty-queue answer is accepted unless a packet is certainly in the
   queue, which the bench judges from later packets of the same queue or
