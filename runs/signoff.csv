@@ -27,6 +27,21 @@ rlu_quad_eco,setup_slack_ns,0.382929
 rlu_quad_eco,synth_cells,9950
 rlu_quad_eco,timed_endpoints,17437
 rlu_quad_eco,wire_length_um,943650
+rlu_quad_metal,bench_lookup_rate,1.912
+rlu_quad_metal,bench_lookup_rate_doorbell,1.906
+rlu_quad_metal,bench_lookup_rate_parked,1.909
+rlu_quad_metal,cell_area_um2,296279
+rlu_quad_metal,core_area_um2,881134
+rlu_quad_metal,die_area_um2,925888
+rlu_quad_metal,excepted_endpoints,3
+rlu_quad_metal,exceptions,3
+rlu_quad_metal,hold_slack_ns,0.075938
+rlu_quad_metal,period_ns,8.503
+rlu_quad_metal,power_mw,11.0935
+rlu_quad_metal,setup_slack_ns,0.383832
+rlu_quad_metal,synth_cells,9943
+rlu_quad_metal,timed_endpoints,17437
+rlu_quad_metal,wire_length_um,943638
 rlu_top,bench_lookup_rate,1.912
 rlu_top,cell_area_um2,171729
 rlu_top,core_area_um2,6.58088e+06
@@ -56,3 +71,19 @@ rlu_top_eco,setup_slack_ns,1.59506
 rlu_top_eco,synth_cells,3018
 rlu_top_eco,timed_endpoints,9029
 rlu_top_eco,wire_length_um,2.32333e+06
+rlu_top_metal,bench_lookup_rate,1.912
+rlu_top_metal,bench_lookup_rate_doorbell,1.906
+rlu_top_metal,bench_lookup_rate_parked,1.909
+rlu_top_metal,cell_area_um2,171729
+rlu_top_metal,core_area_um2,6.58088e+06
+rlu_top_metal,die_area_um2,6.6171e+06
+rlu_top_metal,excepted_endpoints,855
+rlu_top_metal,exceptions,5
+rlu_top_metal,hold_slack_ns,0.047873
+rlu_top_metal,max_delays_ns,24
+rlu_top_metal,period_ns,8.503
+rlu_top_metal,power_mw,68.8103
+rlu_top_metal,setup_slack_ns,1.59627
+rlu_top_metal,synth_cells,3018
+rlu_top_metal,timed_endpoints,9029
+rlu_top_metal,wire_length_um,2.32333e+06
