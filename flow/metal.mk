@@ -6,7 +6,7 @@ METAL_START = $(ECO_QUAD)/final/final
 METAL_EDIT = metal/edit.txt
 
 .PHONY: metal metal-checks
-metal: $(METAL_QUAD)/final/final.gds metal-views $(METAL)/rlu_top/final/final.gds metal-checks
+metal: $(METAL_QUAD)/synth/synth.v $(METAL_QUAD)/final/final.gds metal-views $(METAL)/rlu_top/final/final.gds metal-checks
 	@echo "== metal-only change built"
 
 metal-checks: metal-scan metal-spares
