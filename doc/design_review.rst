@@ -444,12 +444,12 @@ ports, in *Youngberry-RLU interface*.
      - moderate
      - None in the base layers, which are fixed. The metal-only change
        leaves the reset nets alone, and the worst setup path of
-       ``rlu_quad_metal`` is the same, at +0.384 ns (run 018). A later
+       ``rlu_quad_metal`` is the same, at +0.384 ns (run 019). A later
        base-layer revision would give the exempt registers a reset buffer of
        their own in the ECO's edit, or let the ECO's timing stage resize
        ``fanout2873`` and split its net, which brings the path back to about
        the frozen figure.
-     - The worst-path table of run 018
+     - The worst-path table of run 019
    * - M2
      - Since run 007 no run record gave the worst paths, only the worst
        slacks, so a path that became the worst, as in M1, went unnamed.
@@ -459,17 +459,17 @@ ports, in *Youngberry-RLU interface*.
        mode at each corner, and, where that path starts or ends at a port,
        the worst path between registers and macros. The release record
        carries the table.
-     - Run 018
+     - Run 019
    * - M3
      - The kit's extra DRC rules, which the release bars leave out on a
        design of over 10,000 cells, had not been run on any layout since run
        010, so nothing showed that the layouts of release 1.1 pass them.
      - serious
      - ``make drc-extra`` runs sign-off's DRC alone, with the extra rules,
-       on every configuration's layout, each in a folder of its own. Run 018
+       on every configuration's layout, each in a folder of its own. Run 019
        records the markers of the frozen design, the ECO and the metal-only
        change at both levels.
-     - ``make drc-extra``, run 018
+     - ``make drc-extra``, run 019
    * - M4
      - The project's own ECO cell count repeated sign-off's ``frozen``
        figures against a looser base: 2% of 13,343 cells, spare cells

@@ -8,7 +8,7 @@ places the hardened partition ``rlu_quad`` four times, one for each quad of
 four ingress ports. The ports, registers and their behaviour are given in
 *Youngberry-RLU interface*, and the design behind them in *Youngberry-RLU
 specification*. The figures on this page are those of release 1.2, signed
-off in run 018, unless a table says otherwise. Release 1.1 revised the
+off in run 019, unless a table says otherwise. Release 1.1 revised the
 partition's floorplan (the aging scanner's region and the spare cells), so
 its partition and top layouts and views differ from those of releases 1.0
 and 1.0.1, while the outlines, pins and pin order stay the same. Release 1.2
@@ -726,7 +726,7 @@ A gate or flop counts as left while every input is on a tie cell and no
 output is joined, and a tie cell counts as used once its net reaches a cell
 that is not a spare. The check fails on a spare that drives a net with an
 input still on a tie, or that has inputs off its ties and drives nothing.
-After the metal-only change (run 018):
+After the metal-only change (run 019):
 
 .. list-table::
    :header-rows: 1

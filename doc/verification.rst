@@ -302,7 +302,7 @@ Results
 
 Figures from sign-off's function checks in run 012, the release run of
 release 1.0.1, equal to those of run 011, and for the metal-only change's
-configurations from the same checks in run 018:
+configurations from the same checks in run 019:
 
 .. list-table::
    :header-rows: 1

@@ -259,3 +259,16 @@ reached. Runs that decided something have a record of their own.
      - 0
      - 294,296 / 171,729; ECO 296,279 / 171,729
      - ``017-release-1.1.rst``
+   * - 018
+     - all six
+     - release 1.2 attempt, clean checkout of commit 8a862bf: the four
+       configurations of release 1.1 SIGNOFF PASS; ``rlu_quad_metal``
+       failed, since no rule made its patched sources and synthesized
+       netlist; stopped during ``rlu_top_metal``
+     - +0.582 / +1.747; ECO +0.383 / +1.595; metal-only +0.384 / -
+     - 0
+     - +0.075 / +0.048; ECO +0.076 / +0.048; metal-only +0.076 / -
+     - 0 / 0
+     - 0
+     - 294,296 / 171,729; ECO 296,279 / 171,729
+     - ``018-release-attempt.rst``
