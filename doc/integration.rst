@@ -840,9 +840,10 @@ Rebuilding the views
      - The ECO partition from the frozen partition's routed database, its
        views, the top's GDS with the new partition, and the ECO's checks.
    * - ``make metal``
-     - The metal-only change from the ECO partition's final database, its
-       views, the top's GDS with the edited partition, the scan check and
-       the spare-cell count.
+     - The synthesized netlist of the RTL with both patches, for
+       sign-off's equivalence, and the metal-only change from the ECO
+       partition's final database, its views, the top's GDS with the edited
+       partition, the scan check and the spare-cell count.
    * - ``make drc-extra``
      - Sign-off's DRC with the kit's extra rules, which a release leaves out
        on a design of over 10,000 cells, on every configuration's layout.

@@ -613,16 +613,38 @@ The project's own checks of the ECO:
      - Proves the ECO's routed partition netlist equal to the patched RTL.
      - ``make eco-faults``: the frozen routed netlist against the patched
        RTL.
-   * - ``make eco-count``
-     - Counts the instances that the ECO added, removed, resized and moved
-       against the frozen routed DEF, fill apart.
-     - ``make eco-faults``: the frozen routed DEF against the placed one.
    * - ``make eco-scan``
      - Traces and shifts the ECO partition's chains, with its 20 new
        flops.
      - As ``make check-scan``.
    * - ``make flat-timing-eco``
      - Flat timing with the ECO's partition in all four places.
+     - As ``make flat-timing``.
+
+The ECO's own count of added, removed, resized and moved instances was
+retired in release 1.2. It repeated sign-off's ``frozen`` figures against
+2% of 13,343 cells, spare cells included, while sign-off's goal allows 263.
+
+The project's own checks of the metal-only change are listed below. It has
+no copy of sign-off's equivalence, base-layer or cell-count checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+     - Seen to fail by
+   * - ``make metal-scan``
+     - Traces and shifts the edited partition's chains.
+     - As ``make check-scan``.
+   * - ``make metal-spares``
+     - Counts the spare cells used and left in each island, and fails on a
+       spare that drives a net with an input still on a tie cell, or has
+       inputs off its ties and drives nothing.
+     - ``make metal-spares-fault``: a spare inverter's input moved onto the
+       refusal's net with its output open.
+   * - ``make flat-timing-metal``
+     - Flat timing with the edited partition in all four places.
      - As ``make flat-timing``.
 
 Metal-only change
@@ -776,11 +798,14 @@ was also tried and changed nothing beyond the spread of the measurement
 
 The metal configurations' chain runs ``doorbell``, ``doorbell_traffic``
 and ``doorbell`` after the ECO's nine runs, about 71,000 cycles more than
-its 277,000. The release record of the metal-only change gives sign-off's
-``rtl_simulation_s`` for ``rlu_quad_metal`` and ``rlu_top_metal``.
+its 277,000. In run 019, the release run of release 1.2, sign-off's
+``rtl_simulation_s`` was 30.3 s for ``rlu_quad_metal`` and 35.9 s for
+``rlu_top_metal``, and 24.3 s and 28.0 s for the ECO's configurations, which
+took 22.5 s and 23.6 s in run 017. The top's 35.9 s is the closest that any
+bench has come to the bar of 40 s.
 
-What stays: on a machine as loaded as in run 012 the ECO's runs could again
-come near the bar. A larger gain needs the purge and status bound checks,
+What stays: the metal-only change's runs already come near the bar, and on
+a machine as loaded as in run 012 they could pass it. A larger gain needs the purge and status bound checks,
 which about double the time of the traffic runs, rewritten to follow only
 the queues that changed; that was not done.
 
