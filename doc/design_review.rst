@@ -462,8 +462,11 @@ ports, in *Youngberry-RLU interface*.
      - Run 019
    * - M3
      - The kit's extra DRC rules, which the release bars leave out on a
-       design of over 10,000 cells, had not been run on any layout since run
-       010, so nothing showed that the layouts of release 1.1 pass them.
+       design of over 10,000 cells, had not been run on the partition's
+       layout since run 010, so nothing showed that the layouts of release
+       1.1 pass them. The top has under 10,000 cells of its own, so its
+       release DRC runs all 862 rules, but with the partitions as black
+       boxes; the partition's release DRC runs 590.
      - serious
      - ``make drc-extra`` runs sign-off's DRC alone, with the extra rules,
        on every configuration's layout, each in a folder of its own. Run 019

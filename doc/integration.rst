@@ -7,8 +7,8 @@ its AXI4-Lite slave and the stations of the packet buffer's read bus, and it
 places the hardened partition ``rlu_quad`` four times, one for each quad of
 four ingress ports. The ports, registers and their behaviour are given in
 *Youngberry-RLU interface*, and the design behind them in *Youngberry-RLU
-specification*. The figures on this page are those of release 1.2, signed
-off in run 019, unless a table says otherwise. Release 1.1 revised the
+specification*. The figures on this page are those of release 1.2 (commit
+564290f, signed off in run 019), unless a table says otherwise. Release 1.1 revised the
 partition's floorplan (the aging scanner's region and the spare cells), so
 its partition and top layouts and views differ from those of releases 1.0
 and 1.0.1, while the outlines, pins and pin order stay the same. Release 1.2

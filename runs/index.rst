@@ -272,3 +272,16 @@ reached. Runs that decided something have a record of their own.
      - 0
      - 294,296 / 171,729; ECO 296,279 / 171,729
      - ``018-release-attempt.rst``
+   * - 019
+     - all six
+     - release 1.2: make signoff with the release bars, clean checkout of
+       commit 564290f (SIGNOFF PASS, frozen, ECO and metal-only, at both
+       levels; every own check passing; the kit's extra DRC rules without
+       marker on all six layouts)
+     - +0.582 / +1.747; ECO +0.383 / +1.595; metal-only +0.384 / +1.596
+     - 0
+     - +0.075 / +0.048; ECO +0.076 / +0.048; metal-only +0.076 / +0.048
+     - 0 / 0
+     - 0
+     - 294,296 / 171,729; ECO and metal-only 296,279 / 171,729
+     - ``019-release-1.2.rst``
