@@ -271,5 +271,9 @@ Not run or not met
 ------------------
 
 The density rules were not run, as in every release: the block has no
-metal fill. The continuous integration entry is recorded below once it has
-run on the final commit.
+metal fill. The four-state check runs on the RTL, which has no spare cells.
+The new wire of the metal-only change uses Metal5 and Via4 besides the lower
+metals, so the change needs the masks from Metal1 to Metal5, not the lower
+ones alone. The ECO's worst path (row M1) stays as it was, since only a
+base-layer revision can resize its buffer. The top's bench time, 35.9 s
+against 40 s, has the least margin of any bench so far.
