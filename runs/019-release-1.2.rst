@@ -254,6 +254,11 @@ The ECO's own cell count is retired. Its figures repeated sign-off's
 ``frozen`` figures against a looser base (row M4), and sign-off's
 ``eco_changed_cells`` goal of at most 263 stands alone.
 
+The continuous integration entry (``.ci/run``, which calls ``make ci``)
+passed in another fresh clone of commit 4d219fc, which differs from the
+release commit only in documents, with an empty home folder, in about 27
+minutes. ``signoff/pending`` is empty.
+
 Release 1.1 from its commit
 ---------------------------
 
