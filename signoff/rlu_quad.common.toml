@@ -10,14 +10,6 @@ name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
-[[mode]]
-name = "func"
-sdc = ["flow/sdc/rlu_quad.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/sdc/rlu_quad.shift.sdc"]
-
 # Partition port budgets, outside share of the period, one set for all four
 # placements
 

@@ -1,5 +1,5 @@
 # Port-quad partition, signed off on its own before the top
-include = ["signoff/rlu_quad.limits.toml", "signoff/rlu_quad.common.toml"]
+include = ["signoff/rlu_quad.limits.toml", "signoff/rlu_quad.common.toml", "signoff/rlu_quad.modes.toml"]
 design = "designs/rlu_quad.json"
 
 [files]

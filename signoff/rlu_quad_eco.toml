@@ -1,5 +1,5 @@
 # Port-quad partition after the ECO: maintenance packets are never aged
-include = ["signoff/rlu_quad.limits.toml", "signoff/rlu_quad.common.toml"]
+include = ["signoff/rlu_quad.limits.toml", "signoff/rlu_quad.common.toml", "signoff/rlu_quad.modes.toml"]
 name = "rlu_quad_eco"
 design = "designs/rlu_quad_eco.json"
 

@@ -1,6 +1,6 @@
 # Port-quad partition after the metal-only change: doorbell packets are
 # never aged either, made in metal and vias with the spare cells
-include = ["signoff/rlu_quad.limits.toml", "signoff/rlu_quad.common.toml"]
+include = ["signoff/rlu_quad.limits.toml", "signoff/rlu_quad.common.toml", "signoff/rlu_quad.modes.toml"]
 name = "rlu_quad_metal"
 design = "designs/rlu_quad_metal.json"
 

@@ -13,14 +13,6 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
-[[mode]]
-name = "func"
-sdc = ["flow/sdc/rlu_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/sdc/rlu_top.shift.sdc"]
-
 # Clock and reset pins, driven from the chip's clock and reset logic
 [[timing.port]]
 name = "clk"

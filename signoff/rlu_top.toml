@@ -1,5 +1,5 @@
 # Route lookup top level with the four hardened partitions
-include = ["signoff/rlu_top.limits.toml", "signoff/rlu_top.sources.toml", "signoff/rlu_top.common.toml"]
+include = ["signoff/rlu_top.limits.toml", "signoff/rlu_top.sources.toml", "signoff/rlu_top.common.toml", "signoff/rlu_top.modes.toml"]
 design = "designs/rlu_top.json"
 
 [files]

@@ -1,5 +1,5 @@
 # Route lookup top level with the metal-only partition in all four places
-include = ["signoff/rlu_top.limits.toml", "signoff/rlu_top.sources.toml", "signoff/rlu_top.common.toml"]
+include = ["signoff/rlu_top.limits.toml", "signoff/rlu_top.sources.toml", "signoff/rlu_top.common.toml", "signoff/rlu_top.modes.toml"]
 name = "rlu_top_metal"
 design = "designs/rlu_top_metal.json"
 

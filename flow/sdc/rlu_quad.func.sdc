@@ -1,6 +1,12 @@
 # Port-quad partition, function mode
 
-set period 8.503
+# Core clock of 117.6 MHz, or of the speed grade whose constraints set
+# grade_period before they read this file
+if {[info exists grade_period]} {
+  set period $grade_period
+} else {
+  set period 8.503
+}
 set scan_enable 0
 source [file join [file dirname [info script]] rlu_quad.sdc]
 

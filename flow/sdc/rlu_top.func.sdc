@@ -1,7 +1,14 @@
 # Route lookup top, function mode
 
-set period 8.503
-set axi_period 17.006
+# Core clock of 117.6 MHz, or of the speed grade whose constraints set
+# grade_period before they read this file, and the register clock at half
+# of it
+if {[info exists grade_period]} {
+  set period $grade_period
+} else {
+  set period 8.503
+}
+set axi_period [expr {2.0 * $period}]
 set scan_enable 0
 set reset_delay 4.0
 source [file join [file dirname [info script]] rlu_top.sdc]
