@@ -42,7 +42,7 @@ $(1)_LEFS = $$($(1)_MACRO_LEFS) $($(1)_BLOCK_LEFS)
 $(1)_SDCS = $(sort $(wildcard flow/sdc/$(1)*.sdc))
 $(1)_ENV = DESIGN_NAME=$(1) LIB_FILES="$$($(1)_LIBS) $($(1)_VIEW_LIBS)" ADDITIONAL_LEFS="$$($(1)_LEFS)" \
   FAST_LIB_FILES="$$($(1)_FAST_LIBS) $($(1)_FAST_VIEW_LIBS)" \
-  SDC_FILE=flow/sdc/$(1).func.sdc RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1)/reports
+  SDC_FILE=flow/sdc/$(1)$(FLOW_GRADE).func.sdc RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1)/reports
 
 # Synthesis
 $(BUILD)/$(1)/synth/synth.stamp: FORCE
@@ -53,7 +53,7 @@ $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/synth.stamp
 	@rm -rf $$(@D)/stages
 	$$(call logged,$$(@D)/synth.log,DESIGN=$(1) SYNTH_DIR=$$(@D) LIB_FILES="$$($(1)_LIBS)" \
 	  LEF_FILES="$(SC_LEF) $$($(1)_MACRO_LEFS)" RTL_FILES="$$($(1)_RTL)" BLACKBOXES="$$($(1)_BLACKBOXES)" \
-	  SDC_FILE=flow/sdc/$(1).func.sdc DONT_USE_CELLS="$(SYNTH_DONT_USE)" CLOCK_GATE_CELL="$(SYNTH_CLOCK_GATE)" \
+	  SDC_FILE=flow/sdc/$(1)$(FLOW_GRADE).func.sdc DONT_USE_CELLS="$(SYNTH_DONT_USE)" CLOCK_GATE_CELL="$(SYNTH_CLOCK_GATE)" \
 	  $(SYNTH_RUN))
 	@$(SYNTH_SUMMARY) $$(@D)/synth.log || true
 
@@ -520,7 +520,8 @@ flat-timing-eco: $(foreach run,$(FLAT_RUNS),$(BUILD)/flat-eco/$(run).rpt)
 	@grep -h "^PASS\|^FAIL" $(BUILD)/flat-eco/*.log
 
 # Flat timing runs in a folder, given the folder of the partition's final
-# netlist and parasitics
+# netlist and parasitics, and the grade whose function-mode constraints it
+# reads (none for 117.6 MHz, _130 for the 130 MHz grade)
 define flat_rules
 $(BUILD)/$(1)/%.rpt: $(BUILD)/rlu_top/final/final.v $(2)/final/final.v flow/scripts/flat_timing.tcl
 	@mkdir -p $$(@D)
@@ -529,10 +530,23 @@ $(BUILD)/$(1)/%.rpt: $(BUILD)/rlu_top/final/final.v $(2)/final/final.v flow/scri
 	  LIB_FILES="$$(FLAT_LIBS_$$(subst .,,$$(suffix $$*)))" \
 	  QUAD_NETLIST=$(2)/final/final.v QUAD_SPEF=$(2)/final/final.spef \
 	  TOP_NETLIST=$(BUILD)/rlu_top/final/final.v TOP_SPEF=$(BUILD)/rlu_top/final/final.spef \
-	  SDC_FILE=flow/sdc/rlu_top.$$(basename $$*).sdc OUT_REPORT=$$@ $$(PNR_RUN) flow/scripts/flat_timing.tcl)
+	  SDC_FILE=flow/sdc/rlu_top$$(if $$(filter func,$$(basename $$*)),$(3)).$$(basename $$*).sdc OUT_REPORT=$$@ \
+	  $$(PNR_RUN) flow/scripts/flat_timing.tcl)
 endef
-$(eval $(call flat_rules,flat,$(BUILD)/rlu_quad))
-$(eval $(call flat_rules,flat-eco,$(BUILD)/eco/rlu_quad))
+$(eval $(call flat_rules,flat,$(BUILD)/rlu_quad,))
+$(eval $(call flat_rules,flat-eco,$(BUILD)/eco/rlu_quad,))
+
+# Flat timing at the 130 MHz grade, with the frozen, the ECO and the
+# metal-only partition; the last is the revision that the grade signs
+.PHONY: flat-timing-130 flat-timing-130-frozen flat-timing-130-eco
+flat-timing-130-frozen: $(foreach run,$(FLAT_RUNS),$(BUILD)/flat-130-frozen/$(run).rpt)
+	@grep -h "^PASS\|^FAIL" $(BUILD)/flat-130-frozen/*.log
+flat-timing-130-eco: $(foreach run,$(FLAT_RUNS),$(BUILD)/flat-130-eco/$(run).rpt)
+	@grep -h "^PASS\|^FAIL" $(BUILD)/flat-130-eco/*.log
+flat-timing-130: $(foreach run,$(FLAT_RUNS),$(BUILD)/flat-130/$(run).rpt)
+	@grep -h "^PASS\|^FAIL" $(BUILD)/flat-130/*.log
+$(eval $(call flat_rules,flat-130-frozen,$(BUILD)/rlu_quad,_130))
+$(eval $(call flat_rules,flat-130-eco,$(BUILD)/eco/rlu_quad,_130))
 
 # Show the flat timing failing on partition parasitics that lack the first
 # net's section

@@ -23,7 +23,7 @@ $(ECO_QUAD)/synth/synth.v: $(ECO_QUAD)/synth/synth.stamp
 	@rm -rf $(@D)/stages
 	$(call logged,$(@D)/synth.log,DESIGN=rlu_quad SYNTH_DIR=$(@D) LIB_FILES="$(rlu_quad_LIBS)" \
 	  LEF_FILES="$(SC_LEF) $(rlu_quad_MACRO_LEFS)" RTL_FILES="$(eco_rlu_quad_RTL)" BLACKBOXES="$(rlu_quad_BLACKBOXES)" \
-	  SDC_FILE=flow/sdc/rlu_quad.func.sdc DONT_USE_CELLS="$(SYNTH_DONT_USE)" CLOCK_GATE_CELL="$(SYNTH_CLOCK_GATE)" \
+	  SDC_FILE=flow/sdc/rlu_quad$(FLOW_GRADE).func.sdc DONT_USE_CELLS="$(SYNTH_DONT_USE)" CLOCK_GATE_CELL="$(SYNTH_CLOCK_GATE)" \
 	  $(SYNTH_RUN))
 	@$(SYNTH_SUMMARY) $(@D)/synth.log || true
 

@@ -22,7 +22,7 @@ $(METAL_QUAD)/synth/synth.v: $(METAL_QUAD)/synth/synth.stamp
 	@rm -rf $(@D)/stages
 	$(call logged,$(@D)/synth.log,DESIGN=rlu_quad SYNTH_DIR=$(@D) LIB_FILES="$(rlu_quad_LIBS)" \
 	  LEF_FILES="$(SC_LEF) $(rlu_quad_MACRO_LEFS)" RTL_FILES="$(metal_rlu_quad_RTL)" BLACKBOXES="$(rlu_quad_BLACKBOXES)" \
-	  SDC_FILE=flow/sdc/rlu_quad.func.sdc DONT_USE_CELLS="$(SYNTH_DONT_USE)" CLOCK_GATE_CELL="$(SYNTH_CLOCK_GATE)" \
+	  SDC_FILE=flow/sdc/rlu_quad$(FLOW_GRADE).func.sdc DONT_USE_CELLS="$(SYNTH_DONT_USE)" CLOCK_GATE_CELL="$(SYNTH_CLOCK_GATE)" \
 	  $(SYNTH_RUN))
 	@$(SYNTH_SUMMARY) $(@D)/synth.log || true
 
@@ -141,7 +141,8 @@ metal-spares: $(METAL_FINAL).odb checks/spare_cells.py
 .PHONY: flat-timing-metal
 flat-timing-metal: $(foreach run,$(FLAT_RUNS),$(BUILD)/flat-metal/$(run).rpt)
 	@grep -h "^PASS\|^FAIL" $(BUILD)/flat-metal/*.log
-$(eval $(call flat_rules,flat-metal,$(METAL_QUAD)))
+$(eval $(call flat_rules,flat-metal,$(METAL_QUAD),))
+$(eval $(call flat_rules,flat-130,$(METAL_QUAD),_130))
 
 # The kit's DRC deck with its extra rules, which a release leaves out on a
 # design of over 10,000 cells, on every configuration's layout. Each runs

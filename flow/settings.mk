@@ -1,5 +1,10 @@
 # Flow settings shared by both levels
 
+# Speed grade that the layout flow closes: its function-mode constraints
+# set the 130 MHz core clock, and the 117.6 MHz configurations sign the
+# same layouts with the margin that the faster clock leaves
+FLOW_GRADE = _130
+
 # Threads of every tool run, pinned so that runs repeat exactly
 export THREADS ?= 4
 

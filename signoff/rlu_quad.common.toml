@@ -22,8 +22,8 @@ load_ff = 10
 # Lookup request and grant, the one-cycle path to the level-0 SRAM
 [[timing.port]]
 name = "lkq*"
-input_ns = [0.0, 6.3]
-output_ns = [0.0, 7.0]
+input_ns = [0.0, 5.8]
+output_ns = [0.0, 6.3]
 driver = "sg13g2_buf_4"
 load_ff = 10
 

@@ -91,6 +91,12 @@ set clock_buffer_distance 800
 set clock_max_skew 0.15
 set clock_ndr half
 
+# The registers that take the link SRAM's read data are clocked this much
+# after the SRAM port's clock pin (the specification's clock offsets), and
+# the chains through them get hold repair in shift as well
+set link_read_offset 0.30
+set shift_hold_repair 1
+
 # Timing repair
 # Repairs keep 0.05 ns of hold slack at every end and 0.1 ns at the SRAMs,
 # whose hold times are long: their clock pins take the constraints' hold

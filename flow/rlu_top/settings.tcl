@@ -76,6 +76,9 @@ set clock_buffer_distance 800
 set clock_max_skew 0.15
 set clock_ndr none
 
+# No clock offsets at the top, so shift hold needs no repair of its own
+set shift_hold_repair 0
+
 # Timing repair
 # Repairs keep 0.05 ns of hold slack at every end and 0.1 ns at the SRAMs,
 # whose hold times are long: their clock pins take the constraints' hold

@@ -70,6 +70,17 @@ hold_margins 1
 repair_timing -hold -hold_margin $hold_margin
 hold_margins 0
 
+# Hold in scan shift, at a level whose clock offsets put a chain's data pin
+# behind a register clocked earlier: the shift constraints go over the
+# function ones while hold is repaired, then the function ones come back
+if {$shift_hold_repair} {
+  set ::clock_tree_built 1
+  read_sdc [file join [file dirname $::env(SDC_FILE)] $::env(DESIGN_NAME).shift.sdc]
+  set_propagated_clock [all_clocks]
+  repair_timing -hold -hold_margin $hold_margin
+  read_constraints
+}
+
 # Legalize
 join_scanner_group
 detailed_placement

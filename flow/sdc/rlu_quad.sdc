@@ -34,9 +34,9 @@ set outside [at_mean_arrival clk]
 
 # Lookup request and grant
 set lookup_request [get_ports {lkq_valid lkq_id[*] lkq_tag[*]}]
-set_output_delay {*}$outside -max 7.0 $lookup_request
+set_output_delay {*}$outside -max 6.3 $lookup_request
 set_output_delay {*}$outside -min 0.0 $lookup_request
-set_input_delay {*}$outside -max 6.3 [get_ports lkq_ready]
+set_input_delay {*}$outside -max 5.8 [get_ports lkq_ready]
 set_input_delay {*}$outside -min 0.0 [get_ports lkq_ready]
 
 # Lookup result
