@@ -1330,13 +1330,13 @@ uncertainty comes out of it.
      - Top's share to its port (ns)
    * - ``lkq_valid``, ``lkq_id``, ``lkq_tag``
      - out
-     - 7.0
-     - 1.5
+     - 6.3
+     - 2.2 (1.4 at 130 MHz)
      -
    * - ``lkq_ready``
      - in
-     - 6.3
-     - 2.2
+     - 5.8
+     - 2.7 (1.9 at 130 MHz)
      -
    * - ``hdr_out_*``, ``hdr_in_ready``
      - out
@@ -1363,6 +1363,35 @@ uncertainty comes out of it.
      - 5.0
      - 3.5
      -
+
+The lookup budgets were re-derived for the 130 MHz grade (7.692 ns) from
+flat timing of both levels at that clock (run 021): the request leaves the
+partition pin and reaches the level-0 SRAM's address pins with about 4.8 ns
+of outside logic and wire in the worst placement (``u_quad0``), and the grant
+reaches ``lkq_ready`` with about 4.4 ns, so 6.3 ns and 5.8 ns outside keep
+over 1 ns in hand at the top. At 7.0 ns the request outputs left the
+partition 0.44 ns, less than a register's clock-to-output and port buffer;
+at 6.3 ns the clock gate behind ``lkq_ready``, clocked about 0.65 ns before
+the mean arrival, missed its gating setup by 0.05 ns. The one set serves
+both clocks.
+
+Clock offsets
+~~~~~~~~~~~~~
+
+The 64 registers that take the link SRAM's read data (``u_link_sram.a_rdata``
+and ``b_rdata``) are clocked about 0.33 ns after the SRAM's ``A_CLK`` and
+``B_CLK`` pins (set point 0.30 ns; 0.346 and 0.333 ns in run 021), by delay
+buffers in front of their clock pins after the tree is built. Cause: the
+macro's access time at the slow corner, 6.9 ns with its output load, plus
+the register's setup left the port A read 0.23 ns short at 7.692 ns while
+the registers were clocked 0.19 ns before the SRAM (run 020). Setup then
+closes at these registers with the offset's gain; the registers that they
+feed lose it, and the repairs after the tree close those paths at 7.692 ns.
+Hold at these registers is the SRAM's clock-to-output at the fast corner
+less the offset, and the scan chains through them get hold repair in shift
+mode. None of them is a port register, so the port registers stay at the
+mean arrival that the budgets count from. Sign-off of these layouts has not
+yet been run.
 
 The ``rst_n`` budget covers recovery and removal from the top's synchronizer
 beside the lookup cluster.

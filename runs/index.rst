@@ -285,3 +285,25 @@ reached. Runs that decided something have a record of their own.
      - 0
      - 294,296 / 171,729; ECO and metal-only 296,279 / 171,729
      - ``019-release-1.2.rst``
+   * - 020
+     - both
+     - release 1.2's layouts timed at 7.692 ns (sign-off timing only, and
+       flat timing); release 1.2 rebuilt from commit 564290f
+     - -0.427 / -0.229 (min period); flat -0.229
+     - 10.07 / -
+     - +0.076 / +0.048
+     - \-
+     - \-
+     - \-
+     - ``020-grade-measure.rst``
+   * - 021
+     - both
+     - flow at 7.692 ns, link SRAM read-data offset, lookup budgets
+       re-derived; flow's final report, not signed off
+     - +0.171 / +0.819
+     - 0
+     - +0.224 / +0.218
+     - \-
+     - 0
+     - \-
+     - ``021-grade-flow.rst``
