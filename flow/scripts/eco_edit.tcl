@@ -104,25 +104,7 @@ foreach inst $added {
   }
 }
 
-# Legalize the new cells alone: every other cell is locked meanwhile. The
-# change lies in the aging scanner alone, so every new cell joins the
-# scanner's group and is legalized in its region
-set locked [lock_cells $free]
-set group [$block findGroup scanner]
-if {$group eq "NULL"} {
-  error "no scanner group in $::env(IN_DB)"
-}
-foreach inst $added {
-  $group addInst $inst
-}
-detailed_placement
-unlock_cells $locked
-check_placement -verbose
-
-# Join each new register's clock, reset and scan enable to the leaf of
-# its tree nearest to where the register now stands, among the leaves of
-# the same root that have a load to spare. A register behind a clock gate
-# keeps the gate's output
+# The port or cell at the root of a tree, through its buffers
 proc tree_root {net} {
   while {1} {
     if {[llength [$net getBTerms]]} {
@@ -153,7 +135,127 @@ proc distance {a b} {
   expr {abs($ax - $bx) + abs($ay - $by)}
 }
 
-foreach pin {CLK RESET_B SCE} {
+# Give the new registers' resets buffers of their own. Joined to the
+# nearest leaves of the reset tree, they loaded its small end buffers in
+# the scanner region, whose slew and delay then grew and cut the recovery
+# slack of the frozen registers on the same leaves. The new registers are
+# split, by halving the longer side of their box, into groups of at most
+# the fanout limit. Each group gets a buffer at its centroid, which hangs
+# from the net that drives the tree's buffer nearest to that centroid, so
+# it stands one stage from the port as that leaf's buffer does, and only
+# where that net has a load to spare
+set reset_master [[ord::get_db] findMaster sg13g2_buf_4]
+proc split_groups {insts limit} {
+  if {[llength $insts] <= $limit} {
+    return [list $insts]
+  }
+  set xs [lmap inst $insts {lindex [center $inst] 0}]
+  set ys [lmap inst $insts {lindex [center $inst] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -command [list apply {{axis a b} {
+    expr {[lindex [center $a] $axis] - [lindex [center $b] $axis]}
+  }} $axis] $insts]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_groups [lrange $sorted $half end] $limit]
+}
+
+set reset_flops {}
+foreach name $eco_new_registers {
+  set flop [$block findInst $name]
+  set iterm [$flop findITerm RESET_B]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  set root [tree_root [$iterm getNet]]
+  if {![string match "port *" $root]} {
+    error "the reset of $name comes from $root, not from a port"
+  }
+  dict lappend reset_flops $root $flop
+}
+set reset_buffers {}
+set spent {}
+dict for {root flops} $reset_flops {
+  # The tree's buffers that drive reset leaves of the same root, each with
+  # the net that drives it
+  set leaves {}
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm RESET_B]
+    if {$iterm eq "NULL" || [$inst findITerm SCD] eq "NULL" || [dict exists $free [$inst getName]]} continue
+    set leaf [$iterm getNet]
+    if {$leaf eq "NULL" || [dict exists $leaves $leaf]} continue
+    if {[tree_root $leaf] ne $root} continue
+    set parent NULL
+    set anchor NULL
+    foreach driver [$leaf getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set anchor [$driver getInst]
+      if {[string match sg13g2_buf_* [[$anchor getMaster] getName]]} {
+        set parent [[$anchor findITerm A] getNet]
+      }
+    }
+    if {$parent ne "NULL"} {
+      dict set leaves $leaf [list $anchor $parent]
+    }
+  }
+  set index 0
+  foreach group [split_groups $flops $fanout_limit] {
+    set xs [lmap flop $group {lindex [center $flop] 0}]
+    set ys [lmap flop $group {lindex [center $flop] 1}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $group]}]
+    set near {}
+    dict for {leaf driven} $leaves {
+      lassign $driven anchor parent
+      lassign [center $anchor] ax ay
+      set loads [expr {[net_fanout $parent] + ([dict exists $spent $parent] ? [dict get $spent $parent] : 0)}]
+      if {$loads < $fanout_limit} {
+        lappend near [list [expr {abs($ax - $x) + abs($ay - $y)}] $anchor $parent]
+      }
+    }
+    if {![llength $near]} {
+      error "no buffer of the reset tree of $root has a load to spare"
+    }
+    lassign [lindex [lsort -real -index 0 $near] 0] length anchor parent
+    dict incr spent $parent
+    set name eco_reset_buffer_$index
+    incr index
+    set buffer [odb::dbInst_create $block $reset_master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm X] connect $net
+    foreach flop $group {
+      set iterm [$flop findITerm RESET_B]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation [expr {$x - [$reset_master getWidth] / 2}] [expr {$y - [$reset_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    lappend added $buffer
+    dict set free $name 1
+    lappend reset_buffers $name
+    puts "reset: $name drives [llength $group] new registers from [$parent getName], beside [$anchor getName]"
+  }
+}
+
+# Legalize the new cells alone: every other cell is locked meanwhile. The
+# change lies in the aging scanner alone, so every new cell joins the
+# scanner's group and is legalized in its region
+set locked [lock_cells $free]
+set group [$block findGroup scanner]
+if {$group eq "NULL"} {
+  error "no scanner group in $::env(IN_DB)"
+}
+foreach inst $added {
+  $group addInst $inst
+}
+detailed_placement
+unlock_cells $locked
+check_placement -verbose
+
+# Join each new register's clock and scan enable to the leaf of its tree
+# nearest to where the register now stands, among the leaves of the same
+# root that have a load to spare. A register behind a clock gate keeps the
+# gate's output. The resets have their own buffers from above
+foreach pin {CLK SCE} {
   set roots {}
   set flops_by_root {}
   foreach inst [$block getInsts] {
@@ -289,11 +391,11 @@ set out [open [file rootname $::env(OUT_DB)].nets w]
 puts $out [join $changed \n]
 close $out
 set out [open [file rootname $::env(OUT_DB)].cells w]
-puts $out [join $eco_added_cells \n]
+puts $out [join [concat $eco_added_cells $reset_buffers] \n]
 close $out
 
 set figures [concat [list "changed_points [llength $eco_changed_points]" "cells_added [llength $eco_added_cells]" \
-  "cells_removed [llength $eco_removed_cells]" "nets_changed [llength $changed]"] $lines]
+  "cells_removed [llength $eco_removed_cells]" "reset_buffers [llength $reset_buffers]" "nets_changed [llength $changed]"] $lines]
 set out [open $::env(REPORTS_DIR)/edit.rpt w]
 puts $out [join $figures \n]
 close $out
