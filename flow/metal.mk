@@ -9,7 +9,7 @@ METAL_EDIT = metal/edit.txt
 metal: $(METAL_QUAD)/synth/synth.v $(METAL_QUAD)/final/final.gds metal-views $(METAL)/rlu_top/final/final.gds metal-checks
 	@echo "== metal-only change built"
 
-metal-checks: metal-scan metal-spares
+metal-checks: metal-scan metal-spares metal-masks
 
 # Synthesis of the RTL with both patches, with the frozen partition's script
 # and settings, for the sign-off's equivalence
@@ -121,7 +121,7 @@ $(METAL_TOP)/final.gds: $(TOP_FINAL).odb $(METAL_FINAL).gds $(METAL_VIEWS)/rlu_q
 # Scan chains of the edited partition, traced and shifted as the project's
 # scan check does
 METAL_NETLIST = $(METAL_QUAD)/netlist
-.PHONY: metal-scan metal-spares
+.PHONY: metal-scan metal-spares metal-masks
 
 $(METAL_NETLIST)/final.v: $(METAL_FINAL).odb flow/scripts/netlist.tcl
 	@echo "== rlu_quad metal-only netlist"
@@ -136,6 +136,26 @@ metal-spares: $(METAL_FINAL).odb checks/spare_cells.py
 	@echo "== rlu_quad spare cells, ECO partition and metal-only change"
 	@python3 checks/spare_cells.py --before $(METAL_START).def --after $(METAL_FINAL).def \
 	  --table $(METAL_QUAD)/reports/spares.rst
+
+# Layers and masks in which the edited partition's GDS differs from the
+# ECO partition's
+KIT_LAYERS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+metal-masks: $(METAL_FINAL).gds $(ECO_FINAL).gds flow/scripts/mask_diff.py
+	@echo "== rlu_quad layers and masks of the metal-only change"
+	$(call logged,$(METAL_QUAD)/logs/masks.log,klayout -zz -r flow/scripts/mask_diff.py -rd before=$(ECO_FINAL).gds \
+	  -rd after=$(METAL_FINAL).gds -rd lyp=$(KIT_LAYERS) -rd report=$(METAL_QUAD)/reports/masks.txt)
+	@grep -E "^(layer|masks|FAIL)" $(METAL_QUAD)/reports/masks.txt
+
+# Show the comparison failing against the frozen partition's GDS, which
+# lacks the ECO's cells
+.PHONY: metal-masks-fault
+metal-masks-fault: $(METAL_FINAL).gds $(ECO_FROZEN)/final/final.gds flow/scripts/mask_diff.py
+	@echo "== rlu_quad masks of the metal-only change against the frozen partition"
+	@mkdir -p $(METAL_QUAD)/masks-fault
+	@! klayout -zz -r flow/scripts/mask_diff.py -rd before=$(ECO_FROZEN)/final/final.gds -rd after=$(METAL_FINAL).gds \
+	  -rd lyp=$(KIT_LAYERS) -rd report=$(METAL_QUAD)/masks-fault/masks.txt > $(METAL_QUAD)/masks-fault/masks.log 2>&1
+	@grep -m 3 "^FAIL" $(METAL_QUAD)/masks-fault/masks.txt
+	@echo "the comparison failed on the frozen partition, as it must"
 
 # Flat timing with the edited partition in all four places
 .PHONY: flat-timing-metal
