@@ -571,16 +571,17 @@ check-cells: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/final.gds)
 	@python3 checks/cell_counts.py $(foreach level,$(LEVELS),$(level) $(BUILD)/$(level)/final/final.def \
 	  $(BUILD)/$(level)/synth/synth.v)
 
-# Sign-off of every level from a clean checkout, frozen design and ECO,
-# each partition before its top so that the top's levels check finds its
-# run, then the project's own checks. Each check runs even when one before
+# Sign-off of every level from a clean checkout, frozen design, ECO,
+# metal-only change and the 130 MHz grade, each partition before its top
+# so that the top's levels check finds its run, then the project's own
+# checks. Each check runs even when one before
 # it fails, and the target fails if any did. SIGNOFF_FLAGS=--release runs
 # the release bars
-SIGNOFF_CONFIGS = rlu_quad rlu_top rlu_quad_eco rlu_top_eco rlu_quad_metal rlu_top_metal
+SIGNOFF_CONFIGS = rlu_quad rlu_top rlu_quad_eco rlu_top_eco rlu_quad_metal rlu_top_metal rlu_quad_130 rlu_top_130
 SIGNOFF_FLAGS =
 OWN_CHECKS = checks bench-fault flat-timing flat-timing-fault flat-timing-eco eco-checks eco-faults check-floorplan \
   check-floorplan-fault check-floorplan-region-fault check-cells placement-facts placement-facts-fault handoff handoff-sdc-fault \
-  metal-checks metal-spares-fault metal-bench-fault flat-timing-metal
+  metal-checks metal-spares-fault metal-bench-fault metal-masks-fault flat-timing-metal flat-timing-130
 .PHONY: signoff
 signoff: all eco metal pictures
 	@status=0; \

@@ -19,14 +19,6 @@ name = "clk"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# Lookup request and grant, the one-cycle path to the level-0 SRAM
-[[timing.port]]
-name = "lkq*"
-input_ns = [0.0, 5.8]
-output_ns = [0.0, 6.3]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
 # Lookup result from the top's result register
 [[timing.port]]
 name = "lkr*"

@@ -102,6 +102,43 @@ foreach instance [lsort [dict keys [dict remove $means top]]] {
   puts [format "clock clk at the clock pin of %s: %.3f ns" $instance [dict get $pin_arrivals $instance]]
 }
 
+# Latest arrival of the lookup request at each partition's pins, and of
+# the grant at the loads of its lkq_ready pin inside, from the partition's
+# mean register clock, as the partition's budgets count them
+proc latest_arrival {pins} {
+  set latest ""
+  foreach pin $pins {
+    utl::redirectStringBegin
+    report_arrival -digits 4 $pin
+    set text [utl::redirectStringEnd]
+    foreach {match late} [regexp -all -inline {\(clk \^\) [rf] -?[0-9.]+:(-?[0-9.]+)} $text] {
+      if {$latest eq "" || $late > $latest} {
+        set latest $late
+      }
+    }
+  }
+  return $latest
+}
+set lookup_pins {}
+foreach instance [lsort [dict keys [dict remove $means top]]] {
+  set request [latest_arrival [get_pins "$instance/lkq_valid $instance/lkq_id* $instance/lkq_tag*"]]
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets $instance/lkq_ready]] {
+    if {[get_property $pin direction] eq "input"} {
+      lappend loads $pin
+    }
+  }
+  set ready [latest_arrival $loads]
+  if {$request eq "" || $ready eq ""} {
+    puts "FAIL no arrival at the lookup pins of $instance"
+    exit 1
+  }
+  set mean [dict get $means $instance]
+  dict set lookup_pins $instance [list [expr {$request - $mean}] [expr {$ready - $mean}]]
+  puts [format "lookup pins of %s: request %.3f ns, grant %.3f ns after the mean clock" $instance \
+    [expr {$request - $mean}] [expr {$ready - $mean}]]
+}
+
 # Write the reports: worst paths, port paths, and the request loop of the
 # nearest and the farthest partition
 set report $::env(OUT_REPORT)
@@ -145,6 +182,10 @@ dict for {level mean} $means {
 }
 dict for {instance arrival} $pin_arrivals {
   puts $out [format "clock_pin_%s %.3f" $instance $arrival]
+}
+dict for {instance times} $lookup_pins {
+  puts $out [format "request_pin_%s %.3f" $instance [lindex $times 0]]
+  puts $out [format "grant_pin_%s %.3f" $instance [lindex $times 1]]
 }
 puts $out [format "level_skew %.3f" $level_skew]
 close $out

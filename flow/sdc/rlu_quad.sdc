@@ -33,8 +33,11 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Lookup request and grant
+# The request keeps 1.392 ns inside the partition at either clock, because
+# the arbiter's round trip to lkq_ready does not shrink with the period
 set lookup_request [get_ports {lkq_valid lkq_id[*] lkq_tag[*]}]
-set_output_delay {*}$outside -max 6.3 $lookup_request
+set request_outside [format %.3f [expr {$period - 1.392}]]
+set_output_delay {*}$outside -max $request_outside $lookup_request
 set_output_delay {*}$outside -min 0.0 $lookup_request
 set_input_delay {*}$outside -max 5.8 [get_ports lkq_ready]
 set_input_delay {*}$outside -min 0.0 [get_ports lkq_ready]
