@@ -2,7 +2,7 @@
 
 HANDOFF = $(BUILD)/handoff
 HANDOFF_LOGS = $(HANDOFF)/logs
-HANDOFF_SETS = frozen eco metal
+HANDOFF_SETS = frozen eco metal metal_130
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift
 
@@ -16,6 +16,13 @@ handoff_eco_SOURCE = $(BUILD)/eco
 handoff_eco_rlu_top_LAYOUT = $(BUILD)
 handoff_metal_SOURCE = $(BUILD)/metal
 handoff_metal_rlu_top_LAYOUT = $(BUILD)
+handoff_metal_130_SOURCE = $(BUILD)/metal
+handoff_metal_130_rlu_top_LAYOUT = $(BUILD)
+
+# Constraints of a mode, given the set, the level and the mode. The 130 MHz
+# grade's set takes the grade's function-mode constraints
+handoff_metal_130_GRADE = _130
+handoff_sdc = flow/sdc/$(2)$(if $(filter func,$(3)),$(handoff_$(1)_GRADE)).$(3).sdc
 
 # Blocks that a level places, and levels whose abstract and timing views
 # are the ones that the level above was built and signed off with
@@ -96,13 +103,13 @@ endef
 
 define handoff_sdc_rules
 $$(handoff_$(1)_$(2)_LOGS)/$(3).sdc.stamp: $$(handoff_$(1)_$(2)_OUT)/$(2)_slow.spef $$(handoff_$(1)_$(2)_OUT)/$(2)_fast.spef FORCE
-	$$(call handoff_stamp,$$(handoff_$(1)_$(2)_FINAL).odb flow/sdc/$(2).$(3).sdc $$($(2)_SDCS) flow/scripts/handoff_sdc.tcl \
+	$$(call handoff_stamp,$$(handoff_$(1)_$(2)_FINAL).odb $(call handoff_sdc,$(1),$(2),$(3)) $$($(2)_SDCS) flow/scripts/handoff_sdc.tcl \
 	  flow/scripts/handoff_sdc_check.tcl flow/scripts/handoff_facts.tcl flow/scripts/common.tcl flow/$(2)/settings.tcl \
 	  $(call handoff_libs,$(1),$(2),slow) $(call handoff_libs,$(1),$(2),fast))
 
 $$(handoff_$(1)_$(2)_OUT)/$(2).$(3).sdc: $$(handoff_$(1)_$(2)_LOGS)/$(3).sdc.stamp
 	@echo "== $(1) $(2) standalone constraints, $(3) mode"
-	$$(call logged,$$(handoff_$(1)_$(2)_LOGS)/sdc.$(3).log,$$(handoff_$(1)_$(2)_ENV) SDC_FILE=flow/sdc/$(2).$(3).sdc \
+	$$(call logged,$$(handoff_$(1)_$(2)_LOGS)/sdc.$(3).log,$$(handoff_$(1)_$(2)_ENV) SDC_FILE=$(call handoff_sdc,$(1),$(2),$(3)) \
 	  SPEF_PREFIX=$$(handoff_$(1)_$(2)_OUT)/$(2)_ OUT_SDC=$$@ FACTS_FILE=$$(handoff_$(1)_$(2)_LOGS)/$(3).facts \
 	  $(PNR_RUN) flow/scripts/handoff_sdc.tcl)
 	$$(call logged,$$(handoff_$(1)_$(2)_LOGS)/sdc_check.$(3).log,$$(handoff_$(1)_$(2)_ENV) SDC_FILE=$$@ \
@@ -128,11 +135,11 @@ endef
 define handoff_written_views
 $$(handoff_$(1)_$(2)_LOGS)/abstract.stamp: FORCE
 	$$(call handoff_stamp,$$(handoff_$(1)_$(2)_FINAL).odb flow/scripts/abstract.tcl flow/scripts/common.tcl flow/$(2)/settings.tcl \
-	  flow/sdc/$(2).func.sdc $(call handoff_libs,$(1),$(2),slow))
+	  $(call handoff_sdc,$(1),$(2),func) $(call handoff_libs,$(1),$(2),slow))
 
 $$(handoff_$(1)_$(2)_OUT)/$(2).lef: $$(handoff_$(1)_$(2)_LOGS)/abstract.stamp
 	@echo "== $(1) $(2) abstract"
-	$$(call logged,$$(handoff_$(1)_$(2)_LOGS)/abstract.log,$$(handoff_$(1)_$(2)_ENV) SDC_FILE=flow/sdc/$(2).func.sdc OUT_LEF=$$@ \
+	$$(call logged,$$(handoff_$(1)_$(2)_LOGS)/abstract.log,$$(handoff_$(1)_$(2)_ENV) SDC_FILE=$(call handoff_sdc,$(1),$(2),func) OUT_LEF=$$@ \
 	  $(PNR_RUN) flow/scripts/abstract.tcl)
 
 $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_view_rules,$(1),$(2),$(corner)))
@@ -146,7 +153,7 @@ $$(handoff_$(1)_$(2)_LOGS)/view_$(3).stamp: $$(handoff_$(1)_$(2)_OUT)/$(2)_$(3).
 $$(handoff_$(1)_$(2)_OUT)/$(2)_$(3).lib: $$(handoff_$(1)_$(2)_LOGS)/view_$(3).stamp
 	@echo "== $(1) $(2) timing view, $(3) corner"
 	$$(call logged,$$(handoff_$(1)_$(2)_LOGS)/view_$(3).log,$$(handoff_$(1)_$(2)_ENV) LIB_FILES="$(call handoff_libs,$(1),$(2),$(3))" \
-	  SDC_FILE=flow/sdc/$(2).func.sdc SPEF_FILE=$$(handoff_$(1)_$(2)_OUT)/$(2)_$(3).spef OUT_LIB=$$@ \
+	  SDC_FILE=$(call handoff_sdc,$(1),$(2),func) SPEF_FILE=$$(handoff_$(1)_$(2)_OUT)/$(2)_$(3).spef OUT_LIB=$$@ \
 	  $(PNR_RUN) flow/scripts/handoff_views.tcl)
 
 endef
@@ -166,7 +173,8 @@ $(HANDOFF)/README.rst: $(foreach set,$(HANDOFF_SETS),$(HANDOFF_FILES_$(set))) fl
 	  echo "The folder frozen holds the views of the frozen design, the folder eco those of the ECO and"; \
 	  echo "the folder metal those of the metal-only change, each with a folder for the partition rlu_quad"; \
 	  echo "and one for the top rlu_top. The tops of eco and metal have the frozen top's layout, netlist"; \
-	  echo "and parasitics, and their own partition's views and GDS."; echo; \
+	  echo "and parasitics, and their own partition's views and GDS. The folder metal_130 holds the"; \
+	  echo "metal-only change's views with the function-mode constraints of the 130 MHz grade."; echo; \
 	  echo "Files and their SHA-256 checksums:"; echo; echo "::"; echo; \
 	  cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(filter $(HANDOFF)/%,$^)) | sed 's/^/   /'; } > $@.new
 	@mv $@.new $@
