@@ -142,7 +142,7 @@ proc distance {a b} {
 # split, by halving the longer side of their box, into groups of at most
 # the fanout limit. Each group gets a buffer at its centroid, which hangs
 # from the net that drives the tree's buffer nearest to that centroid, so
-# it stands one stage from the port as that leaf's buffer does, and only
+# it stands at the same depth of the tree as that leaf's buffer, and only
 # where that net has a load to spare
 set reset_master [[ord::get_db] findMaster sg13g2_buf_4]
 proc split_groups {insts limit} {

@@ -58,7 +58,32 @@ write_spef $out.spef
 read_spef $out.spef
 read_constraints
 report_clock_skew > $::env(REPORTS_DIR)/final.skew.txt
-report_stage final [list "drc_violations $violations" "antenna_nets $antennas" "open_supply_pins $open_supplies"]
+set lines [list "drc_violations $violations" "antenna_nets $antennas" "open_supply_pins $open_supplies"]
+
+# Clock offset of the link SRAM's read-data registers against each port's
+# clock pin, where the level sets one
+if {[info exists link_read_offset]} {
+  foreach {port pattern} {A u_link_sram.a_rdata* B u_link_sram.b_rdata*} {
+    foreach corner {slow fast} {
+      set macro_pin [get_pins u_link_sram.u_macro/${port}_CLK]
+      with_output_to_variable text {report_arrival -scene $corner -digits 4 $macro_pin}
+      if {![regexp {\(clk \^\) r ([0-9.-]+):([0-9.-]+)} $text -> early late]} {
+        error "no clock arrival at [get_full_name $macro_pin]"
+      }
+      set pin_arrival [expr {($early + $late) / 2}]
+      set arrivals {}
+      foreach register [get_cells -filter "is_sequential" $pattern] {
+        with_output_to_variable text {report_arrival -scene $corner -digits 4 [get_pins [get_full_name $register]/CLK]}
+        if {![regexp {\(clk \^\) r ([0-9.-]+):([0-9.-]+)} $text -> early late]} {
+          error "no clock arrival at [get_full_name $register]/CLK"
+        }
+        lappend arrivals [expr {($early + $late) / 2}]
+      }
+      lappend lines [format "link_read_offset_%s_%s %.3f" $port $corner [expr {[mean $arrivals] - $pin_arrival}]]
+    }
+  }
+}
+report_stage final $lines
 
 if {$violations > 0 || $antennas > 0 || $open_supplies > 0} {
   puts "the final layout has $violations violations, $antennas antenna nets and $open_supplies open supply pins"
