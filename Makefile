@@ -189,9 +189,12 @@ ci: ci-function ci-checks ci-equivalence ci-early check-floorplan-rlu_quad check
 # Sign-off of the sources and the bench of every configuration, frozen, ECO
 # and metal-only, each in its own folder, since a run empties its folder.
 # The later configurations leave their mutants to make signoff, which keeps
-# continuous integration near 20 minutes
+# continuous integration near 20 minutes. The 130 MHz grade's
+# configurations read the metal-only change's sources and bench, which the
+# metal-only configurations simulate, so they run the lock and design checks
 CI_FUNCTION = lock,design,bench,coverage,mutants
 CI_FUNCTION_ECO = lock,design,bench,coverage
+CI_FUNCTION_GRADE = lock,design
 .PHONY: ci-function ci-early
 ci-function: eco-src metal-src
 	@for config in $(LEVELS); do \
@@ -201,6 +204,10 @@ ci-function: eco-src metal-src
 	@for config in $(addsuffix _eco,$(LEVELS)) $(addsuffix _metal,$(LEVELS)); do \
 	  echo "== $$config sign-off: $(CI_FUNCTION_ECO)"; \
 	  signoff run signoff/$$config.toml --only $(CI_FUNCTION_ECO) --out $(BUILD)/signoff/ci-$$config || exit 1; \
+	done
+	@for config in $(addsuffix _130,$(LEVELS)); do \
+	  echo "== $$config sign-off: $(CI_FUNCTION_GRADE)"; \
+	  signoff run signoff/$$config.toml --only $(CI_FUNCTION_GRADE) --out $(BUILD)/signoff/ci-$$config || exit 1; \
 	done
 
 # Constraints of every level against the specification's limits: the placed
