@@ -15,7 +15,10 @@ and rows P2 to P8 come from a reading of the revised floorplan against the
 requirements alone, with its layouts (run 014). Rows M1 to M4 are the
 findings of the review of release 1.1, and rows D1 and D2 come from a
 reading of the metal-only change (doorbell packets are never aged) against
-the requirements and the specification. The fixes
+the requirements and the specification. Rows G1 to G5 come from a reading
+of the 130 MHz grade's change to the clock structure and the port budgets,
+and of the ECO's reset buffers, against the requirements and the
+specification alone, with the layouts of that change. The fixes
 are described in *Youngberry-RLU specification* and, where they show at the
 ports, in *Youngberry-RLU interface*.
 
@@ -91,7 +94,8 @@ ports, in *Youngberry-RLU interface*.
      - serious
      - ``lkq_*`` outputs get 7.0 ns outside and ``lkq_ready`` 6.3 ns outside.
        The memory-enable setup of up to 0.97 ns is counted in the request
-       path, which then totals 6.7 ns.
+       path, which then totals 6.7 ns. Row G1 re-derives both for the
+       130 MHz grade.
      - Partition sign-off with these budgets, runs 011 and 012 (setup
        +0.651 ns at the slow corner, worst at ``lkq_ready``), and flat timing
        of the request loop from ``u_quad0`` and ``u_quad3`` to the arbiter
@@ -442,14 +446,15 @@ ports, in *Youngberry-RLU interface*.
        and the registers' recovery time grows with the slew. The same
        endpoint has +0.948 ns in the frozen partition.
      - moderate
-     - None in the base layers, which are fixed. The metal-only change
-       leaves the reset nets alone, and the worst setup path of
-       ``rlu_quad_metal`` is the same, at +0.384 ns (run 019). A later
-       base-layer revision would give the exempt registers a reset buffer of
-       their own in the ECO's edit, or let the ECO's timing stage resize
-       ``fanout2873`` and split its net, which brings the path back to about
-       the frozen figure.
-     - The worst-path table of run 019
+     - None in the base layers of release 1.2, which were fixed. The
+       metal-only change left the reset nets alone, and the worst setup path
+       of ``rlu_quad_metal`` was the same, at +0.384 ns (run 019). In
+       release 1.3, a base-layer revision, the ECO's edit gives its new
+       registers buffers of their own (``eco_reset_buffer_*``, one for each
+       group of at most eight, hung from the net that drives the nearest
+       leaf buffer of the reset tree), so no frozen leaf takes a new load.
+     - The worst-path table of run 019, and the recovery slacks of the
+       slot and exempt registers in run 022
    * - M2
      - Since run 007 no run record gave the worst paths, only the worst
        slacks, so a path that became the worst, as in M1, went unnamed.
@@ -507,3 +512,65 @@ ports, in *Youngberry-RLU interface*.
        every island keeps its gates and flops for a later change.
      - Sign-off of ``rlu_quad_metal`` (``equiv`` against the RTL with both
        patches, ``frozen``, ``goals``), ``make metal-spares``
+   * - G1
+     - The single set of lookup budgets (request outputs 6.3 ns outside,
+       ``lkq_ready`` 5.8 ns outside) does not close the loop through the
+       arbiter at 117.6 MHz. There the partition may put the request on its
+       pin at 8.503 - 6.3 - 0.25 = 1.95 ns, 0.81 ns later than at 130 MHz,
+       and with the top's share of 3.65 ns the grant would reach
+       ``lkq_ready`` at 5.6 ns, 0.2 ns inside its budget on the layout's
+       figures and over it on the plan's estimate of the round trip.
+     - moderate
+     - The request's outside share follows the period, so that the
+       partition keeps 1.392 ns at either clock (7.1 ns outside at
+       117.6 MHz, 6.3 ns at 130 MHz), and ``lkq_ready`` keeps 5.8 ns at
+       both. A request launched at the limit then sees the grant at 4.8 ns.
+     - Flat timing of both levels at both clocks, with each partition's
+       request and grant arrivals, and partition sign-off at both clocks
+       (run 022)
+   * - G2
+     - The specification claimed over 1 ns in hand on the lookup loop, a
+       figure that left out the level-0 memory-enable setup and did not
+       say whether 4.4 ns counted from the pin or from the clock edge.
+     - minor
+     - The Request path section measures the top's share from the request
+       pin to the grant's loads, in each partition's own clock terms,
+       counts the setup in the request path's table, and gives the margin
+       against the budget (1.0 ns).
+     - Flat timing's ``request_pin_*`` and ``grant_pin_*`` figures (run 022)
+   * - G3
+     - Several figures in the specification stayed at 117.6 MHz or
+       disagreed with the change: the request path table and text, the
+       partition shares of the other ports, the margin left after a link
+       SRAM read, the cause of the clock offset (whose sum did not give the
+       0.23 ns shortfall), the clock tables, and the partition skew, which
+       the offset raises.
+     - minor
+     - The Budgets, Clocks and modes and Clock offsets sections give both
+       grades, the offsets as measured on the routed layout, and the cause
+       from run 020's path.
+     - Run 022's figures
+   * - G4
+     - The ECO's reset buffers were described as one stage from the reset
+       port, where they stand at the depth of a leaf buffer, about 13
+       buffers from ``rst_n``. The specification's scanner region admits
+       only cells driven by the region's members, and its ECO cell counts
+       leave the buffers out.
+     - minor
+     - The edit's comment says that each buffer stands at the same depth
+       as the leaf buffer beside it. The specification lists the reset
+       buffers as the ECO's cells in the scanner region that the reset tree
+       drives, and counts them.
+     - ``make placement-facts`` and sign-off's ``frozen`` check of
+       ``rlu_quad_eco`` (run 022)
+   * - G5
+     - A suspicion: the flow now builds the frozen partition with the
+       grade's constraints, so ``make`` no longer rebuilds release 1.2's
+       signed layouts, and the revision that the grade signs stands on new
+       base layers, so it is not metal-only against release 1.2's masks.
+     - minor
+     - Release 1.3 is a base-layer revision: its frozen partition, ECO and
+       metal-only change are all new layouts, the metal-only change is
+       metal-only against release 1.3's ECO partition, and release 1.2
+       rebuilds from its own commit with its six GDS digests.
+     - Run 022 (release 1.2 rebuilt from commit 564290f)

@@ -6,7 +6,8 @@ radiation-tolerant Serial RapidIO switch. For each packet header it looks up
 the output port from the destination ID, keeps the packet's descriptor in a
 queue until the output scheduler takes it, and discards packets that have
 waited longer than their time-to-live. It is built in IHP SG13G2 for a core
-clock of 117.6 MHz.
+clock of 117.6 MHz, and a faster grade is closed at 130 MHz on the same
+function, outline, pins and limits.
 
 What you can see at the ports and registers, with the formats, handshakes
 and ordering rules, is given in *Youngberry-RLU interface*. This
@@ -71,12 +72,18 @@ Clocks and modes
      - ``shift``
    * - ``clk``
      - top port, south edge
-     - 8.503 ns (117.6 MHz)
+     - 8.503 ns (117.6 MHz), 7.692 ns (130 MHz grade)
      - 40 ns (25 MHz)
    * - ``axi_clk``
      - top port, south edge, near the south-east corner
-     - 17.006 ns
+     - 17.006 ns, 15.384 ns (130 MHz grade)
      - 40 ns
+
+The layouts are built with the 130 MHz grade's function-mode constraints
+(``flow/sdc/*_130.func.sdc``, which set the period and then read the
+117.6 MHz files), and they are signed at both clocks. Every port budget is
+the same in nanoseconds at both clocks except the lookup request's, which
+follows the period (see Budgets).
 
 The generator outside divides ``clk`` by two to make ``axi_clk``. Each
 rising edge of ``axi_clk`` coincides with a rising edge of ``clk`` at the
@@ -869,8 +876,8 @@ port. A later stage puts a new buffer or gate into the region only when a
 member of the region drives it and it drives only members or the timestamp
 SRAM, so that a port buffer, a clock buffer or a repair buffer on a net
 that comes from outside keeps the place that its stage chose. The ECO's
-edit puts every cell that it adds into the region, because the change lies
-in the scanner alone.
+edit puts every cell that it adds into the region, its reset buffers
+included, because the change lies in the scanner alone.
 
 The region has two boxes. One lies under the timestamp SRAM, whose pins
 are all on its south edge, from the core's west edge to the SRAM's halo,
@@ -1191,10 +1198,11 @@ whose reset starts low and never falls.
 As built
 ~~~~~~~~
 
-The trees below are those of the layout of run 015. Levels are counted in
-buffers from the clock pin to a register's clock pin, clock gates
-included. Latency is the mean arrival at the registers, with the flow's own
-extraction at each corner, and skew is the spread of those arrivals.
+The trees below are those of the layouts of run 022, built at the 130 MHz
+grade. Levels are counted in buffers from the clock pin to a register's
+clock pin, clock gates included (as counted in run 015). Latency is the mean
+arrival at the registers, with the flow's own extraction at each corner, and
+skew is the spread of those arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -1206,40 +1214,45 @@ extraction at each corner, and skew is the spread of those arrivals.
      - Skew slow / fast (ns)
    * - ``rlu_quad`` ``clk``
      - 2,791 registers
-     - 7 to 8
-     - 1.259 / 0.557
-     - 0.177 / 0.076
+     - 7 to 8, and the read-data delay buffers
+     - 1.138 / 0.513
+     - 0.345 / 0.166
    * - ``rlu_top`` ``clk``
      - 1,377 registers, four partition clock pins
      - 14 to the registers, 6 to the partitions
-     - 2.453 / 1.125
-     - 0.421 / 0.253
+     - 2.446 / 1.080
+     - 0.302 / 0.133
    * - ``rlu_top`` ``axi_clk``
      - 114 registers
      - 16 to 17, 13 of them at the source
-     - 2.350 / 1.000
-     - 0.017 / 0.016
+     - 2.229 / 0.950
+     - 0.026 / 0.015
+
+The partition's skew is mostly the read-data registers' offset (see Budgets,
+Clock offsets). Without them its registers spread as in run 015.
 
 The top's tree is deep because it balances the top's registers against the
 partitions' registers, which lie another 7 to 8 levels inside their clock
 pins. After the tree is built, delay buffers (``sg13g2_buf_4``) go in front
 of each partition's clock pin, one at a time, while the pin's arrival plus
 the insertion delay of the partition's timing view is early against the
-top's registers, as estimated at that stage. The tree builder had put
-``u_quad2``'s pin on a shorter branch than the other three (0.83 against
-1.25 ns at the slow corner), which gave 0.672 ns of skew between the
-levels. With one delay buffer each, the partition clock pins are reached
-at 1.06 to 1.08 ns at the slow corner (flat timing of run 015), the
-partitions' registers see 2.47 to 2.49 ns against the top's 2.45 ns, and
-the skew between the top's mean arrival and each partition's is at most
-0.037 ns at the slow corner and 0.038 ns at the fast one, against the
-0.3 ns that the flat timing allows.
+top's registers, as estimated at that stage. In run 015 the tree builder had put ``u_quad2``'s pin on a shorter branch
+than the other three, which the delay buffers corrected to 0.037 ns between
+the levels' means. In run 022, with the partition built at the grade, flat
+timing puts the partition clock pins at 1.17 to 1.26 ns at the slow
+corner, the partitions' registers at 2.24 to 2.41 ns against the top's
+2.45 ns, and the skew between the levels' means at 0.208 ns at the slow
+corner and 0.093 ns at the fast one, against the 0.3 ns that the flat
+timing allows. The balance is made against the partition's timing view at
+the tree stage, and the view's insertion delay and the routed arrival now
+differ by more than they did.
 
 ``axi_clk`` has 13 buffers (``sg13g2_buf_4``) in series at its pin. They
 are added one at a time after the tree is built, until its registers' mean
 arrival, as estimated at that stage, lies within 0.05 ns of the mean of
 ``clk``, since the two clocks are timed as one synchronous family. In the
-routed layout its registers see 2.35 ns, against 2.45 ns for ``clk``.
+routed layout of run 022 its registers see 2.23 ns, against 2.45 ns for
+``clk`` (2.35 and 2.45 ns in run 015).
 
 Test
 ----
@@ -1285,29 +1298,54 @@ farthest partition. At the slow corner, with 5% derate:
    :header-rows: 1
 
    * - Segment
-     - ns
-   * - Partition clock to request port, at most (8.503 - 7.0 - 0.25)
-     - 1.25
+     - 117.6 MHz (ns)
+     - 130 MHz (ns)
+   * - Partition clock to request port, at most (period - outside share - 0.25)
+     - 1.15
+     - 1.14
    * - Wire to the arbiter, about 1.2 mm, buffered
+     - 1.2
      - 1.2
    * - Arbitration and grant
      - 2.0
+     - 2.0
    * - Crossbar and wire to the level-0 address pins
+     - 1.0
      - 1.0
    * - Memory-enable setup (up to 0.97 ns with slow input edges)
      - 1.0
+     - 1.0
    * - Setup uncertainty
      - 0.25
-   * - Total, of 8.503
-     - 6.7
+     - 0.25
+   * - Total
+     - 6.6 of 8.503
+     - 6.6 of 7.692
 
-The grant leaves the arbiter at 1.25 + 1.2 + 2.0 = 4.45 ns and returns as
-``lkq_ready`` over the same 1.2 mm, arriving at about 5.65 ns. The partition's
-input budget for ``lkq_ready`` allows 6.3 ns outside, which leaves 0.65 ns
-spare, and the partition keeps 8.503 - 6.3 - 0.25 = 1.95 ns for the request
-register's load enable and the lookup queue's pop. Sign-off at each level does
-not compare the two levels' budgets. Flat timing across both levels checks
-this loop.
+The grant leaves the arbiter at 1.15 + 1.2 + 2.0 = 4.35 ns and returns as
+``lkq_ready`` over the same 1.2 mm, arriving at about 5.55 ns. The
+partition's input budget for ``lkq_ready`` allows 5.8 ns outside at either
+clock, which leaves 0.25 ns spare on this estimate, and the partition keeps
+the period - 5.8 - 0.25 ns for the request register's load enable and the
+lookup queue's pop (2.45 ns at 117.6 MHz, 1.64 ns at 130 MHz).
+
+Because the grant's round trip outside the partition does not shrink with
+the period, the request's outside share follows the period and leaves the
+partition the same 1.392 ns at either clock: 7.1 ns outside at 117.6 MHz and
+6.3 ns at 130 MHz. A single 6.3 ns share at both clocks would let the
+partition launch the request 0.81 ns later at 117.6 MHz and bring the grant
+that much closer to its 5.8 ns budget.
+
+Flat timing of both levels measures the loop as built (run 022, slow
+corner, each partition's times counted from its own registers' mean clock
+arrival). The latest request leaves a partition pin 1.03 ns after that
+arrival (``u_quad2``), and the grant reaches the loads of ``u_quad0``'s
+``lkq_ready`` 4.68 ns after its own, so the top's share of the loop, the
+clock difference between the placements included, is 3.65 ns. A partition
+that launches at its budget's limit (1.14 or 1.15 ns) then sees the grant at
+4.8 ns, 1.0 ns inside the 5.8 ns budget, at either clock and in the worst
+placement. Sign-off at each level does not compare the two levels' budgets,
+so flat timing across both levels checks this loop.
 
 Partition ports
 ~~~~~~~~~~~~~~~
@@ -1315,10 +1353,9 @@ Partition ports
 Each partition output is driven by a register and each input is captured by
 a register, except ``lkq_ready``, ``hdr_in_valid`` and ``hdr_out_ready``. The
 last two pass through the header handshake's few gates (buffer enables and
-counters) before their registers, well inside the partition's 4.0 ns. The
-budgets hold in all four placements.
-The partition's share is the period minus the outside share, and the setup
-uncertainty comes out of it.
+counters) before their registers, well inside the partition's share. The
+budgets hold in all four placements. The partition's share is the period
+minus the outside share, and the setup uncertainty comes out of it.
 
 .. list-table::
    :header-rows: 1
@@ -1326,72 +1363,88 @@ uncertainty comes out of it.
    * - Ports
      - Direction
      - Outside (ns)
-     - Partition (ns)
+     - Partition at 117.6 / 130 MHz (ns)
      - Top's share to its port (ns)
    * - ``lkq_valid``, ``lkq_id``, ``lkq_tag``
      - out
-     - 6.3
-     - 2.2 (1.4 at 130 MHz)
+     - 7.1 at 117.6 MHz, 6.3 at 130 MHz
+     - 1.4 / 1.4
      -
    * - ``lkq_ready``
      - in
      - 5.8
-     - 2.7 (1.9 at 130 MHz)
+     - 2.7 / 1.9
      -
    * - ``hdr_out_*``, ``hdr_in_ready``
      - out
      - 4.0
-     - 4.5
+     - 4.5 / 3.7
      - 0.6 (port 3.4)
    * - ``hdr_in_*``, ``hdr_out_ready``
      - in
      - 4.5
-     - 4.0
+     - 4.0 / 3.2
      - 1.1 (port 3.4)
    * - ``deq_*`` (with ``deq_done_*``), ``dsc_*``
      - both
      - 6.0
-     - 2.5
+     - 2.5 / 1.7
      - 2.2 (port 3.8)
    * - ``lkr_*``, ``tb_time``, ``cfg_*``
      - both
      - 5.0
-     - 3.5
+     - 3.5 / 2.7
      -
    * - ``rst_n``
      - in
      - 5.0
-     - 3.5
+     - 3.5 / 2.7
      -
 
-The lookup budgets were re-derived for the 130 MHz grade (7.692 ns) from
-flat timing of both levels at that clock (run 021): the request leaves the
-partition pin and reaches the level-0 SRAM's address pins with about 4.8 ns
-of outside logic and wire in the worst placement (``u_quad0``), and the grant
-reaches ``lkq_ready`` with about 4.4 ns, so 6.3 ns and 5.8 ns outside keep
-over 1 ns in hand at the top. At 7.0 ns the request outputs left the
-partition 0.44 ns, less than a register's clock-to-output and port buffer;
-at 6.3 ns the clock gate behind ``lkq_ready``, clocked about 0.65 ns before
-the mean arrival, missed its gating setup by 0.05 ns. The one set serves
-both clocks.
+The lookup budgets were re-derived for the 130 MHz grade from release 1.2's
+layouts timed at 7.692 ns (run 020). At 7.0 ns outside the request outputs
+left the partition 0.44 ns, less than a register's clock-to-output and port
+buffer. At 6.3 ns outside, ``lkq_ready`` left 1.14 ns to the lookup clock
+gates, which are clocked about 0.65 ns before the mean arrival, and they
+missed their gating setup by 0.23 ns. The other budgets are unchanged in
+nanoseconds, because the logic and wires outside the ports do not get faster
+with the clock.
 
 Clock offsets
 ~~~~~~~~~~~~~
 
 The 64 registers that take the link SRAM's read data (``u_link_sram.a_rdata``
-and ``b_rdata``) are clocked about 0.33 ns after the SRAM's ``A_CLK`` and
-``B_CLK`` pins (set point 0.30 ns; 0.346 and 0.333 ns in run 021), by delay
-buffers in front of their clock pins after the tree is built. Cause: the
-macro's access time at the slow corner, 6.9 ns with its output load, plus
-the register's setup left the port A read 0.23 ns short at 7.692 ns while
-the registers were clocked 0.19 ns before the SRAM (run 020). Setup then
-closes at these registers with the offset's gain; the registers that they
-feed lose it, and the repairs after the tree close those paths at 7.692 ns.
-Hold at these registers is the SRAM's clock-to-output at the fast corner
-less the offset, and the scan chains through them get hold repair in shift
-mode. None of them is a port register, so the port registers stay at the
-mean arrival that the budgets count from. Sign-off of these layouts has not
-yet been run.
+and ``b_rdata``) are clocked after the SRAM's ``A_CLK`` and ``B_CLK`` pins, by
+delay buffers (``sg13g2_buf_4``) in front of their clock pins, added after
+the tree is built until the registers' mean arrival is 0.30 ns after the
+port's clock pin, as estimated at that stage. In the routed layout of run 022
+the offset is 0.27 ns at the slow corner and 0.10 ns at the fast corner at
+either port (``link_read_offset_*`` in the flow's final report).
+
+Cause. In release 1.2's layout the port A read at 7.692 ns was 0.231 ns short
+(run 020). The macro's access time at the slow corner is 6.913 ns with its
+load buffer and derate, the register's setup is 0.407 ns, and the registers
+were clocked 0.19 ns before the SRAM's ``A_CLK``, with the clock tree's
+derate between the two clock pins on top.
+
+Setup. The offset moves the read's capture edge later by the same amount, so
+the read closes with it, at +0.19 ns (``b_rdata``) and +0.26 ns
+(``a_rdata``) in run 022. The registers that the read-data registers feed
+launch later by the offset and see a cycle shorter by it. Their paths are
+repaired after the tree at 7.692 ns and close at +0.19 ns or more.
+
+Hold. Into these registers, hold is the SRAM's clock-to-output at the fast
+corner less the fast-corner offset (0.10 ns), over 2 ns in hand. Their scan
+inputs come from chain neighbours clocked at the mean arrival, 0.10 ns earlier
+than these registers at the fast corner. Those paths are repaired for hold in
+shift mode after the tree, and the flow's final report gives +0.054 ns
+at the fast corner over the whole partition.
+
+Port registers. None of the 64 registers is a port register, so the port
+registers stay at the mean arrival that the budgets count from, and the
+offset is inside the partition, so it is the same in all four placements.
+The partition's skew in the flow's final report (0.345 ns slow, 0.166 ns
+fast) is the spread that the offset adds.
 
 The ``rst_n`` budget covers recovery and removal from the top's synchronizer
 beside the lookup cluster.
@@ -1411,24 +1464,27 @@ Memory reads
    * - Memory
      - Clock to output (ns)
      - With 5% derate (ns)
-     - Left after 0.25 ns uncertainty (ns)
+     - Left after 0.25 ns uncertainty, 117.6 / 130 MHz (ns)
    * - Link SRAM
      - 6.6
      - 6.9
-     - 1.3
+     - 1.3 / 0.5
    * - Timestamp SRAM
      - 6.3
      - 6.6
-     - 1.6
+     - 1.6 / 0.8
    * - Level-0 and level-1 tables
      - 5.0
      - 5.25
-     - 3.0
+     - 3.0 / 2.2
 
 The link SRAM read is the tightest. After the output register's setup at the
-slow corner (about 0.3 ns), about 1.0 ns is left for the wire from the macro's
-pins to that register, which is why the register stands next to the macro
-with no logic in front.
+slow corner (about 0.3 ns), about 1.0 ns is left at 117.6 MHz for the wire
+from the macro's pins to that register, and about 0.2 ns at 130 MHz, which
+is why the register stands next to the macro with no logic in front in the
+RTL and, for the 130 MHz grade, is clocked after the macro (see Clock
+offsets). The repairs after the tree may still put a buffer on a read-data
+net whose load is over its limit.
 
 Hold on SRAM pins
 ~~~~~~~~~~~~~~~~~
@@ -1926,12 +1982,19 @@ timestamp SRAM. The ECO's edit puts every new cell into the scanner's
 group, so legalization places it in the scanner region (see Scanner
 region). A new register behind the inspection's clock gate starts at the
 gate, so that the gate's unbuffered output reaches it over a short net.
+The new registers' resets get buffers of their own
+(``eco_reset_buffer_*``, ``sg13g2_buf_4``), one for each group of at most
+eight registers, at the group's centroid. Each hangs from the net that
+drives the reset tree's leaf buffer nearest to it, at the same depth of the
+tree as that leaf buffer, so no frozen leaf takes a new load and the frozen
+registers' recovery stays as it was. These buffers are the one kind of cell
+in the scanner region that the reset tree, from outside the region, drives.
 The centroid of the ECO's added cells must lie within 100 um of the
 timestamp SRAM's box and every added cell within 200 um, Manhattan. In run
-015 the 92 added cells all stand in the region, most of them in its strip
-in the notch, with their centroid 64 um from the SRAM's box and the
-farthest 87 um from it. ``make placement-facts`` measures both figures and
-fails when either is missed.
+022 the patch's 93 cells and the 4 reset buffers all stand in the region,
+most of them in its strip in the notch, with their centroid 63 um from the
+SRAM's box and the farthest 98 um from it. ``make placement-facts``
+measures both figures and fails when either is missed.
 The RTL change and the testbench and model changes are patches to the
 frozen sources, and the ECO is placed and routed on the frozen partition's
 routed database.

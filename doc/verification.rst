@@ -646,6 +646,20 @@ no copy of sign-off's equivalence, base-layer or cell-count checks.
    * - ``make flat-timing-metal``
      - Flat timing with the edited partition in all four places.
      - As ``make flat-timing``.
+   * - ``make metal-masks``
+     - Compares the edited partition's GDS with the ECO partition's, layer
+       by layer, with the router's vias counted as shapes, and lists the
+       layers and masks that differ. Fails on a cell or an instance, other
+       than a via, that only one of the two holds or places elsewhere.
+     - ``make metal-masks-fault``: the frozen partition's GDS, which lacks
+       the ECO's cells, in place of the ECO partition's.
+   * - ``make flat-timing-130``
+     - Flat timing at the 130 MHz grade (7.692 ns, ``axi_clk`` at
+       15.384 ns) with the edited partition in all four places, which signs
+       the grade's flat timing. ``make flat-timing-130-frozen`` and
+       ``make flat-timing-130-eco`` report the same for the frozen and ECO
+       partitions and are not part of ``make signoff``.
+     - As ``make flat-timing``.
 
 Metal-only change
 -----------------
