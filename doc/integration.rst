@@ -7,15 +7,16 @@ its AXI4-Lite slave and the stations of the packet buffer's read bus, and it
 places the hardened partition ``rlu_quad`` four times, one for each quad of
 four ingress ports. The ports, registers and their behaviour are given in
 *Youngberry-RLU interface*, and the design behind them in *Youngberry-RLU
-specification*. The figures on this page are those of release 1.2 (commit
-564290f, signed off in run 019), unless a table says otherwise. Release 1.1 revised the
-partition's floorplan (the aging scanner's region and the spare cells), so
-its partition and top layouts and views differ from those of releases 1.0
-and 1.0.1, while the outlines, pins and pin order stay the same. Release 1.2
-adds the metal-only change (doorbell packets are never aged), made in metal
-and vias on release 1.1's ECO partition. Its set, ``metal``, is the one to
-fabricate. Its base layers are those of the ECO set, and the frozen and ECO
-sets stay as released in 1.1.
+specification*. The figures on this page are those of release 1.3 (run
+023), unless a table says otherwise. Release 1.3 adds a 130 MHz speed
+grade: the frozen partition, the ECO and the metal-only change are laid out
+again from the same RTL and patches with the grade's constraints, on the
+same outlines, pins, pin order and power grid plan, and they are signed at
+117.6 MHz and, in the metal-only set, at 130 MHz. Its base layers therefore
+differ from those of release 1.2 (commit 564290f, run 019), which stays
+buildable from its commit. The set to fabricate is ``metal``, and
+``metal_130`` holds the same layouts with the grade's constraints and the
+views written with them.
 
 .. list-table::
    :header-rows: 1
@@ -43,8 +44,11 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels into ``build/handoff``,
-under ``frozen`` for the frozen design, under ``eco`` for the ECO and under
-``metal`` for the metal-only change. Each set has a folder for each level,
+under ``frozen`` for the frozen design, under ``eco`` for the ECO, under
+``metal`` for the metal-only change and under ``metal_130`` for the
+metal-only change at the 130 MHz grade, whose function-mode constraints set
+``clk`` to 7.692 ns and ``axi_clk`` to 15.384 ns and whose views are written
+with them. Each set has a folder for each level,
 and ``build/handoff/README.rst`` lists every file with its SHA-256
 checksum.
 
@@ -340,11 +344,11 @@ Clocks
      - ``shift``
      - Registers
    * - ``clk``
-     - 8.503 ns (117.6 MHz)
+     - 8.503 ns (117.6 MHz); 7.692 ns (130 MHz) in the grade's set
      - 40 ns (25 MHz)
      - the top's core, the read-bus stations and the partitions
    * - ``axi_clk``
-     - 17.006 ns
+     - 17.006 ns; 15.384 ns in the grade's set
      - 40 ns
      - the AXI4-Lite slave
 
@@ -473,8 +477,10 @@ capturing edge. Every minimum is 0.0 ns. Each input is driven by
 The partition's budgets are the sign-off's limits for every placement of
 ``rlu_quad``. The partition's share is the period less the outside share
 and the setup uncertainty, and the top's wires and logic fit into the
-outside share. The derivation is given in *Youngberry-RLU specification*,
-section Budgets.
+outside share. The lookup request's outside share follows the period, so
+that the partition keeps the same 1.392 ns at either clock, and every other
+share is the same in nanoseconds at both clocks. The derivation is given in
+*Youngberry-RLU specification*, section Budgets.
 
 .. list-table:: Partition ports, outside share at least (ns)
    :header-rows: 1
@@ -483,8 +489,8 @@ section Budgets.
      - Input
      - Output
    * - ``lkq*``
-     - 6.3
-     - 7.0
+     - 5.8
+     - 7.1; 6.3 at 130 MHz
    * - ``lkr*``
      - 5.0
      - 5.0
@@ -697,7 +703,8 @@ with every other wire kept, then extract, time both levels and run the
 sign-off again. The base layers, and so the partition's abstract and
 outline, stay the same.
 
-The metal-only change of release 1.2 was made this way, by ``make metal``:
+The metal-only change was made this way, by ``make metal``, in release 1.2
+and again on release 1.3's ECO partition:
 
 #. The change was read off the ECO partition's netlist. The refused type's
    decode is one NAND4, ``eco_cell_5``, and types 8 and 10 differ only in
@@ -713,9 +720,16 @@ The metal-only change of release 1.2 was made this way, by ``make metal``:
    wires.
 #. The route stage reroutes the moved nets incrementally on Metal1 to
    Metal5. It inserts no antenna diode, which would be a new cell, and stops
-   on an antenna fault instead. The router rerouted three nets: the new
-   connection, the removed one and type bit 3's, whose pin stands beside the
-   moved one.
+   on an antenna fault instead. In release 1.3 the router rerouted one net,
+   the new connection, from the island to the NAND4 on Metal2 to Metal4
+   with a 14.4 um jog on Metal5, and the removed net's wires went with it.
+   ``make metal-masks`` compares the edited partition's GDS with the ECO
+   partition's: the change touches Metal1 to Metal5 and Via1 to Via4, so
+   it needs those nine masks. With Metal5 closed to the global route the
+   detailed router still took the same jog. With the route stage's signal
+   layers ending at Metal4, the router took the other nets' Metal5 wires
+   for violations and rerouted them, and the partition's setup slack fell
+   to -0.652 ns, so no route below Metal5 was found.
 #. The final, GDS and view stages are those of the ECO. The sign-off of
    ``rlu_quad_metal`` holds the base layers, fill included, the pins, the
    pin order, the outline and the layers from TopVia1 up against the ECO's
@@ -726,7 +740,7 @@ A gate or flop counts as left while every input is on a tie cell and no
 output is joined, and a tie cell counts as used once its net reaches a cell
 that is not a spare. The check fails on a spare that drives a net with an
 input still on a tie, or that has inputs off its ties and drives nothing.
-After the metal-only change (run 019):
+After the metal-only change (run 023):
 
 .. list-table::
    :header-rows: 1

@@ -307,3 +307,15 @@ reached. Runs that decided something have a record of their own.
      - 0
      - \-
      - ``021-grade-flow.rst``
+   * - 022
+     - both
+     - the grade closed on the working build: ECO reset buffers, metal-only
+       change rerun, lookup request budget that follows the period; all
+       eight configurations signed off (``--record``)
+     - +0.594 / +1.518 at 117.6 MHz; +0.185 / +0.707 at 130 MHz
+     - 0
+     - +0.068 / +0.070
+     - \-
+     - 0
+     - 300,965 / 170,722
+     - ``022-grade-closure.rst``
