@@ -1443,6 +1443,9 @@ at the fast corner over the whole partition.
 Port registers. None of the 64 registers is a port register, so the port
 registers stay at the mean arrival that the budgets count from, and the
 offset is inside the partition, so it is the same in all four placements.
+Sign-off's clock check holds every register of the partition within 0.5 ns
+of the mean arrival, these 64 included, and finds the latest of them
+0.282 ns after it at the slow corner (run 022).
 The partition's skew in the flow's final report (0.345 ns slow, 0.166 ns
 fast) is the spread that the offset adds.
 
