@@ -816,7 +816,12 @@ its 277,000. In run 019, the release run of release 1.2, sign-off's
 ``rtl_simulation_s`` was 30.3 s for ``rlu_quad_metal`` and 35.9 s for
 ``rlu_top_metal``, and 24.3 s and 28.0 s for the ECO's configurations, which
 took 22.5 s and 23.6 s in run 017. The top's 35.9 s is the closest that any
-bench has come to the bar of 40 s.
+bench has come to the bar of 40 s. In run 023, the release run of release
+1.3 on another machine with the same bench and RTL, the eight
+configurations took 11.9 s (``rlu_quad``), 12.6 s (``rlu_top``), 22.6 s
+and 21.1 s (ECO), 23.2 s and 23.0 s (metal-only) and 24.6 s and 23.1 s
+(``rlu_quad_130`` and ``rlu_top_130``, which run the metal-only chain). No
+simulator setting was changed for them.
 
 What stays: the metal-only change's runs already come near the bar, and on
 a machine as loaded as in run 012 they could pass it. A larger gain needs the purge and status bound checks,

@@ -319,3 +319,14 @@ reached. Runs that decided something have a record of their own.
      - 0
      - 300,965 / 170,722
      - ``022-grade-closure.rst``
+   * - 023
+     - both
+     - release 1.3: ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+       checkout of commit 3138f24, eight configurations SIGNOFF PASS
+     - +0.594 / +1.518 at 117.6 MHz; +0.185 / +0.707 at 130 MHz
+     - 0
+     - +0.068 / +0.070
+     - \-
+     - 0
+     - 300,965 / 170,722
+     - ``023-release-1.3.rst``
