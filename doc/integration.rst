@@ -374,35 +374,37 @@ arrival. The insertion delay from each clock pin to the registers:
      - fast
    * - ``clk``
      - the top's own
-     - 2.546
-     - 1.608
-     - 1.081
+     - 2.572
+     - 1.587
+     - 1.031
    * - ``axi_clk``
      - the top's own
-     - 2.367
-     - 1.469
-     - 0.985
+     - 2.255
+     - 1.398
+     - 0.934
    * - ``clk`` of ``rlu_quad``
      - the partition's
-     - 1.494
-     - 0.922
-     - 0.593
-   * - ``clk`` of ``rlu_quad``, ECO
+     - 1.170
+     - 0.740
+     - 0.494
+   * - ``clk`` of ``rlu_quad``, ECO and metal-only change
      - the partition's
-     - 1.496
-     - 0.923
-     - 0.594
+     - 1.172
+     - 0.741
+     - 0.494
 
-The means are the sign-off's, of the layouts of run 015. The ECO's top has
-the same insertion delays as the frozen top's. The top's ``clk`` registers
-spread from 2.300 to 2.721 ns at the slow corner and from 1.037 to
-1.289 ns at the fast one, and its ``axi_clk`` registers lie within
-0.017 ns (the layout's final report). The top's tree puts delay buffers in
-front of each partition's clock pin until the partition's registers meet
-the top's mean arrival, and flat timing measures 0.037 ns between the
-levels' means. The timing views carry the insertion
-delay of each clock pin as its ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs.
+The means are the sign-off's, of the layouts of run 023. The tops of the
+ECO and the metal-only change have the same insertion delays as the frozen
+top's. The top's ``clk`` registers spread from 2.362 to 2.664 ns at the
+slow corner and from 1.032 to 1.165 ns at the fast one, and its
+``axi_clk`` registers lie within 0.026 ns (the layout's final report). The
+partition's mean includes its 64 link SRAM read-data registers, which are
+clocked up to 0.28 ns after it at the slow corner. The top's tree puts
+delay buffers in front of each partition's clock pin until the partition's
+registers meet the top's mean arrival, and flat timing measures 0.208 ns
+between the levels' means. The timing views carry the insertion delay of
+each clock pin as its ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs.
 
 The clock's uncertainty in the constraints is 0.25 ns for setup and
 0.05 ns for hold, with a derate of 5% (early 0.95, late 1.05) on cells and
@@ -586,25 +588,28 @@ shorter straps end inside the die and are fed through the block's own grid.
      - Plan's share
    * - ``rlu_quad``
      - its TopMetal1 pins
-     - 0.032% (0.38 mV)
-     - 0.047% (0.56 mV)
+     - 0.040% (0.48 mV)
+     - 0.036% (0.43 mV)
      - 1.5%
    * - ``rlu_top``
      - its feed points to the partitions' pins
-     - 0.114% (1.36 mV)
-     - 0.099% (1.19 mV)
+     - 0.127% (1.52 mV)
+     - 0.154% (1.85 mV)
      - 1.5%
 
-With the ECO, the partition's drops are 0.035% and 0.054% and the top's
-0.114% and 0.100% (run 015). The partition's worst point on VSS lies in
-the aging scanner's region, which is denser than the logic around it.
+With the ECO and the metal-only change, the partition's drops are the same
+and the top's 0.128% and 0.155%, and at the 130 MHz grade 0.044% and 0.040%
+at the partition and 0.141% and 0.171% at the top (run 023). The drops are
+static, from the workload's average power.
 
 The requirements limit the static drop inside the block to 3% of the supply
 on each rail, from the feed points to every cell, and the plan gives each
-level half of it. The two levels' drops add to about 0.15% on each rail.
+level half of it. The two levels' drops add to about 0.2% on each rail.
 Your grid's drop up to the feed points comes on top of that. The block draws
-68.3 mW on the workload at the typical corner, 11.0 mW of it in each
-partition, and 68.8 mW with the ECO (sign-off, run 015).
+71.5 mW on the workload at the typical corner, 11.6 mW of it in each
+partition, and 72.0 mW with the ECO and the metal-only change; at 130 MHz
+the metal-only change draws 79.6 mW, 13.0 mW in each partition (sign-off,
+run 023).
 
 Scan and test mode
 ------------------
@@ -659,7 +664,7 @@ after tape-out. They serve no function in the released design. Their
 inputs are tied low through ``sg13g2_tielo`` cells (each flop's reset high
 through an ``sg13g2_tiehi``), their outputs are left open, and a spare
 flop's clock is tied low, so it is out of the clock tree and the scan
-chains. The positions below are those of the routed partition of run 015
+chains. The positions below are those of the routed partition of run 023
 in its R0 view. In ``u_quad2`` and ``u_quad3``, which are placed MX, y is
 mirrored.
 
@@ -671,19 +676,19 @@ mirrored.
      - Cells about (um)
    * - ``spare_scanner_*``
      - aging scanner, in its region east of the timestamp SRAM
-     - (260, 476) to (282, 499)
+     - (260, 484) to (285, 503)
    * - ``spare_header_*``
      - header capture
-     - (153, 238) to (191, 257)
+     - (151, 257) to (185, 280)
    * - ``spare_queues_*``
      - queue state and enqueue
-     - (467, 325) to (492, 348)
+     - (476, 302) to (511, 325)
    * - ``spare_link_*``
      - link scheduler
-     - (780, 284) to (810, 306)
+     - (761, 310) to (797, 333)
    * - ``spare_dequeue_*``
      - dequeue, discard and register logic
-     - (741, 242) to (771, 265)
+     - (709, 261) to (754, 284)
 
 Every island holds four ``sg13g2_nand2_1``, four ``sg13g2_nor2_1``, four
 ``sg13g2_inv_1``, two each of ``sg13g2_and2_1``, ``sg13g2_or2_1``,

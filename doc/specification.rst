@@ -1431,7 +1431,8 @@ Setup. The offset moves the read's capture edge later by the same amount, so
 the read closes with it, at +0.19 ns (``b_rdata``) and +0.26 ns
 (``a_rdata``) in run 022. The registers that the read-data registers feed
 launch later by the offset and see a cycle shorter by it. Their paths are
-repaired after the tree at 7.692 ns and close at +0.19 ns or more.
+repaired after the tree at 7.692 ns and close at +0.185 ns or more, the
+partition's worst path at 130 MHz (run 023).
 
 Hold. Into these registers, hold is the SRAM's clock-to-output at the fast
 corner less the fast-corner offset (0.10 ns), over 2 ns in hand. Their scan
