@@ -801,7 +801,7 @@ Checks left to the chip
 
 Both levels pass the sign-off's DRC, LVS and antenna checks, and the kit's
 antenna deck in a stricter form (``make antenna-strict``) found no marker on
-the top's GDS. The density rules were not run (the sign-off reports ``density was
+the top's GDS of release 1.3. The density rules were not run (the sign-off reports ``density was
 not checked``). The block carries filler cells and no metal fill, and eight
 layers of the partition are below their global minimum, as measured in
 *Youngberry-RLU verification*, section Checks that are not run. The chip's

@@ -265,6 +265,8 @@ Not run or not met
 
 The density rules were not run, as in every release: the block has no
 metal fill. The four-state check runs on the RTL, which has no spare cells.
-The strict antenna deck (``make antenna-strict``) was not rerun on the new
-top. The metal-only change needs the masks from Metal1 to Metal5 and Via1
+The strict antenna deck (``make antenna-strict``), which runs outside
+sign-off, found no marker on the new top's GDS (``PASS strict antenna deck
+on rlu_top: 0 markers in 31 rules``, in the working build of run 022 with
+the same GDS). The metal-only change needs the masks from Metal1 to Metal5 and Via1
 to Via4; the router found no route below Metal5 (run 022).
