@@ -252,7 +252,7 @@ with no marker (the check's status and its deck line)::
   rlu_top_130 pass ran 862 KLayout rules
 
 Bench time and continuous integration
-------------------------------------
+-------------------------------------
 
 Sign-off's ``rtl_simulation_s`` stayed under its 40 s at every
 configuration, at most 24.6 s (``rlu_quad_130``); the grade's top took
