@@ -4,6 +4,7 @@ module rlu_sram_1p_256x16 (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        test_mode,
+  input  wire        scan_en,
   input  wire        en,
   input  wire        write,
   input  wire [7:0]  addr,
@@ -36,8 +37,27 @@ module rlu_sram_1p_256x16 (
     .A_BIST_BM   (16'd0)
   );
 
-  // Register read data at the macro
+  // Note a read
+  reg read;
+
   always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      read <= 1'b0;
+    else
+      read <= en & ~write;
+  end
+
+  // Register read data at the macro, in the cycle after a read only
+  wire rdata_clk;
+
+  rlu_clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (read),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always @(posedge rdata_clk or negedge rst_n) begin
     if (!rst_n)
       rdata <= 16'd0;
     else

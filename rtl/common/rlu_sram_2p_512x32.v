@@ -4,6 +4,7 @@ module rlu_sram_2p_512x32 (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        test_mode,
+  input  wire        scan_en,
   input  wire        a_en,
   input  wire        a_write,
   input  wire [8:0]  a_addr,
@@ -60,15 +61,50 @@ module rlu_sram_2p_512x32 (
     .B_BIST_BM   (32'd0)
   );
 
-  // Register read data at the macro
+  // Note each port's read
+  reg a_read;
+  reg b_read;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      a_rdata <= 32'd0;
-      b_rdata <= 32'd0;
+      a_read <= 1'b0;
+      b_read <= 1'b0;
     end else begin
-      a_rdata <= a_dout;
-      b_rdata <= b_dout;
+      a_read <= a_en & ~a_write;
+      b_read <= b_en & ~b_write;
     end
+  end
+
+  // Register read data at the macro, in the cycle after a read only
+  wire a_rdata_clk;
+  wire b_rdata_clk;
+
+  rlu_clock_gate u_a_rdata_gate (
+    .clk         (clk),
+    .enable      (a_read),
+    .test_enable (scan_en),
+    .gated_clk   (a_rdata_clk)
+  );
+
+  rlu_clock_gate u_b_rdata_gate (
+    .clk         (clk),
+    .enable      (b_read),
+    .test_enable (scan_en),
+    .gated_clk   (b_rdata_clk)
+  );
+
+  always @(posedge a_rdata_clk or negedge rst_n) begin
+    if (!rst_n)
+      a_rdata <= 32'd0;
+    else
+      a_rdata <= a_dout;
+  end
+
+  always @(posedge b_rdata_clk or negedge rst_n) begin
+    if (!rst_n)
+      b_rdata <= 32'd0;
+    else
+      b_rdata <= b_dout;
   end
 
 endmodule

@@ -539,6 +539,7 @@ module rlu_quad (
   rlu_quad_status u_status (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .nonempty          (queue_nonempty),
     .stopped           (queue_stopped),
     .deq_stat_valid    (deq_stat_valid),
@@ -579,6 +580,7 @@ module rlu_quad (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .a_en      (sram_a_en),
     .a_write   (sram_a_write),
     .a_addr    (sram_a_addr),
@@ -596,6 +598,7 @@ module rlu_quad (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .en        (ts_en),
     .write     (ts_write),
     .addr      (ts_addr),

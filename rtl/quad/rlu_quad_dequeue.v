@@ -159,7 +159,34 @@ module rlu_quad_dequeue (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage1_valid   <= 1'b0;
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+    end else begin
+      stage1_valid <= stage0_valid;
+      stage2_valid <= stage1_valid;
+    end
+  end
+
+  // Load each stage's fields only behind a valid removal
+  wire stage1_clk;
+  wire stage2_clk;
+
+  rlu_clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (stage0_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage1_clk)
+  );
+
+  rlu_clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (stage1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_clk)
+  );
+
+  always @(posedge stage1_clk or negedge rst_n) begin
+    if (!rst_n) begin
       stage1_purge   <= 1'b0;
       stage1_read    <= 1'b0;
       stage1_stopped <= 1'b0;
@@ -167,7 +194,19 @@ module rlu_quad_dequeue (
       stage1_queue   <= 4'd0;
       stage1_desc    <= 9'd0;
       stage1_parity  <= 1'b0;
-      stage2_valid   <= 1'b0;
+    end else begin
+      stage1_purge   <= take_purge;
+      stage1_read    <= start_valid;
+      stage1_stopped <= start_stopped;
+      stage1_port    <= remove_port;
+      stage1_queue   <= start_queue;
+      stage1_desc    <= start_head;
+      stage1_parity  <= purge_parity;
+    end
+  end
+
+  always @(posedge stage2_clk or negedge rst_n) begin
+    if (!rst_n) begin
       stage2_purge   <= 1'b0;
       stage2_read    <= 1'b0;
       stage2_stopped <= 1'b0;
@@ -176,15 +215,6 @@ module rlu_quad_dequeue (
       stage2_desc    <= 9'd0;
       stage2_parity  <= 1'b0;
     end else begin
-      stage1_valid   <= stage0_valid;
-      stage1_purge   <= take_purge;
-      stage1_read    <= start_valid;
-      stage1_stopped <= start_stopped;
-      stage1_port    <= remove_port;
-      stage1_queue   <= start_queue;
-      stage1_desc    <= start_head;
-      stage1_parity  <= purge_parity;
-      stage2_valid   <= stage1_valid;
       stage2_purge   <= stage1_purge;
       stage2_read    <= stage1_read;
       stage2_stopped <= stage1_stopped;

@@ -48,13 +48,26 @@ module rlu_quad_free_list (
   reg [8:0] done_desc;
 
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       done_valid <= 1'b0;
-      done_desc  <= 9'd0;
-    end else begin
+    else
       done_valid <= deq_done_valid;
-      done_desc  <= deq_done_desc;
-    end
+  end
+
+  wire done_clk;
+
+  rlu_clock_gate u_done_gate (
+    .clk         (clk),
+    .enable      (deq_done_valid),
+    .test_enable (scan_en),
+    .gated_clk   (done_clk)
+  );
+
+  always @(posedge done_clk or negedge rst_n) begin
+    if (!rst_n)
+      done_desc <= 9'd0;
+    else
+      done_desc <= deq_done_desc;
   end
 
   // Free side cache, two pushes a cycle
@@ -217,9 +230,6 @@ module rlu_quad_free_list (
       pop_port2  <= 1'b0;
       pop_busy   <= 1'b0;
       stopped    <= 1'b0;
-      list_head  <= 9'd0;
-      list_tail  <= 9'd0;
-      list_count <= 10'd0;
     end else begin
       pop_stage1 <= from_pop;
       pop_stage2 <= pop_stage1;
@@ -234,7 +244,26 @@ module rlu_quad_free_list (
       // Never take a next pointer from an uncorrectable entry
       if (pop_stage2 & pop_uncorrectable)
         stopped <= 1'b1;
+    end
+  end
 
+  // List head, tail and length, on a clock that runs only when the list
+  // takes or gives a descriptor
+  wire list_clk;
+
+  rlu_clock_gate u_list_gate (
+    .clk         (clk),
+    .enable      (list_first | list_write | pop_stage2 | from_last | from_pop),
+    .test_enable (scan_en),
+    .gated_clk   (list_clk)
+  );
+
+  always @(posedge list_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      list_head  <= 9'd0;
+      list_tail  <= 9'd0;
+      list_count <= 10'd0;
+    end else begin
       if (list_first)
         list_head <= fifo_head;
       else if (pop_stage2 & ~pop_uncorrectable)
@@ -250,7 +279,24 @@ module rlu_quad_free_list (
     end
   end
 
-  // Cache pointers, initialization counter and free count
+  // Initialization counter, which runs only after reset
+  wire init_clk;
+
+  rlu_clock_gate u_init_gate (
+    .clk         (clk),
+    .enable      (from_init),
+    .test_enable (scan_en),
+    .gated_clk   (init_clk)
+  );
+
+  always @(posedge init_clk or negedge rst_n) begin
+    if (!rst_n)
+      init_next <= 10'd0;
+    else
+      init_next <= init_next + 10'd1;
+  end
+
+  // Cache pointers and free count
   wire [1:0] frees = {1'b0, done_valid} + {1'b0, discard_free};
 
   always @(posedge clk or negedge rst_n) begin
@@ -261,7 +307,6 @@ module rlu_quad_free_list (
       cache_wr_ptr <= 2'd0;
       cache_rd_ptr <= 2'd0;
       cache_count  <= 3'd0;
-      init_next    <= 10'd0;
       free_count   <= 10'd512;
     end else begin
       fifo_wr_ptr <= fifo_wr_ptr + frees;
@@ -274,9 +319,6 @@ module rlu_quad_free_list (
       if (alloc_take)
         cache_rd_ptr <= cache_rd_ptr + 2'd1;
       cache_count <= cache_count + {2'd0, cache_push} - {2'd0, alloc_take};
-
-      if (from_init)
-        init_next <= init_next + 10'd1;
 
       free_count <= free_count + {8'd0, frees} - {9'd0, alloc_take};
     end

@@ -77,12 +77,15 @@ module rlu_quad_queue_state (
       wire enq_hit    = enq_valid & (enq_queue == q);
       wire commit_hit = commit_valid & (commit_queue == q);
       wire remove_hit = commit_ok & (commit_queue == q);
+      wire start_hit  = start_valid & (start_queue == q);
+      wire expire_hit = expire_set & (expire_queue == q);
       wire head_load  = (enq_hit & enq_meet) | (remove_hit & commit_advance);
       wire count_load = enq_hit ^ remove_hit;
 
       wire       head_clk;
       wire       tail_clk;
       wire       count_clk;
+      wire       status_clk;
       reg  [8:0] head;
       reg  [8:0] tail;
       reg [14:0] fields;
@@ -150,8 +153,16 @@ module rlu_quad_queue_state (
         end
       end
 
-      // Busy from head read to commit
-      always @(posedge clk or negedge rst_n) begin
+      // Busy from head read to commit, and the other status bits, on a
+      // clock that runs only in cycles with an event for this queue
+      rlu_clock_gate u_status_gate (
+        .clk         (clk),
+        .enable      (commit_hit | start_hit | enq_hit | expire_hit),
+        .test_enable (scan_en),
+        .gated_clk   (status_clk)
+      );
+
+      always @(posedge status_clk or negedge rst_n) begin
         if (!rst_n) begin
           busy_bit    <= 1'b0;
           met_bit     <= 1'b0;
@@ -161,7 +172,7 @@ module rlu_quad_queue_state (
         end else begin
           if (commit_hit)
             busy_bit <= 1'b0;
-          else if (start_valid & (start_queue == q))
+          else if (start_hit)
             busy_bit <= 1'b1;
 
           if (commit_hit)
@@ -174,10 +185,10 @@ module rlu_quad_queue_state (
 
           if (head_change[q])
             expired_bit <= 1'b0;
-          else if (expire_set & (expire_queue == q))
+          else if (expire_hit)
             expired_bit <= 1'b1;
 
-          if (expire_set & (expire_queue == q) & ~expired_bit)
+          if (expire_hit & ~expired_bit)
             parity_bit <= expire_parity;
         end
       end

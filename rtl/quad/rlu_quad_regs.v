@@ -42,13 +42,27 @@ module rlu_quad_regs (
   reg [13:0] request_wdata;
 
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       request_valid <= 1'b0;
+    else
+      request_valid <= cfg_req_valid;
+  end
+
+  wire request_clk;
+
+  rlu_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (cfg_req_valid),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
       request_write <= 1'b0;
       request_addr  <= 8'd0;
       request_wdata <= 14'd0;
     end else begin
-      request_valid <= cfg_req_valid;
       request_write <= cfg_req_write;
       request_addr  <= cfg_req_addr;
       request_wdata <= cfg_req_wdata[13:0];
@@ -87,8 +101,16 @@ module rlu_quad_regs (
   reg       stamp_armed;
 
   wire inject_write = write & (request_addr == 8'd4);
+  wire inject_clk;
 
-  always @(posedge clk or negedge rst_n) begin
+  rlu_clock_gate u_inject_gate (
+    .clk         (clk),
+    .enable      (inject_write | inject_link_used | inject_stamp_used),
+    .test_enable (scan_en),
+    .gated_clk   (inject_clk)
+  );
+
+  always @(posedge inject_clk or negedge rst_n) begin
     if (!rst_n) begin
       mask        <= 6'd0;
       link_armed  <= 1'b0;
@@ -135,7 +157,7 @@ module rlu_quad_regs (
     end
   end
 
-  // Error and event counters
+  // Error and event counters, each on a clock gated by its event
   reg [15:0] corrected_count;
   reg [15:0] stamp_count;
   reg [15:0] accepted_count;
@@ -145,28 +167,67 @@ module rlu_quad_regs (
 
   wire [16:0] corrected_sum = {1'b0, corrected_count} + {15'd0, corrected_event};
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      corrected_count <= 16'd0;
-      stamp_count     <= 16'd0;
-      accepted_count  <= 16'd0;
-      refused_count   <= 16'd0;
-      dequeued_count  <= 16'd0;
-      purged_count    <= 16'd0;
-    end else begin
-      if (corrected_event != 2'd0)
-        corrected_count <= corrected_sum[16] ? 16'hffff : corrected_sum[15:0];
-      if (stamp_event & (stamp_count != 16'hffff))
-        stamp_count <= stamp_count + 16'd1;
-      if (accepted_event)
-        accepted_count <= accepted_count + 16'd1;
-      if (refused_event)
-        refused_count <= refused_count + 16'd1;
-      if (dequeued_event)
-        dequeued_count <= dequeued_count + 16'd1;
-      if (purged_event)
-        purged_count <= purged_count + 16'd1;
+  wire [5:0] count_enable;
+  wire [5:0] count_clk;
+
+  assign count_enable[0] = corrected_event != 2'd0;
+  assign count_enable[1] = stamp_event & (stamp_count != 16'hffff);
+  assign count_enable[2] = accepted_event;
+  assign count_enable[3] = refused_event;
+  assign count_enable[4] = dequeued_event;
+  assign count_enable[5] = purged_event;
+
+  generate
+    for (i = 0; i < 6; i = i + 1) begin : g_count
+      rlu_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (count_enable[i]),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk[i])
+      );
     end
+  endgenerate
+
+  always @(posedge count_clk[0] or negedge rst_n) begin
+    if (!rst_n)
+      corrected_count <= 16'd0;
+    else
+      corrected_count <= corrected_sum[16] ? 16'hffff : corrected_sum[15:0];
+  end
+
+  always @(posedge count_clk[1] or negedge rst_n) begin
+    if (!rst_n)
+      stamp_count <= 16'd0;
+    else
+      stamp_count <= stamp_count + 16'd1;
+  end
+
+  always @(posedge count_clk[2] or negedge rst_n) begin
+    if (!rst_n)
+      accepted_count <= 16'd0;
+    else
+      accepted_count <= accepted_count + 16'd1;
+  end
+
+  always @(posedge count_clk[3] or negedge rst_n) begin
+    if (!rst_n)
+      refused_count <= 16'd0;
+    else
+      refused_count <= refused_count + 16'd1;
+  end
+
+  always @(posedge count_clk[4] or negedge rst_n) begin
+    if (!rst_n)
+      dequeued_count <= 16'd0;
+    else
+      dequeued_count <= dequeued_count + 16'd1;
+  end
+
+  always @(posedge count_clk[5] or negedge rst_n) begin
+    if (!rst_n)
+      purged_count <= 16'd0;
+    else
+      purged_count <= purged_count + 16'd1;
   end
 
   // Select the read data
@@ -193,15 +254,29 @@ module rlu_quad_regs (
     end
   end
 
-  // Answer two cycles after the request
+  // Answer two cycles after the request. The read data is loaded with each
+  // response only and holds between responses
+  wire response_clk;
+
+  rlu_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (request_valid),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       cfg_rsp_valid <= 1'b0;
-      cfg_rsp_rdata <= 32'd0;
-    end else begin
+    else
       cfg_rsp_valid <= request_valid;
+  end
+
+  always @(posedge response_clk or negedge rst_n) begin
+    if (!rst_n)
+      cfg_rsp_rdata <= 32'd0;
+    else
       cfg_rsp_rdata <= request_write ? 32'd0 : read_data;
-    end
   end
 
 endmodule

@@ -3,6 +3,7 @@
 module rlu_quad_status (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
 
   input  wire [15:0] nonempty,
   input  wire [15:0] stopped,
@@ -39,22 +40,35 @@ module rlu_quad_status (
 
   wire [3:0] pick = base + offset;
 
-  // Give at most one event a cycle
+  // Give at most one event a cycle. The reported state and the event's
+  // fields change only with an event
+  wire event_clk;
+
+  rlu_clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (found),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
   always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      deq_stat_valid <= 1'b0;
+    else
+      deq_stat_valid <= found;
+  end
+
+  always @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       reported          <= 16'd0;
       last              <= 4'd15;
-      deq_stat_valid    <= 1'b0;
       deq_stat_queue    <= 4'd0;
       deq_stat_nonempty <= 1'b0;
     end else begin
-      deq_stat_valid <= found;
-      if (found) begin
-        reported[pick]    <= state[pick];
-        last              <= pick;
-        deq_stat_queue    <= pick;
-        deq_stat_nonempty <= state[pick];
-      end
+      reported[pick]    <= state[pick];
+      last              <= pick;
+      deq_stat_queue    <= pick;
+      deq_stat_nonempty <= state[pick];
     end
   end
 

@@ -172,6 +172,7 @@ module rlu_lookup (
         .clk       (clk),
         .rst_n     (rst_n),
         .test_mode (test_mode),
+        .scan_en   (scan_en),
         .en        (select0 | select1 | select_table),
         .write     (select_table & table_write),
         .addr      (addr),

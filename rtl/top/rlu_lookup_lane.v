@@ -66,6 +66,7 @@ module rlu_lookup_lane (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .en        (grant_valid | table_go),
     .write     (table_go & table_write),
     .addr      (grant_id[15:8] | ({8{table_go}} & table_index)),
