@@ -17,8 +17,9 @@ gds = "build/metal/rlu_quad/final/final.gds"
 lib = { slow = "build/metal/rlu_quad/views/rlu_quad_slow.lib", typical = "build/metal/rlu_quad/views/rlu_quad_typ.lib", fast = "build/metal/rlu_quad/views/rlu_quad_fast.lib" }
 report = "build/signoff/rlu_quad_metal/report.json"
 
-# The top's layout is that of release 1.1 with the ECO partition: against
-# its routed database before fill, nothing but the fill cells may differ
+# The top's layout is the base design's, laid out with this release's
+# partition: against its routed database before fill, nothing but the fill
+# cells may differ
 [frozen]
 start = "build/eco/rlu_top/route.def"
 keep = ["netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]

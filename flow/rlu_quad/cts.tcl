@@ -1,15 +1,8 @@
 # Useful skew at the link SRAM's read-data registers
-#
-# The link SRAM's access time at the slow corner leaves the registers that
-# take its read data no room at the 130 MHz grade when they are clocked
-# with the SRAM's clock pins or before them. Each port's 32 read-data
-# registers take the macro's output and nothing else, so their clock can
-# come later by link_read_offset after the port's clock pin: delay buffers
-# go in front of their clock pins, one leaf net at a time, until the
-# registers' mean arrival is there. The registers that they feed see the
-# offset as a shorter cycle, which the repairs after this step close. No
-# port register is among them, so the port registers stay at the mean
-# arrival that the port budgets count from
+
+# Clock each port's 32 read-data registers link_read_offset after the port's
+# clock pin with delay buffers in front of their pins, because the SRAM's
+# slow-corner access time leaves them no room at the 130 MHz grade
 
 proc clock_arrival {pin} {
   with_output_to_variable text {report_arrival -scene slow -digits 4 $pin}
