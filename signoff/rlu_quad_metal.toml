@@ -38,3 +38,9 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# Workload power at 117.6 MHz, typical corner: 10% below release 1.3's
+# partition
+[[goal]]
+figure = "power_mw"
+max = 10.58

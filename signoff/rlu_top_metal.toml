@@ -25,3 +25,9 @@ start = "build/eco/rlu_top/route.def"
 keep = ["netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "the metal-only change is inside the partition, so every cell, wire and pin of the top stays as it was routed"
+
+# Workload power at 117.6 MHz, typical corner: 10% below release 1.3's
+# top with its four partitions
+[[goal]]
+figure = "power_mw"
+max = 64.8
