@@ -826,7 +826,8 @@ counters) before their registers.
    * - ``cfg_rsp_rdata``
      - out
      - 32
-     - Read data (0 for a write).
+     - Read data (0 for a write), valid with ``cfg_rsp_valid``. It holds the
+       last response's value in other cycles.
    * - ``scan_en``, ``test_mode``
      - in
      - 1

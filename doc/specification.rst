@@ -695,9 +695,12 @@ Each macro sits behind a wrapper in ``rtl/common`` (``rlu_sram_2p_512x32``,
 inputs inactive and ``*_DLY`` high, ties the bit-mask inputs high because
 each write is a whole word, and keeps the macro idle in ``test_mode``. Each
 read output is registered in the wrapper with no logic in front, because the
-read leaves only 1 to 3 ns of the period. All signal pins are on the macro's
-bottom edge, and each macro is oriented to face its logic. The SRAMs are not
-reset and not scanned.
+read leaves only 1 to 3 ns of the period. The read registers are clocked
+through a clock gate that opens only in the cycle after a read, which a
+register of the wrapper notes, so they hold the last word read between reads.
+Every user of the read data takes it in exactly that cycle. All signal pins
+are on the macro's bottom edge, and each macro is oriented to face its logic.
+The SRAMs are not reset and not scanned.
 
 Link word
 ~~~~~~~~~
@@ -1188,12 +1191,70 @@ paths.
 
 Each register group with a common enable is behind a clock gate
 (``rlu_clock_gate``, an ``sg13g2_slgcp_1``). Its test enable is ``scan_en``,
-which forces the gate open during shift. At the top, each gate in front of
+which forces the gate open during shift. Registers that hold a field of a
+pipeline stage, a counter or a status bit are gated as well, with the stage's
+valid bit or the event that changes them as the enable (see Clock gating).
+A register behind such a gate keeps its last value in the cycles in which
+nothing uses it. At the top, each gate in front of
 registers with a reset value is also held open while its domain is in reset
 (the timebase, the register block's request, ``TB_DIV``, ``TBL_ERR`` and
 ``LOOKUPS`` registers, the lookup result registers and the slave's read
 data). The reset value is then also loaded at a clock edge, in a simulation
 whose reset starts low and never falls.
+
+Clock gating
+~~~~~~~~~~~~
+
+These gates load a register group only in the cycles that change it. Each
+one's enable is the condition under which the group took a new value before,
+so every register holds the same value as an ungated one in every cycle in
+which the design reads it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Enable
+   * - SRAM wrappers, both levels
+     - Read data of each port
+     - A read in the cycle before
+   * - Partition registers
+     - Request number, write bit and data
+     - ``cfg_req_valid``
+   * - Partition registers
+     - ``cfg_rsp_rdata``
+     - A request in the cycle before
+   * - Partition registers
+     - Each of the six event counters
+     - Its event, for the timestamp error count only below its top value
+   * - Partition registers
+     - Error injection mask and armed bits
+     - A write to register 4, or an armed bit's use
+   * - Queue state
+     - Busy, met, stopped, expired and parity bits of a queue
+     - An enqueue, start, commit or mark of that queue
+   * - Status events
+     - Reported states, last queue and the event's fields
+     - An event to report
+   * - Free list
+     - Captured done descriptor
+     - ``deq_done_valid``
+   * - Free list
+     - List head, tail and length
+     - A descriptor taken from or given to the list
+   * - Free list
+     - Initialization counter
+     - A descriptor taken from it after reset
+   * - Dequeue
+     - Fields of removal stages 1 and 2
+     - The valid bit of the stage before
+
+Valid bits, pointers, the handshake registers, the aging scanner's pipeline
+and the read bus stations still take every clock edge. The stations'
+registers load new data in nearly every cycle, and the scanner's registers
+are left as they are because the ECO and the metal-only change rewrite that
+unit.
 
 As built
 ~~~~~~~~
