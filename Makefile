@@ -624,6 +624,7 @@ include eco/sources.mk
 include metal/sources.mk
 include flow/eco.mk
 include flow/metal.mk
+include flow/power.mk
 
 # Hand-off views of both levels, frozen and ECO
 include flow/handoff.mk
