@@ -827,7 +827,7 @@ counters) before their registers.
      - out
      - 32
      - Read data (0 for a write), valid with ``cfg_rsp_valid``. It holds the
-       last response's value in other cycles.
+       last response's value in other cycles, and 0 after reset.
    * - ``scan_en``, ``test_mode``
      - in
      - 1

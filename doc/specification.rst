@@ -696,9 +696,10 @@ inputs inactive and ``*_DLY`` high, ties the bit-mask inputs high because
 each write is a whole word, and keeps the macro idle in ``test_mode``. Each
 read output is registered in the wrapper with no logic in front, because the
 read leaves only 1 to 3 ns of the period. The read registers are clocked
-through a clock gate that opens only in the cycle after a read, which a
-register of the wrapper notes, so they hold the last word read between reads.
-Every user of the read data takes it in exactly that cycle. All signal pins
+through a clock gate that opens in the cycle after a read, which a register
+of the wrapper notes, and in reset. They load the macro's output at the end
+of that cycle and hold it until the next read, and every user takes the word
+in the second cycle after the read. All signal pins
 are on the macro's bottom edge, and each macro is oriented to face its logic.
 The SRAMs are not reset and not scanned.
 
@@ -865,7 +866,7 @@ cells by query in the synthesized netlist and puts them in an inclusive
 placement region named ``scanner``:
 
 * The registers and the clock gate of ``u_aging``, and the timestamp SRAM
-  wrapper's read data registers (``u_stamp_sram.rdata``).
+  wrapper's registers and clock gate (``u_stamp_sram.*``).
 * Every gate whose loads all lie among those cells or on the timestamp
   SRAM's pins, traced back from their inputs, except a gate with an input
   straight from a port. This takes the sweep, the age compare, the expiry
@@ -1191,15 +1192,16 @@ paths.
 
 Each register group with a common enable is behind a clock gate
 (``rlu_clock_gate``, an ``sg13g2_slgcp_1``). Its test enable is ``scan_en``,
-which forces the gate open during shift. Registers that hold a field of a
-pipeline stage, a counter or a status bit are gated as well, with the stage's
-valid bit or the event that changes them as the enable (see Clock gating).
+which forces the gate open during shift. Many registers that hold a field of a
+pipeline stage, an event counter or a status bit are gated as well, with the
+stage's valid bit or the event that changes them as the enable (see Clock
+gating).
 A register behind such a gate keeps its last value in the cycles in which
 nothing uses it. At the top, each gate in front of
 registers with a reset value is also held open while its domain is in reset
 (the timebase, the register block's request, ``TB_DIV``, ``TBL_ERR`` and
-``LOOKUPS`` registers, the lookup result registers and the slave's read
-data). The reset value is then also loaded at a clock edge, in a simulation
+``LOOKUPS`` registers, the lookup result registers, the slave's read data and
+the SRAM wrappers' read data). The reset value is then also loaded at a clock edge, in a simulation
 whose reset starts low and never falls.
 
 Clock gating
@@ -1220,9 +1222,6 @@ which the design reads it.
      - Read data of each port
      - A read in the cycle before
    * - Partition registers
-     - Request number, write bit and data
-     - ``cfg_req_valid``
-   * - Partition registers
      - ``cfg_rsp_rdata``
      - A request in the cycle before
    * - Partition registers
@@ -1238,9 +1237,6 @@ which the design reads it.
      - Reported states, last queue and the event's fields
      - An event to report
    * - Free list
-     - Captured done descriptor
-     - ``deq_done_valid``
-   * - Free list
      - List head, tail and length
      - A descriptor taken from or given to the list
    * - Free list
@@ -1250,11 +1246,13 @@ which the design reads it.
      - Fields of removal stages 1 and 2
      - The valid bit of the stage before
 
-Valid bits, pointers, the handshake registers, the aging scanner's pipeline
-and the read bus stations still take every clock edge. The stations'
-registers load new data in nearly every cycle, and the scanner's registers
-are left as they are because the ECO and the metal-only change rewrite that
-unit.
+Registers that capture a partition input stay ungated, so that every input
+other than ``lkq_ready``, ``hdr_in_valid`` and ``hdr_out_ready`` still meets
+a register first (see Partition ports). Valid bits, most counts and
+pointers, the handshake registers, the aging scanner's registers outside its
+inspection gate and the read bus stations also take every clock edge. The
+stations' registers load new data in nearly every cycle, and the scanner is
+left as it is because the ECO and the metal-only change rewrite that unit.
 
 As built
 ~~~~~~~~

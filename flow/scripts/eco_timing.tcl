@@ -67,87 +67,83 @@ proc limit_violations {} {
   expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
 }
 
-proc short {figures} {
-  expr {min([dict get $figures setup_slow], [dict get $figures setup_fast]) < $::setup_margin ||
-        min([dict get $figures hold_slow], [dict get $figures hold_fast]) < $::hold_margin ||
-        [limit_violations] > 0}
-}
-
 set figures [patch_figures]
 dict for {name value} $figures {
   puts [format "patch %s %.3f" $name $value]
 }
 puts "pins over limits: [limit_violations]"
 
-# Repair the paths of the patch where they fall short of the flow's
-# margins. Every frozen cell, and every net that touches no cell of the
-# patch, is held as it is, so only the patch's own nets take buffers
+# Repair the patch's nets and paths to the flow's margins. Every frozen
+# cell, and every net that touches no cell of the patch, is held as it is,
+# so only the patch's own nets take buffers. The repair runs even when
+# nothing is over a limit here, because sign-off's slow corner takes 12%
+# more wire capacitance than this extraction: a patch input 750 um from
+# the frozen gate that drives it read 2.39 ns here against 2.68 ns there,
+# over its limit of 2.51 ns
 set repaired 0
-if {[short $figures]} {
-  set frozen {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $patch [$inst getName]]} {
-      $inst setDoNotTouch 1
-      lappend frozen $inst
-    }
+set frozen {}
+foreach inst [$block getInsts] {
+  if {![dict exists $patch [$inst getName]]} {
+    $inst setDoNotTouch 1
+    lappend frozen $inst
   }
-  foreach net [$block getNets] {
-    set touched 0
-    foreach iterm [$net getITerms] {
-      if {[dict exists $patch [[$iterm getInst] getName]]} {
-        set touched 1
-        break
-      }
-    }
-    if {!$touched && [$net getSigType] ni {POWER GROUND}} {
-      $net setDoNotTouch 1
-      lappend frozen $net
-    }
-  }
-  set before [net_snapshot]
-  set names {}
-  foreach inst [$block getInsts] {
-    dict set names [$inst getName] 1
-  }
-
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  repair_timing -setup -setup_margin $setup_margin
-  hold_margins 1
-  repair_timing -hold -hold_margin $hold_margin
-  hold_margins 0
-  foreach object $frozen {
-    $object setDoNotTouch 0
-  }
-
-  # Legalize the repair's cells with every other cell locked, and route
-  set free {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $names [$inst getName]]} {
-      dict set free [$inst getName] 1
-      incr repaired
-    }
-  }
-  set locked [lock_cells $free]
-  join_scanner_group
-  detailed_placement
-  unlock_cells $locked
-  check_placement -verbose
-  lassign [route_edit [changed_nets $before]] violations antennas diodes
-  if {$violations > 0 || $antennas > 0} {
-    puts "routing left $violations violations and $antennas antenna nets"
-    exit 1
-  }
-  save_checkpoint
-
-  # Time the repaired layout
-  extract_parasitics -for_timing
-  read_constraints
-  set figures [patch_figures]
-  dict for {name value} $figures {
-    puts [format "patch %s %.3f after repair" $name $value]
-  }
-  puts "pins over limits after repair: [limit_violations]"
 }
+foreach net [$block getNets] {
+  set touched 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $patch [[$iterm getInst] getName]]} {
+      set touched 1
+      break
+    }
+  }
+  if {!$touched && [$net getSigType] ni {POWER GROUND}} {
+    $net setDoNotTouch 1
+    lappend frozen $net
+  }
+}
+set before [net_snapshot]
+set names {}
+foreach inst [$block getInsts] {
+  dict set names [$inst getName] 1
+}
+
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+hold_margins 1
+repair_timing -hold -hold_margin $hold_margin
+hold_margins 0
+foreach object $frozen {
+  $object setDoNotTouch 0
+}
+
+# Legalize the repair's cells with every other cell locked, and route
+set free {}
+foreach inst [$block getInsts] {
+  if {![dict exists $names [$inst getName]]} {
+    dict set free [$inst getName] 1
+    incr repaired
+  }
+}
+set locked [lock_cells $free]
+join_scanner_group
+detailed_placement
+unlock_cells $locked
+check_placement -verbose
+lassign [route_edit [changed_nets $before]] violations antennas diodes
+if {$violations > 0 || $antennas > 0} {
+  puts "routing left $violations violations and $antennas antenna nets"
+  exit 1
+}
+save_checkpoint
+
+# Time the repaired layout
+extract_parasitics -for_timing
+read_constraints
+set figures [patch_figures]
+dict for {name value} $figures {
+  puts [format "patch %s %.3f after repair" $name $value]
+}
+puts "pins over limits after repair: [limit_violations]"
 
 set lines [list "repair_cells $repaired" "limit_violations [limit_violations]"]
 dict for {name value} $figures {

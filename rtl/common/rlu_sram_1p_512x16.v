@@ -47,12 +47,13 @@ module rlu_sram_1p_512x16 (
       read <= en & ~write;
   end
 
-  // Register read data at the macro, in the cycle after a read only
+  // Register read data at the macro, in the cycle after a read only. The
+  // gate is also open in reset, so that the reset value loads at an edge too
   wire rdata_clk;
 
   rlu_clock_gate u_rdata_gate (
     .clk         (clk),
-    .enable      (read),
+    .enable      (read | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (rdata_clk)
   );

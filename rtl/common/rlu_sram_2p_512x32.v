@@ -75,20 +75,21 @@ module rlu_sram_2p_512x32 (
     end
   end
 
-  // Register read data at the macro, in the cycle after a read only
+  // Register read data at the macro, in the cycle after a read only. The
+  // gate is also open in reset, so that the reset value loads at an edge too
   wire a_rdata_clk;
   wire b_rdata_clk;
 
   rlu_clock_gate u_a_rdata_gate (
     .clk         (clk),
-    .enable      (a_read),
+    .enable      (a_read | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (a_rdata_clk)
   );
 
   rlu_clock_gate u_b_rdata_gate (
     .clk         (clk),
-    .enable      (b_read),
+    .enable      (b_read | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (b_rdata_clk)
   );

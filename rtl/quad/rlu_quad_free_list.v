@@ -48,26 +48,13 @@ module rlu_quad_free_list (
   reg [8:0] done_desc;
 
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       done_valid <= 1'b0;
-    else
+      done_desc  <= 9'd0;
+    end else begin
       done_valid <= deq_done_valid;
-  end
-
-  wire done_clk;
-
-  rlu_clock_gate u_done_gate (
-    .clk         (clk),
-    .enable      (deq_done_valid),
-    .test_enable (scan_en),
-    .gated_clk   (done_clk)
-  );
-
-  always @(posedge done_clk or negedge rst_n) begin
-    if (!rst_n)
-      done_desc <= 9'd0;
-    else
-      done_desc <= deq_done_desc;
+      done_desc  <= deq_done_desc;
+    end
   end
 
   // Free side cache, two pushes a cycle

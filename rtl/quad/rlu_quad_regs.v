@@ -42,27 +42,13 @@ module rlu_quad_regs (
   reg [13:0] request_wdata;
 
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      request_valid <= 1'b0;
-    else
-      request_valid <= cfg_req_valid;
-  end
-
-  wire request_clk;
-
-  rlu_clock_gate u_request_gate (
-    .clk         (clk),
-    .enable      (cfg_req_valid),
-    .test_enable (scan_en),
-    .gated_clk   (request_clk)
-  );
-
-  always @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
+      request_valid <= 1'b0;
       request_write <= 1'b0;
       request_addr  <= 8'd0;
       request_wdata <= 14'd0;
     end else begin
+      request_valid <= cfg_req_valid;
       request_write <= cfg_req_write;
       request_addr  <= cfg_req_addr;
       request_wdata <= cfg_req_wdata[13:0];
