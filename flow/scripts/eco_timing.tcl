@@ -125,7 +125,19 @@ foreach inst [$block getInsts] {
   }
 }
 set locked [lock_cells $free]
-join_scanner_group
+
+# Let only the repair's own cells join the scanner group. A frozen cell
+# outside the region that now serves only its members stays where it is,
+# locked, and would fail the region check
+set group [$block findGroup scanner]
+set joined 0
+foreach inst [scanner_joiners $block $group [macro_of $scanner_macro]] {
+  if {[dict exists $free [$inst getName]]} {
+    $group addInst $inst
+    incr joined
+  }
+}
+puts "scanner group: $joined repair cells joined"
 detailed_placement
 unlock_cells $locked
 check_placement -verbose
