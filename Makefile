@@ -86,10 +86,12 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # Layout stages
 # Each stage reads the checkpoint of the stage before it with the level's
-# settings, and writes its own database
+# settings, and writes its own database. A level's own step files are named
+# after the stage, and its clock procedures start with clock_
 define stage_rules
 $(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(3).odb FORCE
-	$$(call stamp,flow/scripts/$(2).tcl flow/scripts/common.tcl flow/$(1)/settings.tcl $$(wildcard flow/$(1)/$(2).tcl) $$($(1)_SDCS) \
+	$$(call stamp,flow/scripts/$(2).tcl flow/scripts/common.tcl flow/$(1)/settings.tcl \
+	  $$(wildcard flow/$(1)/$(2).tcl flow/$(1)/$(2)_*.tcl flow/$(1)/clock_*.tcl) $$($(1)_SDCS) \
 	  $$($(1)_BLOCK_LEFS) $$($(1)_VIEW_LIBS) $$($(1)_FAST_VIEW_LIBS))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp

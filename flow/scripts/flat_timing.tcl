@@ -39,9 +39,10 @@ foreach line [split $annotation "\n"] {
 }
 
 # Worst slack of the paths that start and end at registers or macros of
-# either level. Port paths are reported too, but the budgets count from the
-# mean clock arrival of one level's own registers, which a flat session
-# does not reproduce, so each level's sign-off judges them
+# either level. Port paths, from a register to an output too, are reported
+# but not judged: their budgets count from the mean clock arrival of one
+# level's own registers, which a flat session does not reproduce, so each
+# level's sign-off judges them
 proc worst_slack {args} {
   utl::teeStringBegin
   report_checks {*}$args -group_path_count 1 -format end -digits 3
@@ -55,8 +56,10 @@ proc worst_slack {args} {
   return $worst
 }
 set registers [all_registers -clock_pins]
-set setup [worst_slack -path_delay max -from $registers]
-set hold [worst_slack -path_delay min -from $registers]
+set macros [get_cells -filter "ref_name =~ RM_IHPSG13_*" *]
+set ends [concat [all_registers -data_pins] [get_pins -of_objects $macros -filter "direction == input"]]
+set setup [worst_slack -path_delay max -from $registers -to $ends]
+set hold [worst_slack -path_delay min -from $registers -to $ends]
 
 # Clock arrival at the registers of each level, midway between the early
 # and the late arrival of the rising edge of clk

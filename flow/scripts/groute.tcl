@@ -30,6 +30,9 @@ if {![info exists route_cap_margin]} {
 }
 for {set round 1} {$round <= $repair_rounds} {incr round} {
   global_route -start_incremental
+  if {$round == 1 && [file exists flow/$::env(DESIGN_NAME)/groute_clocks.tcl]} {
+    source flow/$::env(DESIGN_NAME)/groute_clocks.tcl
+  }
   repair_design -case_ports -slew_margin $slew_margin -cap_margin $route_cap_margin
   repair_timing -setup -setup_margin $setup_margin
   hold_margins 1
