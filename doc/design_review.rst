@@ -18,7 +18,9 @@ reading of the metal-only change (doorbell packets are never aged) against
 the requirements and the specification. Rows G1 to G5 come from a reading
 of the 130 MHz grade's change to the clock structure and the port budgets,
 and of the ECO's reset buffers, against the requirements and the
-specification alone, with the layouts of that change. The fixes
+specification alone, with the layouts of that change. Rows C1 to C6 come
+from a reading of release 1.4's clock gating against the requirements and
+the specification alone. The fixes
 are described in *Youngberry-RLU specification* and, where they show at the
 ports, in *Youngberry-RLU interface*.
 
@@ -574,3 +576,55 @@ ports, in *Youngberry-RLU interface*.
        metal-only against release 1.3's ECO partition, and release 1.2
        rebuilds from its own commit with its six GDS digests.
      - Run 022 (release 1.2 rebuilt from commit 564290f)
+   * - C1
+     - ``cfg_req_valid`` and ``deq_done_valid`` drove the enables of the new
+       gates on the request registers and the captured done descriptor
+       straight from the ports, where the partition's port rule wants a
+       register first. At 130 MHz the done report leaves 1.44 ns inside
+       the partition, against about 1.37 ns that a gate's setup needed on
+       the lookup ports.
+     - major
+     - Both groups take every clock edge again, as port captures.
+     - Sign-off's ``slack`` and ``sdc`` checks of both grades (run 025)
+   * - C2
+     - The six SRAM wrappers at the top gated their read data with the
+       read strobe alone, against the top's rule that every gate in front
+       of registers with a reset value is open during reset. In a
+       simulation whose reset starts low and never falls the read data
+       stayed unknown until the first read.
+     - minor
+     - Each wrapper's gate opens in reset as well (``read | ~rst_n``).
+     - ``make check-xprop`` and sign-off's ``gatesim`` (run 025)
+   * - C3
+     - The specification named only the timestamp SRAM's read data
+       registers as members of the scanner region, so the new read strobe
+       register and its gate, and the SRAM's enable logic that feeds them,
+       would fall out of it.
+     - minor
+     - The floorplan script's pattern (``u_stamp_sram.*``) already takes
+       every register and gate of the wrapper, and the routed database
+       holds the strobe register and the gate in the region. The
+       specification now names the pattern.
+     - ``make check-floorplan`` and the region's members in run 025's
+       database
+   * - C4
+     - The specification said that users take the read word in the cycle
+       after the read; a read granted in cycle 0 is used in cycle 2.
+     - minor
+     - The Memories section gives the cycle.
+     - Review of the text
+   * - C5
+     - The specification said that every counter and status bit is
+       gated, that pointers are not, and that the scanner has no gate,
+       where several counts still run free, the list pointers are gated
+       and the scanner's inspection has a gate.
+     - minor
+     - The Clock gating section lists what runs free.
+     - Run 025's register table
+   * - C6
+     - The gating table named the request's register number a request
+       number, and the interface did not say that ``cfg_rsp_rdata`` reads
+       0 after reset.
+     - minor
+     - Both texts are corrected.
+     - Review of the text
