@@ -338,11 +338,13 @@ doc/images/%_placed.png: $(BUILD)/%/dplace.odb flow/scripts/picture.tcl
 	$(call logged,$(BUILD)/$*/logs/picture.log,$($*_ENV) DEF_FILE=$(BUILD)/$*/dplace.def OUT_PNG=$@ \
 	  RESOLUTION=$(if $(filter rlu_top,$*),4,2) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/scripts/picture.tcl)
 
-# Testbench runs in the simulator, four-state, outside sign-off
+# Testbench runs in the simulator, four-state, outside sign-off. The RTL
+# instantiates two kit cells, whose models are the project's own
+CELL_MODELS = tb/cells/sg13g2_slgcp_1.v model/cells/sg13g2_mux2_1.v
 SIM_RUNS = workload queues,deq_done core_reset,axi_reset aging sweep errors tables link_reset,stamp_reset link_traffic random
 SIM_SRAM = $(foreach model,$(TABLE_SRAM) $(STAMP_SRAM) $(LINK_SRAM) RM_IHPSG13_1P_core_behavioral_bm_bist \
   RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(KIT)/sg13g2_sram/verilog/$(model).v)
-SIM_FILES = $(SIM_SRAM) tb/cells/sg13g2_slgcp_1.v $(sort $(wildcard rtl/common/*.v)) \
+SIM_FILES = $(SIM_SRAM) $(CELL_MODELS) $(sort $(wildcard rtl/common/*.v)) \
   $(sort $(wildcard rtl/quad/*.v)) $(sort $(wildcard rtl/top/*.v)) model/rlu_model.sv tb/rlu_tb.sv
 .PHONY: sim bench-fault inflight-rates
 sim:
@@ -469,7 +471,7 @@ scan-fault-run:
 # light traffic, the table run writes every table entry and then sends
 # lookups under traffic to all four quads
 XPROP_FILES = $(foreach model,$(TABLE_SRAM) $(STAMP_SRAM) $(LINK_SRAM) RM_IHPSG13_1P_core_behavioral_bm_bist \
-  RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(KIT)/sg13g2_sram/verilog/$(model).v) tb/cells/sg13g2_slgcp_1.v
+  RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(KIT)/sg13g2_sram/verilog/$(model).v) $(CELL_MODELS)
 
 define xprop_check
 	@mkdir -p $(2)

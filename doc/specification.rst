@@ -1257,9 +1257,9 @@ left as it is because the ECO and the metal-only change rewrite that unit.
 As built
 ~~~~~~~~
 
-The trees below are those of the layouts of run 022, built at the 130 MHz
+The trees below are those of the layouts of run 025, built at the 130 MHz
 grade. Levels are counted in buffers from the clock pin to a register's
-clock pin, clock gates included (as counted in run 015). Latency is the mean
+clock pin, clock gates and delay buffers included. Latency is the mean
 arrival at the registers, with the flow's own extraction at each corner, and
 skew is the spread of those arrivals.
 
@@ -1272,46 +1272,46 @@ skew is the spread of those arrivals.
      - Latency slow / fast (ns)
      - Skew slow / fast (ns)
    * - ``rlu_quad`` ``clk``
-     - 2,791 registers
-     - 7 to 8, and the read-data delay buffers
-     - 1.138 / 0.513
-     - 0.345 / 0.166
+     - 2,794 registers, 145 clock gates
+     - 6 to 9, the read-data delay buffers included
+     - 1.318 / 0.582
+     - 0.498 / 0.206
    * - ``rlu_top`` ``clk``
-     - 1,377 registers, four partition clock pins
-     - 14 to the registers, 6 to the partitions
-     - 2.446 / 1.080
-     - 0.302 / 0.133
+     - 1,383 registers, four partition clock pins
+     - 13 to 14 to the registers
+     - 3.126 / 1.364
+     - 0.269 / 0.172
    * - ``rlu_top`` ``axi_clk``
      - 114 registers
-     - 16 to 17, 13 of them at the source
-     - 2.229 / 0.950
-     - 0.026 / 0.015
+     - 23, 19 of them at the source
+     - 3.170 / 1.343
+     - 0.028 / 0.013
 
 The partition's skew is mostly the read-data registers' offset (see Budgets,
-Clock offsets). Without them its registers spread as in run 015.
+Clock offsets), which now stand behind the read-data clock gates as well.
 
 The top's tree is deep because it balances the top's registers against the
-partitions' registers, which lie another 7 to 8 levels inside their clock
+partitions' registers, which lie another 6 to 9 levels inside their clock
 pins. After the tree is built, delay buffers (``sg13g2_buf_4``) go in front
 of each partition's clock pin, one at a time, while the pin's arrival plus
 the insertion delay of the partition's timing view is early against the
-top's registers, as estimated at that stage. In run 015 the tree builder had put ``u_quad2``'s pin on a shorter branch
-than the other three, which the delay buffers corrected to 0.037 ns between
-the levels' means. In run 022, with the partition built at the grade, flat
-timing puts the partition clock pins at 1.17 to 1.26 ns at the slow
-corner, the partitions' registers at 2.24 to 2.41 ns against the top's
-2.45 ns, and the skew between the levels' means at 0.208 ns at the slow
-corner and 0.093 ns at the fast one, against the 0.3 ns that the flat
-timing allows. The balance is made against the partition's timing view at
-the tree stage, and the view's insertion delay and the routed arrival now
-differ by more than they did.
-
-``axi_clk`` has 13 buffers (``sg13g2_buf_4``) in series at its pin. They
-are added one at a time after the tree is built, until its registers' mean
-arrival, as estimated at that stage, lies within 0.05 ns of the mean of
-``clk``, since the two clocks are timed as one synchronous family. In the
-routed layout of run 022 its registers see 2.23 ns, against 2.45 ns for
-``clk`` (2.35 and 2.45 ns in run 015).
+mean arrival of the top's registers. The same is done at ``axi_clk``'s
+source against the mean of ``clk``, since the two clocks are timed as one
+synchronous family. At the tree stage the arrivals are estimated from the
+placement, and the routed layout puts the top's ``clk`` registers about
+0.4 ns later (2.71 ns estimated, 3.12 ns routed at the slow corner), while
+the short paths to the partition pins and along ``axi_clk``'s source grow
+less. So the balance is made again in the first round of the global route's
+repairs, on the global route's wires, whose estimate lay within 0.01 ns of
+the routed figure. In run 025 that added 3 buffers on ``axi_clk`` and 0 to
+2 at each partition pin. Flat timing then puts the partitions' registers at
+3.11 to 3.21 ns against the top's 3.13 ns, and the skew between the levels'
+means at 0.087 ns at the slow corner and 0.138 ns at the fast one, against
+the 0.3 ns that the flat timing allows (0.208 and 0.093 ns in release 1.3).
+The balance is made at the slow corner. The delay buffers scale less from
+the slow to the fast corner than the top's tree does, so the partitions
+stand up to 0.14 ns late at the fast one. ``axi_clk``'s registers see
+3.17 ns against 3.13 ns for ``clk``.
 
 Test
 ----

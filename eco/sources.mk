@@ -5,7 +5,7 @@
 ECO = $(BUILD)/eco
 ECO_SRC = $(ECO)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_SOURCES = $(sort $(wildcard rtl/*/*.v model/*.sv tb/*.sv tb/*.svh tb/*.f tb/cells/*.v))
+ECO_SOURCES = $(sort $(wildcard rtl/*/*.v model/*.sv tb/*.sv tb/*.svh tb/*.f tb/cells/*.v model/cells/*.v))
 
 $(ECO_SRC)/stamp: $(ECO_SOURCES) $(ECO_PATCHES) eco/sources.mk
 	@echo "== ECO sources, patched copy in $(ECO_SRC)"
