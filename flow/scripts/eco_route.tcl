@@ -12,6 +12,33 @@ foreach {layer adjustment} $layer_adjustments {
 set file [open [file rootname $::env(IN_DB)].nets]
 set names [split [string trim [read $file]] \n]
 close $file
+# Give the patch's long nets double spacing. The inspection's type bits
+# come from gates of the link SRAM's decoders about 750 um east of the
+# scanner, and at the minimum spacing a single-strength gate's slew there
+# passed the slow corner's limit
+set long_net_length 300.0
+create_ndr -name eco_long -spacing *2
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set spaced 0
+foreach name $names {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} continue
+  set length [expr {(max(0, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) +
+                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$length > $long_net_length} {
+    assign_ndr -ndr eco_long -net $name
+    puts [format "double spacing on %s, %.0f um between its pins" $name $length]
+    incr spaced
+  }
+}
 lassign [route_edit $names] violations antennas diodes
 save_checkpoint
 

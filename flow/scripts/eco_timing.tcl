@@ -73,13 +73,15 @@ dict for {name value} $figures {
 }
 puts "pins over limits: [limit_violations]"
 
-# Repair the patch's nets and paths to the flow's margins. Every frozen
-# cell, and every net that touches no cell of the patch, is held as it is,
-# so only the patch's own nets take buffers. The repair runs even when
-# nothing is over a limit here, because sign-off's slow corner takes 12%
-# more wire capacitance than this extraction: a patch input 750 um from
-# the frozen gate that drives it read 2.39 ns here against 2.68 ns there,
-# over its limit of 2.51 ns
+# Repair the patch's nets and paths. Every frozen cell, and every net that
+# touches no cell of the patch, is held as it is, so only the patch's own
+# nets take buffers. The repair runs even when nothing is over a limit
+# here, because sign-off's slow corner takes 12% more wire capacitance than
+# this extraction: a patch input 750 um from the frozen gate that drives it
+# read 2.39 ns here against 2.68 ns there, over its limit of 2.51 ns. Its
+# slew margin covers that 12% and no more, since a buffer on such a net
+# would stand far from the scanner
+set eco_slew_margin 15
 set repaired 0
 set frozen {}
 foreach inst [$block getInsts] {
@@ -107,7 +109,7 @@ foreach inst [$block getInsts] {
   dict set names [$inst getName] 1
 }
 
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 hold_margins 1
 repair_timing -hold -hold_margin $hold_margin
