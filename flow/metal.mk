@@ -185,7 +185,10 @@ METAL_SPARES_FAULT = $(METAL_QUAD)/spares-fault
 .PHONY: metal-spares-fault
 metal-spares-fault: $(METAL_FINAL).odb checks/spare_cells.py
 	@mkdir -p $(METAL_SPARES_FAULT)
-	@sed -e 's/ ( spare_scanner_8 A )//' -e 's/^\( *- eco_net_4 \)/\1( spare_scanner_8 A ) /' $(METAL_FINAL).def \
+	@gate=$$(awk '!/^#/ && NF == 4 {print $$1; exit}' $(METAL_EDIT)); \
+	  net=$$(grep -m 1 -E "^ *- [^ ]+ .*\( $$gate Y \)" $(METAL_FINAL).def | awk '{print $$2}'); \
+	  test -n "$$net" || { echo "no net found on the output of $$gate"; exit 1; }; \
+	  sed -e 's/ ( spare_scanner_8 A )//' -e "s/^\( *- $$net \)/\1( spare_scanner_8 A ) /" $(METAL_FINAL).def \
 	  > $(METAL_SPARES_FAULT)/final.def
 	@! cmp -s $(METAL_FINAL).def $(METAL_SPARES_FAULT)/final.def || { echo "the copy was not changed"; exit 1; }
 	@echo "== rlu_quad spare cells, with a spare inverter's input on the refusal's net"
