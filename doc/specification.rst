@@ -1272,20 +1272,20 @@ skew is the spread of those arrivals.
      - Latency slow / fast (ns)
      - Skew slow / fast (ns)
    * - ``rlu_quad`` ``clk``
-     - 2,794 registers, 145 clock gates
+     - 2,794 registers, 147 clock gates
      - 6 to 9, the read-data delay buffers included
      - 1.318 / 0.582
      - 0.498 / 0.206
    * - ``rlu_top`` ``clk``
      - 1,383 registers, four partition clock pins
-     - 13 to 14 to the registers
-     - 3.126 / 1.364
-     - 0.269 / 0.172
+     - 14 to the registers
+     - 3.566 / 1.709
+     - 0.326 / 0.208
    * - ``rlu_top`` ``axi_clk``
      - 114 registers
-     - 23, 19 of them at the source
-     - 3.170 / 1.343
-     - 0.028 / 0.013
+     - 25 to 26, 21 of them at the source
+     - 3.476 / 1.474
+     - 0.018 / 0.011
 
 The partition's skew is mostly the read-data registers' offset (see Budgets,
 Clock offsets), which now stand behind the read-data clock gates as well.
@@ -1298,20 +1298,21 @@ the insertion delay of the partition's timing view is early against the
 mean arrival of the top's registers. The same is done at ``axi_clk``'s
 source against the mean of ``clk``, since the two clocks are timed as one
 synchronous family. At the tree stage the arrivals are estimated from the
-placement, and the routed layout puts the top's ``clk`` registers about
-0.4 ns later (2.71 ns estimated, 3.12 ns routed at the slow corner), while
-the short paths to the partition pins and along ``axi_clk``'s source grow
-less. So the balance is made again in the first round of the global route's
-repairs, on the global route's wires, whose estimate lay within 0.01 ns of
-the routed figure. In run 025 that added 3 buffers on ``axi_clk`` and 0 to
-2 at each partition pin. Flat timing then puts the partitions' registers at
-3.11 to 3.21 ns against the top's 3.13 ns, and the skew between the levels'
-means at 0.087 ns at the slow corner and 0.138 ns at the fast one, against
-the 0.3 ns that the flat timing allows (0.208 and 0.093 ns in release 1.3).
-The balance is made at the slow corner. The delay buffers scale less from
-the slow to the fast corner than the top's tree does, so the partitions
-stand up to 0.14 ns late at the fast one. ``axi_clk``'s registers see
-3.17 ns against 3.13 ns for ``clk``.
+placement, and the routed layout puts the top's ``clk`` registers 0.58 ns
+later (2.99 ns estimated, 3.57 ns routed at the slow corner), while the
+short paths to the partition pins and along ``axi_clk``'s source grow less.
+So the balance is made again in the first round of the global route's
+repairs, on the global route's wires, whose estimate lay 0.10 ns short of
+the routed figure. In run 025 that added 4 buffers on ``axi_clk`` and 0 to
+3 at each partition pin. Flat timing then puts the partitions' registers at
+3.43 to 3.47 ns against the top's 3.57 ns at the slow corner, and the skew
+between the levels' means at 0.136 ns at the slow corner and 0.219 ns at the
+fast one, against the 0.3 ns that the flat timing allows (0.208 and
+0.093 ns in release 1.3). The balance is made at the slow corner.
+``u_quad2``, whose pin has six delay buffers, stands 0.22 ns early at the
+fast corner, because those buffers speed up more from the slow to the fast
+corner than the top's tree. ``axi_clk``'s registers see 3.48 ns against
+3.57 ns for ``clk``.
 
 Test
 ----

@@ -300,9 +300,8 @@ The bounds can be tightened by hand, with the file list of ``make sim``::
 Results
 -------
 
-Figures from sign-off's function checks in run 012, the release run of
-release 1.0.1, equal to those of run 011, and for the metal-only change's
-configurations from the same checks in run 019:
+Figures from sign-off's function checks in run 025, the working build of
+release 1.4, which its release run (026) repeated:
 
 .. list-table::
    :header-rows: 1
@@ -313,25 +312,26 @@ configurations from the same checks in run 019:
      - ``rlu_quad_metal``
      - ``rlu_top_metal``
    * - Lines covered
-     - 100% (699 of 699)
-     - 99.8% (1,027 of 1,029)
-     - 100% (703 of 703)
-     - 99.8% (1,031 of 1,033)
+     - 100% (726 of 726)
+     - 99.8% (1,057 of 1,059)
+     - 100% (730 of 730)
+     - 99.8% (1,061 of 1,063)
    * - Branches covered
-     - 99.7% (309 of 310)
-     - 99.3% (451 of 454)
-     - 99.7% (311 of 312)
-     - 99.3% (453 of 456)
+     - 99.7% (321 of 322)
+     - 99.6% (464 of 466)
+     - 99.7% (323 of 324)
+     - 99.6% (466 of 468)
    * - Mutants caught, all modules
-     - 27 of 30 (one more set aside by sign-off's rule)
-     - 29 of 30
-     - 29 of 30 (two more set aside by sign-off's rule)
-     - 29 of 30 (one more proved equivalent)
+     - 28 of 30 (two more proved equivalent, two set aside by sign-off's
+       rule)
+     - 28 of 30 (one more proved equivalent, one set aside)
+     - 29 of 30 (two more proved equivalent, two set aside)
+     - 28 of 30 (one more proved equivalent, one set aside)
    * - Mutants caught, control logic
      - 20 of 20
-     - 18 of 20
-     - 20 of 20 (one more proved equivalent)
-     - 18 of 20
+     - 16 of 20
+     - 20 of 20
+     - 16 of 20
    * - Lookup rate, workload
      - 1.912
      - 1.912
@@ -366,13 +366,29 @@ These mutants survive, and no legal input shows them:
   stale purge is still dropped because the head no longer matches the
   checked descriptor, and the slot is dropped in the first cycle after reset
   because every queue is empty then.
+* The link SRAM wrapper's read strobe taken on writes as well (``~a_write``
+  held at 1), new in release 1.4's clock gating: the read-data registers
+  then also load in the cycle after a write, when the macro's output still
+  holds the last word read, so they take the same value. The proof cannot
+  see into the macro and leaves it a survivor.
+
+These survive and show a weakness of the bench, which is locked for this
+release:
+
+* The error injection's armed bit kept after its use (``link_armed``'s
+  clear held at 1): every later free-list write of that quad would then
+  carry the flip. The bench injects a link error only on a quad whose
+  traffic it holds, so no second free-list write of that quad follows the
+  first use.
+* The purge decision's check of a head change in its own cycle held true:
+  a purge decided as its head leaves is still dropped by the slot's stale
+  flag and the dequeue unit's head compare before it frees anything, by the
+  specification's Aging section, and no output differs in the bench's
+  runs.
 
 In the metal configurations the survivors are the scanner's slot flag
-without reset in the partition, and the link scheduler's pop check, the
-dequeue unit's command valid without reset and the gap counter's hold value
-in the top, all of them in the list above. The stale-slot flag inverted was
-caught in ``rlu_quad_metal`` only because ``link_traffic`` then purged no
-corrected entry, which the run requires, and no check saw a wrong purge.
+without reset in the partition, and at the top the same six as in
+``rlu_top``.
 
 Own checks
 ----------
