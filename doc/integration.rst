@@ -7,13 +7,14 @@ its AXI4-Lite slave and the stations of the packet buffer's read bus, and it
 places the hardened partition ``rlu_quad`` four times, one for each quad of
 four ingress ports. The ports, registers and their behaviour are given in
 *Youngberry-RLU interface*, and the design behind them in *Youngberry-RLU
-specification*. The figures on this page are those of release 1.3 (run
-023), unless a table says otherwise. Release 1.3 adds a 130 MHz speed
-grade: the frozen partition, the ECO and the metal-only change are laid out
-again from the same RTL and patches with the grade's constraints, on the
-same outlines, pins, pin order and power grid plan, and they are signed at
-117.6 MHz and, in the metal-only set, at 130 MHz. Its base layers therefore
-differ from those of release 1.2 (commit 564290f, run 019), which stays
+specification*. The figures on this page are those of release 1.4 (run
+025, rebuilt by its release run 026), unless a table says otherwise.
+Release 1.4 gates the clock of the registers that load only on an event,
+which cuts the workload's power by 14% at the top and 21% in each
+partition, and keeps the function, outlines, pins, pin order, power grid
+plan and both speed grades (117.6 MHz and 130 MHz). The frozen partition,
+the ECO and the metal-only change are laid out again, so its base layers
+differ from those of release 1.3 (commit 3138f24, run 023), which stays
 buildable from its commit. The set to fabricate is ``metal``, and
 ``metal_130`` holds the same layouts with the grade's constraints and the
 views written with them.
@@ -374,37 +375,38 @@ arrival. The insertion delay from each clock pin to the registers:
      - fast
    * - ``clk``
      - the top's own
-     - 2.572
-     - 1.587
-     - 1.031
+     - 3.758
+     - 2.395
+     - 1.600
    * - ``axi_clk``
      - the top's own
-     - 2.255
-     - 1.398
-     - 0.934
+     - 3.500
+     - 2.167
+     - 1.456
    * - ``clk`` of ``rlu_quad``
      - the partition's
-     - 1.170
-     - 0.740
-     - 0.494
+     - 1.355
+     - 0.848
+     - 0.556
    * - ``clk`` of ``rlu_quad``, ECO and metal-only change
      - the partition's
-     - 1.172
-     - 0.741
-     - 0.494
+     - 1.356
+     - 0.848
+     - 0.556
 
-The means are the sign-off's, of the layouts of run 023. The tops of the
-ECO and the metal-only change have the same insertion delays as the frozen
-top's. The top's ``clk`` registers spread from 2.362 to 2.664 ns at the
-slow corner and from 1.032 to 1.165 ns at the fast one, and its
-``axi_clk`` registers lie within 0.026 ns (the layout's final report). The
-partition's mean includes its 64 link SRAM read-data registers, which are
-clocked up to 0.28 ns after it at the slow corner. The top's tree puts
-delay buffers in front of each partition's clock pin until the partition's
-registers meet the top's mean arrival, and flat timing measures 0.208 ns
-between the levels' means. The timing views carry the insertion delay of
-each clock pin as its ``min_clock_tree_path`` and ``max_clock_tree_path``
-arcs.
+The means are the sign-off's, of the layouts of run 025, which the release
+run 026 rebuilt. The tops of the ECO and the metal-only change have the same
+insertion delays as the frozen top's. The top's ``clk`` registers spread
+from 3.466 to 3.792 ns at the slow corner and from 1.637 to 1.845 ns at the
+fast one, and its ``axi_clk`` registers lie within 0.018 ns (the layout's
+final report). The partition's mean includes its 64 link SRAM read-data
+registers, which are clocked up to 0.38 ns after it at the slow corner. The
+top's tree puts delay buffers in front of each partition's clock pin until
+the partition's registers meet the top's mean arrival, at the tree stage
+and again on the global route's wires, and flat timing measures 0.136 ns
+between the levels' means at the slow corner and 0.219 ns at the fast one.
+The timing views carry the insertion delay of each clock pin as its
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 
 The clock's uncertainty in the constraints is 0.25 ns for setup and
 0.05 ns for hold, with a derate of 5% (early 0.95, late 1.05) on cells and
@@ -588,28 +590,32 @@ shorter straps end inside the die and are fed through the block's own grid.
      - Plan's share
    * - ``rlu_quad``
      - its TopMetal1 pins
-     - 0.040% (0.48 mV)
-     - 0.036% (0.43 mV)
+     - 0.026% (0.31 mV)
+     - 0.046% (0.56 mV)
      - 1.5%
    * - ``rlu_top``
      - its feed points to the partitions' pins
-     - 0.127% (1.52 mV)
-     - 0.154% (1.85 mV)
+     - 0.264% (3.17 mV)
+     - 0.180% (2.16 mV)
      - 1.5%
 
-With the ECO and the metal-only change, the partition's drops are the same
-and the top's 0.128% and 0.155%, and at the 130 MHz grade 0.044% and 0.040%
-at the partition and 0.141% and 0.171% at the top (run 023). The drops are
-static, from the workload's average power.
+With the ECO and the metal-only change, the partition's drops are 0.026%
+and 0.049% and the top's the same as the frozen top's, and at the 130 MHz
+grade 0.028% and 0.054% at the partition and 0.292% and 0.198% at the top
+(run 025). The drops are static, from the workload's average power. The
+top's worst point on VDD is a clock buffer (``sg13g2_buf_16``) in the
+channel between ``u_quad1`` and ``u_quad2`` at mid-height.
 
 The requirements limit the static drop inside the block to 3% of the supply
 on each rail, from the feed points to every cell, and the plan gives each
-level half of it. The two levels' drops add to about 0.2% on each rail.
+level half of it. The two levels' drops add to about 0.3% on each rail.
 Your grid's drop up to the feed points comes on top of that. The block draws
-71.5 mW on the workload at the typical corner, 11.6 mW of it in each
-partition, and 72.0 mW with the ECO and the metal-only change; at 130 MHz
-the metal-only change draws 79.6 mW, 13.0 mW in each partition (sign-off,
-run 023).
+61.3 mW on the workload at the typical corner, 9.2 mW of it in each
+partition, and 61.7 mW with the ECO and the metal-only change; at 130 MHz
+the metal-only change draws 68.2 mW, 10.3 mW in each partition (sign-off,
+run 025). Release 1.3 drew 72.0 mW and 79.6 mW; the difference is the clock
+gating of release 1.4 (see *Youngberry-RLU specification*, section Clock
+gating).
 
 Scan and test mode
 ------------------
@@ -664,7 +670,7 @@ after tape-out. They serve no function in the released design. Their
 inputs are tied low through ``sg13g2_tielo`` cells (each flop's reset high
 through an ``sg13g2_tiehi``), their outputs are left open, and a spare
 flop's clock is tied low, so it is out of the clock tree and the scan
-chains. The positions below are those of the routed partition of run 023
+chains. The positions below are those of the routed partition of run 025
 in its R0 view. In ``u_quad2`` and ``u_quad3``, which are placed MX, y is
 mirrored.
 
@@ -676,19 +682,19 @@ mirrored.
      - Cells about (um)
    * - ``spare_scanner_*``
      - aging scanner, in its region east of the timestamp SRAM
-     - (260, 484) to (285, 503)
+     - (260, 480) to (285, 504)
    * - ``spare_header_*``
      - header capture
-     - (151, 257) to (185, 280)
+     - (152, 242) to (193, 262)
    * - ``spare_queues_*``
      - queue state and enqueue
-     - (476, 302) to (511, 325)
+     - (410, 238) to (443, 258)
    * - ``spare_link_*``
      - link scheduler
-     - (761, 310) to (797, 333)
+     - (716, 302) to (742, 326)
    * - ``spare_dequeue_*``
      - dequeue, discard and register logic
-     - (709, 261) to (754, 284)
+     - (839, 340) to (870, 364)
 
 Every island holds four ``sg13g2_nand2_1``, four ``sg13g2_nor2_1``, four
 ``sg13g2_inv_1``, two each of ``sg13g2_and2_1``, ``sg13g2_or2_1``,
@@ -709,7 +715,7 @@ sign-off again. The base layers, and so the partition's abstract and
 outline, stay the same.
 
 The metal-only change was made this way, by ``make metal``, in release 1.2
-and again on release 1.3's ECO partition:
+and again on the ECO partitions of releases 1.3 and 1.4:
 
 #. The change was read off the ECO partition's netlist. The refused type's
    decode is one NAND4, ``eco_cell_8``, and types 8 and 10 differ only in
@@ -728,6 +734,8 @@ and again on release 1.3's ECO partition:
    on an antenna fault instead. In release 1.3 the router rerouted one net,
    the new connection, from the island to the NAND4 on Metal2 to Metal4
    with a 14.4 um jog on Metal5, and the removed net's wires went with it.
+   In release 1.4 it also rerouted the island's tie-low net
+   ``spare_scanner_24_net`` beside the new connection.
    ``make metal-masks`` compares the edited partition's GDS with the ECO
    partition's: the change touches Metal1 to Metal5 and Via1 to Via4, so
    it needs those nine masks. With Metal5 closed to the global route the
@@ -745,7 +753,7 @@ A gate or flop counts as left while every input is on a tie cell and no
 output is joined, and a tie cell counts as used once its net reaches a cell
 that is not a spare. The check fails on a spare that drives a net with an
 input still on a tie, or that has inputs off its ties and drives nothing.
-After the metal-only change (run 023):
+After the metal-only change (run 025):
 
 .. list-table::
    :header-rows: 1
@@ -801,7 +809,7 @@ Checks left to the chip
 
 Both levels pass the sign-off's DRC, LVS and antenna checks, and the kit's
 antenna deck in a stricter form (``make antenna-strict``) found no marker on
-the top's GDS of release 1.3. The density rules were not run (the sign-off reports ``density was
+the top's GDS of release 1.4. The density rules were not run (the sign-off reports ``density was
 not checked``). The block carries filler cells and no metal fill, and eight
 layers of the partition are below their global minimum, as measured in
 *Youngberry-RLU verification*, section Checks that are not run. The chip's
