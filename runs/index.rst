@@ -330,3 +330,26 @@ reached. Runs that decided something have a record of their own.
      - 0
      - 300,965 / 170,722
      - ``023-release-1.3.rst``
+   * - 024
+     - both
+     - power breakdown of release 1.3's metal-only layouts (run 023) by
+       group, unit, register, clock tree and SRAM
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``024-power-measure.rst``, ``024-power.rst``
+   * - 025
+     - both
+     - clock gating of the free-running registers, review fixes, ECO long
+       nets double-spaced, clocks balanced again on the global route; all
+       eight configurations signed off (``--record``)
+     - +0.564 / +1.417 at 117.6 MHz; +0.322 / +0.606 at 130 MHz
+     - 0
+     - +0.064 / +0.051
+     - 0 / 1
+     - 0
+     - 299,975 / 175,980
+     - ``025-power-gating.rst``, ``025-power.rst``
