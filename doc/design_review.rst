@@ -593,8 +593,11 @@ ports, in *Youngberry-RLU interface*.
        simulation whose reset starts low and never falls the read data
        stayed unknown until the first read.
      - minor
-     - Each wrapper's gate opens in reset as well (``read | ~rst_n``).
-     - ``make check-xprop`` and sign-off's ``gatesim`` (run 025)
+     - Each wrapper's gate opens in reset as well (``read | ~rst_n``). The
+       reset then reaches those gates' enables in the partition too, which
+       the specification's Clock gating section gives as the one exception
+       to the port rule of row C1, at +0.32 ns at 130 MHz.
+     - ``make check-xprop``, sign-off's ``gatesim`` and ``slack`` (run 025)
    * - C3
      - The specification named only the timestamp SRAM's read data
        registers as members of the scanner region, so the new read strobe

@@ -1248,7 +1248,11 @@ which the design reads it.
 
 Registers that capture a partition input stay ungated, so that every input
 other than ``lkq_ready``, ``hdr_in_valid`` and ``hdr_out_ready`` still meets
-a register first (see Partition ports). Valid bits, most counts and
+a register first (see Partition ports). The reset is the exception: it holds
+the SRAM wrappers' gates open while it is asserted, so ``rst_n`` reaches
+their enables as it reaches the registers' reset pins. Its 5.0 ns budget
+leaves that path +0.32 ns at 130 MHz, the partition's worst setup path
+(run 025). Valid bits, most counts and
 pointers, the handshake registers, the aging scanner's registers outside its
 inspection gate and the read bus stations also take every clock edge. The
 stations' registers load new data in nearly every cycle, and the scanner is
@@ -1396,15 +1400,15 @@ partition the same 1.392 ns at either clock: 7.1 ns outside at 117.6 MHz and
 partition launch the request 0.81 ns later at 117.6 MHz and bring the grant
 that much closer to its 5.8 ns budget.
 
-Flat timing of both levels measures the loop as built (run 022, slow
+Flat timing of both levels measures the loop as built (run 025, slow
 corner, each partition's times counted from its own registers' mean clock
-arrival). The latest request leaves a partition pin 1.03 ns after that
-arrival (``u_quad2``), and the grant reaches the loads of ``u_quad0``'s
-``lkq_ready`` 4.68 ns after its own, so the top's share of the loop, the
-clock difference between the placements included, is 3.65 ns. A partition
-that launches at its budget's limit (1.14 or 1.15 ns) then sees the grant at
-4.8 ns, 1.0 ns inside the 5.8 ns budget, at either clock and in the worst
-placement. Sign-off at each level does not compare the two levels' budgets,
+arrival). The latest request leaves a partition pin 1.28 ns after that
+arrival (``u_quad3``), and the grant reaches the loads of ``u_quad3``'s
+``lkq_ready`` 4.52 ns after it, so the top's share of the loop, the clock
+difference between the placements included, is 3.24 ns (3.65 ns in run 022,
+taken across two placements). A partition that launches at its budget's
+limit (1.14 or 1.15 ns) then sees the grant at 4.4 ns, 1.4 ns inside the
+5.8 ns budget, at either clock and in the worst placement. Sign-off at each level does not compare the two levels' budgets,
 so flat timing across both levels checks this loop.
 
 Partition ports
@@ -1477,9 +1481,11 @@ The 64 registers that take the link SRAM's read data (``u_link_sram.a_rdata``
 and ``b_rdata``) are clocked after the SRAM's ``A_CLK`` and ``B_CLK`` pins, by
 delay buffers (``sg13g2_buf_4``) in front of their clock pins, added after
 the tree is built until the registers' mean arrival is 0.30 ns after the
-port's clock pin, as estimated at that stage. In the routed layout of run 022
-the offset is 0.27 ns at the slow corner and 0.10 ns at the fast corner at
-either port (``link_read_offset_*`` in the flow's final report).
+port's clock pin, as estimated at that stage. Since release 1.4 the
+read-data clock gates stand in front of those buffers and add their own
+delay. In the routed layout of run 025 the offset is 0.39 to 0.40 ns at the
+slow corner and 0.16 to 0.17 ns at the fast corner (``link_read_offset_*``
+in the flow's final report; 0.27 and 0.10 ns in run 022).
 
 Cause. In release 1.2's layout the port A read at 7.692 ns was 0.231 ns short
 (run 020). The macro's access time at the slow corner is 6.913 ns with its
@@ -1488,27 +1494,27 @@ were clocked 0.19 ns before the SRAM's ``A_CLK``, with the clock tree's
 derate between the two clock pins on top.
 
 Setup. The offset moves the read's capture edge later by the same amount, so
-the read closes with it, at +0.19 ns (``b_rdata``) and +0.26 ns
-(``a_rdata``) in run 022. The registers that the read-data registers feed
+the read closes with it, at +0.49 ns at 130 MHz (``b_rdata``, run 025;
++0.19 ns in run 022). The registers that the read-data registers feed
 launch later by the offset and see a cycle shorter by it. Their paths are
-repaired after the tree at 7.692 ns and close at +0.185 ns or more, the
-partition's worst path at 130 MHz (run 023).
+repaired after the tree at 7.692 ns and close with the rest of the
+partition, whose worst path at 130 MHz is +0.32 ns (run 025).
 
 Hold. Into these registers, hold is the SRAM's clock-to-output at the fast
-corner less the fast-corner offset (0.10 ns), over 2 ns in hand. Their scan
-inputs come from chain neighbours clocked at the mean arrival, 0.10 ns earlier
-than these registers at the fast corner. Those paths are repaired for hold in
-shift mode after the tree, and the flow's final report gives +0.054 ns
-at the fast corner over the whole partition.
+corner less the fast-corner offset (0.16 ns), over 2 ns in hand. Their scan
+inputs come from chain neighbours clocked near the mean arrival, up to
+0.17 ns earlier than these registers at the fast corner. Those paths are
+repaired for hold in shift mode after the tree, and the flow's final report
+gives +0.043 ns at the fast corner over the whole partition (run 025).
 
 Port registers. None of the 64 registers is a port register, so the port
 registers stay at the mean arrival that the budgets count from, and the
 offset is inside the partition, so it is the same in all four placements.
 Sign-off's clock check holds every register of the partition within 0.5 ns
 of the mean arrival, these 64 included, and finds the latest of them
-0.282 ns after it at the slow corner (run 022).
-The partition's skew in the flow's final report (0.345 ns slow, 0.166 ns
-fast) is the spread that the offset adds.
+0.383 ns after it at the slow corner (run 025; 0.282 ns in run 022).
+The partition's skew in the flow's final report (0.498 ns slow, 0.206 ns
+fast) is mostly the spread that the offset adds.
 
 The ``rst_n`` budget covers recovery and removal from the top's synchronizer
 beside the lookup cluster.
