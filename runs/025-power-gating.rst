@@ -137,7 +137,9 @@ take the clock as late. What is lost is the kit multiplexer of the bypass
 (0.16 ns) and the reset's repair buffers across the spine. The top's
 setup slack overall is +1.417 ns against +1.518 ns. The same path is the
 worst of ``rlu_top_130``, at +0.606 ns against +0.725 ns (+0.707 ns
-overall in run 023). No other slack fell by more than 0.1 ns. The 130 MHz partition gained 0.14 ns of setup (+0.322 ns),
+overall in run 023). No other slack fell by more than 0.1 ns. The 130 MHz partition gained 0.14 ns of setup (+0.322 ns,
+now on ``rst_n``'s path to the timestamp SRAM's read-data gate, which the
+reset holds open; the read into ``b_rdata`` has +0.49 ns),
 and flat timing at 130 MHz has +0.477 ns against +0.170 ns.
 
 The top's static drop rose to 0.264% (0.154%) with less power. Its worst
