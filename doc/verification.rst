@@ -837,7 +837,10 @@ bench has come to the bar of 40 s. In run 023, the release run of release
 configurations took 11.9 s (``rlu_quad``), 12.6 s (``rlu_top``), 22.6 s
 and 21.1 s (ECO), 23.2 s and 23.0 s (metal-only) and 24.6 s and 23.1 s
 (``rlu_quad_130`` and ``rlu_top_130``, which run the metal-only chain). No
-simulator setting was changed for them.
+simulator setting was changed for them. In run 026, the release run of
+release 1.4 with the clock-gated RTL and the continuous integration running
+beside it, they took 13.9 s, 20.3 s, 24.7 s and 24.7 s, 31.8 s and 33.8 s,
+and 29.9 s and 33.2 s.
 
 What stays: the metal-only change's runs already come near the bar, and on
 a machine as loaded as in run 012 they could pass it. A larger gain needs the purge and status bound checks,

@@ -353,3 +353,14 @@ reached. Runs that decided something have a record of their own.
      - 0
      - 299,975 / 175,980
      - ``025-power-gating.rst``, ``025-power.rst``
+   * - 026
+     - both
+     - release 1.4: ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+       checkout of commit 4a6d046, eight configurations SIGNOFF PASS
+     - +0.564 / +1.417 at 117.6 MHz; +0.322 / +0.606 at 130 MHz
+     - 0
+     - +0.064 / +0.051
+     - 0 / 1
+     - 0
+     - 299,975 / 175,980
+     - ``026-release-1.4.rst``, ``026-worst-paths.rst``
