@@ -2,10 +2,15 @@
 
 BUILD = build
 LEVELS = rlu_quad rlu_top
+COMPACT_LEVELS = rlu_quad_compact rlu_top_compact
 
 include tools/tools.mk
 include flow/settings.mk
-include $(foreach level,$(LEVELS),flow/$(level)/config.mk)
+include $(foreach level,$(LEVELS) $(COMPACT_LEVELS),flow/$(level)/config.mk)
+
+# Build folder and design of each level. The compact derivative's levels
+# build the same designs, from their own settings, in a folder of their own
+$(foreach level,$(LEVELS) $(COMPACT_LEVELS),$(eval $(level)_DIR ?= $(BUILD)/$(level))$(eval $(level)_DESIGN ?= $(level)))
 
 .PHONY: all quad top clean FORCE
 .DELETE_ON_ERROR:
@@ -39,68 +44,68 @@ $(1)_FAST_LIBS = $(SC_FAST_LIB) $(foreach macro,$($(1)_MACROS),$(call SRAM_FAST_
 $(1)_TYP_LIBS = $(SC_TYP_LIB) $(foreach macro,$($(1)_MACROS),$(call SRAM_TYP_LIB,$(macro)))
 $(1)_MACRO_LEFS = $(foreach macro,$($(1)_MACROS),$(call SRAM_LEF,$(macro)))
 $(1)_LEFS = $$($(1)_MACRO_LEFS) $($(1)_BLOCK_LEFS)
-$(1)_SDCS = $(sort $(wildcard flow/sdc/$(1)*.sdc))
-$(1)_ENV = DESIGN_NAME=$(1) LIB_FILES="$$($(1)_LIBS) $($(1)_VIEW_LIBS)" ADDITIONAL_LEFS="$$($(1)_LEFS)" \
+$(1)_SDCS = $(sort $(wildcard flow/sdc/$($(1)_DESIGN)*.sdc))
+$(1)_ENV = DESIGN_NAME=$($(1)_DESIGN) FLOW_LEVEL=$(1) LIB_FILES="$$($(1)_LIBS) $($(1)_VIEW_LIBS)" ADDITIONAL_LEFS="$$($(1)_LEFS)" \
   FAST_LIB_FILES="$$($(1)_FAST_LIBS) $($(1)_FAST_VIEW_LIBS)" \
-  SDC_FILE=flow/sdc/$(1)$(FLOW_GRADE).func.sdc RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1)/reports
+  SDC_FILE=flow/sdc/$($(1)_DESIGN)$(FLOW_GRADE).func.sdc RESULTS_DIR=$($(1)_DIR) REPORTS_DIR=$($(1)_DIR)/reports
 
 # Synthesis
-$(BUILD)/$(1)/synth/synth.stamp: FORCE
+$($(1)_DIR)/synth/synth.stamp: FORCE
 	$$(call stamp,$$($(1)_RTL) $$($(1)_SDCS) tools/synth.tcl tools/tools.mk flow/$(1)/config.mk,$$($(1)_RTL) $$($(1)_LIBS))
 
-$(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/synth.stamp
+$($(1)_DIR)/synth/synth.v: $($(1)_DIR)/synth/synth.stamp
 	@echo "== $(1) synthesis"
 	@rm -rf $$(@D)/stages
-	$$(call logged,$$(@D)/synth.log,DESIGN=$(1) SYNTH_DIR=$$(@D) LIB_FILES="$$($(1)_LIBS)" \
+	$$(call logged,$$(@D)/synth.log,DESIGN=$($(1)_DESIGN) SYNTH_DIR=$$(@D) LIB_FILES="$$($(1)_LIBS)" \
 	  LEF_FILES="$(SC_LEF) $$($(1)_MACRO_LEFS)" RTL_FILES="$$($(1)_RTL)" BLACKBOXES="$$($(1)_BLACKBOXES)" \
-	  SDC_FILE=flow/sdc/$(1)$(FLOW_GRADE).func.sdc DONT_USE_CELLS="$(SYNTH_DONT_USE)" CLOCK_GATE_CELL="$(SYNTH_CLOCK_GATE)" \
+	  SDC_FILE=flow/sdc/$($(1)_DESIGN)$(FLOW_GRADE).func.sdc DONT_USE_CELLS="$(SYNTH_DONT_USE)" CLOCK_GATE_CELL="$(SYNTH_CLOCK_GATE)" \
 	  $(SYNTH_RUN))
 	@$(SYNTH_SUMMARY) $$(@D)/synth.log || true
 
 # Floorplan, from the netlist
-$(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth/synth.v $$($(1)_BLOCK_LEFS) $$($(1)_VIEW_LIBS) $$($(1)_FAST_VIEW_LIBS) FORCE
-	$$(call stamp,flow/scripts/floorplan.tcl flow/scripts/common.tcl flow/scripts/tracks.tcl flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl $$($(1)_SDCS))
+$($(1)_DIR)/floorplan.stamp: $($(1)_DIR)/synth/synth.v $$($(1)_BLOCK_LEFS) $$($(1)_VIEW_LIBS) $$($(1)_FAST_VIEW_LIBS) FORCE
+	$$(call stamp,flow/scripts/floorplan.tcl flow/scripts/common.tcl flow/scripts/tracks.tcl flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl $$($(1)_FLOW_SHARED) $$($(1)_SDCS))
 
-$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
+$($(1)_DIR)/floorplan.odb: $($(1)_DIR)/floorplan.stamp
 	@echo "== $(1) floorplan"
-	$$(call logged,$(BUILD)/$(1)/logs/floorplan.log,$$($(1)_ENV) NETLIST=$(BUILD)/$(1)/synth/synth.v OUT_DB=$$@ \
+	$$(call logged,$($(1)_DIR)/logs/floorplan.log,$$($(1)_ENV) NETLIST=$($(1)_DIR)/synth/synth.v OUT_DB=$$@ \
 	  $(PNR_RUN) flow/scripts/floorplan.tcl)
 
 # Timing report of the placed level
-$(BUILD)/$(1)/reports/timing.stamp: $(BUILD)/$(1)/dplace.odb FORCE
+$($(1)_DIR)/reports/timing.stamp: $($(1)_DIR)/dplace.odb FORCE
 	$$(call stamp,flow/scripts/report.tcl flow/scripts/common.tcl flow/$(1)/settings.tcl $$($(1)_SDCS))
 
-$(BUILD)/$(1)/reports/timing.rpt: $(BUILD)/$(1)/reports/timing.stamp
+$($(1)_DIR)/reports/timing.rpt: $($(1)_DIR)/reports/timing.stamp
 	@echo "== $(1) placed timing"
-	$$(call logged,$(BUILD)/$(1)/logs/report.log,$$($(1)_ENV) IN_DB=$(BUILD)/$(1)/dplace.odb OUT_REPORT=$$@ \
+	$$(call logged,$($(1)_DIR)/logs/report.log,$$($(1)_ENV) IN_DB=$($(1)_DIR)/dplace.odb OUT_REPORT=$$@ \
 	  $(PNR_RUN) flow/scripts/report.tcl)
 	@grep -E "^(wns|tns|utilization|cells)" $$@ || true
 
-$(BUILD)/$(1)/reports/timing.shift.rpt: $(BUILD)/$(1)/reports/timing.stamp
+$($(1)_DIR)/reports/timing.shift.rpt: $($(1)_DIR)/reports/timing.stamp
 	@echo "== $(1) placed timing, shift mode"
-	$$(call logged,$(BUILD)/$(1)/logs/report.shift.log,$$($(1)_ENV) SDC_FILE=flow/sdc/$(1).shift.sdc \
-	  IN_DB=$(BUILD)/$(1)/dplace.odb OUT_REPORT=$$@ $(PNR_RUN) flow/scripts/report.tcl)
+	$$(call logged,$($(1)_DIR)/logs/report.shift.log,$$($(1)_ENV) SDC_FILE=flow/sdc/$($(1)_DESIGN).shift.sdc \
+	  IN_DB=$($(1)_DIR)/dplace.odb OUT_REPORT=$$@ $(PNR_RUN) flow/scripts/report.tcl)
 	@grep -E "^(wns|tns)" $$@ || true
 endef
-$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(LEVELS) $(COMPACT_LEVELS),$(eval $(call level_rules,$(level))))
 
 # Layout stages
 # Each stage reads the checkpoint of the stage before it with the level's
 # settings, and writes its own database. A level's own step files are named
 # after the stage, and its clock procedures start with clock_
 define stage_rules
-$(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(3).odb FORCE
+$($(1)_DIR)/$(2).stamp: $($(1)_DIR)/$(3).odb FORCE
 	$$(call stamp,flow/scripts/$(2).tcl flow/scripts/common.tcl flow/$(1)/settings.tcl \
-	  $$(wildcard flow/$(1)/$(2).tcl flow/$(1)/$(2)_*.tcl flow/$(1)/clock_*.tcl) $$($(1)_SDCS) \
+	  $$(wildcard flow/$(1)/$(2).tcl flow/$(1)/$(2)_*.tcl flow/$(1)/clock_*.tcl) $$($(1)_FLOW_SHARED) $$($(1)_SDCS) \
 	  $$($(1)_BLOCK_LEFS) $$($(1)_VIEW_LIBS) $$($(1)_FAST_VIEW_LIBS))
 
-$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
+$($(1)_DIR)/$(2).odb: $($(1)_DIR)/$(2).stamp
 	@echo "== $(1) $(2)"
-	$$(call logged,$(BUILD)/$(1)/logs/$(2).log,$$($(1)_ENV) IN_DB=$(BUILD)/$(1)/$(3).odb OUT_DB=$$@ \
+	$$(call logged,$($(1)_DIR)/logs/$(2).log,$$($(1)_ENV) IN_DB=$($(1)_DIR)/$(3).odb OUT_DB=$$@ \
 	  $$(PNR_RUN) flow/scripts/$(2).tcl)
 endef
 STAGES = floorplan scan grid gplace stitch dplace cts groute route fill
-$(foreach level,$(LEVELS),\
+$(foreach level,$(LEVELS) $(COMPACT_LEVELS),\
   $(foreach i,2 3 4 5 6 7 8 9 10,\
     $(eval $(call stage_rules,$(level),$(word $(i),$(STAGES)),$(word $(shell expr $(i) - 1),$(STAGES))))))
 
@@ -109,24 +114,24 @@ $(BUILD)/%/route.odb: private THREADS = $(ROUTE_THREADS)
 
 # Final database, DEF, netlist, parasitics and merged GDS of a level
 define final_rules
-$(BUILD)/$(1)/final/final.stamp: $(BUILD)/$(1)/fill.odb FORCE
-	$$(call stamp,flow/scripts/final.tcl flow/scripts/common.tcl flow/$(1)/settings.tcl $$($(1)_SDCS) \
+$($(1)_DIR)/final/final.stamp: $($(1)_DIR)/fill.odb FORCE
+	$$(call stamp,flow/scripts/final.tcl flow/scripts/common.tcl flow/$(1)/settings.tcl $$($(1)_FLOW_SHARED) $$($(1)_SDCS) \
 	  $$($(1)_BLOCK_LEFS) $$($(1)_VIEW_LIBS) $$($(1)_FAST_VIEW_LIBS))
 
-$(BUILD)/$(1)/final/final.odb: $(BUILD)/$(1)/final/final.stamp
+$($(1)_DIR)/final/final.odb: $($(1)_DIR)/final/final.stamp
 	@echo "== $(1) final"
-	$$(call logged,$(BUILD)/$(1)/logs/final.log,$$($(1)_ENV) IN_DB=$(BUILD)/$(1)/fill.odb OUT_DB=$$@ \
+	$$(call logged,$($(1)_DIR)/logs/final.log,$$($(1)_ENV) IN_DB=$($(1)_DIR)/fill.odb OUT_DB=$$@ \
 	  $(PNR_RUN) flow/scripts/final.tcl)
-	@grep -E "^(setup_wns_slow|hold_wns|drc|antenna)" $(BUILD)/$(1)/reports/final.rpt || true
+	@grep -E "^(setup_wns_slow|hold_wns|drc|antenna)" $($(1)_DIR)/reports/final.rpt || true
 
-$(BUILD)/$(1)/final/final.gds: $(BUILD)/$(1)/final/final.odb flow/scripts/gds.py $$($(1)_BLOCK_GDS)
+$($(1)_DIR)/final/final.gds: $($(1)_DIR)/final/final.odb flow/scripts/gds.py $$($(1)_BLOCK_GDS)
 	@echo "== $(1) GDS"
-	$$(call logged,$(BUILD)/$(1)/logs/gds.log,klayout -zz -r flow/scripts/gds.py -rd tech_file=$(LAYER_TECH) \
+	$$(call logged,$($(1)_DIR)/logs/gds.log,klayout -zz -r flow/scripts/gds.py -rd tech_file=$(LAYER_TECH) \
 	  -rd lef_files="$(TECH_LEF) $(SC_LEF) $$($(1)_LEFS)" \
 	  -rd gds_files="$(SC_GDS) $(foreach macro,$($(1)_MACROS),$(call SRAM_GDS,$(macro))) $$($(1)_BLOCK_GDS)" \
-	  -rd in_def=$(BUILD)/$(1)/final/final.def -rd design=$(1) -rd out_gds=$$@)
+	  -rd in_def=$($(1)_DIR)/final/final.def -rd design=$($(1)_DESIGN) -rd out_gds=$$@)
 endef
-$(foreach level,$(LEVELS),$(eval $(call final_rules,$(level))))
+$(foreach level,$(LEVELS) $(COMPACT_LEVELS),$(eval $(call final_rules,$(level))))
 
 # Hand-off views of the routed partition: abstract, timing views of each
 # corner, each written in a session of its own so that no corner's delays
@@ -531,16 +536,17 @@ flat-timing-eco: $(foreach run,$(FLAT_RUNS),$(BUILD)/flat-eco/$(run).rpt)
 	@grep -h "^PASS\|^FAIL" $(BUILD)/flat-eco/*.log
 
 # Flat timing runs in a folder, given the folder of the partition's final
-# netlist and parasitics, and the grade whose function-mode constraints it
-# reads (none for 117.6 MHz, _130 for the 130 MHz grade)
+# netlist and parasitics, the grade whose function-mode constraints it
+# reads (none for 117.6 MHz, _130 for the 130 MHz grade) and the folder of
+# the top's, by default the frozen top's
 define flat_rules
-$(BUILD)/$(1)/%.rpt: $(BUILD)/rlu_top/final/final.v $(2)/final/final.v flow/scripts/flat_timing.tcl
+$(BUILD)/$(1)/%.rpt: $(or $(4),$(BUILD)/rlu_top)/final/final.v $(2)/final/final.v flow/scripts/flat_timing.tcl
 	@mkdir -p $$(@D)
 	@echo "== flat timing in $(1), $$(basename $$*) mode, $$(subst .,,$$(suffix $$*)) corner"
 	$$(call logged,$(BUILD)/$(1)/$$*.log,MODE=$$(basename $$*) CORNER=$$(subst .,,$$(suffix $$*)) \
 	  LIB_FILES="$$(FLAT_LIBS_$$(subst .,,$$(suffix $$*)))" \
 	  QUAD_NETLIST=$(2)/final/final.v QUAD_SPEF=$(2)/final/final.spef \
-	  TOP_NETLIST=$(BUILD)/rlu_top/final/final.v TOP_SPEF=$(BUILD)/rlu_top/final/final.spef \
+	  TOP_NETLIST=$(or $(4),$(BUILD)/rlu_top)/final/final.v TOP_SPEF=$(or $(4),$(BUILD)/rlu_top)/final/final.spef \
 	  SDC_FILE=flow/sdc/rlu_top$$(if $$(filter func,$$(basename $$*)),$(3)).$$(basename $$*).sdc OUT_REPORT=$$@ \
 	  $$(PNR_RUN) flow/scripts/flat_timing.tcl)
 endef
@@ -632,3 +638,4 @@ include flow/power.mk
 
 # Hand-off views of both levels, frozen and ECO
 include flow/handoff.mk
+include flow/compact.mk

@@ -1,6 +1,9 @@
 # Common settings and procedures of the layout stages
 
-source flow/$::env(DESIGN_NAME)/settings.tcl
+# A level's settings and steps stand in its folder of the flow, by default
+# the design's own
+set ::level_dir flow/[expr {[info exists ::env(FLOW_LEVEL)] ? $::env(FLOW_LEVEL) : $::env(DESIGN_NAME)}]
+source $::level_dir/settings.tcl
 file mkdir $::env(REPORTS_DIR)
 
 # Kit

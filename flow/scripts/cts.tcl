@@ -31,7 +31,7 @@ puts "added $port_buffers port buffers"
 # Build the tree from the clock pin
 clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers $clock_buffer_distance \
-  -max_skew $clock_max_skew -apply_ndr $clock_ndr
+  -max_skew $clock_max_skew -apply_ndr $clock_ndr {*}[expr {[info exists clock_tree_args] ? $clock_tree_args : {}}]
 report_cts -out_file $::env(REPORTS_DIR)/cts.tree.txt
 
 # Delay each earlier clock at its source, one buffer at a time, until its
@@ -44,7 +44,16 @@ foreach clock [all_clocks] {
   dict set means [get_name $clock] [mean [register_latencies [get_name $clock] slow]]
 }
 set target [tcl::mathfunc::max {*}[dict values $means]]
+foreach file [glob -nocomplain $::level_dir/clock_*.tcl] {
+  source $file
+}
 dict for {name latency} $means {
+  # A level whose clock procedures bound the chain at each source
+  # balances there with them
+  if {[llength [info procs balance_source]]} {
+    balance_source $name $target -placement
+    continue
+  }
   set source [get_nets -of_objects [get_property [get_clocks $name] sources]]
   set delays 0
   while {$latency < $target - $clock_balance_tolerance && $delays < 100} {
@@ -58,8 +67,8 @@ dict for {name latency} $means {
 }
 
 # Add the level's own steps on the built tree
-if {[file exists flow/$::env(DESIGN_NAME)/cts.tcl]} {
-  source flow/$::env(DESIGN_NAME)/cts.tcl
+if {[file exists $::level_dir/cts.tcl]} {
+  source $::level_dir/cts.tcl
 }
 
 # Repair slew and load, then setup and hold at both corners

@@ -9,8 +9,8 @@ estimate_parasitics -placement
 repair_design -case_ports
 
 # Add the level's own cells before legalizing
-if {[file exists flow/$::env(DESIGN_NAME)/dplace.tcl]} {
-  source flow/$::env(DESIGN_NAME)/dplace.tcl
+if {[file exists $::level_dir/dplace.tcl]} {
+  source $::level_dir/dplace.tcl
 }
 
 # Legalize

@@ -16,7 +16,7 @@ link_design $::env(DESIGN_NAME)
 read_sdc $::env(SDC_FILE)
 
 # Outline, rows, tracks, macros and pins of the level
-source flow/$::env(DESIGN_NAME)/floorplan.tcl
+source $::level_dir/floorplan.tcl
 
 report_design_area
 save_checkpoint

@@ -13,7 +13,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Grid of the level
-source flow/$::env(DESIGN_NAME)/grid.tcl
+source $::level_dir/grid.tcl
 pdngen
 
 # Every supply pin on its net

@@ -10,8 +10,8 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # Add the level's own cells ahead of routing
-if {[file exists flow/$::env(DESIGN_NAME)/groute.tcl]} {
-  source flow/$::env(DESIGN_NAME)/groute.tcl
+if {[file exists $::level_dir/groute.tcl]} {
+  source $::level_dir/groute.tcl
 }
 
 # Route the clock and signal nets. The router writes a congestion report
@@ -30,8 +30,8 @@ if {![info exists route_cap_margin]} {
 }
 for {set round 1} {$round <= $repair_rounds} {incr round} {
   global_route -start_incremental
-  if {$round == 1 && [file exists flow/$::env(DESIGN_NAME)/groute_clocks.tcl]} {
-    source flow/$::env(DESIGN_NAME)/groute_clocks.tcl
+  if {$round == 1 && [file exists $::level_dir/groute_clocks.tcl]} {
+    source $::level_dir/groute_clocks.tcl
   }
   repair_design -case_ports -slew_margin $slew_margin -cap_margin $route_cap_margin
   repair_timing -setup -setup_margin $setup_margin

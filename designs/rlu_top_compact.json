@@ -1,0 +1,106 @@
+{
+  "top": "rlu_top",
+  "files": [
+    "build/metal/src/rtl/common/rlu_clock_gate.v",
+    "build/metal/src/rtl/common/rlu_reset_sync.v",
+    "build/metal/src/rtl/common/rlu_sram_1p_256x16.v",
+    "build/metal/src/rtl/common/rlu_sram_1p_512x16.v",
+    "build/metal/src/rtl/common/rlu_sram_2p_512x32.v",
+    "build/metal/src/rtl/quad/rlu_quad.v",
+    "build/metal/src/rtl/quad/rlu_quad_aging.v",
+    "build/metal/src/rtl/quad/rlu_quad_dequeue.v",
+    "build/metal/src/rtl/quad/rlu_quad_discard.v",
+    "build/metal/src/rtl/quad/rlu_quad_enqueue.v",
+    "build/metal/src/rtl/quad/rlu_quad_free_list.v",
+    "build/metal/src/rtl/quad/rlu_quad_header.v",
+    "build/metal/src/rtl/quad/rlu_quad_link_sched.v",
+    "build/metal/src/rtl/quad/rlu_quad_lookup.v",
+    "build/metal/src/rtl/quad/rlu_quad_queue_state.v",
+    "build/metal/src/rtl/quad/rlu_quad_regs.v",
+    "build/metal/src/rtl/quad/rlu_quad_secded_dec.v",
+    "build/metal/src/rtl/quad/rlu_quad_secded_enc.v",
+    "build/metal/src/rtl/quad/rlu_quad_status.v",
+    "build/metal/src/rtl/top/rlu_axi_slave.v",
+    "build/metal/src/rtl/top/rlu_lookup.v",
+    "build/metal/src/rtl/top/rlu_lookup_arbiter.v",
+    "build/metal/src/rtl/top/rlu_lookup_lane.v",
+    "build/metal/src/rtl/top/rlu_rbus_station.v",
+    "build/metal/src/rtl/top/rlu_register_block.v",
+    "build/metal/src/rtl/top/rlu_timebase.v",
+    "build/metal/src/rtl/top/rlu_top.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.503,
+      "target_ns": 8.503
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 17.006,
+      "target_ns": 17.006
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rlu_tb",
+    "files": [
+      "build/metal/src/model/rlu_model.sv",
+      "build/metal/src/tb/rlu_tb.sv"
+    ],
+    "inc": [
+      "build/metal/src/tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=queues,deq_done",
+      "+test=core_reset,axi_reset",
+      "+test=aging",
+      "+test=sweep",
+      "+test=errors",
+      "+test=tables",
+      "+test=link_reset,stamp_reset",
+      "+test=link_traffic",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=maint_errors,maintenance,maint_traffic,maint_errors,maintenance,maint_errors,maint_traffic,maintenance,maint_errors,doorbell,doorbell_traffic,doorbell"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/metal/src/model/rlu_model.sv",
+  "macros": [
+    "RM_IHPSG13_1P_256x16_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x16_c2_bm_bist",
+    "rlu_quad"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/rlu_top_compact/config.mk",
+    "sdc": [
+      "flow/sdc/rlu_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookup_rate",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
