@@ -198,7 +198,8 @@ ci: ci-function ci-checks ci-equivalence ci-early check-floorplan-rlu_quad check
 # The later configurations leave their mutants to make signoff, which keeps
 # continuous integration near 20 minutes. The 130 MHz grade's
 # configurations read the metal-only change's sources and bench, which the
-# metal-only configurations simulate, so they run the lock and design checks
+# metal-only configurations simulate, so they run the lock and design checks,
+# as do the compact derivative's, which read the same sources and bench
 CI_FUNCTION = lock,design,bench,coverage,mutants
 CI_FUNCTION_ECO = lock,design,bench,coverage
 CI_FUNCTION_GRADE = lock,design
@@ -212,7 +213,7 @@ ci-function: eco-src metal-src
 	  echo "== $$config sign-off: $(CI_FUNCTION_ECO)"; \
 	  signoff run signoff/$$config.toml --only $(CI_FUNCTION_ECO) --out $(BUILD)/signoff/ci-$$config || exit 1; \
 	done
-	@for config in $(addsuffix _130,$(LEVELS)); do \
+	@for config in $(addsuffix _130,$(LEVELS)) $(addsuffix _compact,$(LEVELS)); do \
 	  echo "== $$config sign-off: $(CI_FUNCTION_GRADE)"; \
 	  signoff run signoff/$$config.toml --only $(CI_FUNCTION_GRADE) --out $(BUILD)/signoff/ci-$$config || exit 1; \
 	done
@@ -302,7 +303,8 @@ FORCE:
 # Layout pictures for the documents, drawn by OpenROAD from each placed DEF
 .PHONY: pictures
 pictures: doc/images/rlu_quad_placed.png doc/images/rlu_top_placed.png doc/images/rlu_quad_routed.png \
-  doc/images/rlu_top_routed.png doc/images/rlu_quad_eco_cells.png doc/images/rlu_quad_map.png doc/images/rlu_quad_metal_map.png
+  doc/images/rlu_top_routed.png doc/images/rlu_quad_eco_cells.png doc/images/rlu_quad_map.png doc/images/rlu_quad_metal_map.png \
+  compact-pictures
 
 # The metal-only change: the cells round it, the spare cells and the one it
 # uses, the cells whose pins it moved, the removed wires and the new ones
@@ -589,18 +591,20 @@ check-cells: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/final.gds)
 	  $(BUILD)/$(level)/synth/synth.v)
 
 # Sign-off of every level from a clean checkout, frozen design, ECO,
-# metal-only change and the 130 MHz grade, each partition before its top
+# metal-only change, the 130 MHz grade and the compact derivative, each
+# partition before its top
 # so that the top's levels check finds its run, then the project's own
 # checks. Each check runs even when one before
 # it fails, and the target fails if any did. SIGNOFF_FLAGS=--release runs
 # the release bars
-SIGNOFF_CONFIGS = rlu_quad rlu_top rlu_quad_eco rlu_top_eco rlu_quad_metal rlu_top_metal rlu_quad_130 rlu_top_130
+SIGNOFF_CONFIGS = rlu_quad rlu_top rlu_quad_eco rlu_top_eco rlu_quad_metal rlu_top_metal rlu_quad_130 rlu_top_130 \
+  rlu_quad_compact rlu_top_compact
 SIGNOFF_FLAGS =
 OWN_CHECKS = checks bench-fault flat-timing flat-timing-fault flat-timing-eco eco-checks eco-faults check-floorplan \
   check-floorplan-fault check-floorplan-region-fault check-cells placement-facts placement-facts-fault handoff handoff-sdc-fault \
-  metal-checks metal-spares-fault metal-bench-fault metal-masks-fault flat-timing-metal flat-timing-130
+  metal-checks metal-spares-fault metal-bench-fault metal-masks-fault flat-timing-metal flat-timing-130 compact-checks
 .PHONY: signoff
-signoff: all eco metal pictures
+signoff: all eco metal compact pictures
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  echo "== $$config sign-off"; \

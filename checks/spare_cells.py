@@ -10,15 +10,14 @@ import sys
 sys.dont_write_bytecode = True
 from cell_units import OUTPUT_PINS, SPARE_PREFIX, Failure, kind_of_master, read_def
 
-LEVEL = "rlu_quad"
 ISLAND = re.compile(SPARE_PREFIX + r"([a-z]+)_\d+")
 
 
 # Cells of a routed DEF with the nets on their pins
-def read_layout(path):
+def read_layout(path, level):
     design, components = read_def(path)
-    if design != LEVEL:
-        raise Failure(f"{path} holds {design}, not {LEVEL}")
+    if design != level:
+        raise Failure(f"{path} holds {design}, not {level}")
     text = open(path).read()
     section = re.search(r"^NETS (\d+) ;(.*?)^END NETS", text, re.MULTILINE | re.DOTALL)
     if not section:
@@ -104,11 +103,12 @@ def main():
     parser.add_argument("--before", required=True, help="routed DEF before the change")
     parser.add_argument("--after", required=True, help="routed DEF after the change")
     parser.add_argument("--table", help="table of the islands to write, in reStructuredText")
+    parser.add_argument("--level", default="rlu_quad", help="design that both layouts hold")
     options = parser.parse_args()
 
     try:
-        before = read_layout(options.before)
-        after = read_layout(options.after)
+        before = read_layout(options.before, options.level)
+        after = read_layout(options.after, options.level)
         use_before, faults_before = judge(before)
         use_after, faults = judge(after)
     except (Failure, OSError) as error:

@@ -56,12 +56,12 @@ set bus_pin_pitch 0.96
 # The AXI4-Lite ports take the south end of the east edge, below the
 # dequeue and discard ports of the south partition, with axi_clk at their
 # north end. clk enters on the east edge at mid-height, beside the lookup
-# cluster, halfway between the partitions' clock pins
+# cluster, halfway between the partitions' clock pins, among the dequeue
+# and discard pins, between u_quad1's and u_quad2's
 set pin_groups {
   west {hdr*}
   east {s_axi_* axi_clk}
-  east {clk}
-  east {deq* dsc*}
+  east {deq* dsc* clk}
   north {rbus_in*}
   south {rst_n axi_rst_n scan_en test_mode scan_in* scan_out*}
   south {rbus_out*}
