@@ -633,13 +633,14 @@ antenna-strict: $(BUILD)/rlu_top/final/final.gds
 	  -rd report=$(abspath $(ANTENNA))/rlu_top.lyrdb)
 	@python3 checks/antenna_report.py $(ANTENNA)/rlu_top.lyrdb rlu_top
 
-# ECO of the partition, built beside the frozen design
+# ECO of the partition, built beside the frozen design, and the compact
+# derivative
 include eco/sources.mk
 include metal/sources.mk
 include flow/eco.mk
 include flow/metal.mk
 include flow/power.mk
 
-# Hand-off views of both levels, frozen and ECO
+# Hand-off views of both levels, of every set
 include flow/handoff.mk
 include flow/compact.mk

@@ -1318,6 +1318,278 @@ fast corner, because those buffers speed up more from the slow to the fast
 corner than the top's tree. ``axi_clk``'s registers see 3.48 ns against
 3.57 ns for ``clk``.
 
+Compact derivative
+------------------
+
+The compact derivative carries the function of the metal-only revision, in
+which neither maintenance nor doorbell packets are aged, in a partition and a
+top about a fifth smaller than the frozen design's. It is a base-layer design
+of its own. Its partition netlist is the synthesis of the frozen RTL with both
+patches applied to a copy, as the ECO flow applies them, and both levels are
+laid out from the floorplan onwards with the frozen levels' flow and their
+own settings. ``INFLIGHT`` stays 12, the partition keeps its five spare
+islands, and the bench is the metal-only configuration's. The frozen design,
+the ECO and the metal-only revision are built as before, beside it.
+
+Outlines
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Die area (um2)
+     - Core (um)
+     - Ratio
+     - Frozen die area (um2)
+   * - ``rlu_quad``, compact
+     - 1194.48 x 597.24
+     - 713,390
+     - 1174.08 x 574.56
+     - 2:1
+     - 925,888
+   * - ``rlu_top``, compact
+     - 2034.40 x 2543.00
+     - 5,173,479
+     - 2030.40 x 2532.60
+     - 1.25:1
+     - 6,617,101
+
+The partition's outline is derived as at RTL freeze, from the synthesized
+netlist of the RTL with both patches, at 70% instead of 53%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Value
+   * - Standard cells, flops as scan flops
+     - 263,852 um2
+   * - Link and timestamp SRAMs
+     - 195,959 um2
+   * - Core area at 70% utilization
+     - 656,873 um2
+   * - Core height, the square root of half that area, rounded up to whole
+       rows of 3.78 um
+     - 574.56 um (152 rows)
+   * - Die height, with three rows (11.34 um) north and south
+     - 597.24 um
+   * - Die width, twice the height
+     - 1194.48 um
+   * - Core width, the die less about 10 um on each side, in whole pairs of
+       sites
+     - 1174.08 um
+
+The core is 674,579 um2, so the synthesized netlist fills 68.2% of it. After
+global and detailed placement, with scan flops, port buffers and spare cells,
+the partition reads 70.7% (run 027), and ``make
+check-floorplan-rlu_quad_compact`` holds it to 70% within two points, which
+keeps it above the required 68%. The routed partition reads 73.2%.
+
+The top's height is the column of four compact partitions and three
+channels of 40 um, plus 17 um at each end, which is 2,542.96 um rounded up to
+2,543 um, and its width is the height divided by 1.25. The channels are
+placed in whole rows, at 37.80 um. The spine east of the column is 818 um
+wide.
+
+Partition floorplan
+~~~~~~~~~~~~~~~~~~~
+
+The data flow inside the partition is the frozen design's, so its floorplan
+keeps the same arrangement, made denser:
+
+* Both SRAMs lie along the north edge, placed R0 with their pins facing south
+  into the logic, each with a 12 um placement halo. The timestamp SRAM takes
+  the north-west corner, above header capture, which writes it, and the link
+  SRAM the north-east corner, above the enqueue and dequeue logic. They take
+  922 um of the 1,174 um core edge and leave a notch of 228 um between them.
+* The scanner region holds the aging scanner, the timestamp SRAM's read-data
+  registers and the gates that serve only them, the two exemptions'
+  type decode of maintenance and doorbell packets included, since both lie
+  in ``u_aging``. Its boxes are made as the frozen partition's: a strip of
+  the notch 158 sites (75.84 um) wide along the timestamp SRAM's east side,
+  (259.68, 378.00) to (335.52, 585.90) um, and a box under the SRAM,
+  (10.56, 340.20) to (259.20, 378.00) um, deep enough for the rest of the
+  cells at 60%. The frozen partition's 45% would have left the region
+  emptier than the 70% core round it.
+* The five spare islands serve the same units and start at the centroids of
+  their registers.
+* The pins keep their sides and order (see Partition), so one set of port
+  budgets serves all four placements at the top, and the partition is
+  signed off alone with the frozen partition's budgets.
+* The grid is the frozen partition's: Metal1 rails joined to TopMetal1
+  straps at a 75.6 um pitch, and Metal5 straps over each SRAM.
+
+The routed partition of run 027 holds the scanner's registers within 79 um
+of the timestamp SRAM, and the region's cells within 100 um. The paths that
+cross the partition from the scanner to the link SRAM are shorter than in the
+frozen partition, up to 1,001 um to port B (1,182 um frozen). ``make
+placement-facts`` writes these figures, in the generated document Aging
+scanner placement as built, section Compact partition.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The compact top keeps the frozen top's column on the west side, the spine on
+the east and the interface sides: header ports on the west, each at the height
+of its partition's header pins, dequeue and discard ports on the east, the
+read bus in on the north edge and out on the south edge down a corridor of
+150 um along the east edge with its three stations, and the AXI4-Lite ports
+at the south end of the east edge. The partitions are placed as in the
+frozen top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Lower-left corner (um)
+     - Orientation
+   * - ``u_quad0``
+     - (20.16, 1,924.02)
+     - R0
+   * - ``u_quad1``
+     - (20.16, 1,288.98)
+     - R0
+   * - ``u_quad2``
+     - (20.16, 653.94)
+     - MX
+   * - ``u_quad3``
+     - (20.16, 18.90)
+     - MX
+
+The lookup cluster changes, because the frozen cluster's rows of three SRAMs
+(734 um with their gaps) and the corridor do not fit in the 818 um spine. The
+cluster has three rows of two SRAMs, against the column at mid-height, from
+(1226.40, 990.36) to (1740.00, 1543.84) um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - SRAMs
+     - Orientation
+     - Pins face
+   * - North
+     - Level-1 banks 0 and 1
+     - R0
+     - South, into the 120 um channel that holds the arbiter, crossbar and lanes
+   * - Middle
+     - Level-0 copies of lanes 0 and 1
+     - MX
+     - North, into the same channel
+   * - South
+     - Level-1 banks 2 and 3
+     - MX
+     - North, into an 80 um channel of their own
+
+A 40 um gap between the two SRAMs of each row carries the lanes' wires to
+banks 2 and 3, and 130 um between the cluster and the corridor carries the
+rest round its east end. The cluster spans 554 um, so the dequeue and discard
+wires of ``u_quad1`` and ``u_quad2`` cross the spine above and below it. The
+farthest partition's request path to the level-0 address pins then has
++2.38 ns at the slow corner (``u_quad3``, flat timing, run 027).
+
+Spare islands stand in the top as in the partition, with the same mix and
+ties, one at the centroid of the registers of each of these units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Island
+     - Units whose registers place it
+     - Place (um)
+   * - ``spare_lookup``
+     - lookup lanes, level-1 read registers, table-slot stages, result return
+     - (1,544, 1,348)
+   * - ``spare_arbiter``
+     - arbiter
+     - (1,322, 1,394)
+   * - ``spare_registers``
+     - register block and AXI4-Lite slave
+     - (1,732, 549)
+   * - ``spare_timebase``
+     - timebase
+     - (1,375, 995)
+
+The four islands hold 116 cells. Every cell count counts them apart, and
+``make check-floorplan-rlu_top_compact`` and ``make compact-spares`` hold them
+as they hold the partition's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top ports
+     - Side
+   * - ``hdr<q>_*``
+     - west, at the height of ``u_quad<q>``'s header pins
+   * - ``deq<q>_*``, ``dsc<q>_*``
+     - east, at the height of ``u_quad<q>``'s dequeue pins
+   * - ``clk``
+     - east, at mid-height, between ``u_quad1``'s and ``u_quad2``'s dequeue pins
+   * - ``s_axi_*``, then ``axi_clk``
+     - east, at the south-east corner
+   * - ``rst_n``, ``axi_rst_n``, scan
+     - south
+   * - ``rbus_in``
+     - north, over the corridor
+   * - ``rbus_out``
+     - south, under the corridor
+
+Clock structure of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` enters the compact top on the east edge at mid-height, beside the
+lookup cluster. From there the partitions' clock pins lie 0.12 mm and
+0.75 mm north and south of the middle, along the column's east side, and
+the read-bus stations, the register block and the timebase lie within
+1.3 mm. The tree is built from ``sg13g2_buf_16`` cells at the root and on the
+trunk, so that the long first nets do not slow the edge. The partitions' clock
+pins are balanced against the top's registers, as in the frozen top, but each
+pin and each clock source takes at most four delay cells in series, each the
+longest of ``sg13g2_dlygate4sd3_1``, ``sg13g2_dlygate4sd2_1``,
+``sg13g2_dlygate4sd1_1`` and ``sg13g2_buf_4`` that does not pass its target.
+On the global route's wires the partitions are balanced to within 0.02 ns of
+the top's registers plus 0.06 ns, because the routed tree reaches those
+registers about 0.08 ns later than that estimate. ``axi_clk`` enters beside
+the AXI4-Lite ports, whose slave it serves, and its delay cells bring its
+registers to ``clk``'s.
+
+The trees of both tops, as built and measured by ``make compact-clocks``
+(run 027), with the metal-only partition in the frozen top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen top
+     - Compact top
+   * - ``clk`` cells from the port to a top register
+     - 14
+     - 13
+   * - ``clk`` mean latency at the top's registers, slow / fast (ns)
+     - 3.566 / 1.709
+     - 2.061 / 0.984
+   * - Partition registers' mean latency, slow (ns)
+     - 3.430 to 3.470
+     - 2.057 to 2.113
+   * - Delay cells ahead of the partitions' clock pins
+     - 3, 3, 6 and 3
+     - 2 at each
+   * - Delay cells at ``axi_clk``'s port
+     - 21
+     - 4
+   * - Skew between the levels' mean arrivals, slow / fast (ns)
+     - 0.136 / 0.219
+     - 0.052 / 0.082
+
+The compact top's ``clk`` latency is below release 1.3's 2.45 ns, and the
+levels stand within 0.10 ns of each other at both corners. Each nanosecond of
+tree outside the common path is derated by 5% for on-chip variation, so a
+path whose two ends part near the root takes up to 0.08 ns less derate. The
+generated document Clock structure as built gives both trees by clock and
+partition pin.
+
 Test
 ----
 

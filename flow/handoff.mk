@@ -2,7 +2,7 @@
 
 HANDOFF = $(BUILD)/handoff
 HANDOFF_LOGS = $(HANDOFF)/logs
-HANDOFF_SETS = frozen eco metal metal_130
+HANDOFF_SETS = frozen eco metal metal_130 compact
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift
 
@@ -18,6 +18,13 @@ handoff_metal_SOURCE = $(BUILD)/metal
 handoff_metal_rlu_top_LAYOUT = $(BUILD)
 handoff_metal_130_SOURCE = $(BUILD)/metal
 handoff_metal_130_rlu_top_LAYOUT = $(BUILD)
+handoff_compact_SOURCE = $(BUILD)/compact
+
+# Settings folder of a level in a set, given the set and the level. The
+# compact derivative builds the same designs from settings of its own
+handoff_compact_rlu_quad_LEVEL = rlu_quad_compact
+handoff_compact_rlu_top_LEVEL = rlu_top_compact
+handoff_level = $(or $(handoff_$(1)_$(2)_LEVEL),$(2))
 
 # Constraints of a mode, given the set, the level and the mode. The 130 MHz
 # grade's set takes the grade's function-mode constraints
@@ -37,7 +44,7 @@ handoff_views = $(handoff_$(1)_SOURCE)/$(2)/views
 handoff_LIBS_slow = LIBS
 handoff_LIBS_typ = TYP_LIBS
 handoff_LIBS_fast = FAST_LIBS
-handoff_libs = $($(2)_$(handoff_LIBS_$(3))) \
+handoff_libs = $($(call handoff_level,$(1),$(2))_$(handoff_LIBS_$(3))) \
   $(foreach block,$(handoff_$(2)_BLOCKS),$(call handoff_views,$(1),$(block))/$(block)_$(3).lib)
 
 # Parasitics of each corner as the sign-off makes them: one extraction with
@@ -60,7 +67,8 @@ define handoff_rules
 handoff_$(1)_$(2)_OUT = $(HANDOFF)/$(1)/$(2)
 handoff_$(1)_$(2)_LOGS = $(HANDOFF_LOGS)/$(1)/$(2)
 handoff_$(1)_$(2)_FINAL = $(call handoff_final,$(1),$(2))
-handoff_$(1)_$(2)_ENV = DESIGN_NAME=$(2) REPORTS_DIR=$(HANDOFF_LOGS)/$(1)/$(2) IN_DB=$$(handoff_$(1)_$(2)_FINAL).odb \
+handoff_$(1)_$(2)_ENV = DESIGN_NAME=$(2)$(if $(handoff_$(1)_$(2)_LEVEL), FLOW_LEVEL=$(handoff_$(1)_$(2)_LEVEL)) \
+  REPORTS_DIR=$(HANDOFF_LOGS)/$(1)/$(2) IN_DB=$$(handoff_$(1)_$(2)_FINAL).odb \
   LIB_FILES="$(call handoff_libs,$(1),$(2),slow)" FAST_LIB_FILES="$(call handoff_libs,$(1),$(2),fast)"
 HANDOFF_FILES_$(1) += $$(addprefix $$(handoff_$(1)_$(2)_OUT)/$(2),.gds .v .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
@@ -103,8 +111,9 @@ endef
 
 define handoff_sdc_rules
 $$(handoff_$(1)_$(2)_LOGS)/$(3).sdc.stamp: $$(handoff_$(1)_$(2)_OUT)/$(2)_slow.spef $$(handoff_$(1)_$(2)_OUT)/$(2)_fast.spef FORCE
-	$$(call handoff_stamp,$$(handoff_$(1)_$(2)_FINAL).odb $(call handoff_sdc,$(1),$(2),$(3)) $$($(2)_SDCS) flow/scripts/handoff_sdc.tcl \
-	  flow/scripts/handoff_sdc_check.tcl flow/scripts/handoff_facts.tcl flow/scripts/common.tcl flow/$(2)/settings.tcl \
+	$$(call handoff_stamp,$$(handoff_$(1)_$(2)_FINAL).odb $(call handoff_sdc,$(1),$(2),$(3)) $$($(call handoff_level,$(1),$(2))_SDCS) \
+	  flow/scripts/handoff_sdc.tcl flow/scripts/handoff_sdc_check.tcl flow/scripts/handoff_facts.tcl flow/scripts/common.tcl \
+	  flow/$(call handoff_level,$(1),$(2))/settings.tcl \
 	  $(call handoff_libs,$(1),$(2),slow) $(call handoff_libs,$(1),$(2),fast))
 
 $$(handoff_$(1)_$(2)_OUT)/$(2).$(3).sdc: $$(handoff_$(1)_$(2)_LOGS)/$(3).sdc.stamp
@@ -134,7 +143,8 @@ endef
 # corner in a session of its own, with that corner's parasitics
 define handoff_written_views
 $$(handoff_$(1)_$(2)_LOGS)/abstract.stamp: FORCE
-	$$(call handoff_stamp,$$(handoff_$(1)_$(2)_FINAL).odb flow/scripts/abstract.tcl flow/scripts/common.tcl flow/$(2)/settings.tcl \
+	$$(call handoff_stamp,$$(handoff_$(1)_$(2)_FINAL).odb flow/scripts/abstract.tcl flow/scripts/common.tcl \
+	  flow/$(call handoff_level,$(1),$(2))/settings.tcl \
 	  $(call handoff_sdc,$(1),$(2),func) $(call handoff_libs,$(1),$(2),slow))
 
 $$(handoff_$(1)_$(2)_OUT)/$(2).lef: $$(handoff_$(1)_$(2)_LOGS)/abstract.stamp
@@ -147,8 +157,8 @@ endef
 
 define handoff_view_rules
 $$(handoff_$(1)_$(2)_LOGS)/view_$(3).stamp: $$(handoff_$(1)_$(2)_OUT)/$(2)_$(3).spef FORCE
-	$$(call handoff_stamp,$$(handoff_$(1)_$(2)_FINAL).odb flow/scripts/handoff_views.tcl flow/scripts/common.tcl flow/$(2)/settings.tcl \
-	  $$($(2)_SDCS) $(call handoff_libs,$(1),$(2),$(3)))
+	$$(call handoff_stamp,$$(handoff_$(1)_$(2)_FINAL).odb flow/scripts/handoff_views.tcl flow/scripts/common.tcl \
+	  flow/$(call handoff_level,$(1),$(2))/settings.tcl $$($(call handoff_level,$(1),$(2))_SDCS) $(call handoff_libs,$(1),$(2),$(3)))
 
 $$(handoff_$(1)_$(2)_OUT)/$(2)_$(3).lib: $$(handoff_$(1)_$(2)_LOGS)/view_$(3).stamp
 	@echo "== $(1) $(2) timing view, $(3) corner"
@@ -174,7 +184,9 @@ $(HANDOFF)/README.rst: $(foreach set,$(HANDOFF_SETS),$(HANDOFF_FILES_$(set))) fl
 	  echo "the folder metal those of the metal-only change, each with a folder for the partition rlu_quad"; \
 	  echo "and one for the top rlu_top. The tops of eco and metal have the frozen top's layout, netlist"; \
 	  echo "and parasitics, and their own partition's views and GDS. The folder metal_130 holds the"; \
-	  echo "metal-only change's views with the function-mode constraints of the 130 MHz grade."; echo; \
+	  echo "metal-only change's views with the function-mode constraints of the 130 MHz grade. The folder"; \
+	  echo "compact holds the views of the compact derivative, whose partition and top each have a layout"; \
+	  echo "of their own, and whose top is timed with the compact partition's views."; echo; \
 	  echo "Files and their SHA-256 checksums:"; echo; echo "::"; echo; \
 	  cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(filter $(HANDOFF)/%,$^)) | sed 's/^/   /'; } > $@.new
 	@mv $@.new $@

@@ -163,7 +163,7 @@ foreach quad $quads {
 }
 
 # AXI4-Lite pins at the south end of the east edge, beside the register
-# block, with axi_clk at their north end
+# block, with axi_clk among them
 place_pin_group east Metal3 [pins_matching {s_axi_* axi_clk}] [expr {$core_bottom + $pin_pitch}] $pin_pitch
 
 # clk on the east edge at mid-height, beside the lookup cluster and halfway

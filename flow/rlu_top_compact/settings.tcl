@@ -54,8 +54,8 @@ set spare_ties {low sg13g2_tielo high sg13g2_tiehi}
 set pin_pitch 0.84
 set bus_pin_pitch 0.96
 # The AXI4-Lite ports take the south end of the east edge, below the
-# dequeue and discard ports of the south partition, with axi_clk at their
-# north end. clk enters on the east edge at mid-height, beside the lookup
+# dequeue and discard ports of the south partition, axi_clk among them.
+# clk enters on the east edge at mid-height, beside the lookup
 # cluster, halfway between the partitions' clock pins, among the dequeue
 # and discard pins, between u_quad1's and u_quad2's
 set pin_groups {
@@ -89,11 +89,11 @@ set reset_ports {rst_n axi_rst_n}
 set place_density 0.55
 
 # Clock tree
-# The trunk runs up the spine from the south edge with buffers up to
-# 800 um apart, and the partitions' clock pins count with the insertion
-# delay that their timing views give. A leaf cluster spans at most 100 um,
-# so that none reaches round an SRAM of the lookup cluster, and the tree's
-# nets keep the normal spacing, which the crowded spine can't spare
+# The trunk runs north and south from the clock port at mid-height with
+# buffers up to 800 um apart, and the partitions' clock pins count with the
+# insertion delay that their timing views give. A leaf cluster spans at most
+# 100 um, so that none reaches round an SRAM of the lookup cluster, and the
+# tree's nets keep the normal spacing
 set clock_cluster_size 8
 set clock_cluster_diameter 100
 set clock_buffer_distance 800
@@ -102,6 +102,12 @@ set clock_ndr none
 
 # No clock offsets at the top, so shift hold needs no repair of its own
 set shift_hold_repair 0
+
+# Port buffers
+# A buffer that the placement's repairs put at a port counts as its port
+# buffer and is kept: the tree stage's repairs took out the one on the long
+# wire from scan_in[1], which then met its flop directly
+set keep_port_buffers 1
 
 # Timing repair
 # Repairs keep 0.05 ns of hold slack at every end and 0.1 ns at the SRAMs,
@@ -137,4 +143,8 @@ set clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4
 # 0.08 ns later than the global route's estimate gave
 set partition_balance_tolerance 0.02
 set clock_route_allowance 0.06
+
+# The strongest buffer at the root and on the trunk: with the stock choice,
+# sg13g2_buf_4 cells on the long first nets took up to 0.43 ns a stage, and
+# clk reached the top's registers at 2.43 ns
 set clock_tree_args {-root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_16}

@@ -16,7 +16,16 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
   set bare [lmap iterm [$net getITerms] {
     if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {set iterm} else continue
   }]
-  if {![llength $bare]} continue
+  if {![llength $bare]} {
+    # A level may keep a buffer that an earlier repair put at the port as
+    # its port buffer, since the repairs below may take it out again
+    if {[info exists keep_port_buffers] && $keep_port_buffers} {
+      foreach iterm [$net getITerms] {
+        [$iterm getInst] setDoNotTouch 1
+      }
+    }
+    continue
+  }
   if {[get_property $port direction] eq "input"} {
     set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port] \
       -buffer_name port_buffer -net_name port_net]

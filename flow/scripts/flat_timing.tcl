@@ -142,6 +142,32 @@ foreach instance [lsort [dict keys [dict remove $means top]]] {
     [expr {$request - $mean}] [expr {$ready - $mean}]]
 }
 
+# Worst one-cycle request path from each partition's request pins to the
+# level-0 copies' address and enable pins, through the arbiter and crossbar,
+# in function mode; scan shift holds the request registers
+set request_slacks {}
+if {$::env(MODE) eq "func"} {
+  set level0_inputs [lmap pin [get_pins -quiet u_lookup.u_lane*.u_level0.u_macro/A_*] {
+    if {[get_property $pin direction] eq "input" && ![string match *CLK [get_full_name $pin]]} {set pin} else continue
+  }]
+  if {![llength $level0_inputs]} {
+    puts "FAIL flat timing: no level-0 SRAM input pins found"
+    exit 1
+  }
+  foreach instance [lsort [dict keys [dict remove $means top]]] {
+    utl::redirectStringBegin
+    report_checks -path_delay max -through [get_pins "$instance/lkq_valid $instance/lkq_id* $instance/lkq_tag*"] \
+      -to $level0_inputs -digits 3
+    set text [utl::redirectStringEnd]
+    if {![regexp {(-?[0-9.]+)\s+slack} $text -> slack]} {
+      puts "FAIL flat timing: no request path from $instance to the level-0 SRAMs"
+      exit 1
+    }
+    dict set request_slacks $instance $slack
+    puts [format "request path of %s to the level-0 address: slack %.3f ns" $instance $slack]
+  }
+}
+
 # Write the reports: worst paths, port paths, and the request loop of the
 # nearest and the farthest partition
 set report $::env(OUT_REPORT)
@@ -189,6 +215,9 @@ dict for {instance arrival} $pin_arrivals {
 dict for {instance times} $lookup_pins {
   puts $out [format "request_pin_%s %.3f" $instance [lindex $times 0]]
   puts $out [format "grant_pin_%s %.3f" $instance [lindex $times 1]]
+}
+dict for {instance slack} $request_slacks {
+  puts $out [format "request_level0_slack_%s %.3f" $instance $slack]
 }
 puts $out [format "level_skew %.3f" $level_skew]
 close $out
