@@ -162,6 +162,9 @@ def main():
                   f"registers at {arrival['slow']:.3f} ns slow, {arrival['fast']:.3f} ns fast")
         skew = {corner: figure(flat[corner], "level_skew", 0, paths[corner]) for corner in ("slow", "fast")}
         print(f"skew between the levels' mean arrivals: {skew['slow']:.3f} ns slow, {skew['fast']:.3f} ns fast")
+        offset = {corner: figure(final, f"clock_axi_clk_latency_{corner}", 1, options.final)
+                  - figure(final, f"clock_clk_latency_{corner}", 1, options.final) for corner in ("slow", "fast")}
+        print(f"axi_clk's registers against clk's: {offset['slow']:+.3f} ns slow, {offset['fast']:+.3f} ns fast")
     except (Failure, OSError, ValueError) as error:
         print(f"FAIL {error}")
         return 1
@@ -188,7 +191,8 @@ def main():
             for row in [head] + rows:
                 out.write("   * - " + "\n     - ".join(row) + "\n")
             out.write(f"\nSkew between the levels' mean arrivals: {skew['slow']:.3f} ns at the slow corner, "
-                      f"{skew['fast']:.3f} ns at the fast corner.\n\n")
+                      f"{skew['fast']:.3f} ns at the fast corner. ``axi_clk``'s registers against ``clk``'s: "
+                      f"{offset['slow']:+.3f} ns at the slow corner, {offset['fast']:+.3f} ns at the fast corner.\n\n")
         print(f"wrote {options.table}")
 
     failed = False

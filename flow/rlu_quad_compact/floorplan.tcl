@@ -33,6 +33,11 @@ set margin_x [expr {($die_width - $core_width) / 2}]
 puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height]
 
+# Stop where the netlist has grown out of the derivative's outline
+if {$die_width * $die_height > $die_area_max} {
+  error [format "the die of %.0f um2 passes the outline's limit of %.0f um2" [expr {$die_width * $die_height}] $die_area_max]
+}
+
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

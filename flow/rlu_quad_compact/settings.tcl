@@ -1,4 +1,4 @@
-# Port-quad partition settings
+# Port-quad partition settings, compact derivative
 
 # Floorplan
 # The outline is a 2:1 rectangle lying flat, its core sized for the
@@ -9,14 +9,18 @@ set core_aspect 0.5
 set core_margin {10.08 11.34}
 set macro_halo 12.0
 
+# Largest die of the derivative. At 263,852 um2 of cells the core takes 152
+# rows, and 0.9% more area would take a 153rd and a die of 722,450 um2
+set die_area_max 720000.0
+
 # Outline ratio, long side over short side
 set outline_ratio 2.0
 
 # Scanner region beside the timestamp SRAM, by the names of its registers.
-# Its utilization at the floorplan leaves room for the spare island, the
-# buffers that join later and an ECO of the scanner's size. The strip in
-# the notch is 158 sites wide, so that it reaches no farther than 88 um
-# east of the SRAM
+# Its utilization at the floorplan, below the core's 70%, leaves room for
+# the spare island and the buffers that join later. The strip in the notch
+# is 158 sites wide, so that it reaches no farther than 88 um east of the
+# SRAM
 set scanner_patterns {u_aging.* u_stamp_sram.*}
 set scanner_macro RM_IHPSG13_1P_512x16_c2_bm_bist
 set scanner_utilization 0.60
@@ -77,6 +81,8 @@ set scan_band 22.68
 set reset_ports {}
 
 # Placement
+# The target density stands a little above the 70% of the core that cells
+# and SRAMs fill
 set place_density 0.74
 
 # Clock tree

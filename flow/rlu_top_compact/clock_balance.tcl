@@ -1,10 +1,14 @@
-# Clock balance of the compact top: the partitions' clock pins and the
-# earlier clock's source, each by a chain of at most clock_delay_chain delay
-# cells, every one the longest of clock_delay_cells that does not pass the
-# target
+# Clock balance of the compact top
 
-proc view_insertion {master} {
-  foreach path $::env(LIB_FILES) {
+# Each partition's clock pin and axi_clk's source take a chain of at most
+# clock_delay_chain delay cells. Each cell is the one of clock_delay_cells
+# that leaves the smaller error at the worse corner, because the delay
+# cells and the top's tree speed up by different shares from the slow to
+# the fast corner
+
+proc view_insertion {master corner} {
+  set files [expr {$corner eq "slow" ? $::env(LIB_FILES) : $::env(FAST_LIB_FILES)}]
+  foreach path $files {
     set file [open $path]
     set text [read $file]
     close $file
@@ -19,40 +23,84 @@ proc view_insertion {master} {
     }
     return [mean $values]
   }
-  error "no timing view of $master in LIB_FILES"
+  error "no timing view of $master for the $corner corner"
 }
 
-proc pin_arrival {pin} {
-  with_output_to_variable text {report_arrival -scene slow -digits 4 $pin}
+proc pin_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
   if {![regexp {\(clk \^\) r ([0-9.-]+):([0-9.-]+)} $text -> early late]} {
     error "no clock arrival at $pin"
   }
   expr {($early + $late) / 2}
 }
 
-# Grow the chain of cells named prefix, given a command that inserts a
-# cell of a master and returns it, a command that measures the latency, the
-# target and the parasitics estimate. Returns the cells added here
-proc grow_chain {prefix insert measure target estimate tolerance} {
+# Latency less target at each corner, and the larger of the two errors
+proc corner_errors {measure targets} {
+  lmap corner {slow fast} target $targets {
+    expr {[{*}$measure $corner] - $target}
+  }
+}
+
+proc worst_error {errors} {
+  tcl::mathfunc::max {*}[lmap error $errors {expr {abs($error)}}]
+}
+
+# Take an inserted cell out again, its loads back on its input net
+proc remove_delay_cell {inst} {
+  set block [ord::get_db_block]
+  set cell [$block findInst [get_full_name $inst]]
+  set input [[$cell findITerm A] getNet]
+  set output [[$cell findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $cell} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  foreach bterm [$output getBTerms] {
+    $bterm disconnect
+    $bterm connect $input
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
+}
+
+# Grow the chain of cells named prefix, given a command that inserts a cell
+# of a master and returns it, a command that measures the latency at a
+# corner, the targets at the slow and the fast corner and the parasitics
+# estimate. A cell goes in while a corner is early by more than the
+# tolerance and the chain is short of its limit, and stays only if it
+# makes the worse corner's error smaller
+proc grow_chain {prefix insert measure targets estimate tolerance} {
   set chain [llength [get_cells -quiet ${prefix}*]]
   set added 0
-  set latency [{*}$measure]
-  while {$latency < $target - $tolerance && $chain < $::clock_delay_chain} {
-    set cells $::clock_delay_cells
-    set inst [{*}$insert [lindex $cells 0]]
-    estimate_parasitics $estimate
-    set latency [{*}$measure]
-    foreach master [lrange $cells 1 end] {
-      if {$latency <= $target + $tolerance} break
-      replace_cell $inst $master
+  set errors [corner_errors $measure $targets]
+  while {[tcl::mathfunc::min {*}$errors] < -$tolerance && $chain < $::clock_delay_chain} {
+    set inst [{*}$insert [lindex $::clock_delay_cells 0]]
+    set best {}
+    foreach master $::clock_delay_cells {
+      if {$master ne [lindex $::clock_delay_cells 0]} {
+        replace_cell $inst $master
+      }
       estimate_parasitics $estimate
-      set latency [{*}$measure]
+      set trial [corner_errors $measure $targets]
+      if {![llength $best] || [worst_error $trial] < [lindex $best 0]} {
+        set best [list [worst_error $trial] $master $trial]
+      }
     }
+    lassign $best score master trial
+    if {$score >= [worst_error $errors]} {
+      remove_delay_cell $inst
+      estimate_parasitics $estimate
+      break
+    }
+    replace_cell $inst $master
+    estimate_parasitics $estimate
+    set errors [corner_errors $measure $targets]
     set_dont_touch $inst
     incr chain
     incr added
   }
-  return [list $added $chain $latency]
+  return [list $added $chain $errors]
 }
 
 proc insert_at_pin {pin prefix master} {
@@ -63,37 +111,56 @@ proc insert_at_source {net prefix master} {
   insert_buffer -buffer_cell $master -net $net -buffer_name $prefix -net_name ${prefix}_net
 }
 
-proc partition_latency {pin insertion} {
-  expr {[pin_arrival $pin] + $insertion}
+proc partition_latency {pin insertions corner} {
+  expr {[pin_arrival $pin $corner] + [dict get $insertions $corner]}
 }
 
-# Bring each partition's registers to the mean clock arrival of the top's
-# registers, by the pin's arrival and the insertion delay of the
-# partition's timing view, plus an allowance for what the top's tree gains
-# from the estimate to the routed wires
-proc balance_partitions {estimate {allowance 0.0}} {
-  set top_mean [expr {[mean [register_latencies clk slow]] + $allowance}]
-  set insertion [view_insertion rlu_quad]
+proc register_mean {name corner} {
+  mean [register_latencies $name $corner]
+}
+
+# Targets at both corners: the mean latency of clk's registers at the top,
+# plus what the routed wires will add to it
+proc clock_targets {allowance} {
+  lmap corner {slow fast} extra $allowance {
+    expr {[register_mean clk $corner] + $extra}
+  }
+}
+
+# Stop the flow where a full chain leaves a corner early by more than half
+# the skew that the levels may have
+proc report_chain {name added chain errors} {
+  puts [format "%s: %d delay cells added, %d in its chain, %+.3f ns slow and %+.3f ns fast against its target" \
+    $name $added $chain {*}$errors]
+  if {$chain >= $::clock_delay_chain && [tcl::mathfunc::min {*}$errors] < -0.05} {
+    error "$name is still early with $chain delay cells in its chain"
+  }
+}
+
+# Bring each partition's registers, by its pin's arrival and the insertion
+# delay of its timing view, to the top's clk registers
+proc balance_partitions {estimate {allowance {0.0 0.0}}} {
+  set targets [clock_targets $allowance]
+  set insertions [dict create slow [view_insertion rlu_quad slow] fast [view_insertion rlu_quad fast]]
   foreach quad [get_cells -filter "ref_name == rlu_quad" *] {
     set name [get_full_name $quad]
     set pin "$name/clk"
     lassign [grow_chain ${name}_clk_delay [list insert_at_pin $pin ${name}_clk_delay] \
-      [list partition_latency $pin $insertion] $top_mean $estimate $::partition_balance_tolerance] added chain latency
-    puts [format "%s: %d delay cells added, %d in its chain, registers at %.3f ns against the top's %.3f ns" \
-      $name $added $chain $latency $top_mean]
+      [list partition_latency $pin $insertions] $targets $estimate $::partition_balance_tolerance] added chain errors
+    report_chain $name $added $chain $errors
   }
 }
 
-proc source_latency {name} {
-  mean [register_latencies $name slow]
-}
-
-# Delay a clock at its source while its registers' mean latency is early
-# against the target
-proc balance_source {name target estimate} {
+# Delay a clock at its source while its registers are early against clk's.
+# The tree stage names the latest clock's slow mean as the target, and the
+# targets here are clk's at both corners
+proc balance_source {name target estimate {allowance {0.0 0.0}}} {
+  if {$name eq "clk"} {
+    return
+  }
+  set targets [clock_targets $allowance]
   set source [get_nets -of_objects [get_property [get_clocks $name] sources]]
   lassign [grow_chain ${name}_delay [list insert_at_source $source ${name}_delay] \
-    [list source_latency $name] $target $estimate $::clock_balance_tolerance] added chain latency
-  puts [format "clock %s: %d delay cells added, %d in its chain, mean latency %.3f ns against %.3f ns" \
-    $name $added $chain $latency $target]
+    [list register_mean $name] $targets $estimate $::clock_balance_tolerance] added chain errors
+  report_chain "clock $name" $added $chain $errors
 }

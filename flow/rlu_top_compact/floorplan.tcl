@@ -163,13 +163,12 @@ foreach quad $quads {
 }
 
 # AXI4-Lite pins at the south end of the east edge, beside the register
-# block, with axi_clk among them
-place_pin_group east Metal3 [pins_matching {s_axi_* axi_clk}] [expr {$core_bottom + $pin_pitch}] $pin_pitch
+# block
+place_pin_group east Metal3 [pins_matching {s_axi_*}] [expr {$core_bottom + $pin_pitch}] $pin_pitch
 
-# clk on the east edge at mid-height, beside the lookup cluster and halfway
-# between the partitions' clock pins
-place_pin -pin_name clk -layer Metal3 -location [list [microns [[$block getDieArea] xMax]] [snap_row $middle]] \
-  -force_to_die_boundary
+# Both clocks side by side on the east edge at mid-height, beside the lookup
+# cluster and halfway between the partitions' clock pins
+place_pin_group east Metal3 {clk axi_clk} [snap_row $middle] $pin_pitch
 
 # Read bus pins in the corridor, in on the north edge and out on the south
 set bus_start [expr {$corridor_left + $pin_pitch}]

@@ -54,14 +54,14 @@ set spare_ties {low sg13g2_tielo high sg13g2_tiehi}
 set pin_pitch 0.84
 set bus_pin_pitch 0.96
 # The AXI4-Lite ports take the south end of the east edge, below the
-# dequeue and discard ports of the south partition, axi_clk among them.
-# clk enters on the east edge at mid-height, beside the lookup
-# cluster, halfway between the partitions' clock pins, among the dequeue
-# and discard pins, between u_quad1's and u_quad2's
+# dequeue and discard ports of the south partition. clk and axi_clk enter
+# side by side on the east edge at mid-height, beside the lookup cluster,
+# halfway between the partitions' clock pins and between u_quad1's and
+# u_quad2's dequeue and discard pins
 set pin_groups {
   west {hdr*}
-  east {s_axi_* axi_clk}
-  east {deq* dsc* clk}
+  east {s_axi_*}
+  east {deq* dsc* clk axi_clk}
   north {rbus_in*}
   south {rst_n axi_rst_n scan_en test_mode scan_in* scan_out*}
   south {rbus_out*}
@@ -134,15 +134,17 @@ set route_cap_margin 25
 
 # Clock balance
 # A chain of at most four delay cells at a clock source or a partition's
-# clock pin, each the longest that does not pass its target
+# clock pin
 set clock_delay_chain 4
-set clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4}
+set clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4 sg13g2_buf_2}
 
-# The partitions are balanced to within 0.02 ns of the top's registers, as
-# these will arrive once routed: the routed tree reached its registers
-# 0.08 ns later than the global route's estimate gave
+# The partitions and axi_clk are balanced to the top's clk registers as
+# these will arrive once routed, at the slow and the fast corner: in three
+# builds the routed tree reached them 0.07 to 0.11 ns later at both corners
+# than the global route's estimate gave, and the partitions' pins as
+# estimated. A partition within 0.02 ns of its targets takes no more cells
 set partition_balance_tolerance 0.02
-set clock_route_allowance 0.06
+set clock_route_allowance {0.09 0.09}
 
 # The strongest buffer at the root and on the trunk: with the stock choice,
 # sg13g2_buf_4 cells on the long first nets took up to 0.43 ns a stage, and

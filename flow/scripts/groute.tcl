@@ -51,6 +51,11 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
     break
   }
 }
+
+# Add the level's own steps on the repaired wires
+if {[file exists $::level_dir/groute_end.tcl]} {
+  source $::level_dir/groute_end.tcl
+}
 set messages [utl::teeStringEnd]
 
 # Protect the gates against antennas
