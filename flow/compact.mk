@@ -92,7 +92,7 @@ $(foreach level,$(COMPACT_LEVELS),$(eval $(call compact_picture_rules,$(level)))
 # ---------------------------------------------------------------------------
 
 COMPACT_CHECKS = compact-scan compact-xprop check-floorplan-rlu_quad_compact check-floorplan-rlu_top_compact \
-  compact-cells compact-spares compact-placement-facts compact-clocks compact-clocks-fault flat-timing-compact
+  compact-cells compact-spares compact-placement-facts compact-clocks compact-clocks-fault compact-outline-fault flat-timing-compact
 .PHONY: compact-checks compact-scan compact-xprop compact-cells compact-spares compact-placement-facts
 compact-checks: $(COMPACT_CHECKS)
 
@@ -198,3 +198,20 @@ compact-clocks-fault: flat-timing-metal checks/clock_structure.py
 	  --title "Frozen top" $(CLOCK_AIMS) > $(BUILD)/clocks/fault.log 2>&1
 	@grep "^FAIL longest delay chain" $(BUILD)/clocks/fault.log
 	@echo "the clock check failed on the frozen top, as it must"
+
+# Show the compact partition's floorplan stopping on an outline over its
+# area limit, from a copy of its settings that sizes the core at 69%
+OUTLINE_FAULT = $(BUILD)/compact/outline-fault
+.PHONY: compact-outline-fault
+compact-outline-fault: $(rlu_quad_compact_DIR)/synth/synth.v
+	@rm -rf $(OUTLINE_FAULT)
+	@mkdir -p $(OUTLINE_FAULT)/level
+	@cp flow/rlu_quad_compact/*.tcl $(OUTLINE_FAULT)/level/
+	@sed -i 's/^set core_utilization 0.70$$/set core_utilization 0.69/' $(OUTLINE_FAULT)/level/settings.tcl
+	@! cmp -s flow/rlu_quad_compact/settings.tcl $(OUTLINE_FAULT)/level/settings.tcl || { echo "the settings were not changed"; exit 1; }
+	@echo "== rlu_quad_compact floorplan at 69% utilization"
+	@! $(rlu_quad_compact_ENV) FLOW_LEVEL=../$(OUTLINE_FAULT)/level RESULTS_DIR=$(OUTLINE_FAULT) REPORTS_DIR=$(OUTLINE_FAULT) \
+	  NETLIST=$(rlu_quad_compact_DIR)/synth/synth.v OUT_DB=$(OUTLINE_FAULT)/floorplan.odb \
+	  $(PNR_RUN) flow/scripts/floorplan.tcl > $(OUTLINE_FAULT)/floorplan.log 2>&1
+	@grep -o "the die of .* passes the outline's limit of .*" $(OUTLINE_FAULT)/floorplan.log
+	@echo "the floorplan stopped on the outline over its limit, as it must"
