@@ -20,7 +20,11 @@ of the 130 MHz grade's change to the clock structure and the port budgets,
 and of the ECO's reset buffers, against the requirements and the
 specification alone, with the layouts of that change. Rows C1 to C6 come
 from a reading of release 1.4's clock gating against the requirements and
-the specification alone. The fixes
+the specification alone. Rows Q1 and Q2 are the findings of the review of
+release 1.4 that the compact derivative closes, rows F7 to F9 are faults met
+while the derivative was built, and rows K1 to K4 come from a reading of the
+derivative's floorplan and clock changes against the requirements, the
+specification and the change alone. The fixes
 are described in *Youngberry-RLU specification* and, where they show at the
 ports, in *Youngberry-RLU interface*.
 
@@ -631,3 +635,99 @@ ports, in *Youngberry-RLU interface*.
      - minor
      - Both texts are corrected.
      - Review of the text
+   * - Q1
+     - The top's ``clk`` tree has 14 levels and 3.57 ns of latency at the
+       slow corner (2.45 ns in release 1.3). ``axi_clk`` carries 21 delay
+       buffers at its source and ``u_quad2``'s pin six, and the levels'
+       means stand 0.219 ns apart at the fast corner. Every nanosecond of
+       tree outside the common path is derated by 5%, and the top's reset
+       path lost 0.13 ns with it.
+     - major
+     - The compact top closes it: both clock ports at mid-height of the
+       east edge, ``sg13g2_buf_16`` at the root and on the trunk, at most
+       four delay cells in series at any source or partition pin, chosen at
+       both corners. ``clk`` reaches the top's registers at 2.10 ns, with 2
+       delay cells at each pin and at ``axi_clk``'s source, and the levels
+       stand 0.083 and 0.035 ns apart. The frozen top's figures stand beside
+       them in the specification (Clock structure of the derivative).
+     - ``make compact-clocks`` and ``make compact-clocks-fault``, flat
+       timing (run 027)
+   * - Q2
+     - The top has no spare cells, so no metal-only fix can be made in its
+       logic.
+     - major
+     - The compact top holds four islands with the partition's mix and
+       ties, beside the lookup cluster, the arbiter, the register block and
+       the timebase, 116 cells counted apart.
+     - ``make check-floorplan-rlu_top_compact``, ``make compact-spares``,
+       ``make compact-cells`` (run 027)
+   * - F7
+     - The frozen top's lookup cluster, two rows of three SRAMs, does not
+       fit beside the compact column: its rows reach 1,960.80 um, into the
+       read-bus corridor at 1,882.32 um.
+     - major
+     - Three rows of two SRAMs, the level-0 copies in the middle row facing
+       banks 0 and 1 across the channel with the arbiter, banks 2 and 3 in
+       the south row, a 40 um gap between the two SRAMs of each row for the
+       lanes' wires.
+     - The floorplan script's own stop, global route (no overflow), sign-off
+       (run 027)
+   * - F8
+     - ``scan_in[1]`` of the compact top met its first flop directly over a
+       1.3 mm wire: placement's repair had put a buffer on the wire, the tree
+       stage took it for the port's buffer, and a later repair removed it.
+       Sign-off's ``electrical`` check failed.
+     - major
+     - The compact top keeps such a buffer as the port's (don't-touch). The
+       frozen levels keep their flow, since they pass.
+     - Sign-off ``electrical`` (run 027)
+   * - F9
+     - The new measure of the request path in flat timing found no path in
+       shift mode, where scan holds the request registers, and stopped
+       every shift-mode run.
+     - minor
+     - The request path is measured in function mode only.
+     - ``make flat-timing``, all four modes and corners (run 027)
+   * - K1
+     - The partitions were balanced on slow-corner arrivals alone, with
+       the longest delay cell first. Delay cells and the partition's tree
+       speed up more than the top's tree from the slow to the fast corner,
+       about 0.04 ns a cell, so a balanced slow corner left the fast corner
+       0.072 ns apart, and a pin with four cells could pass 0.10 ns.
+     - medium
+     - Each cell is now the one that leaves the smaller error at the worse
+       corner, the final balance is made after the global route's repairs
+       against the routed growth of the top's tree at both corners, and a
+       full chain that leaves a corner early by more than 0.05 ns stops the
+       flow.
+     - ``make compact-clocks`` at both corners (run 027)
+   * - K2
+     - ``axi_clk`` entered 1,265 um from ``clk``, at the AXI4-Lite ports,
+       so the chip's tree had to balance two far pins that the constraints
+       take as coincident, and its registers were balanced to ``clk``'s
+       global-route estimate without the routed growth, 0.135 ns early at
+       the fast corner, with its chain at the limit.
+     - medium
+     - ``axi_clk`` enters beside ``clk`` at mid-height, its source is
+       balanced at both corners with the same allowance as the partitions,
+       and the clock report gives its registers against ``clk``'s (-0.049
+       and -0.080 ns, 2 delay cells).
+     - ``make compact-clocks``, sign-off ``slack`` with both clocks (run
+       027)
+   * - K3
+     - The specification's clock table for the compact top held figures
+       from before a rebuild, its port table put ``axi_clk`` at the wrong
+       end of its group, and the partition's pin table put the scan ports
+       north of the dequeue and discard pins, which the floorplan places
+       last.
+     - minor
+     - The tables give the figures of the generated clock document and the
+       pins as placed.
+     - Review of the text against ``make compact-clocks`` and the DEF
+   * - K4
+     - The compact partition's outline is derived from the netlist at every
+       build, and 0.9% more cell area would take a 153rd row and a die of
+       722,450 um2, over the 720,000 um2 aim, without an error.
+     - minor
+     - The floorplan stops on a die over 720,000 um2.
+     - ``make compact-outline-fault``

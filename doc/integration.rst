@@ -864,10 +864,10 @@ at the west and east edges and on Metal2 and Metal4 at the north and south
 edges. The tables name each level by its build name.
 
 At the top, ``clk`` and ``axi_clk`` have left the south edge for the east
-edge. The east edge holds, from south to north, ``axi_clk`` with the
-AXI4-Lite ports, the dequeue and discard pins of ``u_quad3`` and
-``u_quad2``, ``clk``, and the dequeue and discard pins of ``u_quad1`` and
-``u_quad0``. As in the released top, the header pins face each partition's
+edge, where they enter side by side at mid-height. The east edge holds,
+from south to north, the AXI4-Lite ports, the dequeue and discard pins of
+``u_quad3`` and ``u_quad2``, ``clk`` and ``axi_clk``, and the dequeue and
+discard pins of ``u_quad1`` and ``u_quad0``. As in the released top, the header pins face each partition's
 own across the 20.16 um west strip, the dequeue and discard pins stand at
 the height of the partition's own, and the read bus enters on the north
 edge and leaves on the south edge in the corridor. The resets and the scan
@@ -924,13 +924,13 @@ ports stay on the south edge, in the middle of the spine.
      - Pitch (um)
      - From (um)
      - To (um)
-   * - ``axi_clk``, ``s_axi_*``
-     - 115
-     - 74, 41
+   * - ``s_axi_*``
+     - 114
+     - 73, 41
      - Metal3
      - 0.84
      - 4.62
-     - 100.38
+     - 99.54
    * - ``deq3_*``, ``dsc3_*``
      - 69
      - 16, 53
@@ -945,13 +945,13 @@ ports stay on the south edge, in the middle of the spine.
      - 0.84
      - 901.32
      - 958.44
-   * - ``clk``
-     - 1
-     - 1, 0
+   * - ``clk``, ``axi_clk``
+     - 2
+     - 2, 0
      - Metal3
-     - 
+     - 0.84
      - 1270.08
-     - 1270.08
+     - 1270.92
    * - ``deq1_*``, ``dsc1_*``
      - 69
      - 16, 53
@@ -1099,7 +1099,7 @@ Clock pins
      - 8.503 ns (117.6 MHz)
      - 40 ns (25 MHz)
    * - ``axi_clk`` of ``rlu_top``
-     - east edge, 4.62, the south end of the AXI4-Lite group
+     - east edge, 1270.92, beside ``clk``
      - 17.006 ns
      - 40 ns
    * - ``clk`` of ``rlu_quad``
@@ -1110,10 +1110,10 @@ Clock pins
 You make ``axi_clk`` from ``clk`` by dividing it by two, with coincident
 rising edges at the pins, as for the released block (section Clocks). The
 uncertainty is again 0.25 ns for setup and 0.05 ns for hold. The two pins
-stand 1265.46 um apart on the east edge, so balance them against each
-other in the chip's clock tree. Both trees are built inside the block, and
-their cells and mean latencies are given in *Clock structure as built*,
-section Compact top.
+stand 0.84 um apart at mid-height of the east edge, so that one branch of
+the chip's clock tree can reach both with the same delay. Both trees are
+built inside the block, and their cells and mean latencies are given in
+*Clock structure as built*, section Compact top.
 
 Budgets
 ~~~~~~~

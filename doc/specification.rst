@@ -849,7 +849,8 @@ region.
      - 64
    * - East, below the link SRAM, from south to north
      - ``lkq_*`` and ``lkr_*``, then ``clk`` and ``rst_n``, then ``cfg_*``
-       and ``tb_time``, then ``deq_*`` and ``dsc_*``, then the scan ports
+       and ``tb_time``, then the scan ports, then ``deq_*`` and ``dsc_*``
+       at the north end of the free edge
      - 33, 2, 90, 69, 8
 
 Pins are on Metal3, a horizontal layer. The lookup pins are at the south end
@@ -1488,7 +1489,7 @@ banks 2 and 3, and 130 um between the cluster and the corridor carries the
 rest round its east end. The cluster spans 554 um, so the dequeue and discard
 wires of ``u_quad1`` and ``u_quad2`` cross the spine above and below it. The
 farthest partition's request path to the level-0 address pins then has
-+2.38 ns at the slow corner (``u_quad3``, flat timing, run 027).
++2.33 ns at the slow corner (``u_quad3``, flat timing, run 027).
 
 Spare islands stand in the top as in the partition, with the same mix and
 ties, one at the centroid of the registers of each of these units:
@@ -1501,16 +1502,16 @@ ties, one at the centroid of the registers of each of these units:
      - Place (um)
    * - ``spare_lookup``
      - lookup lanes, level-1 read registers, table-slot stages, result return
-     - (1,544, 1,348)
+     - (1,549, 1,348)
    * - ``spare_arbiter``
      - arbiter
-     - (1,322, 1,394)
+     - (1,318, 1,391)
    * - ``spare_registers``
      - register block and AXI4-Lite slave
-     - (1,732, 549)
+     - (1,728, 559)
    * - ``spare_timebase``
      - timebase
-     - (1,375, 995)
+     - (1,371, 984)
 
 The four islands hold 116 cells. Every cell count counts them apart, and
 ``make check-floorplan-rlu_top_compact`` and ``make compact-spares`` hold them
@@ -1525,9 +1526,10 @@ as they hold the partition's.
      - west, at the height of ``u_quad<q>``'s header pins
    * - ``deq<q>_*``, ``dsc<q>_*``
      - east, at the height of ``u_quad<q>``'s dequeue pins
-   * - ``clk``
-     - east, at mid-height, between ``u_quad1``'s and ``u_quad2``'s dequeue pins
-   * - ``s_axi_*``, then ``axi_clk``
+   * - ``clk``, then ``axi_clk``
+     - east, side by side at mid-height, between ``u_quad1``'s and
+       ``u_quad2``'s dequeue pins
+   * - ``s_axi_*``
      - east, at the south-east corner
    * - ``rst_n``, ``axi_rst_n``, scan
      - south
@@ -1539,21 +1541,30 @@ as they hold the partition's.
 Clock structure of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``clk`` enters the compact top on the east edge at mid-height, beside the
-lookup cluster. From there the partitions' clock pins lie 0.12 mm and
-0.75 mm north and south of the middle, along the column's east side, and
-the read-bus stations, the register block and the timebase lie within
-1.3 mm. The tree is built from ``sg13g2_buf_16`` cells at the root and on the
-trunk, so that the long first nets do not slow the edge. The partitions' clock
-pins are balanced against the top's registers, as in the frozen top, but each
-pin and each clock source takes at most four delay cells in series, each the
-longest of ``sg13g2_dlygate4sd3_1``, ``sg13g2_dlygate4sd2_1``,
-``sg13g2_dlygate4sd1_1`` and ``sg13g2_buf_4`` that does not pass its target.
-On the global route's wires the partitions are balanced to within 0.02 ns of
-the top's registers plus 0.06 ns, because the routed tree reaches those
-registers about 0.08 ns later than that estimate. ``axi_clk`` enters beside
-the AXI4-Lite ports, whose slave it serves, and its delay cells bring its
-registers to ``clk``'s.
+``clk`` and ``axi_clk`` enter the compact top side by side on the east edge
+at mid-height, beside the lookup cluster. The chip's clock tree then delivers
+both to one place, where the constraints take their rising edges as
+coincident. From there the partitions' clock pins lie 0.12 mm and 0.75 mm
+north and south of the middle, along the column's east side, and the
+read-bus stations, the register block and the timebase lie within 1.1 mm.
+The tree is built from ``sg13g2_buf_16`` cells at the root and on the trunk,
+so that the long first nets do not slow the edge.
+
+The partitions' clock pins are balanced against the top's ``clk``
+registers, as in the frozen top, and ``axi_clk``'s registers at its source.
+Each pin and each source takes at most four delay cells in series. Each cell
+is the one of ``sg13g2_dlygate4sd3_1``, ``sg13g2_dlygate4sd2_1``,
+``sg13g2_dlygate4sd1_1``, ``sg13g2_buf_4`` and ``sg13g2_buf_2`` that leaves
+the smaller error at the worse of the slow and the fast corner, because the
+delay cells, the partition's tree and the top's tree slow down by different
+shares from the fast to the slow corner, and a cell stays only where it makes
+that error smaller. The tree stage makes a first balance on the placement's
+estimate. The final one is made once the global route's repairs are done,
+against the top's registers as they will arrive once routed: in three builds
+the routed tree reached them 0.07 to 0.11 ns later at both corners than the
+global route's estimate gave, so the targets are 0.09 ns later than that
+estimate. One more round of repairs follows, round the added cells. A full
+chain that leaves a corner early by more than 0.05 ns stops the flow.
 
 The trees of both tops, as built and measured by ``make compact-clocks``
 (run 027), with the metal-only partition in the frozen top:
@@ -1566,27 +1577,30 @@ The trees of both tops, as built and measured by ``make compact-clocks``
      - Compact top
    * - ``clk`` cells from the port to a top register
      - 14
-     - 13
+     - 13 to 14
    * - ``clk`` mean latency at the top's registers, slow / fast (ns)
      - 3.566 / 1.709
-     - 2.061 / 0.984
+     - 2.098 / 0.971
    * - Partition registers' mean latency, slow (ns)
      - 3.430 to 3.470
-     - 2.057 to 2.113
+     - 2.110 to 2.181
    * - Delay cells ahead of the partitions' clock pins
      - 3, 3, 6 and 3
      - 2 at each
    * - Delay cells at ``axi_clk``'s port
      - 21
-     - 4
+     - 2
    * - Skew between the levels' mean arrivals, slow / fast (ns)
      - 0.136 / 0.219
-     - 0.052 / 0.082
+     - 0.083 / 0.035
+   * - ``axi_clk``'s registers against ``clk``'s, slow / fast (ns)
+     - -0.090 / -0.235
+     - -0.049 / -0.080
 
 The compact top's ``clk`` latency is below release 1.3's 2.45 ns, and the
 levels stand within 0.10 ns of each other at both corners. Each nanosecond of
 tree outside the common path is derated by 5% for on-chip variation, so a
-path whose two ends part near the root takes up to 0.08 ns less derate. The
+path whose two ends part near the root takes up to 0.07 ns less derate. The
 generated document Clock structure as built gives both trees by clock and
 partition pin.
 

@@ -677,6 +677,61 @@ no copy of sign-off's equivalence, base-layer or cell-count checks.
        partitions and are not part of ``make signoff``.
      - As ``make flat-timing``.
 
+The compact derivative's own checks run the same scripts on its two
+levels, and ``make compact-checks`` runs them all. Its bench is the
+metal-only configuration's, which sign-off runs on the derivative's RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+     - Seen to fail by
+   * - ``make compact-scan``
+     - Traces and shifts the chains of both compact levels' final
+       netlists.
+     - As ``make check-scan``.
+   * - ``make compact-xprop``
+     - The power-up and table runs on the derivative's RTL, the copy with
+       both patches.
+     - As ``make check-xprop``.
+   * - ``make check-floorplan-rlu_quad_compact``, ``make
+       check-floorplan-rlu_top_compact``
+     - The floorplan and scan checks of both placed compact levels, the
+       partition's utilization held to 70% within two points, and the top's
+       four spare islands held as the partition's are.
+     - As ``make check-floorplan``.
+   * - ``make compact-outline-fault``
+     - Shows the compact partition's floorplan stopping on a die over
+       720,000 um2, from a copy of its settings that sizes the core at 69%.
+     - Itself: the floorplan must stop.
+   * - ``make compact-cells``
+     - Placed and synthesized cells of both compact levels against the
+       plan, spare cells apart.
+     - As ``make check-cells``.
+   * - ``make compact-spares``
+     - Every spare island of both routed compact levels whole, every spare
+       input on a tie cell and no spare output joined.
+     - As ``make metal-spares``.
+   * - ``make compact-placement-facts``
+     - The scanner's placement in the routed compact partition, appended to
+       the generated document Aging scanner placement as built.
+     - As ``make placement-facts``.
+   * - ``make compact-clocks``
+     - The clock structure of both tops from their routed DEFs, final
+       reports and flat timing, written to the generated document Clock
+       structure as built. It fails on the compact top when a chain of more
+       than four delay cells stands at a clock port or partition pin, when
+       the levels' mean arrivals lie more than 0.10 ns apart at either
+       corner, or when ``clk``'s mean latency at the slow corner is not below
+       2.45 ns.
+     - ``make compact-clocks-fault``: the frozen top, with 21 delay cells at
+       ``axi_clk``'s port and its levels 0.219 ns apart at the fast corner.
+   * - ``make flat-timing-compact``
+     - Flat timing of both compact levels in both modes at both corners,
+       with the request path of each partition to the level-0 address.
+     - As ``make flat-timing``.
+
 Metal-only change
 -----------------
 

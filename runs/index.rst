@@ -364,3 +364,15 @@ reached. Runs that decided something have a record of their own.
      - 0
      - 299,975 / 175,980
      - ``026-release-1.4.rst``, ``026-worst-paths.rst``
+   * - 027
+     - both, compact
+     - compact derivative: partition at 70% and top of 5.17 mm2 built from
+       the metal-only RTL, four floorplans of the top, five clock
+       builds; both compact configurations signed off (``--record``)
+     - +0.550 / +1.511
+     - 0
+     - +0.071 / +0.066
+     - 1 / 0
+     - 0
+     - 297,540 / 176,210
+     - ``027-compact-derivative.rst``

@@ -27,6 +27,21 @@ rlu_quad_130,setup_slack_ns,0.321522
 rlu_quad_130,synth_cells,9988
 rlu_quad_130,timed_endpoints,17519
 rlu_quad_130,wire_length_um,955576
+rlu_quad_compact,bench_lookup_rate,1.912
+rlu_quad_compact,bench_lookup_rate_doorbell,1.906
+rlu_quad_compact,bench_lookup_rate_parked,1.909
+rlu_quad_compact,cell_area_um2,297540
+rlu_quad_compact,core_area_um2,674304
+rlu_quad_compact,die_area_um2,713391
+rlu_quad_compact,excepted_endpoints,3
+rlu_quad_compact,exceptions,3
+rlu_quad_compact,hold_slack_ns,0.070774
+rlu_quad_compact,period_ns,8.503
+rlu_quad_compact,power_mw,9.09454
+rlu_quad_compact,setup_slack_ns,0.550457
+rlu_quad_compact,synth_cells,9988
+rlu_quad_compact,timed_endpoints,17513
+rlu_quad_compact,wire_length_um,867597
 rlu_quad_eco,bench_lookup_rate,1.912
 rlu_quad_eco,bench_lookup_rate_parked,1.91
 rlu_quad_eco,cell_area_um2,302018
@@ -87,6 +102,22 @@ rlu_top_130,setup_slack_ns,0.605992
 rlu_top_130,synth_cells,3036
 rlu_top_130,timed_endpoints,9077
 rlu_top_130,wire_length_um,2.32787e+06
+rlu_top_compact,bench_lookup_rate,1.912
+rlu_top_compact,bench_lookup_rate_doorbell,1.906
+rlu_top_compact,bench_lookup_rate_parked,1.909
+rlu_top_compact,cell_area_um2,176205
+rlu_top_compact,core_area_um2,5.14219e+06
+rlu_top_compact,die_area_um2,5.17348e+06
+rlu_top_compact,excepted_endpoints,877
+rlu_top_compact,exceptions,5
+rlu_top_compact,hold_slack_ns,0.066303
+rlu_top_compact,max_delays_ns,24
+rlu_top_compact,period_ns,8.503
+rlu_top_compact,power_mw,60.4009
+rlu_top_compact,setup_slack_ns,1.51046
+rlu_top_compact,synth_cells,3036
+rlu_top_compact,timed_endpoints,9077
+rlu_top_compact,wire_length_um,2.0463e+06
 rlu_top_eco,bench_lookup_rate,1.912
 rlu_top_eco,bench_lookup_rate_parked,1.91
 rlu_top_eco,cell_area_um2,175980

@@ -52,9 +52,13 @@ proc remove_delay_cell {inst} {
   set input [[$cell findITerm A] getNet]
   set output [[$cell findITerm X] getNet]
   foreach iterm [$output getITerms] {
-    if {[$iterm getInst] eq $cell} continue
+    set load [$iterm getInst]
+    if {$load eq $cell} continue
+    set kept [$load isDoNotTouch]
+    $load setDoNotTouch 0
     $iterm disconnect
     $iterm connect $input
+    $load setDoNotTouch $kept
   }
   foreach bterm [$output getBTerms] {
     $bterm disconnect
