@@ -1346,7 +1346,7 @@ Outlines
      - Frozen die area (um2)
    * - ``rlu_quad``, compact
      - 1194.48 x 597.24
-     - 713,390
+     - 713,391
      - 1174.08 x 574.56
      - 2:1
      - 925,888
