@@ -62,7 +62,11 @@ emptiest part of a 70% core. The first build was judged at global route:
        track over its adjusted capacity with free tracks, tightest area 99%
      - 0 DRC violations
 
-With no overflow and the clock met, it went on to detailed route unchanged.
+The worst paths at global route were the queue status outputs
+(``u_status.deq_stat_*`` to their ports, +0.231 ns against the port budget),
+not paths across the smaller core, and the picture showed the cells spread
+evenly round the SRAMs. With no overflow and the clock met, it went on to
+detailed route unchanged.
 The scanner's registers stand within 79 um of the timestamp SRAM and the
 region's cells within 100 um; the scanner's paths to the link SRAM's port B
 are up to 1,001 um long (1,182 um in the frozen partition) with +0.792 ns at
@@ -111,6 +115,10 @@ goal at most 5,250,000). The spine east of the column is 818 um wide.
        request path fell from +2.33 to +2.00 ns and ``clk``'s latency rose
        from 2.10 to 2.18 ns
      - Not taken
+
+In the build that was taken, the worst path at global route is the core
+reset from ``u_core_reset.stage2`` to ``u_quad0``'s ``rst_n`` pin
+(+0.691 ns at 130 MHz), and the next are inside the register block.
 
 Clock structure
 ---------------
