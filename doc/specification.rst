@@ -1317,7 +1317,8 @@ fast one, against the 0.3 ns that the flat timing allows (0.208 and
 ``u_quad2``, whose pin has six delay buffers, stands 0.22 ns early at the
 fast corner, because those buffers speed up more from the slow to the fast
 corner than the top's tree. ``axi_clk``'s registers see 3.48 ns against
-3.57 ns for ``clk``.
+3.57 ns for ``clk``. The compact derivative's top has a clock structure of
+its own (see Compact derivative, Clock structure of the derivative).
 
 Compact derivative
 ------------------
