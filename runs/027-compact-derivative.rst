@@ -137,7 +137,8 @@ routed layout by the clock report and flat timing:
      - Delay cells, pins / ``axi_clk``
      - Decision
    * - ``clk`` at mid-height, tree builder's own trunk, balance on the slow
-       corner at the first repair round
+       corner at the first repair round, before the top's spare islands
+       (2.428 ns with them)
      - 2.390
      - 0.080 / 0.040
      - 3 at each / 3

@@ -369,10 +369,22 @@ reached. Runs that decided something have a record of their own.
      - compact derivative: partition at 70% and top of 5.17 mm2 built from
        the metal-only RTL, four floorplans of the top, five clock
        builds; both compact configurations signed off (``--record``)
-     - +0.550 / +1.511
+     - +0.550 / +1.510
      - 0
      - +0.071 / +0.066
      - 1 / 0
      - 0
-     - 297,540 / 176,210
+     - 297,540 / 176,205
      - ``027-compact-derivative.rst``
+   * - 028
+     - both, compact
+     - release 1.5: ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+       checkout of commit fb1fec4, ten configurations SIGNOFF PASS
+     - +0.550 / +1.510 compact; +0.564 / +1.417 at 117.6 MHz; +0.322 /
+       +0.606 at 130 MHz
+     - 0
+     - +0.071 / +0.066 compact; +0.064 / +0.051
+     - 1 / 0 compact; 0 / 1
+     - 0
+     - 297,540 / 176,205 compact; 299,975 / 175,980
+     - ``028-release-1.5.rst``, ``028-worst-paths.rst``, ``028-power.rst``
