@@ -621,8 +621,9 @@ signoff: all eco metal compact pictures
 # metal joins. It takes about ten minutes, so it runs outside sign-off
 KIT_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA = $(BUILD)/antenna
+ANTENNA_GDS = $(BUILD)/rlu_top/final/final.gds
 .PHONY: antenna-strict
-antenna-strict: $(BUILD)/rlu_top/final/final.gds
+antenna-strict: $(ANTENNA_GDS)
 	@mkdir -p $(ANTENNA)
 	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DECKS)'|" $(KIT_DECKS)/antenna.drc > $(ANTENNA)/strict.drc

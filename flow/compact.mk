@@ -215,3 +215,8 @@ compact-outline-fault: $(rlu_quad_compact_DIR)/synth/synth.v
 	  $(PNR_RUN) flow/scripts/floorplan.tcl > $(OUTLINE_FAULT)/floorplan.log 2>&1
 	@grep -o "the die of .* passes the outline's limit of .*" $(OUTLINE_FAULT)/floorplan.log
 	@echo "the floorplan stopped on the outline over its limit, as it must"
+
+# The strict antenna deck on the compact top's GDS
+.PHONY: antenna-strict-compact
+antenna-strict-compact:
+	@$(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(rlu_top_compact_DIR)/final/final.gds ANTENNA=$(BUILD)/antenna-compact
