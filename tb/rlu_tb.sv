@@ -267,6 +267,7 @@ module rlu_tb;
 
 `include "rlu_tb_bounds.svh"
 `include "rlu_tb_axi.svh"
+`include "rlu_tb_survivors.svh"
 `include "rlu_tb_tasks.svh"
 `include "rlu_tb_tests.svh"
 `include "rlu_tb_link_errors.svh"
@@ -748,3 +749,5 @@ module rlu_tb;
   end
 
 endmodule
+
+`include "rlu_tb_invariants.svh"

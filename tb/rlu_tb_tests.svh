@@ -1551,6 +1551,7 @@
 
   task automatic run_test(input string name);
     case (name)
+      "survivors": test_survivors();
       "workload": test_workload();
       "queues": test_queues();
       "deq_done": test_deq_done();
