@@ -1,4 +1,4 @@
-# Power breakdown of the metal-only change
+# Power breakdown of sign-off runs
 
 # The page is runs/$(POWER_RUN)-power.rst. It reads the sign-off runs in
 # POWER_SIGNOFF and keeps the clock-pin tables in POWER_TABLES

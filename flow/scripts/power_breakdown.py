@@ -435,17 +435,23 @@ class Config:
         rate = self.pin(clock)[0]
         return abs(self.pin(f"{instance}.CLK")[0] - rate) <= FREE_TOLERANCE * rate
 
-    # Take partition power from its run
+    # Take partition power from the run that this configuration read
     def take_blocks(self, configs):
-        runs = {config.top: config for config in configs if config is not self}
+        read = {pathlib.PurePath(path).parent.name for path in self.report.get("inputs", {})
+                if pathlib.PurePath(path).name == "report.json"}
         for instance, cell in self.cell.items():
             if kind_of_cell(cell) != "block":
                 continue
-            if cell not in runs:
-                raise Failure(f"{self.folder}: {instance} is an instance of {cell}, whose power comes from its own run, so give that run too")
+            runs = [config for config in configs if config is not self and config.top == cell
+                    and (config.name in read or config.folder.name in read)]
+            if not runs:
+                raise Failure(f"{self.folder}: {instance} is an instance of {cell}, whose power comes from the run "
+                              f"that {self.name} read ({', '.join(sorted(read)) or 'none listed'}), so give that run too")
+            if len(runs) > 1:
+                raise Failure(f"{self.folder}: {instance} matches the runs {', '.join(run.name for run in runs)}")
             if self.power[instance] == 0:
-                self.power[instance] = runs[cell].figures["power_mw"] / 1e3
-            self.blocks[instance] = runs[cell]
+                self.power[instance] = runs[0].figures["power_mw"] / 1e3
+            self.blocks[instance] = runs[0]
 
 
 # Place every instance on a line
