@@ -188,10 +188,17 @@ CI_LEVEL = rlu_quad
 CI_DIR = $(BUILD)/$(CI_LEVEL)/ci
 .PHONY: ci ci-checks ci-equivalence
 
-ci: ci-function ci-checks ci-equivalence ci-early check-floorplan-rlu_quad check-floorplan-fault check-floorplan-region-fault bench-fault \
-  metal-bench-fault \
-  check-xprop check-xprop-fault check-xprop-tables-fault
+# The three parts share no files but the patched sources, so they run side
+# by side, each target's output kept together
+CI_JOBS = 4
+.PHONY: ci-layout ci-faults
+ci:
+	@$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target ci-function ci-layout ci-faults
 	@echo "== continuous integration passed"
+
+ci-layout: ci-checks ci-equivalence ci-early check-floorplan-rlu_quad check-floorplan-fault check-floorplan-region-fault
+
+ci-faults: eco-src metal-src bench-fault metal-bench-fault check-xprop check-xprop-fault check-xprop-tables-fault
 
 # Sign-off of the sources and the bench of every configuration, frozen, ECO
 # and metal-only, each in its own folder, since a run empties its folder.
