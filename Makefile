@@ -190,7 +190,7 @@ CI_DIR = $(BUILD)/$(CI_LEVEL)/ci
 
 ci: ci-function ci-checks ci-equivalence ci-early check-floorplan-rlu_quad check-floorplan-fault check-floorplan-region-fault bench-fault \
   metal-bench-fault \
-  check-xprop check-xprop-fault check-xprop-tables-fault
+  check-xprop check-xprop-fault check-xprop-tables-fault check-xprop-phases-fault
 	@echo "== continuous integration passed"
 
 # Sign-off of the sources and the bench of every configuration, frozen, ECO
@@ -407,8 +407,9 @@ inflight-rates:
 # ---------------------------------------------------------------------------
 
 CHECKS = $(BUILD)/checks
-.PHONY: checks check-scan check-scan-fault check-xprop check-xprop-fault check-xprop-tables-fault
-checks: check-scan check-scan-fault check-xprop check-xprop-fault check-xprop-tables-fault
+.PHONY: checks check-scan check-scan-fault check-xprop check-xprop-fault check-xprop-tables-fault \
+  check-xprop-phases-fault
+checks: check-scan check-scan-fault check-xprop check-xprop-fault check-xprop-tables-fault check-xprop-phases-fault
 
 # Simulator run line of each bench, which takes the place of the testbench's top
 SCAN_SIM = $(SIM_RUN:rlu_tb=scan_shift_tb)
@@ -522,6 +523,39 @@ check-xprop-tables-fault: $(rlu_top_RTL) checks/xprop_tb.sv tb/rlu_tb_ports.svh
 .PHONY: xprop-tables-fault-run
 xprop-tables-fault-run:
 	$(call xprop_check,$(rlu_top_RTL),$(XPROP_TABLES_FAULT),+run=tables +unwritten=level1,table run with one level-1 entry unwritten)
+
+# Show that only the table run's later phases reach a discard port that
+# turns unknown on a table error discard, and on a purge report. Each copy
+# must pass the first traffic alone (+phases=traffic) and fail the whole run
+XPROP_PHASES_FAULT = $(CHECKS)/xprop-phases-fault
+XPROP_PHASES_FAULTS = table-error purge
+XPROP_SED_table-error = s/dsc_valid <= report;/dsc_valid <= (enq_report \&\& enq_data[15:13] == 3'd2) ? 1'bx : report;/
+XPROP_SED_purge = s/dsc_valid <= report;/dsc_valid <= report_valid ? 1'bx : report;/
+
+define xprop_phases_fault
+	@mkdir -p $(XPROP_PHASES_FAULT)/$(1)
+	@sed "$(XPROP_SED_$(1))" rtl/quad/rlu_quad_discard.v > $(XPROP_PHASES_FAULT)/$(1)/rlu_quad_discard.v
+	@! cmp -s rtl/quad/rlu_quad_discard.v $(XPROP_PHASES_FAULT)/$(1)/rlu_quad_discard.v || { \
+	  echo "no dsc_valid register found for the $(1) fault"; exit 1; }
+	@$(MAKE) --no-print-directory xprop-phases-fault-run XPROP_FAULT_NAME=$(1) XPROP_PHASES=traffic || { \
+	  echo "the first traffic of the table run reached the $(1) fault"; exit 1; }
+	@if $(MAKE) --no-print-directory xprop-phases-fault-run XPROP_FAULT_NAME=$(1) XPROP_PHASES=all; then \
+	  echo "the unknown-output check passed the $(1) fault"; exit 1; fi
+	@tail -1 $(XPROP_PHASES_FAULT)/$(1)/all/sim.log | grep -q "^XPROP FAIL"
+	@grep -m 2 -E "dsc[0-3]_valid is x" $(XPROP_PHASES_FAULT)/$(1)/all/sim.log
+	@echo "the unknown-output check failed on the $(1) fault in the later phases only, as it must"
+
+endef
+
+check-xprop-phases-fault: $(rlu_top_RTL) checks/xprop_tb.sv tb/rlu_tb_ports.svh
+	$(call xprop_check,$(rlu_top_RTL),$(XPROP_PHASES_FAULT)/rtl,+run=tables,table run on the RTL)
+	$(foreach fault,$(XPROP_PHASES_FAULTS),$(call xprop_phases_fault,$(fault)))
+
+.PHONY: xprop-phases-fault-run
+xprop-phases-fault-run:
+	$(call xprop_check,$(filter-out rtl/quad/rlu_quad_discard.v,$(rlu_top_RTL)) \
+	  $(XPROP_PHASES_FAULT)/$(XPROP_FAULT_NAME)/rlu_quad_discard.v,$(XPROP_PHASES_FAULT)/$(XPROP_FAULT_NAME)/$(XPROP_PHASES),\
+	  +run=tables +phases=$(XPROP_PHASES),table run with the $(XPROP_FAULT_NAME) fault and phases $(XPROP_PHASES))
 
 # Flat timing of both levels with extracted parasitics, in each mode at the
 # slow and the fast corner, one session each
