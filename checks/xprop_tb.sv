@@ -379,8 +379,7 @@ module xprop_tb;
   bit        traffic_on = 0;
   int        dequeue_every = 2;
 
-  // Table state beyond the written entries: copies written with a flipped
-  // parity bit, and the entry that a route change replaced with its window
+  // Flipped parity bits, and the entries that route changes replaced
   localparam int MISS = 16;
   localparam int TABLE_ERROR = 17;
   bit [1:0]    level0_bad [256];
@@ -432,8 +431,8 @@ module xprop_tb;
     end
   endtask
 
-  // Outcomes that one level-0 entry allows for a destination: an output
-  // port (bits 15:0), a miss or a table error
+  // Outcomes that one level-0 entry allows for a destination, as output
+  // ports in bits 15:0, a miss and a table error
   function automatic bit [17:0] entry_outcomes(input logic [14:0] entry, input bit [1:0] bad_copies,
                                                input bit [7:0] low);
     bit [17:0] result = '0;
@@ -853,8 +852,8 @@ module xprop_tb;
   endtask
 
   // Route change
-  // Change two level-0 entries while every quad sends headers to them: one
-  // output port to another, and one output port to a level-1 table
+  // Change one level-0 entry to another output port and one to a level-1
+  // table, while every quad sends headers to both
   localparam int CHANGE_HEADERS = 160;
 
   task automatic change_route(input int index, input logic [14:0] entry);
@@ -972,8 +971,8 @@ module xprop_tb;
     $display("xprop: cycle %0d, reset ended, checking every output", cycle);
 
     // Write the tables and send lookups under traffic, for +run=tables
-    // +phases=traffic stops after the first traffic, which the phases fault
-    // target uses to show that only the later phases reach its fault
+    // +phases=traffic stops after the first traffic, to show that a fault
+    // is reached only by the later phases
     if (table_run) begin
       $display("xprop: table run, entry left unwritten: %s, phases: %s", unwritten, phases);
       if (unwritten != "none" && unwritten != "level0" && unwritten != "level1")

@@ -409,11 +409,14 @@ Own checks
        every control output in every cycle after reset and every payload
        while its valid is high. The power-up run idles and sends one header
        to each quad. The table run writes every table entry before the
-       first header and then sends lookups under traffic to all four quads
-       (see Table run).
+       first header, sends lookups under traffic to all four quads, and
+       then runs table parity errors, a route change under traffic and
+       purges (see Table run).
      - ``make check-xprop-fault``: the reset of ``s_axi_bvalid`` removed.
        ``make check-xprop-tables-fault``: the level-1 entry that a written
-       level-0 entry selects left unwritten.
+       level-0 entry selects left unwritten. ``make
+       check-xprop-phases-fault``: ``dsc<q>_valid`` made unknown on a table
+       error discard, and on a purge report.
    * - ``make flat-timing``
      - Links both levels' final netlists with every partition's parasitics
        and times both modes at the slow and the fast corner.
@@ -496,8 +499,46 @@ reason and queue, the drain, and ``FREE`` at 512 in every quad. A packet
 whose dequeue or discard comes before its header's response has been taken
 is checked when the response arrives.
 
-``make check-xprop`` gave these figures for the table run, and took 0.66 s
-for both runs:
+Three phases follow the drain. Each ends with a drain and the same checks,
+and the run fails when a phase does not show that it happened.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Stimulus
+     - Required
+   * - Table errors
+     - ``ERR_INJ`` flips the parity bit of both level-0 copies of entry 17,
+       then of level-1 entry 567, then of copy 0 alone of level-0 entry 18.
+       Each entry is flipped only while 12 headers per quad run, half of
+       them to that entry, and is then written clean.
+     - The read-back shows the parity flags. Both flipped entries give at
+       least one table error discard, and ``TBL_ERR`` holds the first one's
+       source and index and clears. The copy-0 entry may give either
+       outcome, since the lane is not visible at the ports.
+   * - Route change
+     - 160 headers per quad, half of them to level-0 entries 65 and 66.
+       Meanwhile entry 65 changes to another output port and entry 66 from
+       an output port to level-1 table 3.
+     - A header taken while a write is in progress, and at least one
+       packet with the old and one with the new outcome.
+   * - Aging
+     - ``TB_DIV`` 1, ``TTL0`` 40 and ``TTL1`` 90 ticks in every quad, and
+       200 headers per quad while dequeue commands go out in one cycle of
+       16.
+     - At least one purge report in every quad, and ``COUNT_DEQ`` equal to
+       the purges and dequeues seen.
+
+A packet whose entry changed between its header's take and its departure may
+have either the old or the new outcome (with two cycles of margin at each
+end), since the order of a table write and lookups of the same entry is free
+by *Youngberry-RLU interface*, section Lookup. A purge report (reason 0) is
+accepted only in the aging phase, for a packet that a lookup would queue and
+that is at least ``TTL<p>`` ticks old.
+
+``make check-xprop`` gave these figures for the table run, and took 0.7 s
+for both runs (0.6 s before the three phases):
 
 .. list-table::
    :header-rows: 1
@@ -505,29 +546,48 @@ for both runs:
    * - Figure
      - Value
    * - Cycles, control output samples, unknown
-     - 42,226, 1,393,128, none
-   * - Headers accepted, refused
+     - 44,482, 1,467,576, none
+   * - First traffic: headers accepted, refused
      - 1,600, 0
-   * - Packets dequeued, discarded as route misses
+   * - First traffic: packets dequeued, discarded as route misses
      - 1,157, 443
-   * - Packets routed by level 1
+   * - First traffic: packets routed by level 1
      - 561
-   * - Packets that left before their header's response was taken
+   * - First traffic: packets that left before their header's response was
+       taken
      - 32
+   * - Table error discards from level-0 entry 17, level-1 entry 567, copy 0
+       of entry 18
+     - 23, 27, 29
+   * - Route change: headers taken during the writes, old and new outcomes
+     - 15, 12, 303
+   * - Purges in quads 0 to 3
+     - 27, 21, 28, 30
 
 ``make check-xprop-tables-fault`` runs the same traffic with level-1 entry 346
 left unwritten (``+unwritten=level1``). The run fails as it must: the first
 unknown output is ``dsc0_valid`` in cycle 41,022, then ``hdr0_in_ready`` in
-cycle 41,024, and the watchdog stops the run with 360,430 unknown control
+cycle 41,024, and the watchdog stops the run with 930,430 unknown control
 samples. With ``+unwritten=level0`` (level-0 entry 0x2C left out, run by
 hand) the first unknown output is ``dsc0_valid`` in cycle 41,022 as well.
+
+``make check-xprop-phases-fault`` plants each of two faults in a copy of the
+partition's discard unit. One drives ``dsc_valid`` unknown for a table error
+discard, the other for a purge report. Each copy must pass the first traffic
+alone (``+phases=traffic``) and fail the whole run, and the RTL must pass.
+The first unknown outputs are ``dsc3_valid`` in cycle 42,151 (table error)
+and ``dsc0_valid`` in cycle 43,605 (purge). The target takes 3.3 s.
 
 The run's own checks were seen to fail by hand, on copies outside the
 repository: a lookup lane that takes the output port from the level-0 entry
 alone (528 failed checks), a lane that ignores the level-1 valid bit (72),
 and a bench that gives no done reports (``FREE`` reads 237 in quad 0 after
-the drain). The verdict line counts these failures as well as unknown
-outputs.
+the drain). The checks of the three phases were seen to fail on bench copies
+that leave ``ERR_INJ`` at 0 for the level-0 entry (27 failed checks) or the
+level-1 entry (31), write the old entry in a route change (279), give no
+window to a route change (10, packets in flight with the old route), write
+half the bench's ``TTL<p>`` (24) and expect one purge more in ``COUNT_DEQ``
+(4). The verdict line counts these failures as well as unknown outputs.
 
 In four-state simulation an entry that was never written reads as unknown.
 The unknown status of the lookup reaches the partition on ``lkr_status`` and
@@ -984,10 +1044,11 @@ These are known and not yet answered by a test:
   race.
 * The model takes a removal's head read as four cycles before its response or
   discard report.
-* The table run has one fixed stimulus. It injects no table parity error,
-  changes no route under traffic and lets no packet age, so the table-error
-  discard, a route change in flight and purges are not run four-state with
-  their outputs checked for unknowns.
+* The table run has one fixed stimulus. Its table errors, route change and
+  purges each use a few chosen entries and settings. It injects no
+  timestamp parity or link error, so discard reason 3 and stopped queues are
+  not run four-state, and it does not check a purge's queue order or delay,
+  which the bench checks two-state.
 * The four-state check runs on the RTL only, not on the netlists.
 * The power-up run writes level-0 entry 0 alone, and the testbench's small
   route set writes level-0 entries 0 to 15 and level-1 low bytes 0 to 15 of
