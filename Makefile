@@ -353,7 +353,7 @@ SIM_SRAM = $(foreach model,$(TABLE_SRAM) $(STAMP_SRAM) $(LINK_SRAM) RM_IHPSG13_1
   RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(KIT)/sg13g2_sram/verilog/$(model).v)
 SIM_FILES = $(SIM_SRAM) $(CELL_MODELS) $(sort $(wildcard rtl/common/*.v)) \
   $(sort $(wildcard rtl/quad/*.v)) $(sort $(wildcard rtl/top/*.v)) model/rlu_model.sv tb/rlu_tb.sv
-.PHONY: sim bench-fault inflight-rates
+.PHONY: sim bench-fault tables-fault inflight-rates
 sim:
 	@mkdir -p $(BUILD)/sim
 	@printf '%s\n' +define+FUNCTIONAL +incdir+tb $(SIM_FILES) > $(BUILD)/sim/files.f
@@ -385,6 +385,30 @@ bench-fault:
 	@grep -m 2 "^ERROR [0-9]" $(BENCH_FAULT)/fault.log
 	@tail -1 $(BENCH_FAULT)/fault.log | grep -q "^BENCH FAIL"
 	@echo "the bench failed on the dropped marker headers, as it must"
+
+# Show the workload's full route set failing on a copy of the lookup lane
+# that drops bit 1 of the level-1 table number for IDs whose low byte has
+# bit 4 set, so that tables 2 and 3 read tables 0 and 1 from entry 16 on.
+# The small route set writes low bytes 0 to 15 only
+TABLES_FAULT = $(BUILD)/tables-fault
+tables-fault:
+	@rm -rf $(TABLES_FAULT)
+	@mkdir -p $(TABLES_FAULT)/top
+	@cp rtl/top/*.v $(TABLES_FAULT)/top/
+	@sed -i "s/assign bank_addr = {level0_word\[1:0\], s2_id\[7:2\]};/assign bank_addr = {level0_word[1] \& ~s2_id[4], level0_word[0], s2_id[7:2]};/" \
+	  $(TABLES_FAULT)/top/rlu_lookup_lane.v
+	@! cmp -s rtl/top/rlu_lookup_lane.v $(TABLES_FAULT)/top/rlu_lookup_lane.v || { echo "no level-1 bank address found to break"; exit 1; }
+	@printf '%s\n' +define+FUNCTIONAL +incdir+tb $(SIM_FILES) > $(TABLES_FAULT)/rtl.f
+	@printf '%s\n' +define+FUNCTIONAL +incdir+tb $(filter-out rtl/top/%,$(SIM_FILES)) $(TABLES_FAULT)/top/*.v > $(TABLES_FAULT)/fault.f
+	@echo "== workload on the RTL and on the copy that loses a level-1 table bit, logs in $(TABLES_FAULT)"
+	@$(SIM_RUN) -f $(TABLES_FAULT)/rtl.f --seed 1 +test=workload +period_ns=8.503 > $(TABLES_FAULT)/rtl.log 2>&1 & \
+	  $(SIM_RUN) -f $(TABLES_FAULT)/fault.f --seed 1 +test=workload +period_ns=8.503 > $(TABLES_FAULT)/fault.log 2>&1; wait
+	@echo "RTL: $$(tail -1 $(TABLES_FAULT)/rtl.log)"
+	@tail -1 $(TABLES_FAULT)/rtl.log | grep -q "^BENCH PASS"
+	@echo "copy that loses a level-1 table bit: $$(tail -1 $(TABLES_FAULT)/fault.log)"
+	@grep -m 2 "^ERROR [0-9]" $(TABLES_FAULT)/fault.log
+	@tail -1 $(TABLES_FAULT)/fault.log | grep -q "^BENCH FAIL"
+	@echo "the full route set caught the lost table bit, as it must"
 
 # Lookup rate of the workload at each accepted INFLIGHT, from copies of the
 # RTL with the parameter changed; the signed-off design keeps its one value

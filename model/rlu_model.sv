@@ -151,6 +151,17 @@ package rlu_model_pkg;
         l1_history[index][last].last_cycle = cycle;
     endfunction
 
+    // Every entry written, the last write of each clean in both level-0 copies
+    function bit all_written();
+      for (int i = 0; i < 256; i++)
+        if (!l0_known[i] || l0_bad[0][i] || l0_bad[1][i])
+          return 0;
+      for (int j = 0; j < 1024; j++)
+        if (!l1_known[j] || l1_bad[j])
+          return 0;
+      return 1;
+    endfunction
+
     // Read-back value of L0[i]
     function bit [31:0] l0_readback(int index);
       bit [15:0] copy0;

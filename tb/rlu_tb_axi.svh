@@ -12,6 +12,7 @@
   bit axi_last_rready = 0;
   bit [33:0] axi_last_rpayload = 0;
   int table_accesses = 0;
+  bit table_write_lost = 0;
 
   // Result of one transfer
   typedef struct {
@@ -263,6 +264,8 @@
     axi_write_raw(l0_address(index), {17'd0, entry}, 4'hf, $urandom_range(2), result);
     axi_release();
     table_accesses++;
+    if (result.dropped || result.resp !== RESP_OKAY)
+      table_write_lost = 1;
     if (result.resp !== RESP_OKAY)
       model_error($sformatf("L0[%0d] write answered %b", index, result.resp));
     else
@@ -277,6 +280,8 @@
     axi_write_raw(l1_address(index), {17'd0, entry}, 4'hf, $urandom_range(2), result);
     axi_release();
     table_accesses++;
+    if (result.dropped || result.resp !== RESP_OKAY)
+      table_write_lost = 1;
     if (result.resp !== RESP_OKAY)
       model_error($sformatf("L1[%0d] write answered %b", index, result.resp));
     else

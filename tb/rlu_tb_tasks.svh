@@ -239,11 +239,20 @@
     $display("[%0d] small route set programmed", cycle);
   endtask
 
-  // Route set for uniform IDs: every level-0 entry and level-1 table 0
+  // Full route set for uniform IDs: every level-0 entry and every entry of the four level-1 tables, before
+  // the first header. The register block starts one table access in 32 cycles, so the 1,280 writes take
+  // about 41,000 cycles. Like the SRAMs, the tables outlive a power-up reset, so the writes are left out when
+  // an earlier run of the simulation wrote every entry and no table write has been lost since
   task automatic program_full_routes();
     bit [14:0] entry;
     int pick;
-    $display("[%0d] programming every level-0 entry and level-1 table 0", cycle);
+    longint start;
+    if (routes.all_written() && !table_write_lost) begin
+      $display("[%0d] every table entry written earlier in this simulation, full route set kept", cycle);
+      return;
+    end
+    start = cycle;
+    $display("[%0d] programming every level-0 entry and every level-1 table", cycle);
     for (int i = 0; i < 256; i++) begin
       pick = $urandom_range(99);
       if (pick < 6)
@@ -251,16 +260,19 @@
       else if (pick < 8)
         entry = {2'd3, 9'($urandom), 4'($urandom)};
       else if (pick < 28)
-        entry = {2'd2, 9'($urandom), 2'($urandom), 2'd0};
+        entry = {2'd2, 9'($urandom), 2'($urandom), 2'($urandom)};
       else
         entry = {2'd1, 9'($urandom), 4'($urandom)};
       write_l0(i, entry);
     end
-    for (int low = 0; low < 256; low++) begin
+    for (int j = 0; j < 1024; j++) begin
       entry = {$urandom_range(99) < 94, 10'($urandom), 4'($urandom)};
-      write_l1(low, entry);
+      write_l1(j, entry);
     end
-    $display("[%0d] full route set programmed", cycle);
+    if (!routes.all_written())
+      model_error("full route set left an entry unwritten or with a parity error");
+    table_write_lost = 0;
+    $display("[%0d] full route set programmed, 1280 writes in %0d cycles", cycle, cycle - start);
   endtask
 
   // Snapshot of one quad while nothing moves: FREE and QDEPTH against the model

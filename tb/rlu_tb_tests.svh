@@ -75,7 +75,7 @@
         index = $urandom_range(255);
         write_l0(index, routes.l0_entry[index]);
       end else begin
-        index = $urandom_range(255);
+        index = $urandom_range(1023);
         write_l1(index, routes.l1_entry[index]);
       end
       stream_writes++;
