@@ -552,14 +552,16 @@ package rlu_model_pkg;
 
     // Head that the design holds: the first record that enqueues, or null while a route outcome is open
     function packet_record design_head(int q, longint cycle);
+      packet_record record;
       int outcome;
       for (int i = 0; i < queue[q].size(); i++) begin
-        outcome = enqueues(queue[q][i], cycle);
+        record = queue[q][i];
+        outcome = enqueues(record, cycle);
         if (outcome == 0)
           continue;
-        if (outcome < 0 || queue[q][i].desc < 0)
+        if (outcome < 0 || record.desc < 0)
           return null;
-        return queue[q][i];
+        return record;
       end
       return null;
     endfunction

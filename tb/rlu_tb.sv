@@ -465,12 +465,16 @@ module rlu_tb;
     packet_record record;
     command_t command;
 
-    check_known(hdr_in_ready[q] === 1'b0 || hdr_in_ready[q] === 1'b1, "hdr_in_ready", q);
-    check_known(hdr_out_valid[q] === 1'b0 || hdr_out_valid[q] === 1'b1, "hdr_out_valid", q);
-    check_known(deq_cmd_credit[q] === 1'b0 || deq_cmd_credit[q] === 1'b1, "deq_cmd_credit", q);
-    check_known(deq_rsp_valid[q] === 1'b0 || deq_rsp_valid[q] === 1'b1, "deq_rsp_valid", q);
-    check_known(deq_stat_valid[q] === 1'b0 || deq_stat_valid[q] === 1'b1, "deq_stat_valid", q);
-    check_known(dsc_valid[q] === 1'b0 || dsc_valid[q] === 1'b1, "dsc_valid", q);
+    // Name each unknown handshake output, testing all six at once first
+    if ($isunknown({hdr_in_ready[q], hdr_out_valid[q], deq_cmd_credit[q], deq_rsp_valid[q], deq_stat_valid[q],
+                    dsc_valid[q]})) begin
+      check_known(hdr_in_ready[q] === 1'b0 || hdr_in_ready[q] === 1'b1, "hdr_in_ready", q);
+      check_known(hdr_out_valid[q] === 1'b0 || hdr_out_valid[q] === 1'b1, "hdr_out_valid", q);
+      check_known(deq_cmd_credit[q] === 1'b0 || deq_cmd_credit[q] === 1'b1, "deq_cmd_credit", q);
+      check_known(deq_rsp_valid[q] === 1'b0 || deq_rsp_valid[q] === 1'b1, "deq_rsp_valid", q);
+      check_known(deq_stat_valid[q] === 1'b0 || deq_stat_valid[q] === 1'b1, "deq_stat_valid", q);
+      check_known(dsc_valid[q] === 1'b0 || dsc_valid[q] === 1'b1, "dsc_valid", q);
+    end
 
     // Header offered and accepted
     if (hdr_in_valid[q])
@@ -608,8 +612,10 @@ module rlu_tb;
 
   // A queue that the model holds empty must be reported empty within 20 cycles
   function automatic void check_status_flags(int q);
+    quad_model model;
+    model = quads[q];
     for (int n = 0; n < 16; n++) begin
-      if (quads[q].queue[n].size() > 0 || quads[q].stopped[n]) begin
+      if (model.queue[n].size() > 0 || model.stopped[n]) begin
         empty_since[q][n] = -1;
       end else if (empty_since[q][n] < 0) begin
         empty_since[q][n] = cycle;
