@@ -117,6 +117,17 @@
     #1;
   endtask
 
+  // Step to just after the edge at which a response may be taken. While the ready is held high and no
+  // reset has come, an edge without a response is passed at the edge itself, since a step 1 ns after it
+  // would only drive the same ready and evaluate the design once more
+  task automatic axi_wait_answer(input int epoch, input bit read);
+    @(posedge axi_clk);
+    while ((read ? s_axi_rready && rready_rate >= 100 && s_axi_rvalid !== 1'b1 :
+                   s_axi_bready && bready_rate >= 100 && s_axi_bvalid !== 1'b1) && axi_reset_epoch == epoch)
+      @(posedge axi_clk);
+    #1;
+  endtask
+
   // Write without the lock; order 0: together, 1: address first, 2: data first
   task automatic axi_write_raw(input bit [15:0] address, input bit [31:0] data, input bit [3:0] strobe,
                                input int order, output axi_result_t result);
@@ -158,7 +169,7 @@
     result.accepted = cycle;
     s_axi_bready <= $urandom_range(99) < bready_rate;
     forever begin
-      axi_edge();
+      axi_wait_answer(epoch, 1'b0);
       if (s_axi_bvalid === 1'b1 && s_axi_bready)
         break;
       if (axi_dropped(epoch)) begin
@@ -194,7 +205,7 @@
     s_axi_arvalid <= 0;
     s_axi_rready <= $urandom_range(99) < rready_rate;
     forever begin
-      axi_edge();
+      axi_wait_answer(epoch, 1'b1);
       if (s_axi_rvalid === 1'b1 && s_axi_rready)
         break;
       if (axi_dropped(epoch)) begin
