@@ -26,7 +26,20 @@ and per-quad arrays, and resets the model. ``+test`` takes a
 comma-separated list, for example ``+test=queues,deq_done``, and runs each
 in turn in one simulation. The route tables are the exception. Like the
 table SRAMs, they keep their contents, and every run programs the entries
-that it looks up.
+that it looks up. The runs that send uniform 16-bit destination IDs
+(``workload``, ``link_reset`` and ``stamp_reset``, and in the ECO's and the
+metal-only change's benches ``maint_traffic`` and ``doorbell_traffic``)
+first write the full route set: every level-0 entry, whose write sets both
+copies, and all 1,024 entries of the four level-1 tables, with the design
+otherwise idle. Level-0 entries that select a level-1 table select any of
+the four, so these runs look up every entry. The 1,280 writes take 40,950
+cycles, since the register block starts one table access in 32 cycles. A
+run leaves them out when an earlier run of the same simulation has written
+every entry, the last write of each with good parity in both level-0
+copies, and no table write has been cut by a reset or answered with an
+error since. The other runs write the small route set (level-0 entries 0
+to 15 and level-1 low bytes 0 to 15 of each table) and look up only those
+entries.
 
 A directed header may be queued while a random header is already offered
 on the same quad. The bench removes a directed header from its queue only
@@ -43,7 +56,7 @@ accepted while it waits.
      - Uniform 16-bit destination IDs on all four header ports at full rate,
        an output scheduler that serves queues only from the status events,
        done reports 16 to 64 cycles after each dequeue, and a table write
-       every 32 cycles. Prints ``FIGURE lookup_rate`` over an 8,000-cycle
+       every 32 cycles to any level-0 or level-1 entry. Prints ``FIGURE lookup_rate`` over an 8,000-cycle
        window, checked against the ``LOOKUPS`` register and required to be
        at least 1.8. Each quad must offer a header in at least 98% of the
        window's cycles, so that a lower rate is never the bench's. Gives the
@@ -461,6 +474,17 @@ Own checks
        queued directed header at any acceptance, no marker reached the port
        (0 of 30 in the first round on each quad), and without the marker
        count the same run passed on the copy.
+   * - ``make tables-fault``
+     - Runs ``workload``, which writes every table entry before its first
+       header, on the RTL and on a copy of the lookup lane.
+     - A copy whose level-1 bank address drops bit 1 of the table number
+       when bit 4 of the ID's low byte is set, so that lookups of tables 2
+       and 3 read tables 0 and 1 from low byte 16 on. ``workload`` must
+       pass on the RTL and end with BENCH FAIL on the copy. It fails at the
+       first such header's dequeue, with a port that the entry does not
+       give. The bench before the full route set passed all ten runs of
+       ``make sim`` on the copy, since the small route set writes low bytes
+       0 to 15 and the old full route set used level-1 table 0 alone.
    * - ``make antenna-strict``
      - Runs the kit's antenna deck on the top's GDS with diodes counted only
        where a net's own metal reaches them, and reads its report. It takes
@@ -897,6 +921,106 @@ release 1.4 with the clock-gated RTL and the continuous integration running
 beside it, they took 13.9 s, 20.3 s, 24.7 s and 24.7 s, 31.8 s and 33.8 s,
 and 29.9 s and 33.2 s.
 
+The full route set adds 40,950 cycles to the first run of a simulation
+that sends uniform IDs, and saves the old route set's 16,400 cycles in each
+later one, so ``workload`` grew from 28,107 to 52,681 cycles and
+``link_reset,stamp_reset`` from 71,393 to 79,591, while the metal-only
+chain, whose second ``maint_traffic`` and ``doorbell_traffic`` keep the
+tables, went from 348,129 to 339,511. A profile (``perf``) of the table
+writes showed the same spread as before: the design's evaluation and its
+630 clock triggers take about two thirds of the samples, the bound checks
+about a sixth. Three changes make the bench cheaper per cycle without a
+check less. While a write or read waits for its response with the ready
+held high, the AXI master now waits at the clock edges instead of stepping
+to 1 ns after each one, which cost one more time step, and so one more
+evaluation of the design, every other cycle of every table write. The
+status-flag check takes each quad's model handle once, the six handshake
+outputs are tested for unknown bits together, and the model's design head
+reads each queue entry once. The random draws now fall in another order, so
+the stimulus differs, and ``workload``'s figure is 1.913. The runs were
+timed on a shared machine, each the fastest of three, with the binaries of
+``--only design,bench`` (CPU seconds):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``rlu_top`` before
+     - ``rlu_top`` after
+     - ``rlu_top_compact`` before
+     - ``rlu_top_compact`` after
+   * - ``workload``
+     - 1.35
+     - 1.99
+     - 1.39
+     - 2.14
+   * - ``queues,deq_done``
+     - 1.05
+     - 1.03
+     - 1.05
+     - 1.07
+   * - ``core_reset,axi_reset``
+     - 0.75
+     - 0.72
+     - 0.76
+     - 0.74
+   * - ``aging``
+     - 0.76
+     - 0.77
+     - 0.80
+     - 0.81
+   * - ``sweep``
+     - 1.50
+     - 1.48
+     - 1.64
+     - 1.63
+   * - ``errors``
+     - 0.49
+     - 0.63
+     - 0.44
+     - 0.43
+   * - ``tables``
+     - 0.48
+     - 0.46
+     - 0.57
+     - 0.69
+   * - ``link_reset,stamp_reset``
+     - 3.47
+     - 3.12
+     - 3.26
+     - 3.31
+   * - ``link_traffic``
+     - 1.92
+     - 2.46
+     - 1.58
+     - 1.64
+   * - ``random +seed=1``
+     - 1.00
+     - 1.04
+     - 0.94
+     - 0.87
+   * - ``random +seed=2``
+     - 0.91
+     - 0.91
+     - 0.94
+     - 0.88
+   * - Metal-only chain
+     - \-
+     - \-
+     - 14.19
+     - 13.04
+   * - All runs
+     - 13.7
+     - 14.6
+     - 27.6
+     - 27.3
+
+Sign-off's ``rtl_simulation_s`` on the same machine went from 13.7 s to
+16.8 s for ``rlu_top`` and from 27.1 s to 27.2 s for ``rlu_top_compact``,
+with other builds running beside them, so the table's fastest runs are
+the better comparison. Even so, runs whose cycles changed little differ by
+up to 0.5 s from one try to the next.
+
 What stays: the metal-only change's runs already come near the bar, and on
 a machine as loaded as in run 012 they could pass it. A larger gain needs the purge and status bound checks,
 which about double the time of the traffic runs, rewritten to follow only
@@ -989,12 +1113,10 @@ These are known and not yet answered by a test:
   discard, a route change in flight and purges are not run four-state with
   their outputs checked for unknowns.
 * The four-state check runs on the RTL only, not on the netlists.
-* The power-up run writes level-0 entry 0 alone, and the testbench's small
-  route set writes level-0 entries 0 to 15 and level-1 low bytes 0 to 15 of
-  each table. The runs that use them look up only written entries (the
-  reference model reports a lookup that reaches an unprogrammed entry), but
-  they do not write every entry before the first header, as the interface
-  requires of software.
+* The directed runs write the small route set alone, not every entry before
+  their first header as the interface requires of software. Their headers
+  look up only written entries, and the reference model reports a lookup
+  that reaches an unprogrammed entry.
 * After the parked heads are released, the purges of one quad do not take
   its four queues in turn. One queue waited up to 4 ticks (about 500 cycles)
   between two of its purges while the others purged, which the purge delay
