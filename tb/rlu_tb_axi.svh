@@ -12,6 +12,7 @@
   bit axi_last_rready = 0;
   bit [33:0] axi_last_rpayload = 0;
   int table_accesses = 0;
+  bit table_write_lost = 0;
 
   // Result of one transfer
   typedef struct {
@@ -116,6 +117,17 @@
     #1;
   endtask
 
+  // Step to just after the edge at which a response may be taken. While the ready is held high and no
+  // reset has come, an edge without a response is passed at the edge itself, since a step 1 ns after it
+  // would only drive the same ready and evaluate the design once more
+  task automatic axi_wait_answer(input int epoch, input bit read);
+    @(posedge axi_clk);
+    while ((read ? s_axi_rready && rready_rate >= 100 && s_axi_rvalid !== 1'b1 :
+                   s_axi_bready && bready_rate >= 100 && s_axi_bvalid !== 1'b1) && axi_reset_epoch == epoch)
+      @(posedge axi_clk);
+    #1;
+  endtask
+
   // Write without the lock; order 0: together, 1: address first, 2: data first
   task automatic axi_write_raw(input bit [15:0] address, input bit [31:0] data, input bit [3:0] strobe,
                                input int order, output axi_result_t result);
@@ -157,7 +169,7 @@
     result.accepted = cycle;
     s_axi_bready <= $urandom_range(99) < bready_rate;
     forever begin
-      axi_edge();
+      axi_wait_answer(epoch, 1'b0);
       if (s_axi_bvalid === 1'b1 && s_axi_bready)
         break;
       if (axi_dropped(epoch)) begin
@@ -193,7 +205,7 @@
     s_axi_arvalid <= 0;
     s_axi_rready <= $urandom_range(99) < rready_rate;
     forever begin
-      axi_edge();
+      axi_wait_answer(epoch, 1'b1);
       if (s_axi_rvalid === 1'b1 && s_axi_rready)
         break;
       if (axi_dropped(epoch)) begin
@@ -263,6 +275,8 @@
     axi_write_raw(l0_address(index), {17'd0, entry}, 4'hf, $urandom_range(2), result);
     axi_release();
     table_accesses++;
+    if (result.dropped || result.resp !== RESP_OKAY)
+      table_write_lost = 1;
     if (result.resp !== RESP_OKAY)
       model_error($sformatf("L0[%0d] write answered %b", index, result.resp));
     else
@@ -277,6 +291,8 @@
     axi_write_raw(l1_address(index), {17'd0, entry}, 4'hf, $urandom_range(2), result);
     axi_release();
     table_accesses++;
+    if (result.dropped || result.resp !== RESP_OKAY)
+      table_write_lost = 1;
     if (result.resp !== RESP_OKAY)
       model_error($sformatf("L1[%0d] write answered %b", index, result.resp));
     else
