@@ -66,7 +66,7 @@
       "+test=link_traffic",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=maint_errors,maintenance,maint_traffic,maint_errors,maintenance,maint_errors,maint_traffic,maintenance,maint_errors,doorbell,doorbell_traffic,doorbell"
+      "+test=maint_errors,maintenance,maint_traffic,maint_errors,maintenance,maint_errors,maint_traffic,maintenance,maint_errors,doorbell,doorbell_traffic,doorbell,doorbell_wrap"
     ]
   },
   "spec": "doc/specification.rst",

@@ -780,12 +780,26 @@ dequeued. ``make metal-sim`` runs every run on the patched RTL, four-state.
        behind an expired head at 48 offsets around its inspection and purge,
        a doorbell head dequeued at 32 offsets from its inspection, and an
        expired head dequeued with a doorbell behind it.
+   * - ``+test=doorbell_wrap``
+     - With a tick per cycle and no other traffic, doorbell heads in three
+       queues of each quad (queues 15 and 0 among them) held past 2^15 ticks,
+       until 33,068 ticks after the first header, under time-to-lives of 3,000, 16,383, 5,000 and 16,383
+       ticks for priorities 0 to 3. Behind them stand two ordinary packets,
+       a second doorbell and an ordinary packet, a maintenance packet and
+       two ordinary packets, or nothing. Every packet must stay queued
+       through the hold, with ``QSTOP`` 0, all eight discard credits free,
+       and ``QDEPTH`` and ``FREE`` as the model has them. The heads are then
+       dequeued one queue of each quad at a time, each with type 10. Each
+       ordinary packet behind must be purged as aged within 100 cycles of
+       becoming the head, and a second doorbell or maintenance packet must
+       stay until it is dequeued with its type. Ages that wrapped would
+       read younger than these time-to-lives.
    * - ``+test=maint_errors,maintenance,maint_traffic,maint_errors,``
        ``maintenance,maint_errors,maint_traffic,maintenance,maint_errors,``
-       ``doorbell,doorbell_traffic,doorbell``
-     - The ECO's chain, then both orders of the two new runs. The metal
-       configurations' sign-off takes it in place of the ECO's chain, so
-       their bench keeps 12 entries.
+       ``doorbell,doorbell_traffic,doorbell,doorbell_wrap``
+     - The ECO's chain, then both orders of the first two new runs and
+       ``doorbell_wrap``. The metal configurations' sign-off takes it in
+       place of the ECO's chain, so their bench keeps 12 entries.
 
 A power-up reset restores every stimulus setting and the model, so a run
 can only be disturbed by what the run before it leaves in the tables or in
@@ -793,7 +807,9 @@ the design. The orders that matter are therefore each new run after a run
 that ends with traffic beside a stopped queue and a core reset, which both
 ``maint_errors`` and ``doorbell`` do, and each new run after the other. In
 the chain ``doorbell`` follows ``maint_errors`` and ``doorbell_traffic``,
-and ``doorbell_traffic`` follows ``doorbell``.
+``doorbell_traffic`` follows ``doorbell``, and ``doorbell_wrap`` follows
+``doorbell``. ``doorbell_wrap`` runs once, since its hold of 2^15 cycles
+is the costliest step of the chain.
 
 Both new runs fail on copies of the patched RTL, made by hand outside the
 repository, whose doorbell compare is against type 11, 14, 2 or 15, or
@@ -812,6 +828,18 @@ Both fail at the first purge of a doorbell::
     doorbell_traffic: BENCH FAIL
     ERROR 142969000: quad 0: aged purge of quad 0 seq 0 queue 0 id 0000 desc 0 tag 00 at age 3, time-to-live 2, type a
     the bench failed on the ECO's RTL, which purges doorbells, as it must
+
+``make doorbell-wrap-fault`` copies the metal-only sources and plants a
+fault in the copy's sweep: it rewrites no timestamp while the scanner's
+last inspected head is a doorbell. The ages behind a held doorbell then
+wrap and read young. The target runs ``doorbell_wrap`` on both, and
+requires BENCH PASS on the sources and BENCH FAIL on the copy. The other
+eleven entries of the metal configurations' bench, the chain without
+``doorbell_wrap`` included, all pass on the copy in the simulator::
+
+    RTL: BENCH PASS
+    copy whose sweep skips after a doorbell: BENCH FAIL
+    ERROR 315181000: packet behind a doorbell past the wrap: quad 1 seq 3 queue 15 id 0001 desc 3 tag 03 of type 9 not purged with reason 0
 
 Bench run time
 --------------
@@ -1004,8 +1032,14 @@ These are known and not yet answered by a test:
 * A header queued after a drain has begun is still sent, and then fails
   the drain's checks. Every source of directed headers must stop before the
   drain.
-* The doorbell runs hold no doorbell past 2^15 ticks. The sweep does not
-  read the type, and ``maintenance`` holds refused heads through the wrap.
+* The purge check starts the age of a packet that becomes the head more
+  than 4,096 cycles after its header response from the time at which it
+  becomes the head. It therefore follows no packet behind the heads that
+  ``maintenance``, ``sweep`` and ``doorbell_wrap`` hold through the wrap.
+  These runs check those purges themselves.
+* ``doorbell_wrap`` sees an age only through the purge that it causes. It
+  shows that the ages behind a held doorbell stay above 16,383 ticks and
+  below the wrap, not that the sweep cuts them to exactly 2^14.
 * ``doorbell_traffic`` measures its lookup rate over 4,000 cycles, half the
   workload's window, so that the chain stays within the bench's time.
 

@@ -24,11 +24,11 @@ metal_rlu_top_RTL = $(addprefix $(METAL_SRC)/,$(rlu_top_RTL))
 # Testbench runs on the patched RTL, four-state, outside sign-off: the
 # ECO's runs, then those of the metal-only change
 METAL_SIM_RUNS = $(ECO_SIM_RUNS) $(METAL_RUNS)
-METAL_RUNS = doorbell doorbell_traffic $(METAL_ORDERS)
+METAL_RUNS = doorbell doorbell_traffic doorbell_wrap $(METAL_ORDERS)
 
-# The ECO's chain with both orders of the doorbell runs after it, as in the
-# sign-off bench
-METAL_ORDERS = $(ECO_ORDERS),doorbell,doorbell_traffic,doorbell
+# The ECO's chain with both orders of the doorbell runs after it, and the
+# wrap run, as in the sign-off bench
+METAL_ORDERS = $(ECO_ORDERS),doorbell,doorbell_traffic,doorbell,doorbell_wrap
 
 METAL_SIM_FILES = $(SIM_SRAM) $(addprefix $(METAL_SRC)/,$(filter-out $(SIM_SRAM),$(SIM_FILES)))
 .PHONY: metal-src metal-sim
@@ -67,3 +67,30 @@ metal-bench-fault: $(ECO_SOURCES) $(ECO_PATCHES) metal/model.patch metal/tb.patc
 	  tail -1 $(METAL_FAULT)/$$run.log | grep -q "^BENCH FAIL" || exit 1; \
 	done
 	@echo "the bench failed on the ECO's RTL, which purges doorbells, as it must"
+
+# Show doorbell_wrap failing on a copy of the metal-only RTL whose sweep
+# rewrites no timestamp while the scanner's last inspected head is a
+# doorbell, so that the ages behind a held doorbell wrap and read young.
+# The unmodified sources must pass the same run
+WRAP_FAULT = $(METAL)/wrap-fault
+WRAP_FAULT_FILES = $(SIM_SRAM) $(addprefix $(WRAP_FAULT)/,$(filter-out $(SIM_SRAM),$(SIM_FILES)))
+.PHONY: doorbell-wrap-fault
+doorbell-wrap-fault: $(METAL_SRC)/stamp
+	@rm -rf $(WRAP_FAULT)
+	@mkdir -p $(WRAP_FAULT)
+	@cp -r $(METAL_SRC)/rtl $(METAL_SRC)/model $(METAL_SRC)/tb $(WRAP_FAULT)/
+	@sed -i "s/wire        sweep_fix  = ~(^ts_rdata) \& sweep_old \& ~cancel_now;/wire        sweep_fix  = ~(^ts_rdata) \& sweep_old \& ~cancel_now \& ~doorbell;/" \
+	  $(WRAP_FAULT)/rtl/quad/rlu_quad_aging.v
+	@! cmp -s $(METAL_SRC)/rtl/quad/rlu_quad_aging.v $(WRAP_FAULT)/rtl/quad/rlu_quad_aging.v || \
+	  { echo "no sweep rewrite found to break"; exit 1; }
+	@printf '%s\n' +define+FUNCTIONAL +incdir+$(METAL_SRC)/tb $(METAL_SIM_FILES) > $(WRAP_FAULT)/rtl.f
+	@printf '%s\n' +define+FUNCTIONAL +incdir+$(WRAP_FAULT)/tb $(WRAP_FAULT_FILES) > $(WRAP_FAULT)/fault.f
+	@echo "== doorbell_wrap on the metal-only RTL and on the copy whose sweep skips after a doorbell, logs in $(WRAP_FAULT)"
+	@$(SIM_RUN) -f $(WRAP_FAULT)/rtl.f --seed 1 +test=doorbell_wrap +period_ns=8.503 > $(WRAP_FAULT)/rtl.log 2>&1 & \
+	  $(SIM_RUN) -f $(WRAP_FAULT)/fault.f --seed 1 +test=doorbell_wrap +period_ns=8.503 > $(WRAP_FAULT)/fault.log 2>&1; wait
+	@echo "RTL: $$(tail -1 $(WRAP_FAULT)/rtl.log)"
+	@tail -1 $(WRAP_FAULT)/rtl.log | grep -q "^BENCH PASS"
+	@echo "copy whose sweep skips after a doorbell: $$(tail -1 $(WRAP_FAULT)/fault.log)"
+	@grep -m 3 "^ERROR [0-9]" $(WRAP_FAULT)/fault.log
+	@tail -1 $(WRAP_FAULT)/fault.log | grep -q "^BENCH FAIL"
+	@echo "doorbell_wrap failed on the ages that wrapped behind a doorbell, as it must"
