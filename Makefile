@@ -189,7 +189,7 @@ CI_DIR = $(BUILD)/$(CI_LEVEL)/ci
 .PHONY: ci ci-checks ci-equivalence
 
 ci: ci-function ci-checks ci-equivalence ci-early check-floorplan-rlu_quad check-floorplan-fault check-floorplan-region-fault bench-fault \
-  metal-bench-fault \
+  metal-bench-fault doorbell-wrap-fault \
   check-xprop check-xprop-fault check-xprop-tables-fault
 	@echo "== continuous integration passed"
 
@@ -602,7 +602,7 @@ SIGNOFF_CONFIGS = rlu_quad rlu_top rlu_quad_eco rlu_top_eco rlu_quad_metal rlu_t
 SIGNOFF_FLAGS =
 OWN_CHECKS = checks bench-fault flat-timing flat-timing-fault flat-timing-eco eco-checks eco-faults check-floorplan \
   check-floorplan-fault check-floorplan-region-fault check-cells placement-facts placement-facts-fault handoff handoff-sdc-fault \
-  metal-checks metal-spares-fault metal-bench-fault metal-masks-fault flat-timing-metal flat-timing-130 compact-checks
+  metal-checks metal-spares-fault metal-bench-fault doorbell-wrap-fault metal-masks-fault flat-timing-metal flat-timing-130 compact-checks
 .PHONY: signoff
 signoff: all eco metal compact pictures
 	@status=0; \

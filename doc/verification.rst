@@ -839,7 +839,7 @@ eleven entries of the metal configurations' bench, the chain without
 
     RTL: BENCH PASS
     copy whose sweep skips after a doorbell: BENCH FAIL
-    ERROR 315181000: packet behind a doorbell past the wrap: quad 1 seq 3 queue 15 id 0001 desc 3 tag 03 of type 9 not purged with reason 0
+    ERROR 315181000: packet behind a doorbell past the wrap: quad 0 seq 3 queue 0 id 0001 desc 3 tag 03 of type 2 not purged with reason 0
 
 Bench run time
 --------------
