@@ -925,6 +925,15 @@ release 1.4 with the clock-gated RTL and the continuous integration running
 beside it, they took 13.9 s, 20.3 s, 24.7 s and 24.7 s, 31.8 s and 33.8 s,
 and 29.9 s and 33.2 s.
 
+``doorbell_wrap`` adds 39,600 cycles to the metal configurations' chain,
+nearly all of them in its hold, during which no traffic runs. On the
+working build of release 1.5, sign-off's bench check of
+``rlu_top_compact`` (``--only design,bench``) gave ``rtl_simulation_s``
+28.4 s without the run and 30.6 s with it, on a machine shared with other
+builds. Run three times each with the same binary, ``doorbell_wrap`` alone
+took 1.40 s to 1.56 s and the chain 12.9 s to 14.8 s without it and
+14.3 s to 15.4 s with it.
+
 What stays: the metal-only change's runs already come near the bar, and on
 a machine as loaded as in run 012 they could pass it. A larger gain needs the purge and status bound checks,
 which about double the time of the traffic runs, rewritten to follow only
