@@ -782,9 +782,10 @@ dequeued. ``make metal-sim`` runs every run on the patched RTL, four-state.
        expired head dequeued with a doorbell behind it.
    * - ``+test=doorbell_wrap``
      - With a tick per cycle and no other traffic, doorbell heads in three
-       queues of each quad (queues 15 and 0 among them) held past 2^15 ticks,
-       until 33,068 ticks after the first header, under time-to-lives of 3,000, 16,383, 5,000 and 16,383
-       ticks for priorities 0 to 3. Behind them stand two ordinary packets,
+       queues of each quad (queues 15 and 0 among them) held past 2^15
+       ticks, until 33,068 ticks after the first header, under
+       time-to-lives of 3,000, 16,383, 5,000 and 16,383 ticks for
+       priorities 0 to 3. Behind them stand two ordinary packets,
        a second doorbell and an ordinary packet, a maintenance packet and
        two ordinary packets, or nothing. Every packet must stay queued
        through the hold, with ``QSTOP`` 0, all eight discard credits free,
