@@ -198,7 +198,7 @@ ci:
 
 ci-layout: ci-checks ci-equivalence ci-early check-floorplan-rlu_quad check-floorplan-fault check-floorplan-region-fault
 
-ci-faults: eco-src metal-src bench-fault tables-fault metal-bench-fault check-xprop check-xprop-fault check-xprop-tables-fault \
+ci-faults: eco-src metal-src bench-fault tables-fault metal-bench-fault doorbell-wrap-fault check-xprop check-xprop-fault check-xprop-tables-fault \
   check-xprop-phases-fault
 
 # Sign-off of the sources and the bench of every configuration, frozen, ECO
@@ -668,7 +668,7 @@ SIGNOFF_CONFIGS = rlu_quad rlu_top rlu_quad_eco rlu_top_eco rlu_quad_metal rlu_t
 SIGNOFF_FLAGS =
 OWN_CHECKS = checks bench-fault tables-fault flat-timing flat-timing-fault flat-timing-eco eco-checks eco-faults check-floorplan \
   check-floorplan-fault check-floorplan-region-fault check-cells placement-facts placement-facts-fault handoff handoff-sdc-fault \
-  metal-checks metal-spares-fault metal-bench-fault metal-masks-fault flat-timing-metal flat-timing-130 compact-checks
+  metal-checks metal-spares-fault metal-bench-fault doorbell-wrap-fault metal-masks-fault flat-timing-metal flat-timing-130 compact-checks
 .PHONY: signoff
 signoff: all eco metal compact pictures
 	@status=0; \
