@@ -188,10 +188,18 @@ CI_LEVEL = rlu_quad
 CI_DIR = $(BUILD)/$(CI_LEVEL)/ci
 .PHONY: ci ci-checks ci-equivalence
 
-ci: ci-function ci-checks ci-equivalence ci-early check-floorplan-rlu_quad check-floorplan-fault check-floorplan-region-fault bench-fault \
-  metal-bench-fault \
-  check-xprop check-xprop-fault check-xprop-tables-fault
+# The three parts share no files but the patched sources, so they run side
+# by side, each target's output kept together
+CI_JOBS = 4
+.PHONY: ci-layout ci-faults
+ci:
+	@$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target ci-function ci-layout ci-faults
 	@echo "== continuous integration passed"
+
+ci-layout: ci-checks ci-equivalence ci-early check-floorplan-rlu_quad check-floorplan-fault check-floorplan-region-fault
+
+ci-faults: eco-src metal-src bench-fault tables-fault metal-bench-fault doorbell-wrap-fault check-xprop check-xprop-fault check-xprop-tables-fault \
+  check-xprop-phases-fault
 
 # Sign-off of the sources and the bench of every configuration, frozen, ECO
 # and metal-only, each in its own folder, since a run empties its folder.
@@ -353,7 +361,7 @@ SIM_SRAM = $(foreach model,$(TABLE_SRAM) $(STAMP_SRAM) $(LINK_SRAM) RM_IHPSG13_1
   RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(KIT)/sg13g2_sram/verilog/$(model).v)
 SIM_FILES = $(SIM_SRAM) $(CELL_MODELS) $(sort $(wildcard rtl/common/*.v)) \
   $(sort $(wildcard rtl/quad/*.v)) $(sort $(wildcard rtl/top/*.v)) model/rlu_model.sv tb/rlu_tb.sv
-.PHONY: sim bench-fault inflight-rates
+.PHONY: sim bench-fault tables-fault inflight-rates
 sim:
 	@mkdir -p $(BUILD)/sim
 	@printf '%s\n' +define+FUNCTIONAL +incdir+tb $(SIM_FILES) > $(BUILD)/sim/files.f
@@ -386,6 +394,30 @@ bench-fault:
 	@tail -1 $(BENCH_FAULT)/fault.log | grep -q "^BENCH FAIL"
 	@echo "the bench failed on the dropped marker headers, as it must"
 
+# Show the workload's full route set failing on a copy of the lookup lane
+# that drops bit 1 of the level-1 table number for IDs whose low byte has
+# bit 4 set, so that tables 2 and 3 read tables 0 and 1 from entry 16 on.
+# The small route set writes low bytes 0 to 15 only
+TABLES_FAULT = $(BUILD)/tables-fault
+tables-fault:
+	@rm -rf $(TABLES_FAULT)
+	@mkdir -p $(TABLES_FAULT)/top
+	@cp rtl/top/*.v $(TABLES_FAULT)/top/
+	@sed -i "s/assign bank_addr = {level0_word\[1:0\], s2_id\[7:2\]};/assign bank_addr = {level0_word[1] \& ~s2_id[4], level0_word[0], s2_id[7:2]};/" \
+	  $(TABLES_FAULT)/top/rlu_lookup_lane.v
+	@! cmp -s rtl/top/rlu_lookup_lane.v $(TABLES_FAULT)/top/rlu_lookup_lane.v || { echo "no level-1 bank address found to break"; exit 1; }
+	@printf '%s\n' +define+FUNCTIONAL +incdir+tb $(SIM_FILES) > $(TABLES_FAULT)/rtl.f
+	@printf '%s\n' +define+FUNCTIONAL +incdir+tb $(filter-out rtl/top/%,$(SIM_FILES)) $(TABLES_FAULT)/top/*.v > $(TABLES_FAULT)/fault.f
+	@echo "== workload on the RTL and on the copy that loses a level-1 table bit, logs in $(TABLES_FAULT)"
+	@$(SIM_RUN) -f $(TABLES_FAULT)/rtl.f --seed 1 +test=workload +period_ns=8.503 > $(TABLES_FAULT)/rtl.log 2>&1 & \
+	  $(SIM_RUN) -f $(TABLES_FAULT)/fault.f --seed 1 +test=workload +period_ns=8.503 > $(TABLES_FAULT)/fault.log 2>&1; wait
+	@echo "RTL: $$(tail -1 $(TABLES_FAULT)/rtl.log)"
+	@tail -1 $(TABLES_FAULT)/rtl.log | grep -q "^BENCH PASS"
+	@echo "copy that loses a level-1 table bit: $$(tail -1 $(TABLES_FAULT)/fault.log)"
+	@grep -m 2 "^ERROR [0-9]" $(TABLES_FAULT)/fault.log
+	@tail -1 $(TABLES_FAULT)/fault.log | grep -q "^BENCH FAIL"
+	@echo "the full route set caught the lost table bit, as it must"
+
 # Lookup rate of the workload at each accepted INFLIGHT, from copies of the
 # RTL with the parameter changed; the signed-off design keeps its one value
 INFLIGHT_VALUES = 4 8 12
@@ -407,8 +439,9 @@ inflight-rates:
 # ---------------------------------------------------------------------------
 
 CHECKS = $(BUILD)/checks
-.PHONY: checks check-scan check-scan-fault check-xprop check-xprop-fault check-xprop-tables-fault
-checks: check-scan check-scan-fault check-xprop check-xprop-fault check-xprop-tables-fault
+.PHONY: checks check-scan check-scan-fault check-xprop check-xprop-fault check-xprop-tables-fault \
+  check-xprop-phases-fault
+checks: check-scan check-scan-fault check-xprop check-xprop-fault check-xprop-tables-fault check-xprop-phases-fault
 
 # Simulator run line of each bench, which takes the place of the testbench's top
 SCAN_SIM = $(SIM_RUN:rlu_tb=scan_shift_tb)
@@ -523,6 +556,39 @@ check-xprop-tables-fault: $(rlu_top_RTL) checks/xprop_tb.sv tb/rlu_tb_ports.svh
 xprop-tables-fault-run:
 	$(call xprop_check,$(rlu_top_RTL),$(XPROP_TABLES_FAULT),+run=tables +unwritten=level1,table run with one level-1 entry unwritten)
 
+# Show that only the table run's later phases reach a discard port that
+# turns unknown on a table error discard, and on a purge report. Each copy
+# must pass the first traffic alone (+phases=traffic) and fail the whole run
+XPROP_PHASES_FAULT = $(CHECKS)/xprop-phases-fault
+XPROP_PHASES_FAULTS = table-error purge
+XPROP_SED_table-error = s/dsc_valid <= report;/dsc_valid <= (enq_report \&\& enq_data[15:13] == 3'd2) ? 1'bx : report;/
+XPROP_SED_purge = s/dsc_valid <= report;/dsc_valid <= report_valid ? 1'bx : report;/
+
+define xprop_phases_fault
+	@mkdir -p $(XPROP_PHASES_FAULT)/$(1)
+	@sed "$(XPROP_SED_$(1))" rtl/quad/rlu_quad_discard.v > $(XPROP_PHASES_FAULT)/$(1)/rlu_quad_discard.v
+	@! cmp -s rtl/quad/rlu_quad_discard.v $(XPROP_PHASES_FAULT)/$(1)/rlu_quad_discard.v || { \
+	  echo "no dsc_valid register found for the $(1) fault"; exit 1; }
+	@$(MAKE) --no-print-directory xprop-phases-fault-run XPROP_FAULT_NAME=$(1) XPROP_PHASES=traffic || { \
+	  echo "the first traffic of the table run reached the $(1) fault"; exit 1; }
+	@if $(MAKE) --no-print-directory xprop-phases-fault-run XPROP_FAULT_NAME=$(1) XPROP_PHASES=all; then \
+	  echo "the unknown-output check passed the $(1) fault"; exit 1; fi
+	@tail -1 $(XPROP_PHASES_FAULT)/$(1)/all/sim.log | grep -q "^XPROP FAIL"
+	@grep -m 2 -E "dsc[0-3]_valid is x" $(XPROP_PHASES_FAULT)/$(1)/all/sim.log
+	@echo "the unknown-output check failed on the $(1) fault in the later phases only, as it must"
+
+endef
+
+check-xprop-phases-fault: $(rlu_top_RTL) checks/xprop_tb.sv tb/rlu_tb_ports.svh
+	$(call xprop_check,$(rlu_top_RTL),$(XPROP_PHASES_FAULT)/rtl,+run=tables,table run on the RTL)
+	$(foreach fault,$(XPROP_PHASES_FAULTS),$(call xprop_phases_fault,$(fault)))
+
+.PHONY: xprop-phases-fault-run
+xprop-phases-fault-run:
+	$(call xprop_check,$(filter-out rtl/quad/rlu_quad_discard.v,$(rlu_top_RTL)) \
+	  $(XPROP_PHASES_FAULT)/$(XPROP_FAULT_NAME)/rlu_quad_discard.v,$(XPROP_PHASES_FAULT)/$(XPROP_FAULT_NAME)/$(XPROP_PHASES),\
+	  +run=tables +phases=$(XPROP_PHASES),table run with the $(XPROP_FAULT_NAME) fault and phases $(XPROP_PHASES))
+
 # Flat timing of both levels with extracted parasitics, in each mode at the
 # slow and the fast corner, one session each
 FLAT_SRAMS = $(TABLE_SRAM) $(LINK_SRAM) $(STAMP_SRAM)
@@ -600,9 +666,9 @@ check-cells: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/final.gds)
 SIGNOFF_CONFIGS = rlu_quad rlu_top rlu_quad_eco rlu_top_eco rlu_quad_metal rlu_top_metal rlu_quad_130 rlu_top_130 \
   rlu_quad_compact rlu_top_compact
 SIGNOFF_FLAGS =
-OWN_CHECKS = checks bench-fault flat-timing flat-timing-fault flat-timing-eco eco-checks eco-faults check-floorplan \
+OWN_CHECKS = checks bench-fault tables-fault flat-timing flat-timing-fault flat-timing-eco eco-checks eco-faults check-floorplan \
   check-floorplan-fault check-floorplan-region-fault check-cells placement-facts placement-facts-fault handoff handoff-sdc-fault \
-  metal-checks metal-spares-fault metal-bench-fault metal-masks-fault flat-timing-metal flat-timing-130 compact-checks
+  metal-checks metal-spares-fault metal-bench-fault doorbell-wrap-fault metal-masks-fault flat-timing-metal flat-timing-130 compact-checks
 .PHONY: signoff
 signoff: all eco metal compact pictures
 	@status=0; \

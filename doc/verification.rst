@@ -26,7 +26,20 @@ and per-quad arrays, and resets the model. ``+test`` takes a
 comma-separated list, for example ``+test=queues,deq_done``, and runs each
 in turn in one simulation. The route tables are the exception. Like the
 table SRAMs, they keep their contents, and every run programs the entries
-that it looks up.
+that it looks up. The runs that send uniform 16-bit destination IDs
+(``workload``, ``link_reset`` and ``stamp_reset``, and in the ECO's and the
+metal-only change's benches ``maint_traffic`` and ``doorbell_traffic``)
+first write the full route set: every level-0 entry, whose write sets both
+copies, and all 1,024 entries of the four level-1 tables, with the design
+otherwise idle. Level-0 entries that select a level-1 table select any of
+the four, so these runs look up every entry. The 1,280 writes take 40,950
+cycles, since the register block starts one table access in 32 cycles. A
+run leaves them out when an earlier run of the same simulation has written
+every entry, the last write of each with good parity in both level-0
+copies, and no table write has been cut by a reset or answered with an
+error since. The other runs write the small route set (level-0 entries 0
+to 15 and level-1 low bytes 0 to 15 of each table) and look up only those
+entries.
 
 A directed header may be queued while a random header is already offered
 on the same quad. The bench removes a directed header from its queue only
@@ -43,7 +56,7 @@ accepted while it waits.
      - Uniform 16-bit destination IDs on all four header ports at full rate,
        an output scheduler that serves queues only from the status events,
        done reports 16 to 64 cycles after each dequeue, and a table write
-       every 32 cycles. Prints ``FIGURE lookup_rate`` over an 8,000-cycle
+       every 32 cycles to any level-0 or level-1 entry. Prints ``FIGURE lookup_rate`` over an 8,000-cycle
        window, checked against the ``LOOKUPS`` register and required to be
        at least 1.8. Each quad must offer a header in at least 98% of the
        window's cycles, so that a lower rate is never the bench's. Gives the
@@ -409,11 +422,14 @@ Own checks
        every control output in every cycle after reset and every payload
        while its valid is high. The power-up run idles and sends one header
        to each quad. The table run writes every table entry before the
-       first header and then sends lookups under traffic to all four quads
-       (see Table run).
+       first header, sends lookups under traffic to all four quads, and
+       then runs table parity errors, a route change under traffic and
+       purges (see Table run).
      - ``make check-xprop-fault``: the reset of ``s_axi_bvalid`` removed.
        ``make check-xprop-tables-fault``: the level-1 entry that a written
-       level-0 entry selects left unwritten.
+       level-0 entry selects left unwritten. ``make
+       check-xprop-phases-fault``: ``dsc<q>_valid`` made unknown on a table
+       error discard, and on a purge report.
    * - ``make flat-timing``
      - Links both levels' final netlists with every partition's parasitics
        and times both modes at the slow and the fast corner.
@@ -461,6 +477,17 @@ Own checks
        queued directed header at any acceptance, no marker reached the port
        (0 of 30 in the first round on each quad), and without the marker
        count the same run passed on the copy.
+   * - ``make tables-fault``
+     - Runs ``workload``, which writes every table entry before its first
+       header, on the RTL and on a copy of the lookup lane.
+     - A copy whose level-1 bank address drops bit 1 of the table number
+       when bit 4 of the ID's low byte is set, so that lookups of tables 2
+       and 3 read tables 0 and 1 from low byte 16 on. ``workload`` must
+       pass on the RTL and end with BENCH FAIL on the copy. It fails at the
+       first such header's dequeue, with a port that the entry does not
+       give. The bench before the full route set passed all ten runs of
+       ``make sim`` on the copy, since the small route set writes low bytes
+       0 to 15 and the old full route set used level-1 table 0 alone.
    * - ``make antenna-strict``
      - Runs the kit's antenna deck on the top's GDS with diodes counted only
        where a net's own metal reaches them, and reads its report. It takes
@@ -496,8 +523,46 @@ reason and queue, the drain, and ``FREE`` at 512 in every quad. A packet
 whose dequeue or discard comes before its header's response has been taken
 is checked when the response arrives.
 
-``make check-xprop`` gave these figures for the table run, and took 0.66 s
-for both runs:
+Three phases follow the drain. Each ends with a drain and the same checks,
+and the run fails when a phase does not show that it happened.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Stimulus
+     - Required
+   * - Table errors
+     - ``ERR_INJ`` flips the parity bit of both level-0 copies of entry 17,
+       then of level-1 entry 567, then of copy 0 alone of level-0 entry 18.
+       Each entry is flipped only while 12 headers per quad run, half of
+       them to that entry, and is then written clean.
+     - The read-back shows the parity flags. Both flipped entries give at
+       least one table error discard, and ``TBL_ERR`` holds the first one's
+       source and index and clears. The copy-0 entry may give either
+       outcome, since the lane is not visible at the ports.
+   * - Route change
+     - 160 headers per quad, half of them to level-0 entries 65 and 66.
+       Meanwhile entry 65 changes to another output port and entry 66 from
+       an output port to level-1 table 3.
+     - A header taken while a write is in progress, and at least one
+       packet with the old and one with the new outcome.
+   * - Aging
+     - ``TB_DIV`` 1, ``TTL0`` 40 and ``TTL1`` 90 ticks in every quad, and
+       200 headers per quad while dequeue commands go out in one cycle of
+       16.
+     - At least one purge report in every quad, and ``COUNT_DEQ`` equal to
+       the purges and dequeues seen.
+
+A packet whose entry changed between its header's take and its departure may
+have either the old or the new outcome (with two cycles of margin at each
+end), since the order of a table write and lookups of the same entry is free
+by *Youngberry-RLU interface*, section Lookup. A purge report (reason 0) is
+accepted only in the aging phase, for a packet that a lookup would queue and
+that is at least ``TTL<p>`` ticks old.
+
+``make check-xprop`` gave these figures for the table run, and took 0.7 s
+for both runs (0.6 s before the three phases):
 
 .. list-table::
    :header-rows: 1
@@ -505,29 +570,48 @@ for both runs:
    * - Figure
      - Value
    * - Cycles, control output samples, unknown
-     - 42,226, 1,393,128, none
-   * - Headers accepted, refused
+     - 44,482, 1,467,576, none
+   * - First traffic: headers accepted, refused
      - 1,600, 0
-   * - Packets dequeued, discarded as route misses
+   * - First traffic: packets dequeued, discarded as route misses
      - 1,157, 443
-   * - Packets routed by level 1
+   * - First traffic: packets routed by level 1
      - 561
-   * - Packets that left before their header's response was taken
+   * - First traffic: packets that left before their header's response was
+       taken
      - 32
+   * - Table error discards from level-0 entry 17, level-1 entry 567, copy 0
+       of entry 18
+     - 23, 27, 29
+   * - Route change: headers taken during the writes, old and new outcomes
+     - 15, 12, 303
+   * - Purges in quads 0 to 3
+     - 27, 21, 28, 30
 
 ``make check-xprop-tables-fault`` runs the same traffic with level-1 entry 346
 left unwritten (``+unwritten=level1``). The run fails as it must: the first
 unknown output is ``dsc0_valid`` in cycle 41,022, then ``hdr0_in_ready`` in
-cycle 41,024, and the watchdog stops the run with 360,430 unknown control
+cycle 41,024, and the watchdog stops the run with 930,430 unknown control
 samples. With ``+unwritten=level0`` (level-0 entry 0x2C left out, run by
 hand) the first unknown output is ``dsc0_valid`` in cycle 41,022 as well.
+
+``make check-xprop-phases-fault`` plants each of two faults in a copy of the
+partition's discard unit. One drives ``dsc_valid`` unknown for a table error
+discard, the other for a purge report. Each copy must pass the first traffic
+alone (``+phases=traffic``) and fail the whole run, and the RTL must pass.
+The first unknown outputs are ``dsc3_valid`` in cycle 42,151 (table error)
+and ``dsc0_valid`` in cycle 43,605 (purge). The target takes 3.3 s.
 
 The run's own checks were seen to fail by hand, on copies outside the
 repository: a lookup lane that takes the output port from the level-0 entry
 alone (528 failed checks), a lane that ignores the level-1 valid bit (72),
 and a bench that gives no done reports (``FREE`` reads 237 in quad 0 after
-the drain). The verdict line counts these failures as well as unknown
-outputs.
+the drain). The checks of the three phases were seen to fail on bench copies
+that leave ``ERR_INJ`` at 0 for the level-0 entry (27 failed checks) or the
+level-1 entry (31), write the old entry in a route change (279), give no
+window to a route change (10, packets in flight with the old route), write
+half the bench's ``TTL<p>`` (24) and expect one purge more in ``COUNT_DEQ``
+(4). The verdict line counts these failures as well as unknown outputs.
 
 In four-state simulation an entry that was never written reads as unknown.
 The unknown status of the lookup reaches the partition on ``lkr_status`` and
@@ -780,12 +864,27 @@ dequeued. ``make metal-sim`` runs every run on the patched RTL, four-state.
        behind an expired head at 48 offsets around its inspection and purge,
        a doorbell head dequeued at 32 offsets from its inspection, and an
        expired head dequeued with a doorbell behind it.
+   * - ``+test=doorbell_wrap``
+     - With a tick per cycle and no other traffic, doorbell heads in three
+       queues of each quad (queues 15 and 0 among them) held past 2^15
+       ticks, until 33,068 ticks after the first header, under
+       time-to-lives of 3,000, 16,383, 5,000 and 16,383 ticks for
+       priorities 0 to 3. Behind them stand two ordinary packets,
+       a second doorbell and an ordinary packet, a maintenance packet and
+       two ordinary packets, or nothing. Every packet must stay queued
+       through the hold, with ``QSTOP`` 0, all eight discard credits free,
+       and ``QDEPTH`` and ``FREE`` as the model has them. The heads are then
+       dequeued one queue of each quad at a time, each with type 10. Each
+       ordinary packet behind must be purged as aged within 100 cycles of
+       becoming the head, and a second doorbell or maintenance packet must
+       stay until it is dequeued with its type. Ages that wrapped would
+       read younger than these time-to-lives.
    * - ``+test=maint_errors,maintenance,maint_traffic,maint_errors,``
        ``maintenance,maint_errors,maint_traffic,maintenance,maint_errors,``
-       ``doorbell,doorbell_traffic,doorbell``
-     - The ECO's chain, then both orders of the two new runs. The metal
-       configurations' sign-off takes it in place of the ECO's chain, so
-       their bench keeps 12 entries.
+       ``doorbell,doorbell_traffic,doorbell,doorbell_wrap``
+     - The ECO's chain, then both orders of the first two new runs and
+       ``doorbell_wrap``. The metal configurations' sign-off takes it in
+       place of the ECO's chain, so their bench keeps 12 entries.
 
 A power-up reset restores every stimulus setting and the model, so a run
 can only be disturbed by what the run before it leaves in the tables or in
@@ -793,7 +892,9 @@ the design. The orders that matter are therefore each new run after a run
 that ends with traffic beside a stopped queue and a core reset, which both
 ``maint_errors`` and ``doorbell`` do, and each new run after the other. In
 the chain ``doorbell`` follows ``maint_errors`` and ``doorbell_traffic``,
-and ``doorbell_traffic`` follows ``doorbell``.
+``doorbell_traffic`` follows ``doorbell``, and ``doorbell_wrap`` follows
+``doorbell``. ``doorbell_wrap`` runs once, since its hold of 2^15 cycles
+is the costliest step of the chain.
 
 Both new runs fail on copies of the patched RTL, made by hand outside the
 repository, whose doorbell compare is against type 11, 14, 2 or 15, or
@@ -812,6 +913,18 @@ Both fail at the first purge of a doorbell::
     doorbell_traffic: BENCH FAIL
     ERROR 142969000: quad 0: aged purge of quad 0 seq 0 queue 0 id 0000 desc 0 tag 00 at age 3, time-to-live 2, type a
     the bench failed on the ECO's RTL, which purges doorbells, as it must
+
+``make doorbell-wrap-fault`` copies the metal-only sources and plants a
+fault in the copy's sweep: it rewrites no timestamp while the scanner's
+last inspected head is a doorbell. The ages behind a held doorbell then
+wrap and read young. The target runs ``doorbell_wrap`` on both, and
+requires BENCH PASS on the sources and BENCH FAIL on the copy. The other
+eleven entries of the metal configurations' bench, the chain without
+``doorbell_wrap`` included, all pass on the copy in the simulator::
+
+    RTL: BENCH PASS
+    copy whose sweep skips after a doorbell: BENCH FAIL
+    ERROR 315181000: packet behind a doorbell past the wrap: quad 0 seq 3 queue 0 id 0001 desc 3 tag 03 of type 2 not purged with reason 0
 
 Bench run time
 --------------
@@ -896,6 +1009,115 @@ simulator setting was changed for them. In run 026, the release run of
 release 1.4 with the clock-gated RTL and the continuous integration running
 beside it, they took 13.9 s, 20.3 s, 24.7 s and 24.7 s, 31.8 s and 33.8 s,
 and 29.9 s and 33.2 s.
+
+The full route set adds 40,950 cycles to the first run of a simulation
+that sends uniform IDs, and saves the old route set's 16,400 cycles in each
+later one, so ``workload`` grew from 28,107 to 52,681 cycles and
+``link_reset,stamp_reset`` from 71,393 to 79,591, while the metal-only
+chain, whose second ``maint_traffic`` and ``doorbell_traffic`` keep the
+tables, went from 348,129 to 339,511. A profile (``perf``) of the table
+writes showed the same spread as before: the design's evaluation and its
+630 clock triggers take about two thirds of the samples, the bound checks
+about a sixth. Three changes make the bench cheaper per cycle without a
+check less. While a write or read waits for its response with the ready
+held high, the AXI master now waits at the clock edges instead of stepping
+to 1 ns after each one, which cost one more time step, and so one more
+evaluation of the design, every other cycle of every table write. The
+status-flag check takes each quad's model handle once, the six handshake
+outputs are tested for unknown bits together, and the model's design head
+reads each queue entry once. The random draws now fall in another order, so
+the stimulus differs, and ``workload``'s figure is 1.913. The runs were
+timed on a shared machine, each the fastest of three, with the binaries of
+``--only design,bench`` (CPU seconds):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``rlu_top`` before
+     - ``rlu_top`` after
+     - ``rlu_top_compact`` before
+     - ``rlu_top_compact`` after
+   * - ``workload``
+     - 1.35
+     - 1.99
+     - 1.39
+     - 2.14
+   * - ``queues,deq_done``
+     - 1.05
+     - 1.03
+     - 1.05
+     - 1.07
+   * - ``core_reset,axi_reset``
+     - 0.75
+     - 0.72
+     - 0.76
+     - 0.74
+   * - ``aging``
+     - 0.76
+     - 0.77
+     - 0.80
+     - 0.81
+   * - ``sweep``
+     - 1.50
+     - 1.48
+     - 1.64
+     - 1.63
+   * - ``errors``
+     - 0.49
+     - 0.63
+     - 0.44
+     - 0.43
+   * - ``tables``
+     - 0.48
+     - 0.46
+     - 0.57
+     - 0.69
+   * - ``link_reset,stamp_reset``
+     - 3.47
+     - 3.12
+     - 3.26
+     - 3.31
+   * - ``link_traffic``
+     - 1.92
+     - 2.46
+     - 1.58
+     - 1.64
+   * - ``random +seed=1``
+     - 1.00
+     - 1.04
+     - 0.94
+     - 0.87
+   * - ``random +seed=2``
+     - 0.91
+     - 0.91
+     - 0.94
+     - 0.88
+   * - Metal-only chain
+     - \-
+     - \-
+     - 14.19
+     - 13.04
+   * - All runs
+     - 13.7
+     - 14.6
+     - 27.6
+     - 27.3
+
+Sign-off's ``rtl_simulation_s`` on the same machine went from 13.7 s to
+16.8 s for ``rlu_top`` and from 27.1 s to 27.2 s for ``rlu_top_compact``,
+with other builds running beside them, so the table's fastest runs are
+the better comparison. Even so, runs whose cycles changed little differ by
+up to 0.5 s from one try to the next.
+
+``doorbell_wrap`` adds 39,600 cycles to the metal configurations' chain,
+nearly all of them in its hold, during which no traffic runs. On the
+working build of release 1.5, sign-off's bench check of
+``rlu_top_compact`` (``--only design,bench``) gave ``rtl_simulation_s``
+28.4 s without the run and 30.6 s with it, on a machine shared with other
+builds. Run three times each with the same binary, ``doorbell_wrap`` alone
+took 1.40 s to 1.56 s and the chain 12.9 s to 14.8 s without it and
+14.3 s to 15.4 s with it.
 
 What stays: the metal-only change's runs already come near the bar, and on
 a machine as loaded as in run 012 they could pass it. A larger gain needs the purge and status bound checks,
@@ -984,17 +1206,16 @@ These are known and not yet answered by a test:
   race.
 * The model takes a removal's head read as four cycles before its response or
   discard report.
-* The table run has one fixed stimulus. It injects no table parity error,
-  changes no route under traffic and lets no packet age, so the table-error
-  discard, a route change in flight and purges are not run four-state with
-  their outputs checked for unknowns.
+* The table run has one fixed stimulus. Its table errors, route change and
+  purges each use a few chosen entries and settings. It injects no
+  timestamp parity or link error, so discard reason 3 and stopped queues are
+  not run four-state, and it does not check a purge's queue order or delay,
+  which the bench checks two-state.
 * The four-state check runs on the RTL only, not on the netlists.
-* The power-up run writes level-0 entry 0 alone, and the testbench's small
-  route set writes level-0 entries 0 to 15 and level-1 low bytes 0 to 15 of
-  each table. The runs that use them look up only written entries (the
-  reference model reports a lookup that reaches an unprogrammed entry), but
-  they do not write every entry before the first header, as the interface
-  requires of software.
+* The directed runs write the small route set alone, not every entry before
+  their first header as the interface requires of software. Their headers
+  look up only written entries, and the reference model reports a lookup
+  that reaches an unprogrammed entry.
 * After the parked heads are released, the purges of one quad do not take
   its four queues in turn. One queue waited up to 4 ticks (about 500 cycles)
   between two of its purges while the others purged, which the purge delay
@@ -1004,8 +1225,14 @@ These are known and not yet answered by a test:
 * A header queued after a drain has begun is still sent, and then fails
   the drain's checks. Every source of directed headers must stop before the
   drain.
-* The doorbell runs hold no doorbell past 2^15 ticks. The sweep does not
-  read the type, and ``maintenance`` holds refused heads through the wrap.
+* The purge check starts the age of a packet that becomes the head more
+  than 4,096 cycles after its header response from the time at which it
+  becomes the head. It therefore follows no packet behind the heads that
+  ``maintenance``, ``sweep`` and ``doorbell_wrap`` hold through the wrap.
+  These runs check those purges themselves.
+* ``doorbell_wrap`` sees an age only through the purge that it causes. It
+  shows that the ages behind a held doorbell stay above 16,383 ticks and
+  below the wrap, not that the sweep cuts them to exactly 2^14.
 * ``doorbell_traffic`` measures its lookup rate over 4,000 cycles, half the
   workload's window, so that the chain stays within the bench's time.
 
