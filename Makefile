@@ -356,7 +356,7 @@ doc/images/%_placed.png: $(BUILD)/%/dplace.odb flow/scripts/picture.tcl
 # Testbench runs in the simulator, four-state, outside sign-off. The RTL
 # instantiates two kit cells, whose models are the project's own
 CELL_MODELS = tb/cells/sg13g2_slgcp_1.v model/cells/sg13g2_mux2_1.v
-SIM_RUNS = workload queues,deq_done core_reset,axi_reset aging sweep errors tables link_reset,stamp_reset link_traffic random
+SIM_RUNS = workload queues,deq_done core_reset,axi_reset,survivors aging sweep errors tables link_reset,stamp_reset link_traffic random
 SIM_SRAM = $(foreach model,$(TABLE_SRAM) $(STAMP_SRAM) $(LINK_SRAM) RM_IHPSG13_1P_core_behavioral_bm_bist \
   RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(KIT)/sg13g2_sram/verilog/$(model).v)
 SIM_FILES = $(SIM_SRAM) $(CELL_MODELS) $(sort $(wildcard rtl/common/*.v)) \
@@ -417,6 +417,72 @@ tables-fault:
 	@grep -m 2 "^ERROR [0-9]" $(TABLES_FAULT)/fault.log
 	@tail -1 $(TABLES_FAULT)/fault.log | grep -q "^BENCH FAIL"
 	@echo "the full route set caught the lost table bit, as it must"
+
+# Design invariants that the surviving mutants' reasons rest on, held in
+# every run of the frozen, ECO and metal-only benches by checkers bound to
+# the RTL modules. A checker reports through $error and its message starts
+# with "invariant:", so a run fails on either
+INVARIANTS = $(BUILD)/invariants
+INVARIANT_CHECKERS = checks/bench_invariants.sv
+define invariant_runs
+	@mkdir -p $(INVARIANTS)/$(1)
+	@printf '%s\n' +define+FUNCTIONAL +incdir+$(2) $(3) $(INVARIANT_CHECKERS) > $(INVARIANTS)/$(1)/files.f
+	@for run in $(4); do \
+	  log=$(INVARIANTS)/$(1)/$$run.log; \
+	  $(SIM_RUN) -f $(INVARIANTS)/$(1)/files.f --seed 1 +test=$$run +period_ns=8.503 > $$log 2>&1; \
+	  status=$$?; \
+	  echo "$(1) $$run: $$(tail -1 $$log)"; \
+	  if grep -m 3 "invariant:" $$log; then exit 1; fi; \
+	  test $$status -eq 0 || { echo "the simulator exited with $$status"; exit 1; }; \
+	  tail -1 $$log | grep -q "^BENCH PASS" || exit 1; \
+	done
+
+endef
+
+.PHONY: invariants invariants-fault
+invariants: eco-src metal-src $(INVARIANT_CHECKERS)
+	@echo "== design invariants in every bench run, logs in $(INVARIANTS)"
+	$(call invariant_runs,frozen,tb,$(SIM_FILES),$(SIM_RUNS))
+	$(call invariant_runs,eco,$(ECO_SRC)/tb,$(ECO_SIM_FILES),$(ECO_SIM_RUNS))
+	$(call invariant_runs,metal,$(METAL_SRC)/tb,$(METAL_SIM_FILES),$(METAL_SIM_RUNS))
+	@echo "every invariant held in every run"
+
+# Show each checker failing on a copy of the RTL that breaks its invariant
+INVARIANTS_FAULT = $(BUILD)/invariants-fault
+INVARIANT_FAULTS = read-enable pop-hazard stale-purge
+INVARIANT_FILE_read-enable = rtl/common/rlu_sram_2p_512x32.v
+INVARIANT_SED_read-enable = s/a_read <= a_en \& ~a_write;/a_read <= a_en;/
+INVARIANT_RUN_read-enable = queues
+INVARIANT_SAYS_read-enable = read-data load enable
+INVARIANT_FILE_pop-hazard = rtl/quad/rlu_quad_link_sched.v
+INVARIANT_SED_pop-hazard = s/          addr <= write_a_addr;/          addr <= pop_addr;/
+INVARIANT_RUN_pop-hazard = workload
+INVARIANT_SAYS_pop-hazard = free-list pop
+INVARIANT_FILE_stale-purge = rtl/quad/rlu_quad_dequeue.v
+INVARIANT_SED_stale-purge = s/(purge_stale | start_stopped | ~start_nonempty | (start_head != purge_desc))/(start_stopped | ~start_nonempty)/
+INVARIANT_RUN_stale-purge = aging
+INVARIANT_SAYS_stale-purge = starts after its head changed
+
+define invariant_fault
+	@mkdir -p $(INVARIANTS_FAULT)/$(1)/rtl
+	@sed "$(INVARIANT_SED_$(1))" $(INVARIANT_FILE_$(1)) > $(INVARIANTS_FAULT)/$(1)/rtl/$(notdir $(INVARIANT_FILE_$(1)))
+	@! cmp -s $(INVARIANT_FILE_$(1)) $(INVARIANTS_FAULT)/$(1)/rtl/$(notdir $(INVARIANT_FILE_$(1))) || { \
+	  echo "$(1): the edit found nothing to change"; exit 1; }
+	@printf '%s\n' +define+FUNCTIONAL +incdir+tb $(filter-out $(INVARIANT_FILE_$(1)),$(SIM_FILES)) \
+	  $(INVARIANTS_FAULT)/$(1)/rtl/$(notdir $(INVARIANT_FILE_$(1))) $(INVARIANT_CHECKERS) > $(INVARIANTS_FAULT)/$(1)/files.f
+	@$(SIM_RUN) -f $(INVARIANTS_FAULT)/$(1)/files.f --seed 1 +test=$(INVARIANT_RUN_$(1)) +period_ns=8.503 \
+	  > $(INVARIANTS_FAULT)/$(1)/run.log 2>&1; true
+	@echo "$(1): $(INVARIANT_RUN_$(1)) on a copy that breaks the invariant"
+	@grep -m 2 "invariant:.*$(INVARIANT_SAYS_$(1))" $(INVARIANTS_FAULT)/$(1)/run.log || { \
+	  echo "$(1): the checker stayed silent"; exit 1; }
+
+endef
+
+invariants-fault: $(INVARIANT_CHECKERS)
+	@rm -rf $(INVARIANTS_FAULT)
+	@echo "== invariant checkers on broken copies of the RTL, logs in $(INVARIANTS_FAULT)"
+	$(foreach fault,$(INVARIANT_FAULTS),$(call invariant_fault,$(fault)))
+	@echo "each checker failed on its broken copy, as it must"
 
 # Lookup rate of the workload at each accepted INFLIGHT, from copies of the
 # RTL with the parameter changed; the signed-off design keeps its one value

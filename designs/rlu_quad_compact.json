@@ -57,7 +57,7 @@
     "plusargs": [
       "+test=workload",
       "+test=queues,deq_done",
-      "+test=core_reset,axi_reset",
+      "+test=core_reset,axi_reset,survivors",
       "+test=aging",
       "+test=sweep",
       "+test=errors",

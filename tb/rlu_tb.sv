@@ -755,5 +755,3 @@ module rlu_tb;
   end
 
 endmodule
-
-`include "rlu_tb_invariants.svh"

@@ -1,9 +1,8 @@
 // Design invariants bound to RTL modules
 
-// Each checker is bound to an RTL module type and sees only that module's own signals, so the bench makes no
-// reference into dut. Verilator skips a bind whose module is absent, so the checkers hold the RTL in every
-// run, coverage and the four-state runs, but not the flattened mutants or the gate-level netlists, and they
-// cannot catch a mutant.
+// Each checker is bound to an RTL module type and sees only that module's own signals. The bench itself
+// stays at the ports, so these are compiled beside it only by the project's own invariant check, which runs
+// every run of each bench on the RTL. They see no mutant and no netlist.
 
 // Link SRAM wrapper: read data loads only in the cycle after a read, and the macro's output moves only then
 module rlu_link_sram_invariants (
@@ -23,22 +22,27 @@ module rlu_link_sram_invariants (
   logic        b_read_before;
   logic [31:0] a_dout_before;
   logic [31:0] b_dout_before;
+  logic        started = 1'b0;
+
+  // Judge nothing before the first reset, while the registers are still unknown
+  always @(negedge rst_n)
+    started <= 1'b1;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       a_read_before <= 1'b0;
       b_read_before <= 1'b0;
-    end else begin
-      assert (a_read == a_read_before)
+    end else if (started) begin
+      assert (a_read === a_read_before)
         else $error("invariant: link SRAM port A read-data load enable %b, read in the cycle before %b", a_read,
                     a_read_before);
-      assert (b_read == b_read_before)
+      assert (b_read === b_read_before)
         else $error("invariant: link SRAM port B read-data load enable %b, read in the cycle before %b", b_read,
                     b_read_before);
-      assert (a_read_before || a_dout == a_dout_before)
+      assert (a_read_before || a_dout === a_dout_before)
         else $error("invariant: link SRAM port A output changed from %08h to %08h without a read", a_dout_before,
                     a_dout);
-      assert (b_read_before || b_dout == b_dout_before)
+      assert (b_read_before || b_dout === b_dout_before)
         else $error("invariant: link SRAM port B output changed from %08h to %08h without a read", b_dout_before,
                     b_dout);
       a_read_before <= a_en & ~a_write;
@@ -60,8 +64,13 @@ module rlu_link_sched_invariants (
   input logic [35:0] addr_flat
 );
 
+  logic started = 1'b0;
+
+  always @(negedge rst_n)
+    started <= 1'b1;
+
   always @(posedge clk) begin
-    if (rst_n && pop_req)
+    if (started && rst_n && pop_req)
       for (int k = 0; k < 4; k++)
         assert (!(valid[k] && addr_flat[k*9 +: 9] == pop_addr))
           else $error("invariant: free-list pop of descriptor %0d while write-buffer entry %0d writes it", pop_addr,
@@ -86,12 +95,16 @@ module rlu_aging_invariants (
 
   logic inspect_changed;
   logic slot_changed;
+  logic started = 1'b0;
+
+  always @(negedge rst_n)
+    started <= 1'b1;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       inspect_changed <= 1'b0;
       slot_changed <= 1'b0;
-    end else begin
+    end else if (started) begin
       assert (!(purge_start && (slot_changed || head_change[slot_queue])))
         else $error("invariant: purge of descriptor %0d in queue %0d starts after its head changed", slot_desc,
                     slot_queue);
