@@ -199,7 +199,7 @@ ci:
 ci-layout: ci-checks ci-equivalence ci-early check-floorplan-rlu_quad check-floorplan-fault check-floorplan-region-fault
 
 ci-faults: eco-src metal-src bench-fault tables-fault metal-bench-fault doorbell-wrap-fault check-xprop check-xprop-fault check-xprop-tables-fault \
-  check-xprop-phases-fault
+  check-xprop-phases-fault invariants invariants-fault
 
 # Sign-off of the sources and the bench of every configuration, frozen, ECO
 # and metal-only, each in its own folder, since a run empties its folder.
@@ -732,7 +732,7 @@ check-cells: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/final.gds)
 SIGNOFF_CONFIGS = rlu_quad rlu_top rlu_quad_eco rlu_top_eco rlu_quad_metal rlu_top_metal rlu_quad_130 rlu_top_130 \
   rlu_quad_compact rlu_top_compact
 SIGNOFF_FLAGS =
-OWN_CHECKS = checks bench-fault tables-fault flat-timing flat-timing-fault flat-timing-eco eco-checks eco-faults check-floorplan \
+OWN_CHECKS = checks bench-fault tables-fault invariants invariants-fault flat-timing flat-timing-fault flat-timing-eco eco-checks eco-faults check-floorplan \
   check-floorplan-fault check-floorplan-region-fault check-cells placement-facts placement-facts-fault handoff handoff-sdc-fault \
   metal-checks metal-spares-fault metal-bench-fault doorbell-wrap-fault metal-masks-fault flat-timing-metal flat-timing-130 compact-checks
 .PHONY: signoff
