@@ -366,42 +366,99 @@ scan shift check runs it on the netlist), the saturation of the corrected
 error count (65,536 errors), and the unreachable default of a state machine.
 The metal configurations leave the same code uncovered.
 
-These mutants survive, and no legal input shows them:
+The draw depends only on the RTL, so the mutants that survived in run 028
+are drawn again. Each has one of the answers below. The survivors run
+(``+test=survivors``, chained after ``core_reset,axi_reset``) holds two
+tests of its own, and ``make invariants`` runs every run of the frozen, ECO
+and metal-only benches in the simulator with checkers bound to the RTL
+modules (``checks/bench_invariants.sv``). Sign-off's design check refuses
+such checkers in the sign-off bench ("3 places where the bench reaches
+inside the design", seen when they were first compiled into it), so they run
+in the project's own check only, on the RTL and never on a mutant or a
+netlist.
 
-* The link scheduler's check of a free-list pop against a pending write: a
-  descriptor cannot be on the free list while a write to it is pending.
-* Dequeue command registers without a reset: they differ only if a command
-  arrives as the core leaves reset, when the scheduler holds no credit.
-* The table-access gap counter's hold value: it delays a table access after
-  an idle time by up to 16 cycles, and the spacing of at least 32 cycles
-  still holds. The interface gives no latency for table accesses.
-* The scanner's stale-slot flag inverted, and its slot flag without reset: a
-  stale purge is still dropped because the head no longer matches the
-  checked descriptor, and the slot is dropped in the first cycle after reset
-  because every queue is empty then.
-* The link SRAM wrapper's read strobe taken on writes as well (``~a_write``
-  held at 1), new in release 1.4's clock gating: the read-data registers
-  then also load in the cycle after a write, when the macro's output still
-  holds the last word read, so they take the same value. The proof cannot
-  see into the macro and leaves it a survivor.
+.. list-table::
+   :header-rows: 1
 
-These survive and show a weakness of the bench, which is locked for this
-release:
+   * - Mutant
+     - Drawn in
+     - Answer
+   * - ``rlu_register_block.v:211``, the table-access gap counter's hold
+       value with bit 4 stuck at 0
+     - Every top configuration
+     - Caught by ``survivors``. The specification's Table accesses section
+       starts one access in 32 cycles, so an access after a longer idle
+       time starts at once. The run makes 24 table writes after idle times of
+       40 to 70 cycles and requires their times from acceptance to response
+       to lie within 2 cycles of each other. The mutant holds the counter at
+       15 when idle, so some writes wait for a slot: "table writes after
+       idle times took 14 to 30 cycles" on a copy with that hold value. The
+       sign-off mutant check of ``rlu_top`` now catches it.
+   * - ``rlu_quad_aging.v:239``, the purge slot's valid flag without a
+       reset
+     - Every partition configuration
+     - Answered by ``survivors``, which resets the core at ten points of a
+       purge's decision and slot and then requires a route miss to wait for
+       a discard credit. A slot kept through the reset is dropped on the
+       empty queue and returns its credit, so the miss leaves without one.
+       A copy of the RTL with the reset taken off and the flag starting at 0
+       fails, in the simulator and in Verilator: "quad 0: discard 3e00
+       without a credit". Sign-off's own mutant of ``rlu_quad`` still
+       survives the run, so its form of the lost reset differs from the copy
+       in a way that was not found. It stays a survivor.
+   * - ``rlu_quad_dequeue.v:64``, the command capture register without a
+       reset
+     - Every top configuration
+     - Reason: the register takes its input in every cycle, reset or not, so
+       after a core reset it differs only if a command was offered in the
+       last cycle of the reset. The interface's Dequeue section gives the
+       scheduler no credit while the core is in reset. Invariant, in every
+       run of the sign-off bench: the bench sends no dequeue command while
+       ``rst_n`` is low or the core is in reset.
+   * - ``rlu_quad_link_sched.v:112``, a free-list pop's check against the
+       write buffer stuck at 0
+     - Every top configuration
+     - Reason: a descriptor is never on the free list while a write to its
+       link word waits in the buffer, by the three rules of the
+       specification's Head operations section. Invariant, held by ``make
+       invariants``: a free-list pop never names a descriptor that a valid
+       write-buffer entry writes. ``make invariants-fault`` shows the
+       checker failing on a copy whose buffer entries take the pop address.
+   * - ``rlu_sram_2p_512x32.v:73``, the link SRAM wrapper's read strobe
+       taken on writes (``~a_write`` held at 1)
+     - Every top configuration
+     - Reason: the read-data registers then also load in the cycle after a
+       write, when the macro's output still holds the last word read.
+       Invariant, held by ``make invariants``: the read-data load enable is
+       a read in the cycle before, as the specification's Clock gating
+       section says, and the macro's output changes only in the cycle after
+       a read. ``make invariants-fault`` runs this mutant as a copy of the
+       wrapper, and the checker fails on it. The mutated design of sign-off
+       is one flattened module, which the checker cannot find.
+   * - ``rlu_quad_aging.v:260``, the slot's stale flag inverted, and
+       ``rlu_quad_aging.v:226``, the decision's check of a head change in
+       its own cycle held true
+     - ``rlu_quad`` and ``rlu_quad_eco``, and every top configuration
+     - Reason: a stale purge is still dropped by the dequeue unit's head
+       compare before it frees anything. Invariants: at the ports, every
+       purge report must name the head of its queue in the model, in every
+       run of the sign-off bench; inside, held by ``make invariants``, a
+       purge starts only on a head that has not changed since its
+       inspection began. ``make invariants-fault`` shows the checker
+       failing on a copy without the head compare.
+   * - ``rlu_quad_regs.v:110``, ``link_armed`` of quad 1
+     - Every top configuration
+     - Open. In the mutated design the armed bit is cleared on a link use
+       but sets itself again when its gated clock runs for a timestamp
+       injection alone, which ``link_traffic`` passes. A run that arms link
+       errors under free traffic, with a timestamp injection read back, is
+       not yet in the bench (see Known weaknesses).
 
-* The error injection's armed bit kept after its use (``link_armed``'s
-  clear held at 1): every later free-list write of that quad would then
-  carry the flip. The bench injects a link error only on a quad whose
-  traffic it holds, so no second free-list write of that quad follows the
-  first use.
-* The purge decision's check of a head change in its own cycle held true:
-  a purge decided as its head leaves is still dropped by the slot's stale
-  flag and the dequeue unit's head compare before it frees anything, by the
-  specification's Aging section, and no output differs in the bench's
-  runs.
-
-In the metal configurations the survivors are the scanner's slot flag
-without reset in the partition, and at the top the same six as in
-``rlu_top``.
+Sign-off's mutant check on the sources of this bench (``--only
+design,bench,coverage,mutants``) gave these survivors: at ``rlu_top`` the
+read strobe, the pop check, ``link_armed``, the command register and the
+head-change check (control logic 17 of 20 caught, against 16), and at
+``rlu_quad`` the stale flag and the slot's valid flag.
 
 Own checks
 ----------
@@ -430,6 +487,14 @@ Own checks
        level-0 entry selects left unwritten. ``make
        check-xprop-phases-fault``: ``dsc<q>_valid`` made unknown on a table
        error discard, and on a purge report.
+   * - ``make invariants``
+     - Runs every run of the frozen, ECO and metal-only benches on the RTL in
+       the simulator, with the checkers of ``checks/bench_invariants.sv``
+       bound to the link SRAM wrapper, the link scheduler and the aging
+       scanner (see Results), and fails on any checker message.
+     - ``make invariants-fault``: copies of the RTL whose wrapper loads read
+       data after a write, whose write-buffer entries take the pop address,
+       and whose dequeue unit starts a purge on a changed head.
    * - ``make flat-timing``
      - Links both levels' final netlists with every partition's parasitics
        and times both modes at the slow and the fast corner.
@@ -1166,6 +1231,22 @@ Known weaknesses
 
 These are known and not yet answered by a test:
 
+* The bench does not yet arm link errors under free traffic, nor inject into
+  a free-list word under traffic (see the ``link_traffic`` bullet below), so
+  ``link_armed``'s survivor stays.
+* The purge check is not tight enough to fail a scanner at half its rate.
+  Reading the present check shows that the 32 cycles allowed for each other purge assume a 32-cycle
+  round, which holds only while the sweep competes for the timestamp port
+  (16 otherwise), that after a ``TB_DIV`` change the bench's tick can be
+  several ticks off the design's until the write's response, that an
+  inspection dropped because its head left holds off the other queues
+  with no report and no allowance, and that a packet that becomes the head
+  more than 4,096 cycles after its header's response is timed from the
+  cycle at which it became the head, so the check adds nothing behind
+  heads held through the wrap (the runs that hold them check those purges
+  themselves).
+* The bench's check that it sends no dequeue command while the core is in
+  reset has not been seen to fail: the bench's own driver never does.
 * The design gives no bound on the time from a header to its enqueue. The
   bench takes a packet as queued 200 cycles after its header response, or once
   a packet of the quad accepted after it has been dequeued or purged, since

@@ -388,3 +388,16 @@ reached. Runs that decided something have a record of their own.
      - 0
      - 297,540 / 176,205 compact; 299,975 / 175,980
      - ``028-release-1.5.rst``, ``028-worst-paths.rst``, ``028-power.rst``
+   * - 029
+     - both
+     - bench strengthening, first part: full route tables, doorbells past
+       2^15 ticks, four-state table errors and purges, survivors run and
+       bound invariant checkers; function checks of ``rlu_top`` and
+       ``rlu_quad``, no layout rebuilt
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``029-bench-strengthening.rst``
