@@ -45,7 +45,13 @@ What changed
   sign-off's total is 61.6776 mW" at ``rlu_top_metal``. Given a top with a
   partition run that it did not read, it stops and names the one it did.
 * ``make ci`` runs sign-off of the sources, the partition flow and the fault
-  demonstrations side by side in four jobs.
+  demonstrations side by side in four jobs. From a clean clone of commit
+  8720f81 with an empty build folder and HOME, alone on the machine, it
+  passed in 29.9 minutes (1,791 s), against 24.5 to 30 minutes serially in
+  release 1.5. Sign-off of the sources, which runs one configuration after
+  another, sets the time, so the gain is small. Its ``rtl_simulation_s`` was
+  15.9 s and 17.9 s for ``rlu_quad`` and ``rlu_top``, 24.4 s and 24.1 s for
+  the ECO's and 27.9 s and 28.6 s for the metal-only configurations.
 
 Results
 -------
