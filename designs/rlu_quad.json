@@ -38,6 +38,7 @@
       "rtl/common/rlu_reset_sync.v",
       "rtl/common/rlu_sram_1p_256x16.v",
       "rtl/top/rlu_axi_slave.v",
+      "rtl/top/rlu_core_reset.v",
       "rtl/top/rlu_lookup.v",
       "rtl/top/rlu_lookup_arbiter.v",
       "rtl/top/rlu_lookup_lane.v",

@@ -38,6 +38,7 @@
       "build/eco/src/rtl/common/rlu_reset_sync.v",
       "build/eco/src/rtl/common/rlu_sram_1p_256x16.v",
       "build/eco/src/rtl/top/rlu_axi_slave.v",
+      "build/eco/src/rtl/top/rlu_core_reset.v",
       "build/eco/src/rtl/top/rlu_lookup.v",
       "build/eco/src/rtl/top/rlu_lookup_arbiter.v",
       "build/eco/src/rtl/top/rlu_lookup_lane.v",

@@ -21,6 +21,7 @@
     "rtl/quad/rlu_quad_secded_enc.v",
     "rtl/quad/rlu_quad_status.v",
     "rtl/top/rlu_axi_slave.v",
+    "rtl/top/rlu_core_reset.v",
     "rtl/top/rlu_lookup.v",
     "rtl/top/rlu_lookup_arbiter.v",
     "rtl/top/rlu_lookup_lane.v",

@@ -21,6 +21,7 @@
     "build/eco/src/rtl/quad/rlu_quad_secded_enc.v",
     "build/eco/src/rtl/quad/rlu_quad_status.v",
     "build/eco/src/rtl/top/rlu_axi_slave.v",
+    "build/eco/src/rtl/top/rlu_core_reset.v",
     "build/eco/src/rtl/top/rlu_lookup.v",
     "build/eco/src/rtl/top/rlu_lookup_arbiter.v",
     "build/eco/src/rtl/top/rlu_lookup_lane.v",

@@ -21,6 +21,7 @@
     "build/metal/src/rtl/quad/rlu_quad_secded_enc.v",
     "build/metal/src/rtl/quad/rlu_quad_status.v",
     "build/metal/src/rtl/top/rlu_axi_slave.v",
+    "build/metal/src/rtl/top/rlu_core_reset.v",
     "build/metal/src/rtl/top/rlu_lookup.v",
     "build/metal/src/rtl/top/rlu_lookup_arbiter.v",
     "build/metal/src/rtl/top/rlu_lookup_lane.v",

@@ -281,6 +281,7 @@ module rlu_quad (
     .retire_port     (retire_port),
     .retire_status   (retire_status),
     .retire_take     (retire_take),
+    .queue_stopped   (queue_stopped),
     .discard_valid   (enq_discard_valid),
     .discard_data    (enq_discard_data),
     .discard_ready   (enq_discard_ready),

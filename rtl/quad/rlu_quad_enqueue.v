@@ -14,6 +14,8 @@ module rlu_quad_enqueue (
   input  wire [1:0]  retire_status,
   output wire        retire_take,
 
+  input  wire [15:0] queue_stopped,
+
   output wire        discard_valid,
   output wire [15:0] discard_data,
   input  wire        discard_ready,
@@ -42,8 +44,11 @@ module rlu_quad_enqueue (
   output wire        inject_used
 );
 
-  // Split hits from misses and table errors
-  wire hit = (retire_status == 2'd0);
+  // Split hits from misses and table errors, and turn a hit for a stopped
+  // queue away, so that the queue takes no descriptor behind its bad entry
+  wire found   = (retire_status == 2'd0);
+  wire stopped = queue_stopped[retire_queue];
+  wire hit     = found & ~stopped;
 
   reg        request_valid;
   reg [8:0]  request_desc;
@@ -55,8 +60,17 @@ module rlu_quad_enqueue (
 
   assign retire_take = hit ? (~request_valid | commit) : discard_ready;
 
-  // Report a miss as reason 1 and a table error as reason 2
-  wire [2:0] reason = (retire_status == 2'd1) ? 3'd1 : 3'd2;
+  // Report a miss as reason 1, a table error as reason 2 and a stopped queue as reason 4
+  reg [2:0] reason;
+
+  always @(*) begin
+    if (found)
+      reason = 3'd4;
+    else if (retire_status == 2'd1)
+      reason = 3'd1;
+    else
+      reason = 3'd2;
+  end
 
   assign discard_valid = retire_valid & ~hit;
   assign discard_data  = {reason, retire_queue, retire_desc};

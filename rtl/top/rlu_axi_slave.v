@@ -4,6 +4,7 @@ module rlu_axi_slave (
   input  wire        axi_clk,
   input  wire        axi_reset_n,
   input  wire        core_reset_n,
+  input  wire        core_request_n,
   input  wire        scan_en,
   input  wire        s_axi_awvalid,
   output reg         s_axi_awready,
@@ -112,9 +113,10 @@ module rlu_axi_slave (
   wire bvalid_next = write_answer | (s_axi_bvalid & ~b_taken);
   wire rvalid_next = read_answer | (s_axi_rvalid & ~r_taken);
 
-  // The ready outputs are registers on axi_clk, so they fall at the first
-  // axi_clk edge that sees a core reset, up to two clk cycles after it takes
-  // effect. A transfer accepted at that edge is doomed and answered SLVERR.
+  // The ready outputs are registers on axi_clk. They fall at the first
+  // axi_clk edge that sees the core reset's request, one clk cycle before the
+  // reset takes effect, and rise again at the first one after its release. A
+  // transfer accepted at the edge at which they fall is answered SLVERR
   always @(posedge axi_clk or negedge axi_reset_n) begin
     if (!axi_reset_n) begin
       aw_held <= 1'b0;
@@ -131,9 +133,9 @@ module rlu_axi_slave (
       ar_held <= ar_held_next;
       s_axi_bvalid <= bvalid_next;
       s_axi_rvalid <= rvalid_next;
-      s_axi_awready <= ~aw_held_next & ~bvalid_next & core_reset_n;
-      s_axi_wready <= ~w_held_next & ~bvalid_next & core_reset_n;
-      s_axi_arready <= ~ar_held_next & ~rvalid_next & core_reset_n;
+      s_axi_awready <= ~aw_held_next & ~bvalid_next & core_reset_n & core_request_n;
+      s_axi_wready <= ~w_held_next & ~bvalid_next & core_reset_n & core_request_n;
+      s_axi_arready <= ~ar_held_next & ~rvalid_next & core_reset_n & core_request_n;
     end
   end
 

@@ -112,6 +112,7 @@ module rlu_top (
   // logic and by the request numbers, which take their reset values through
   // the D input
   // verilator lint_off SYNCASYNCNET
+  wire         core_request_n;
   wire         core_rst_n;
   wire         slave_rst_n;
   // verilator lint_on SYNCASYNCNET
@@ -155,10 +156,12 @@ module rlu_top (
   wire [287:0] rbus_stage2;
 
   // Reset synchronizers
-  rlu_reset_sync u_core_reset (
+  rlu_core_reset u_core_reset (
     .clk       (clk),
+    .axi_clk   (axi_clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
+    .request_n (core_request_n),
     .rst_n_out (core_rst_n)
   );
 
@@ -421,6 +424,7 @@ module rlu_top (
     .axi_clk         (axi_clk),
     .axi_reset_n     (slave_rst_n),
     .core_reset_n    (core_rst_n),
+    .core_request_n  (core_request_n),
     .scan_en         (scan_en),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (s_axi_awready),
