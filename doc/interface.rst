@@ -56,10 +56,14 @@ A core reset (``rst_n`` alone) has these effects:
   slave accepted before that first edge, or at it, and that has not been
   answered is answered with SLVERR (read data 0), whether or not the core had
   carried it out. A write of which only the address or only the data had been
-  accepted is answered with SLVERR once the other half has been accepted.
+  accepted is answered with SLVERR once the other half has been accepted, and
+  is not carried out.
 * The partitions drive no header response, lookup, dequeue response, status
   event, discard or credit while in reset. After reset each partition returns
-  its four dequeue command credits (see Dequeue).
+  its four dequeue command credits (see Dequeue). After a core reset the
+  buffer manager counts the quad's discard credits from zero and grants them
+  again, because the quad has lost those that it held. The output scheduler
+  reports no done for a descriptor dequeued before the reset.
 
 An AXI4-Lite reset (``axi_rst_n`` alone) has these effects:
 
@@ -90,7 +94,8 @@ Header interface (west), one for each quad ``q`` of 0 to 3:
    * - ``hdr<q>_in_valid``
      - in
      - 1
-     - Header offered.
+     - Header offered. An offered header may be changed or withdrawn until
+       it is taken.
    * - ``hdr<q>_in_ready``
      - out
      - 1
@@ -313,16 +318,29 @@ Header format
      - Tag of the header
 
 Every header taken at the port gets exactly one response, in the order in
-which the headers were taken. The response comes three cycles after its
-header at the earliest (a header taken at the edge that ends cycle 0 is
-answered in cycle 3). An accepted header takes a free descriptor, records the
+which the headers were taken. A header that leaves the input buffer at once
+is answered three cycles after it was taken (a header taken at the edge that
+ends cycle 0 is answered in cycle 3). It is answered later only by the cycles
+that it waits in the buffer or that responses ahead of it wait to be taken.
+An accepted header takes a free descriptor, records the
 arrival time and then has its destination ID looked up. A refused header takes
-nothing and is not looked up.
+nothing and is not looked up. A header with a parity error is refused with
+reason 1, whether or not a descriptor is free.
 
 The header goes to queue ``{ingress port, priority}`` (queue number = 4 x port
 + priority) with the destination port of the lookup, or is reported on the
 discard port when the lookup misses or meets a table error. Headers that go to
 one queue enter it in the order in which they were accepted.
+
+An accepted header is in its queue, counted in its depth and linked as its
+tail, nine cycles after its response when nothing in the quad is ahead of it
+(a header answered in cycle 3 is in its queue from cycle 12). Once the header
+has left the input buffer, responses waiting to be taken do not delay its
+entry, which can then come before its own response. The header enters its
+queue later when its lookup waits for a grant behind other quads or a table
+access, when headers ahead of it are still being looked up or enqueued, when a
+route discard ahead of it waits (see Discard), or when the link SRAM's write
+buffer has no room for its two words.
 
 ``hdr<q>_in_ready`` is driven by a register. The quad holds up to two headers
 in an input buffer and drives ready low while both places are taken. A header
@@ -330,7 +348,10 @@ leaves the buffer, at most one per cycle, when the lookup queue and the
 four-entry response buffer have room and the free list can either give a
 descriptor or report that none is left. Ready therefore falls when the lookup
 queue or the response path is full, and for a few cycles while the free list
-refills its cache. The quad accepts at most one header per cycle.
+refills its cache. The quad accepts at most one header per cycle. With
+``hdr<q>_out_ready`` held low the quad takes at most seven headers: four in
+the response buffer, one in the response register and two in the input
+buffer.
 
 Lookup
 ------
@@ -379,16 +400,21 @@ lane 0 counts first.
 
 Two lanes serve lookups, lane 0 reading level-0 copy 0 and lane 1 copy 1. At
 most two lookups start in a cycle, never two whose destination IDs have equal
-bits 1:0, and the arbitration among the four quads is round robin. Which lane
-serves a lookup is not visible at the ports. A lookup whose level-0 entry is
-bad in one copy therefore ends either with that entry's result or with a
-table error.
+bits 1:0, and the arbitration among the four quads is round robin. The first
+request in round-robin order takes lane 0, and lane 1 takes the next request
+after it whose level-1 bank differs. The round-robin pointer then moves to the
+quad after the last one granted. A lookup whose level-0 entry is bad in one
+copy ends with a table error on the lane that reads that copy, and with the
+entry's result on the other lane. Apart from that outcome, the lane shows at
+the ports only in the source field of ``TBL_ERR``.
 
 A table access from the register port takes a cycle in which no lookup starts,
 at most once in 32 cycles. A lookup that starts before a table write sees the
 old entry, and one that starts after it sees the new one. Which lookups start
 before a write is not visible at the ports, so the order between a table
 write and lookups of the same entry issued at about the same time is free.
+A table write has reached the tables when its response is given, so a header
+taken after the response is looked up in the new entry.
 
 The table SRAMs are not reset, so after power-up every entry holds arbitrary
 bits. A header can carry any destination ID, so write these entries before
@@ -609,7 +635,8 @@ included), is answered with SLVERR and has no effect; a read of such an
 address returns 0. A write to a read-only register is answered OKAY and has
 no effect. Unused bits read as 0. Writes and reads are
 carried out in the order in which the slave accepts them, and a write and a
-read accepted at the same edge are carried out write first.
+read accepted at the same edge are carried out write first. A write counts as
+accepted at the later of its address and data handshakes.
 
 Top registers:
 
@@ -630,15 +657,18 @@ Top registers:
      - ``TB_DIV``
      - RW
      - 127
-     - Bits 6:0: cycles per tick, minus one.
+     - Bits 6:0: cycles per tick, minus one. A write applies to the tick in
+       progress, which ends once it has lasted the new number of cycles per
+       tick, or at once if it has already lasted longer.
    * - 0x0008
      - ``TBL_ERR``
      - RW1C
      - 0
-     - First table parity error seen by a lookup. Bit 31: valid (write 1 to
-       clear). Bits 17:16: source (0: level-0 copy 0, 1: level-0 copy 1, 2:
-       level 1). Bits 9:0: level-0 index in bits 7:0, or level-1 window index
-       ``256 x table + id[7:0]``.
+     - First table parity error seen by a lookup. Bit 31: valid. Bits 17:16:
+       source (0: level-0 copy 0, 1: level-0 copy 1, 2: level 1). Bits 9:0:
+       level-0 index in bits 7:0, or level-1 window index
+       ``256 x table + id[7:0]``. A write of 1 to bit 31 clears the whole
+       register. An error found in the cycle of that write is recorded.
    * - 0x000C
      - ``ERR_INJ``
      - RW

@@ -235,7 +235,8 @@ Other units
 The timebase counts ticks of ``TB_DIV + 1`` cycles and broadcasts the 15-bit
 time on ``tb_time`` to the four partitions. It sits near the lookup cluster. A
 write of ``TB_DIV`` takes effect at once, and a tick in progress ends as soon
-as its cycle count reaches the new value. Each partition registers
+as its cycle count reaches the new value, or at once if its count is already
+past it. Each partition registers
 ``tb_time`` as it arrives and uses that copy, one cycle behind, both to stamp
 headers and to measure ages.
 
