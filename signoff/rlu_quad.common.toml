@@ -93,5 +93,9 @@ reason = "scan chains are stitched by location after global placement"
 # register field is 14 bits
 [[allow]]
 what = "unread_input"
-names = ["cfg_req_wdata"]
-reason = "partition registers use write data bits 13:0 at most; the upper bits of the 32-bit register bus are not stored"
+names = ["cfg_req_wdata[14]", "cfg_req_wdata[15]", "cfg_req_wdata[16]", "cfg_req_wdata[17]",
+  "cfg_req_wdata[18]", "cfg_req_wdata[19]", "cfg_req_wdata[20]", "cfg_req_wdata[21]",
+  "cfg_req_wdata[22]", "cfg_req_wdata[23]", "cfg_req_wdata[24]", "cfg_req_wdata[25]",
+  "cfg_req_wdata[26]", "cfg_req_wdata[27]", "cfg_req_wdata[28]", "cfg_req_wdata[29]",
+  "cfg_req_wdata[30]", "cfg_req_wdata[31]"]
+reason = "partition registers use write data bits 13:0 at most, so bits 31:14 of the 32-bit register bus are not stored"
