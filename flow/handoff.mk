@@ -48,11 +48,9 @@ handoff_libs = $($(call handoff_level,$(1),$(2))_$(handoff_LIBS_$(3))) \
   $(foreach block,$(handoff_$(2)_BLOCKS),$(call handoff_views,$(1),$(block))/$(block)_$(3).lib)
 
 # Parasitics of each corner as the sign-off makes them: one extraction with
-# the kit's OpenRCX rules and the technology LEF's via resistances, with
-# every capacitance 12% higher at the slow corner and 12% lower at the fast
-# one, as the capacitance units of the sign-off's SPEF files show
+# the kit's OpenRCX rules and the technology LEF's via resistances, scaled
+# for each corner by the factors of flow/scripts/spef_corners.tcl
 HANDOFF_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-HANDOFF_SCALES = slow 1.12 typ 1.0 fast 0.88
 
 # Content stamp of inputs that other rules make, which are hashed and not
 # made prerequisites, so that a hand-off never starts a build of its
@@ -94,13 +92,14 @@ $$(handoff_$(1)_$(2)_OUT)/$(2).v: $$(handoff_$(1)_$(2)_LOGS)/netlist.stamp
 
 # Parasitics of every corner, from one extraction
 $$(handoff_$(1)_$(2)_LOGS)/spef.stamp: FORCE
-	$$(call handoff_stamp,$$(handoff_$(1)_$(2)_FINAL).odb flow/scripts/handoff_spef.tcl $(TECH_LEF) $(HANDOFF_RCX_RULES),$(HANDOFF_SCALES))
+	$$(call handoff_stamp,$$(handoff_$(1)_$(2)_FINAL).odb flow/scripts/handoff_spef.tcl flow/scripts/spef_corners.tcl $(TECH_LEF) \
+	  $(HANDOFF_RCX_RULES))
 
 $(foreach corner,$(HANDOFF_CORNERS),$$(handoff_$(1)_$(2)_OUT)/$(2)_$(corner).spef) &: $$(handoff_$(1)_$(2)_LOGS)/spef.stamp
 	@echo "== $(1) $(2) parasitics, $(HANDOFF_CORNERS) corners"
 	@mkdir -p $$(handoff_$(1)_$(2)_OUT)
 	$$(call logged,$$(handoff_$(1)_$(2)_LOGS)/spef.log,IN_DB=$$(handoff_$(1)_$(2)_FINAL).odb RCX_RULES=$(HANDOFF_RCX_RULES) \
-	  OUT_PREFIX=$$(handoff_$(1)_$(2)_OUT)/$(2)_ CORNER_SCALES="$(HANDOFF_SCALES)" $(PNR_RUN) flow/scripts/handoff_spef.tcl)
+	  OUT_PREFIX=$$(handoff_$(1)_$(2)_OUT)/$(2)_ $(PNR_RUN) flow/scripts/handoff_spef.tcl)
 
 # Standalone constraints of each mode, checked against the project's
 $(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc_rules,$(1),$(2),$(mode)))

@@ -32,28 +32,6 @@ set nominal $::env(OUT_PREFIX)nominal.spef
 write_spef $nominal
 
 # Scale the capacitance of the nominal extraction for each corner
-proc scale_spef {in out factor} {
-  set source [open $in]
-  set target [open $out w]
-  set section ""
-  while {[gets $source line] >= 0} {
-    if {[regexp {^(\*\S+)} $line -> keyword]} {
-      set section $keyword
-      if {[regexp {^(\*D_NET\s+\S+\s+)(\S+)$} $line -> head total]} {
-        set line $head[format %.6g [expr {$total * $factor}]]
-      }
-    } elseif {$section eq "*CAP" && [regexp {^(\d+\s.*\s)(\S+)$} $line -> head value]} {
-      set line $head[format %.6g [expr {$value * $factor}]]
-    }
-    puts $target $line
-  }
-  close $source
-  close $target
-}
-
-foreach {corner factor} $::env(CORNER_SCALES) {
-  set out $::env(OUT_PREFIX)$corner.spef
-  scale_spef $nominal $out $factor
-  puts "parasitics of the $corner corner, capacitance x $factor: $out"
-}
+source flow/scripts/spef_corners.tcl
+write_corner_spefs $nominal $::env(OUT_PREFIX)
 file delete $nominal
