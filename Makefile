@@ -112,11 +112,12 @@ $(foreach level,$(LEVELS) $(COMPACT_LEVELS),\
 # Detailed routing on more threads
 $(BUILD)/%/route.odb: private THREADS = $(ROUTE_THREADS)
 
-# Final database, DEF, netlist, parasitics and merged GDS of a level
+# Final database, DEF, netlist, parasitics and merged GDS of a level. The
+# parasitics are the nominal extraction and one file a corner beside it
 define final_rules
 $($(1)_DIR)/final/final.stamp: $($(1)_DIR)/fill.odb FORCE
-	$$(call stamp,flow/scripts/final.tcl flow/scripts/common.tcl flow/$(1)/settings.tcl $$($(1)_FLOW_SHARED) $$($(1)_SDCS) \
-	  $$($(1)_BLOCK_LEFS) $$($(1)_VIEW_LIBS) $$($(1)_FAST_VIEW_LIBS))
+	$$(call stamp,flow/scripts/final.tcl flow/scripts/spef_corners.tcl flow/scripts/common.tcl flow/$(1)/settings.tcl \
+	  $$($(1)_FLOW_SHARED) $$($(1)_SDCS) $$($(1)_BLOCK_LEFS) $$($(1)_VIEW_LIBS) $$($(1)_FAST_VIEW_LIBS))
 
 $($(1)_DIR)/final/final.odb: $($(1)_DIR)/final/final.stamp
 	@echo "== $(1) final"

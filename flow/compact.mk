@@ -148,12 +148,12 @@ compact-spares: $(rlu_quad_compact_DIR)/final/final.odb $(rlu_top_compact_DIR)/f
 # database is no prerequisite, so that this target never starts a layout
 # stage
 compact-placement-facts: placement-facts flow/scripts/placement_facts.tcl
-	@for file in $(COMPACT_QUAD_FINAL).odb $(COMPACT_QUAD_FINAL).spef; do \
+	@for file in $(COMPACT_QUAD_FINAL).odb $(COMPACT_QUAD_FINAL)_slow.spef $(COMPACT_QUAD_FINAL)_fast.spef; do \
 	  test -f $$file || { echo "missing $$file, build the compact partition first"; exit 1; }; \
 	done
 	@echo "== rlu_quad placement facts, compact partition"
 	$(call logged,$(PLACEMENT)/compact.log,$(PLACEMENT_ENV) FLOW_LEVEL=rlu_quad_compact TITLE="Compact partition" APPEND=1 \
-	  IN_DB=$(COMPACT_QUAD_FINAL).odb SPEF_FILE=$(COMPACT_QUAD_FINAL).spef FINAL_REPORT=$(COMPACT_QUAD)/reports/final.rpt \
+	  IN_DB=$(COMPACT_QUAD_FINAL).odb SPEF_PREFIX=$(COMPACT_QUAD_FINAL)_ FINAL_REPORT=$(COMPACT_QUAD)/reports/final.rpt \
 	  $(PNR_RUN) flow/scripts/placement_facts.tcl)
 	@grep "^placement:" $(PLACEMENT)/compact.log
 	@cp $(PLACEMENT)/table.rst $(PLACEMENT_TABLE)

@@ -69,7 +69,8 @@ $(ECO_QUAD)/route.odb $(ECO_QUAD)/timing.odb: private THREADS = $(ROUTE_THREADS)
 ECO_FINAL = $(ECO_QUAD)/final/final
 
 $(ECO_FINAL).stamp: $(ECO_QUAD)/fill.odb FORCE
-	$(call stamp,flow/scripts/final.tcl flow/scripts/common.tcl flow/rlu_quad/settings.tcl $(rlu_quad_SDCS))
+	$(call stamp,flow/scripts/final.tcl flow/scripts/spef_corners.tcl flow/scripts/common.tcl flow/rlu_quad/settings.tcl \
+	  $(rlu_quad_SDCS))
 
 $(ECO_FINAL).odb: $(ECO_FINAL).stamp
 	@echo "== rlu_quad ECO final"
@@ -194,19 +195,19 @@ PLACEMENT_ENV = $(rlu_quad_ENV) RESULTS_DIR=$(PLACEMENT) REPORTS_DIR=$(PLACEMENT
   LINK_SRAM=$(LINK_SRAM) OUT_TABLE=$(PLACEMENT)/table.rst
 .PHONY: placement-facts
 placement-facts: flow/scripts/placement_facts.tcl
-	@for file in $(ECO_FROZEN)/final/final.odb $(ECO_FROZEN)/final/final.spef $(ECO_FINAL).odb $(ECO_FINAL).spef \
-	  $(ECO_QUAD)/reports/changed_cells.txt; do \
+	@for file in $(ECO_FROZEN)/final/final.odb $(ECO_FROZEN)/final/final_slow.spef $(ECO_FROZEN)/final/final_fast.spef \
+	  $(ECO_FINAL).odb $(ECO_FINAL)_slow.spef $(ECO_FINAL)_fast.spef $(ECO_QUAD)/reports/changed_cells.txt; do \
 	  test -f $$file || { echo "missing $$file, build the partition and the ECO first"; exit 1; }; \
 	done
 	@mkdir -p $(PLACEMENT)
 	@echo "== rlu_quad placement facts, frozen layout"
 	$(call logged,$(PLACEMENT)/frozen.log,$(PLACEMENT_ENV) TITLE="Frozen partition" IN_DB=$(ECO_FROZEN)/final/final.odb \
-	  SPEF_FILE=$(ECO_FROZEN)/final/final.spef FINAL_REPORT=$(ECO_FROZEN)/reports/final.rpt \
+	  SPEF_PREFIX=$(ECO_FROZEN)/final/final_ FINAL_REPORT=$(ECO_FROZEN)/reports/final.rpt \
 	  $(PNR_RUN) flow/scripts/placement_facts.tcl)
 	@grep "^placement:" $(PLACEMENT)/frozen.log
 	@echo "== rlu_quad placement facts, ECO layout"
 	$(call logged,$(PLACEMENT)/eco.log,$(PLACEMENT_ENV) TITLE="ECO partition" APPEND=1 IN_DB=$(ECO_FINAL).odb \
-	  SPEF_FILE=$(ECO_FINAL).spef FINAL_REPORT=$(ECO_QUAD)/reports/final.rpt ECO_CELLS=$(ECO_QUAD)/reports/changed_cells.txt \
+	  SPEF_PREFIX=$(ECO_FINAL)_ FINAL_REPORT=$(ECO_QUAD)/reports/final.rpt ECO_CELLS=$(ECO_QUAD)/reports/changed_cells.txt \
 	  $(PNR_RUN) flow/scripts/placement_facts.tcl)
 	@grep "^placement:" $(PLACEMENT)/eco.log
 	@cp $(PLACEMENT)/table.rst $(PLACEMENT_TABLE)
@@ -233,7 +234,7 @@ placement-facts-fault: flow/scripts/placement_facts.tcl
 	  { cat $(ECO_QUAD)/reports/changed_cells.txt; echo "added $$far"; } > $(PLACEMENT)/fault/changed_cells.txt
 	@echo "== rlu_quad placement facts, ECO layout, with a register of the register block listed as added"
 	@! $(PLACEMENT_ENV) TITLE="ECO partition" IN_DB=$(ECO_FINAL).odb OUT_TABLE=$(PLACEMENT)/fault/table.rst \
-	  SPEF_FILE=$(ECO_FINAL).spef FINAL_REPORT=$(ECO_QUAD)/reports/final.rpt ECO_CELLS=$(PLACEMENT)/fault/changed_cells.txt \
+	  SPEF_PREFIX=$(ECO_FINAL)_ FINAL_REPORT=$(ECO_QUAD)/reports/final.rpt ECO_CELLS=$(PLACEMENT)/fault/changed_cells.txt \
 	  $(PNR_RUN) flow/scripts/placement_facts.tcl > $(PLACEMENT)/fault/eco.log 2>&1
 	@grep "^FAIL ECO's added cells" $(PLACEMENT)/fault/eco.log
 	@echo "the placement check failed on the far cell, as it must"

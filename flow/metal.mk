@@ -54,7 +54,8 @@ $(METAL_QUAD)/route.odb: $(METAL_QUAD)/route.stamp
 METAL_FINAL = $(METAL_QUAD)/final/final
 
 $(METAL_FINAL).stamp: $(METAL_QUAD)/route.odb FORCE
-	$(call stamp,flow/scripts/final.tcl flow/scripts/common.tcl flow/rlu_quad/settings.tcl $(rlu_quad_SDCS))
+	$(call stamp,flow/scripts/final.tcl flow/scripts/spef_corners.tcl flow/scripts/common.tcl flow/rlu_quad/settings.tcl \
+	  $(rlu_quad_SDCS))
 
 $(METAL_FINAL).odb: $(METAL_FINAL).stamp
 	@echo "== rlu_quad metal-only final"

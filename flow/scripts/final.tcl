@@ -51,12 +51,45 @@ foreach line [split [read $lef] \n] {
 }
 close $lef
 
-# Extract with the flow platform's rules, which hold one model for every
-# corner, and time both corners on the result
+# Extract once with the flow platform's rules, which hold one model, and
+# scale the capacitance for each corner as the sign-off does
 extract_parasitics
 write_spef $out.spef
-read_spef $out.spef
+source flow/scripts/spef_corners.tcl
+write_corner_spefs $out.spef ${out}_
+
+# Time each corner on its own parasitics
+foreach corner {slow fast} {
+  read_spef -corner $corner ${out}_$corner.spef
+}
 read_constraints
+
+# Check that the corners see different wires, on the longest net. A file
+# read for every corner would leave both at one capacitance
+set longest ""
+set most 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+  set length [[$net getWire] getLength]
+  if {$length > $most} {
+    set most $length
+    set longest [$net getName]
+  }
+}
+set wire_caps {}
+foreach corner {slow fast} {
+  with_output_to_variable text {report_net -corner $corner -digits 5 $longest}
+  if {![regexp {Wire capacitance: ([0-9.eE+-]+)} $text -> cap]} {
+    error "no wire capacitance of $longest at the $corner corner"
+  }
+  dict set wire_caps $corner $cap
+  puts [format "wire capacitance of %s at the %s corner: %.5f pF" $longest $corner $cap]
+}
+set ratio [expr {[dict get $wire_caps slow] / [dict get $wire_caps fast]}]
+set expected [expr {[dict get $spef_corner_scales slow] / [dict get $spef_corner_scales fast]}]
+if {abs($ratio / $expected - 1) > 0.01} {
+  error [format "the slow corner's wires are %.3f times the fast corner's, expected %.3f" $ratio $expected]
+}
 report_clock_skew > $::env(REPORTS_DIR)/final.skew.txt
 set lines [list "drc_violations $violations" "antenna_nets $antennas" "open_supply_pins $open_supplies"]
 

@@ -15,9 +15,11 @@ if {$placed} {
   estimate_parasitics -placement
   puts "placement: $::env(TITLE), $::env(IN_DB) placed, wires estimated, clock ideal"
 } else {
-  read_spef $::env(SPEF_FILE)
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(SPEF_PREFIX)$corner.spef
+  }
   read_constraints
-  puts "placement: $::env(TITLE), $::env(IN_DB) with $::env(SPEF_FILE)"
+  puts "placement: $::env(TITLE), $::env(IN_DB) with $::env(SPEF_PREFIX)slow.spef and $::env(SPEF_PREFIX)fast.spef"
   set report [open $::env(FINAL_REPORT)]
   set final [read $report]
   close $report
@@ -388,7 +390,7 @@ puts $out ""
 if {$placed} {
   puts $out "Database ``$::env(IN_DB)``, placed, with estimated wires and an ideal clock."
 } else {
-  puts $out "Database ``$::env(IN_DB)``, parasitics ``$::env(SPEF_FILE)``."
+  puts $out "Database ``$::env(IN_DB)``, parasitics ``$::env(SPEF_PREFIX)slow.spef`` and ``$::env(SPEF_PREFIX)fast.spef``."
 }
 puts $out ""
 puts $out "Scanner region: [join [lmap box $region_boxes {format "(%.2f, %.2f) to (%.2f, %.2f) um" {*}$box}] {, }]."
