@@ -135,8 +135,9 @@ endef
 $(foreach level,$(LEVELS) $(COMPACT_LEVELS),$(eval $(call final_rules,$(level))))
 
 # Hand-off views of the routed partition: abstract, timing views of each
-# corner, each written in a session of its own so that no corner's delays
-# leak into another's, and copies of the netlist, parasitics and constraints
+# corner, each written in a session of its own from that corner's
+# parasitics so that no corner's delays leak into another's, and copies of
+# the netlist, parasitics and constraints
 QUAD_FINAL = $(BUILD)/rlu_quad/final/final
 QUAD_VIEWS = $(BUILD)/rlu_quad/views
 QUAD_CORNERS = slow typ fast
@@ -145,7 +146,8 @@ rlu_quad_typ_LIBS = $(rlu_quad_TYP_LIBS)
 rlu_quad_fast_LIBS = $(rlu_quad_FAST_LIBS)
 .PHONY: quad-views
 quad-views: $(QUAD_VIEWS)/rlu_quad.lef $(foreach corner,$(QUAD_CORNERS),$(QUAD_VIEWS)/rlu_quad_$(corner).lib) \
-  $(QUAD_VIEWS)/rlu_quad.v $(QUAD_VIEWS)/rlu_quad.spef $(patsubst flow/sdc/%,$(QUAD_VIEWS)/%,$(rlu_quad_SDCS))
+  $(QUAD_VIEWS)/rlu_quad.v $(QUAD_VIEWS)/rlu_quad.spef $(foreach corner,$(QUAD_CORNERS),$(QUAD_VIEWS)/rlu_quad_$(corner).spef) \
+  $(patsubst flow/sdc/%,$(QUAD_VIEWS)/%,$(rlu_quad_SDCS))
 
 $(QUAD_VIEWS)/rlu_quad.stamp: $(QUAD_FINAL).odb FORCE
 	$(call stamp,flow/scripts/abstract.tcl flow/scripts/common.tcl)
@@ -157,12 +159,12 @@ $(QUAD_VIEWS)/rlu_quad.lef: $(QUAD_VIEWS)/rlu_quad.stamp
 
 define view_rules
 $(QUAD_VIEWS)/rlu_quad_$(1).stamp: $(QUAD_FINAL).odb FORCE
-	$$(call stamp,$(QUAD_FINAL).spef flow/scripts/views.tcl flow/scripts/common.tcl $(rlu_quad_SDCS),$(rlu_quad_$(1)_LIBS))
+	$$(call stamp,$(QUAD_FINAL)_$(1).spef flow/scripts/views.tcl flow/scripts/common.tcl $(rlu_quad_SDCS),$(rlu_quad_$(1)_LIBS))
 
 $(QUAD_VIEWS)/rlu_quad_$(1).lib: $(QUAD_VIEWS)/rlu_quad_$(1).stamp
 	@echo "== rlu_quad timing view, $(1) corner"
 	$$(call logged,$(BUILD)/rlu_quad/logs/views.$(1).log,$(rlu_quad_ENV) LIB_FILES="$(rlu_quad_$(1)_LIBS)" \
-	  IN_DB=$(QUAD_FINAL).odb SPEF_FILE=$(QUAD_FINAL).spef OUT_LIB=$$@ $(PNR_RUN) flow/scripts/views.tcl)
+	  IN_DB=$(QUAD_FINAL).odb SPEF_FILE=$(QUAD_FINAL)_$(1).spef OUT_LIB=$$@ $(PNR_RUN) flow/scripts/views.tcl)
 endef
 $(foreach corner,$(QUAD_CORNERS),$(eval $(call view_rules,$(corner))))
 
@@ -173,6 +175,10 @@ $(QUAD_VIEWS)/rlu_quad.v: $(QUAD_FINAL).odb
 $(QUAD_VIEWS)/rlu_quad.spef: $(QUAD_FINAL).odb
 	@mkdir -p $(@D)
 	@cp $(QUAD_FINAL).spef $@
+
+$(QUAD_VIEWS)/rlu_quad_%.spef: $(QUAD_FINAL).odb
+	@mkdir -p $(@D)
+	@cp $(QUAD_FINAL)_$*.spef $@
 
 $(QUAD_VIEWS)/%.sdc: flow/sdc/%.sdc
 	@mkdir -p $(@D)

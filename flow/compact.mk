@@ -16,7 +16,8 @@ COMPACT_QUAD_VIEWS = $(COMPACT_QUAD)/views
 COMPACT_QUAD_ENV = $(rlu_quad_compact_ENV)
 .PHONY: compact-views
 compact-views: $(COMPACT_QUAD_VIEWS)/rlu_quad.lef $(foreach corner,$(QUAD_CORNERS),$(COMPACT_QUAD_VIEWS)/rlu_quad_$(corner).lib) \
-  $(COMPACT_QUAD_VIEWS)/rlu_quad.v $(COMPACT_QUAD_VIEWS)/rlu_quad.spef $(patsubst flow/sdc/%,$(COMPACT_QUAD_VIEWS)/%,$(rlu_quad_SDCS))
+  $(COMPACT_QUAD_VIEWS)/rlu_quad.v $(COMPACT_QUAD_VIEWS)/rlu_quad.spef $(foreach corner,$(QUAD_CORNERS),$(COMPACT_QUAD_VIEWS)/rlu_quad_$(corner).spef) \
+  $(patsubst flow/sdc/%,$(COMPACT_QUAD_VIEWS)/%,$(rlu_quad_SDCS))
 
 $(COMPACT_QUAD_VIEWS)/rlu_quad.stamp: $(COMPACT_QUAD_FINAL).odb FORCE
 	$(call stamp,flow/scripts/abstract.tcl flow/scripts/common.tcl)
@@ -28,12 +29,12 @@ $(COMPACT_QUAD_VIEWS)/rlu_quad.lef: $(COMPACT_QUAD_VIEWS)/rlu_quad.stamp
 
 define compact_view_rules
 $(COMPACT_QUAD_VIEWS)/rlu_quad_$(1).stamp: $(COMPACT_QUAD_FINAL).odb FORCE
-	$$(call stamp,$(COMPACT_QUAD_FINAL).spef flow/scripts/views.tcl flow/scripts/common.tcl $(rlu_quad_SDCS),$(rlu_quad_$(1)_LIBS))
+	$$(call stamp,$(COMPACT_QUAD_FINAL)_$(1).spef flow/scripts/views.tcl flow/scripts/common.tcl $(rlu_quad_SDCS),$(rlu_quad_$(1)_LIBS))
 
 $(COMPACT_QUAD_VIEWS)/rlu_quad_$(1).lib: $(COMPACT_QUAD_VIEWS)/rlu_quad_$(1).stamp
 	@echo "== rlu_quad_compact timing view, $(1) corner"
 	$$(call logged,$(COMPACT_QUAD)/logs/views.$(1).log,$(COMPACT_QUAD_ENV) LIB_FILES="$(rlu_quad_$(1)_LIBS)" \
-	  IN_DB=$(COMPACT_QUAD_FINAL).odb SPEF_FILE=$(COMPACT_QUAD_FINAL).spef OUT_LIB=$$@ $(PNR_RUN) flow/scripts/views.tcl)
+	  IN_DB=$(COMPACT_QUAD_FINAL).odb SPEF_FILE=$(COMPACT_QUAD_FINAL)_$(1).spef OUT_LIB=$$@ $(PNR_RUN) flow/scripts/views.tcl)
 endef
 $(foreach corner,$(QUAD_CORNERS),$(eval $(call compact_view_rules,$(corner))))
 
@@ -44,6 +45,10 @@ $(COMPACT_QUAD_VIEWS)/rlu_quad.v: $(COMPACT_QUAD_FINAL).odb
 $(COMPACT_QUAD_VIEWS)/rlu_quad.spef: $(COMPACT_QUAD_FINAL).odb
 	@mkdir -p $(@D)
 	@cp $(COMPACT_QUAD_FINAL).spef $@
+
+$(COMPACT_QUAD_VIEWS)/rlu_quad_%.spef: $(COMPACT_QUAD_FINAL).odb
+	@mkdir -p $(@D)
+	@cp $(COMPACT_QUAD_FINAL)_$*.spef $@
 
 $(COMPACT_QUAD_VIEWS)/%.sdc: flow/sdc/%.sdc
 	@mkdir -p $(@D)

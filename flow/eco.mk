@@ -89,7 +89,8 @@ $(ECO_FINAL).gds: $(ECO_FINAL).odb flow/scripts/gds.py
 ECO_VIEWS = $(ECO_QUAD)/views
 .PHONY: eco-views
 eco-views: $(ECO_VIEWS)/rlu_quad.lef $(foreach corner,$(QUAD_CORNERS),$(ECO_VIEWS)/rlu_quad_$(corner).lib) \
-  $(ECO_VIEWS)/rlu_quad.v $(ECO_VIEWS)/rlu_quad.spef $(patsubst flow/sdc/%,$(ECO_VIEWS)/%,$(rlu_quad_SDCS))
+  $(ECO_VIEWS)/rlu_quad.v $(ECO_VIEWS)/rlu_quad.spef $(foreach corner,$(QUAD_CORNERS),$(ECO_VIEWS)/rlu_quad_$(corner).spef) \
+  $(patsubst flow/sdc/%,$(ECO_VIEWS)/%,$(rlu_quad_SDCS))
 
 $(ECO_VIEWS)/rlu_quad.stamp: $(ECO_FINAL).odb FORCE
 	$(call stamp,flow/scripts/abstract.tcl flow/scripts/common.tcl)
@@ -101,12 +102,12 @@ $(ECO_VIEWS)/rlu_quad.lef: $(ECO_VIEWS)/rlu_quad.stamp
 
 define eco_view_rules
 $(ECO_VIEWS)/rlu_quad_$(1).stamp: $(ECO_FINAL).odb FORCE
-	$$(call stamp,$(ECO_FINAL).spef flow/scripts/views.tcl flow/scripts/common.tcl $(rlu_quad_SDCS),$(rlu_quad_$(1)_LIBS))
+	$$(call stamp,$(ECO_FINAL)_$(1).spef flow/scripts/views.tcl flow/scripts/common.tcl $(rlu_quad_SDCS),$(rlu_quad_$(1)_LIBS))
 
 $(ECO_VIEWS)/rlu_quad_$(1).lib: $(ECO_VIEWS)/rlu_quad_$(1).stamp
 	@echo "== rlu_quad ECO timing view, $(1) corner"
 	$$(call logged,$(ECO_QUAD)/logs/views.$(1).log,$(ECO_QUAD_ENV) LIB_FILES="$(rlu_quad_$(1)_LIBS)" \
-	  IN_DB=$(ECO_FINAL).odb SPEF_FILE=$(ECO_FINAL).spef OUT_LIB=$$@ $(PNR_RUN) flow/scripts/views.tcl)
+	  IN_DB=$(ECO_FINAL).odb SPEF_FILE=$(ECO_FINAL)_$(1).spef OUT_LIB=$$@ $(PNR_RUN) flow/scripts/views.tcl)
 endef
 $(foreach corner,$(QUAD_CORNERS),$(eval $(call eco_view_rules,$(corner))))
 
@@ -117,6 +118,10 @@ $(ECO_VIEWS)/rlu_quad.v: $(ECO_FINAL).odb
 $(ECO_VIEWS)/rlu_quad.spef: $(ECO_FINAL).odb
 	@mkdir -p $(@D)
 	@cp $(ECO_FINAL).spef $@
+
+$(ECO_VIEWS)/rlu_quad_%.spef: $(ECO_FINAL).odb
+	@mkdir -p $(@D)
+	@cp $(ECO_FINAL)_$*.spef $@
 
 $(ECO_VIEWS)/%.sdc: flow/sdc/%.sdc
 	@mkdir -p $(@D)
@@ -130,7 +135,7 @@ TOP_FINAL = $(BUILD)/rlu_top/final/final
 $(ECO_TOP)/final.gds: $(TOP_FINAL).odb $(ECO_FINAL).gds $(ECO_VIEWS)/rlu_quad.lef flow/scripts/gds.py
 	@echo "== rlu_top GDS with the ECO partition"
 	@mkdir -p $(@D)
-	@cp $(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL).spef $(@D)/
+	@cp $(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL).spef $(foreach corner,$(QUAD_CORNERS),$(TOP_FINAL)_$(corner).spef) $(@D)/
 	$(call logged,$(ECO)/rlu_top/logs/gds.log,klayout -zz -r flow/scripts/gds.py -rd tech_file=$(LAYER_TECH) \
 	  -rd lef_files="$(TECH_LEF) $(SC_LEF) $(rlu_top_MACRO_LEFS) $(ECO_VIEWS)/rlu_quad.lef" \
 	  -rd gds_files="$(SC_GDS) $(foreach macro,$(rlu_top_MACROS),$(call SRAM_GDS,$(macro))) $(ECO_FINAL).gds" \

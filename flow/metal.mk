@@ -74,7 +74,8 @@ $(METAL_FINAL).gds: $(METAL_FINAL).odb flow/scripts/gds.py
 METAL_VIEWS = $(METAL_QUAD)/views
 .PHONY: metal-views
 metal-views: $(METAL_VIEWS)/rlu_quad.lef $(foreach corner,$(QUAD_CORNERS),$(METAL_VIEWS)/rlu_quad_$(corner).lib) \
-  $(METAL_VIEWS)/rlu_quad.v $(METAL_VIEWS)/rlu_quad.spef $(patsubst flow/sdc/%,$(METAL_VIEWS)/%,$(rlu_quad_SDCS))
+  $(METAL_VIEWS)/rlu_quad.v $(METAL_VIEWS)/rlu_quad.spef $(foreach corner,$(QUAD_CORNERS),$(METAL_VIEWS)/rlu_quad_$(corner).spef) \
+  $(patsubst flow/sdc/%,$(METAL_VIEWS)/%,$(rlu_quad_SDCS))
 
 $(METAL_VIEWS)/rlu_quad.stamp: $(METAL_FINAL).odb FORCE
 	$(call stamp,flow/scripts/abstract.tcl flow/scripts/common.tcl)
@@ -86,12 +87,12 @@ $(METAL_VIEWS)/rlu_quad.lef: $(METAL_VIEWS)/rlu_quad.stamp
 
 define metal_view_rules
 $(METAL_VIEWS)/rlu_quad_$(1).stamp: $(METAL_FINAL).odb FORCE
-	$$(call stamp,$(METAL_FINAL).spef flow/scripts/views.tcl flow/scripts/common.tcl $(rlu_quad_SDCS),$(rlu_quad_$(1)_LIBS))
+	$$(call stamp,$(METAL_FINAL)_$(1).spef flow/scripts/views.tcl flow/scripts/common.tcl $(rlu_quad_SDCS),$(rlu_quad_$(1)_LIBS))
 
 $(METAL_VIEWS)/rlu_quad_$(1).lib: $(METAL_VIEWS)/rlu_quad_$(1).stamp
 	@echo "== rlu_quad metal-only timing view, $(1) corner"
 	$$(call logged,$(METAL_QUAD)/logs/views.$(1).log,$(METAL_QUAD_ENV) LIB_FILES="$(rlu_quad_$(1)_LIBS)" \
-	  IN_DB=$(METAL_FINAL).odb SPEF_FILE=$(METAL_FINAL).spef OUT_LIB=$$@ $(PNR_RUN) flow/scripts/views.tcl)
+	  IN_DB=$(METAL_FINAL).odb SPEF_FILE=$(METAL_FINAL)_$(1).spef OUT_LIB=$$@ $(PNR_RUN) flow/scripts/views.tcl)
 endef
 $(foreach corner,$(QUAD_CORNERS),$(eval $(call metal_view_rules,$(corner))))
 
@@ -103,6 +104,10 @@ $(METAL_VIEWS)/rlu_quad.spef: $(METAL_FINAL).odb
 	@mkdir -p $(@D)
 	@cp $(METAL_FINAL).spef $@
 
+$(METAL_VIEWS)/rlu_quad_%.spef: $(METAL_FINAL).odb
+	@mkdir -p $(@D)
+	@cp $(METAL_FINAL)_$*.spef $@
+
 $(METAL_VIEWS)/%.sdc: flow/sdc/%.sdc
 	@mkdir -p $(@D)
 	@cp $< $@
@@ -113,7 +118,7 @@ METAL_TOP = $(METAL)/rlu_top/final
 $(METAL_TOP)/final.gds: $(TOP_FINAL).odb $(METAL_FINAL).gds $(METAL_VIEWS)/rlu_quad.lef flow/scripts/gds.py
 	@echo "== rlu_top GDS with the metal-only partition"
 	@mkdir -p $(@D)
-	@cp $(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL).spef $(@D)/
+	@cp $(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL).spef $(foreach corner,$(QUAD_CORNERS),$(TOP_FINAL)_$(corner).spef) $(@D)/
 	$(call logged,$(METAL)/rlu_top/logs/gds.log,klayout -zz -r flow/scripts/gds.py -rd tech_file=$(LAYER_TECH) \
 	  -rd lef_files="$(TECH_LEF) $(SC_LEF) $(rlu_top_MACRO_LEFS) $(METAL_VIEWS)/rlu_quad.lef" \
 	  -rd gds_files="$(SC_GDS) $(foreach macro,$(rlu_top_MACROS),$(call SRAM_GDS,$(macro))) $(METAL_FINAL).gds" \
