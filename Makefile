@@ -663,7 +663,8 @@ xprop-phases-fault-run:
 	  +run=tables +phases=$(XPROP_PHASES),table run with the $(XPROP_FAULT_NAME) fault and phases $(XPROP_PHASES))
 
 # Flat timing of both levels with extracted parasitics, in each mode at the
-# slow and the fast corner, one session each
+# slow and the fast corner, one session each with both levels' parasitics
+# of that corner
 FLAT_SRAMS = $(TABLE_SRAM) $(LINK_SRAM) $(STAMP_SRAM)
 FLAT_LIBS_slow = $(SC_LIB) $(foreach macro,$(FLAT_SRAMS),$(call SRAM_LIB,$(macro)))
 FLAT_LIBS_fast = $(SC_FAST_LIB) $(foreach macro,$(FLAT_SRAMS),$(call SRAM_FAST_LIB,$(macro)))
@@ -686,8 +687,9 @@ $(BUILD)/$(1)/%.rpt: $(or $(4),$(BUILD)/rlu_top)/final/final.v $(2)/final/final.
 	@echo "== flat timing in $(1), $$(basename $$*) mode, $$(subst .,,$$(suffix $$*)) corner"
 	$$(call logged,$(BUILD)/$(1)/$$*.log,MODE=$$(basename $$*) CORNER=$$(subst .,,$$(suffix $$*)) \
 	  LIB_FILES="$$(FLAT_LIBS_$$(subst .,,$$(suffix $$*)))" \
-	  QUAD_NETLIST=$(2)/final/final.v QUAD_SPEF=$(2)/final/final.spef \
-	  TOP_NETLIST=$(or $(4),$(BUILD)/rlu_top)/final/final.v TOP_SPEF=$(or $(4),$(BUILD)/rlu_top)/final/final.spef \
+	  QUAD_NETLIST=$(2)/final/final.v QUAD_SPEF=$(2)/final/final_$$(subst .,,$$(suffix $$*)).spef \
+	  TOP_NETLIST=$(or $(4),$(BUILD)/rlu_top)/final/final.v \
+	  TOP_SPEF=$(or $(4),$(BUILD)/rlu_top)/final/final_$$(subst .,,$$(suffix $$*)).spef \
 	  SDC_FILE=flow/sdc/rlu_top$$(if $$(filter func,$$(basename $$*)),$(3)).$$(basename $$*).sdc OUT_REPORT=$$@ \
 	  $$(PNR_RUN) flow/scripts/flat_timing.tcl)
 endef
@@ -706,17 +708,17 @@ flat-timing-130: $(foreach run,$(FLAT_RUNS),$(BUILD)/flat-130/$(run).rpt)
 $(eval $(call flat_rules,flat-130-frozen,$(BUILD)/rlu_quad,_130))
 $(eval $(call flat_rules,flat-130-eco,$(BUILD)/eco/rlu_quad,_130))
 
-# Show the flat timing failing on partition parasitics that lack the first
-# net's section
+# Show the flat timing failing on slow-corner partition parasitics that lack
+# the first net's section
 .PHONY: flat-timing-fault
 flat-timing-fault: $(BUILD)/rlu_top/final/final.v $(BUILD)/rlu_quad/final/final.v flow/scripts/flat_timing.tcl
 	@mkdir -p $(BUILD)/flat-fault
 	@echo "== flat timing with one net's parasitics cut from the partition"
 	@awk '/^\*D_NET/ && !cut {skip = 1} !skip {print} skip && /^\*END/ {skip = 0; cut = 1}' \
-	  $(BUILD)/rlu_quad/final/final.spef > $(BUILD)/flat-fault/rlu_quad.spef
+	  $(BUILD)/rlu_quad/final/final_slow.spef > $(BUILD)/flat-fault/rlu_quad.spef
 	@! MODE=func CORNER=slow LIB_FILES="$(FLAT_LIBS_slow)" \
 	  QUAD_NETLIST=$(BUILD)/rlu_quad/final/final.v QUAD_SPEF=$(BUILD)/flat-fault/rlu_quad.spef \
-	  TOP_NETLIST=$(BUILD)/rlu_top/final/final.v TOP_SPEF=$(BUILD)/rlu_top/final/final.spef \
+	  TOP_NETLIST=$(BUILD)/rlu_top/final/final.v TOP_SPEF=$(BUILD)/rlu_top/final/final_slow.spef \
 	  SDC_FILE=flow/sdc/rlu_top.func.sdc OUT_REPORT=$(BUILD)/flat-fault/func.slow.rpt \
 	  $(PNR_RUN) flow/scripts/flat_timing.tcl > $(BUILD)/flat-fault/func.slow.log 2>&1
 	@grep "^FAIL flat timing" $(BUILD)/flat-fault/func.slow.log

@@ -10,7 +10,8 @@ read_verilog $::env(QUAD_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design rlu_top
 
-# Parasitics of the top, and of each partition instance by its path
+# Parasitics of this corner, of the top and of each partition instance by
+# its path
 read_spef $::env(TOP_SPEF)
 set instances {u_quad0 u_quad1 u_quad2 u_quad3}
 foreach instance $instances {
