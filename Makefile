@@ -112,11 +112,12 @@ $(foreach level,$(LEVELS) $(COMPACT_LEVELS),\
 # Detailed routing on more threads
 $(BUILD)/%/route.odb: private THREADS = $(ROUTE_THREADS)
 
-# Final database, DEF, netlist, parasitics and merged GDS of a level
+# Final database, DEF, netlist, parasitics and merged GDS of a level. The
+# parasitics are the nominal extraction and one file a corner beside it
 define final_rules
 $($(1)_DIR)/final/final.stamp: $($(1)_DIR)/fill.odb FORCE
-	$$(call stamp,flow/scripts/final.tcl flow/scripts/common.tcl flow/$(1)/settings.tcl $$($(1)_FLOW_SHARED) $$($(1)_SDCS) \
-	  $$($(1)_BLOCK_LEFS) $$($(1)_VIEW_LIBS) $$($(1)_FAST_VIEW_LIBS))
+	$$(call stamp,flow/scripts/final.tcl flow/scripts/spef_corners.tcl flow/scripts/common.tcl flow/$(1)/settings.tcl \
+	  $$($(1)_FLOW_SHARED) $$($(1)_SDCS) $$($(1)_BLOCK_LEFS) $$($(1)_VIEW_LIBS) $$($(1)_FAST_VIEW_LIBS))
 
 $($(1)_DIR)/final/final.odb: $($(1)_DIR)/final/final.stamp
 	@echo "== $(1) final"
@@ -134,8 +135,9 @@ endef
 $(foreach level,$(LEVELS) $(COMPACT_LEVELS),$(eval $(call final_rules,$(level))))
 
 # Hand-off views of the routed partition: abstract, timing views of each
-# corner, each written in a session of its own so that no corner's delays
-# leak into another's, and copies of the netlist, parasitics and constraints
+# corner, each written in a session of its own from that corner's
+# parasitics so that no corner's delays leak into another's, and copies of
+# the netlist, parasitics and constraints
 QUAD_FINAL = $(BUILD)/rlu_quad/final/final
 QUAD_VIEWS = $(BUILD)/rlu_quad/views
 QUAD_CORNERS = slow typ fast
@@ -144,7 +146,8 @@ rlu_quad_typ_LIBS = $(rlu_quad_TYP_LIBS)
 rlu_quad_fast_LIBS = $(rlu_quad_FAST_LIBS)
 .PHONY: quad-views
 quad-views: $(QUAD_VIEWS)/rlu_quad.lef $(foreach corner,$(QUAD_CORNERS),$(QUAD_VIEWS)/rlu_quad_$(corner).lib) \
-  $(QUAD_VIEWS)/rlu_quad.v $(QUAD_VIEWS)/rlu_quad.spef $(patsubst flow/sdc/%,$(QUAD_VIEWS)/%,$(rlu_quad_SDCS))
+  $(QUAD_VIEWS)/rlu_quad.v $(QUAD_VIEWS)/rlu_quad.spef $(foreach corner,$(QUAD_CORNERS),$(QUAD_VIEWS)/rlu_quad_$(corner).spef) \
+  $(patsubst flow/sdc/%,$(QUAD_VIEWS)/%,$(rlu_quad_SDCS))
 
 $(QUAD_VIEWS)/rlu_quad.stamp: $(QUAD_FINAL).odb FORCE
 	$(call stamp,flow/scripts/abstract.tcl flow/scripts/common.tcl)
@@ -156,12 +159,12 @@ $(QUAD_VIEWS)/rlu_quad.lef: $(QUAD_VIEWS)/rlu_quad.stamp
 
 define view_rules
 $(QUAD_VIEWS)/rlu_quad_$(1).stamp: $(QUAD_FINAL).odb FORCE
-	$$(call stamp,$(QUAD_FINAL).spef flow/scripts/views.tcl flow/scripts/common.tcl $(rlu_quad_SDCS),$(rlu_quad_$(1)_LIBS))
+	$$(call stamp,$(QUAD_FINAL)_$(1).spef flow/scripts/views.tcl flow/scripts/common.tcl $(rlu_quad_SDCS),$(rlu_quad_$(1)_LIBS))
 
 $(QUAD_VIEWS)/rlu_quad_$(1).lib: $(QUAD_VIEWS)/rlu_quad_$(1).stamp
 	@echo "== rlu_quad timing view, $(1) corner"
 	$$(call logged,$(BUILD)/rlu_quad/logs/views.$(1).log,$(rlu_quad_ENV) LIB_FILES="$(rlu_quad_$(1)_LIBS)" \
-	  IN_DB=$(QUAD_FINAL).odb SPEF_FILE=$(QUAD_FINAL).spef OUT_LIB=$$@ $(PNR_RUN) flow/scripts/views.tcl)
+	  IN_DB=$(QUAD_FINAL).odb SPEF_FILE=$(QUAD_FINAL)_$(1).spef OUT_LIB=$$@ $(PNR_RUN) flow/scripts/views.tcl)
 endef
 $(foreach corner,$(QUAD_CORNERS),$(eval $(call view_rules,$(corner))))
 
@@ -172,6 +175,10 @@ $(QUAD_VIEWS)/rlu_quad.v: $(QUAD_FINAL).odb
 $(QUAD_VIEWS)/rlu_quad.spef: $(QUAD_FINAL).odb
 	@mkdir -p $(@D)
 	@cp $(QUAD_FINAL).spef $@
+
+$(QUAD_VIEWS)/rlu_quad_%.spef: $(QUAD_FINAL).odb
+	@mkdir -p $(@D)
+	@cp $(QUAD_FINAL)_$*.spef $@
 
 $(QUAD_VIEWS)/%.sdc: flow/sdc/%.sdc
 	@mkdir -p $(@D)
@@ -656,7 +663,8 @@ xprop-phases-fault-run:
 	  +run=tables +phases=$(XPROP_PHASES),table run with the $(XPROP_FAULT_NAME) fault and phases $(XPROP_PHASES))
 
 # Flat timing of both levels with extracted parasitics, in each mode at the
-# slow and the fast corner, one session each
+# slow and the fast corner, one session each with both levels' parasitics
+# of that corner
 FLAT_SRAMS = $(TABLE_SRAM) $(LINK_SRAM) $(STAMP_SRAM)
 FLAT_LIBS_slow = $(SC_LIB) $(foreach macro,$(FLAT_SRAMS),$(call SRAM_LIB,$(macro)))
 FLAT_LIBS_fast = $(SC_FAST_LIB) $(foreach macro,$(FLAT_SRAMS),$(call SRAM_FAST_LIB,$(macro)))
@@ -679,8 +687,9 @@ $(BUILD)/$(1)/%.rpt: $(or $(4),$(BUILD)/rlu_top)/final/final.v $(2)/final/final.
 	@echo "== flat timing in $(1), $$(basename $$*) mode, $$(subst .,,$$(suffix $$*)) corner"
 	$$(call logged,$(BUILD)/$(1)/$$*.log,MODE=$$(basename $$*) CORNER=$$(subst .,,$$(suffix $$*)) \
 	  LIB_FILES="$$(FLAT_LIBS_$$(subst .,,$$(suffix $$*)))" \
-	  QUAD_NETLIST=$(2)/final/final.v QUAD_SPEF=$(2)/final/final.spef \
-	  TOP_NETLIST=$(or $(4),$(BUILD)/rlu_top)/final/final.v TOP_SPEF=$(or $(4),$(BUILD)/rlu_top)/final/final.spef \
+	  QUAD_NETLIST=$(2)/final/final.v QUAD_SPEF=$(2)/final/final_$$(subst .,,$$(suffix $$*)).spef \
+	  TOP_NETLIST=$(or $(4),$(BUILD)/rlu_top)/final/final.v \
+	  TOP_SPEF=$(or $(4),$(BUILD)/rlu_top)/final/final_$$(subst .,,$$(suffix $$*)).spef \
 	  SDC_FILE=flow/sdc/rlu_top$$(if $$(filter func,$$(basename $$*)),$(3)).$$(basename $$*).sdc OUT_REPORT=$$@ \
 	  $$(PNR_RUN) flow/scripts/flat_timing.tcl)
 endef
@@ -699,17 +708,17 @@ flat-timing-130: $(foreach run,$(FLAT_RUNS),$(BUILD)/flat-130/$(run).rpt)
 $(eval $(call flat_rules,flat-130-frozen,$(BUILD)/rlu_quad,_130))
 $(eval $(call flat_rules,flat-130-eco,$(BUILD)/eco/rlu_quad,_130))
 
-# Show the flat timing failing on partition parasitics that lack the first
-# net's section
+# Show the flat timing failing on slow-corner partition parasitics that lack
+# the first net's section
 .PHONY: flat-timing-fault
 flat-timing-fault: $(BUILD)/rlu_top/final/final.v $(BUILD)/rlu_quad/final/final.v flow/scripts/flat_timing.tcl
 	@mkdir -p $(BUILD)/flat-fault
 	@echo "== flat timing with one net's parasitics cut from the partition"
 	@awk '/^\*D_NET/ && !cut {skip = 1} !skip {print} skip && /^\*END/ {skip = 0; cut = 1}' \
-	  $(BUILD)/rlu_quad/final/final.spef > $(BUILD)/flat-fault/rlu_quad.spef
+	  $(BUILD)/rlu_quad/final/final_slow.spef > $(BUILD)/flat-fault/rlu_quad.spef
 	@! MODE=func CORNER=slow LIB_FILES="$(FLAT_LIBS_slow)" \
 	  QUAD_NETLIST=$(BUILD)/rlu_quad/final/final.v QUAD_SPEF=$(BUILD)/flat-fault/rlu_quad.spef \
-	  TOP_NETLIST=$(BUILD)/rlu_top/final/final.v TOP_SPEF=$(BUILD)/rlu_top/final/final.spef \
+	  TOP_NETLIST=$(BUILD)/rlu_top/final/final.v TOP_SPEF=$(BUILD)/rlu_top/final/final_slow.spef \
 	  SDC_FILE=flow/sdc/rlu_top.func.sdc OUT_REPORT=$(BUILD)/flat-fault/func.slow.rpt \
 	  $(PNR_RUN) flow/scripts/flat_timing.tcl > $(BUILD)/flat-fault/func.slow.log 2>&1
 	@grep "^FAIL flat timing" $(BUILD)/flat-fault/func.slow.log

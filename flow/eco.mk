@@ -69,7 +69,8 @@ $(ECO_QUAD)/route.odb $(ECO_QUAD)/timing.odb: private THREADS = $(ROUTE_THREADS)
 ECO_FINAL = $(ECO_QUAD)/final/final
 
 $(ECO_FINAL).stamp: $(ECO_QUAD)/fill.odb FORCE
-	$(call stamp,flow/scripts/final.tcl flow/scripts/common.tcl flow/rlu_quad/settings.tcl $(rlu_quad_SDCS))
+	$(call stamp,flow/scripts/final.tcl flow/scripts/spef_corners.tcl flow/scripts/common.tcl flow/rlu_quad/settings.tcl \
+	  $(rlu_quad_SDCS))
 
 $(ECO_FINAL).odb: $(ECO_FINAL).stamp
 	@echo "== rlu_quad ECO final"
@@ -88,7 +89,8 @@ $(ECO_FINAL).gds: $(ECO_FINAL).odb flow/scripts/gds.py
 ECO_VIEWS = $(ECO_QUAD)/views
 .PHONY: eco-views
 eco-views: $(ECO_VIEWS)/rlu_quad.lef $(foreach corner,$(QUAD_CORNERS),$(ECO_VIEWS)/rlu_quad_$(corner).lib) \
-  $(ECO_VIEWS)/rlu_quad.v $(ECO_VIEWS)/rlu_quad.spef $(patsubst flow/sdc/%,$(ECO_VIEWS)/%,$(rlu_quad_SDCS))
+  $(ECO_VIEWS)/rlu_quad.v $(ECO_VIEWS)/rlu_quad.spef $(foreach corner,$(QUAD_CORNERS),$(ECO_VIEWS)/rlu_quad_$(corner).spef) \
+  $(patsubst flow/sdc/%,$(ECO_VIEWS)/%,$(rlu_quad_SDCS))
 
 $(ECO_VIEWS)/rlu_quad.stamp: $(ECO_FINAL).odb FORCE
 	$(call stamp,flow/scripts/abstract.tcl flow/scripts/common.tcl)
@@ -100,12 +102,12 @@ $(ECO_VIEWS)/rlu_quad.lef: $(ECO_VIEWS)/rlu_quad.stamp
 
 define eco_view_rules
 $(ECO_VIEWS)/rlu_quad_$(1).stamp: $(ECO_FINAL).odb FORCE
-	$$(call stamp,$(ECO_FINAL).spef flow/scripts/views.tcl flow/scripts/common.tcl $(rlu_quad_SDCS),$(rlu_quad_$(1)_LIBS))
+	$$(call stamp,$(ECO_FINAL)_$(1).spef flow/scripts/views.tcl flow/scripts/common.tcl $(rlu_quad_SDCS),$(rlu_quad_$(1)_LIBS))
 
 $(ECO_VIEWS)/rlu_quad_$(1).lib: $(ECO_VIEWS)/rlu_quad_$(1).stamp
 	@echo "== rlu_quad ECO timing view, $(1) corner"
 	$$(call logged,$(ECO_QUAD)/logs/views.$(1).log,$(ECO_QUAD_ENV) LIB_FILES="$(rlu_quad_$(1)_LIBS)" \
-	  IN_DB=$(ECO_FINAL).odb SPEF_FILE=$(ECO_FINAL).spef OUT_LIB=$$@ $(PNR_RUN) flow/scripts/views.tcl)
+	  IN_DB=$(ECO_FINAL).odb SPEF_FILE=$(ECO_FINAL)_$(1).spef OUT_LIB=$$@ $(PNR_RUN) flow/scripts/views.tcl)
 endef
 $(foreach corner,$(QUAD_CORNERS),$(eval $(call eco_view_rules,$(corner))))
 
@@ -116,6 +118,10 @@ $(ECO_VIEWS)/rlu_quad.v: $(ECO_FINAL).odb
 $(ECO_VIEWS)/rlu_quad.spef: $(ECO_FINAL).odb
 	@mkdir -p $(@D)
 	@cp $(ECO_FINAL).spef $@
+
+$(ECO_VIEWS)/rlu_quad_%.spef: $(ECO_FINAL).odb
+	@mkdir -p $(@D)
+	@cp $(ECO_FINAL)_$*.spef $@
 
 $(ECO_VIEWS)/%.sdc: flow/sdc/%.sdc
 	@mkdir -p $(@D)
@@ -129,7 +135,7 @@ TOP_FINAL = $(BUILD)/rlu_top/final/final
 $(ECO_TOP)/final.gds: $(TOP_FINAL).odb $(ECO_FINAL).gds $(ECO_VIEWS)/rlu_quad.lef flow/scripts/gds.py
 	@echo "== rlu_top GDS with the ECO partition"
 	@mkdir -p $(@D)
-	@cp $(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL).spef $(@D)/
+	@cp $(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL).spef $(foreach corner,$(QUAD_CORNERS),$(TOP_FINAL)_$(corner).spef) $(@D)/
 	$(call logged,$(ECO)/rlu_top/logs/gds.log,klayout -zz -r flow/scripts/gds.py -rd tech_file=$(LAYER_TECH) \
 	  -rd lef_files="$(TECH_LEF) $(SC_LEF) $(rlu_top_MACRO_LEFS) $(ECO_VIEWS)/rlu_quad.lef" \
 	  -rd gds_files="$(SC_GDS) $(foreach macro,$(rlu_top_MACROS),$(call SRAM_GDS,$(macro))) $(ECO_FINAL).gds" \
@@ -194,19 +200,19 @@ PLACEMENT_ENV = $(rlu_quad_ENV) RESULTS_DIR=$(PLACEMENT) REPORTS_DIR=$(PLACEMENT
   LINK_SRAM=$(LINK_SRAM) OUT_TABLE=$(PLACEMENT)/table.rst
 .PHONY: placement-facts
 placement-facts: flow/scripts/placement_facts.tcl
-	@for file in $(ECO_FROZEN)/final/final.odb $(ECO_FROZEN)/final/final.spef $(ECO_FINAL).odb $(ECO_FINAL).spef \
-	  $(ECO_QUAD)/reports/changed_cells.txt; do \
+	@for file in $(ECO_FROZEN)/final/final.odb $(ECO_FROZEN)/final/final_slow.spef $(ECO_FROZEN)/final/final_fast.spef \
+	  $(ECO_FINAL).odb $(ECO_FINAL)_slow.spef $(ECO_FINAL)_fast.spef $(ECO_QUAD)/reports/changed_cells.txt; do \
 	  test -f $$file || { echo "missing $$file, build the partition and the ECO first"; exit 1; }; \
 	done
 	@mkdir -p $(PLACEMENT)
 	@echo "== rlu_quad placement facts, frozen layout"
 	$(call logged,$(PLACEMENT)/frozen.log,$(PLACEMENT_ENV) TITLE="Frozen partition" IN_DB=$(ECO_FROZEN)/final/final.odb \
-	  SPEF_FILE=$(ECO_FROZEN)/final/final.spef FINAL_REPORT=$(ECO_FROZEN)/reports/final.rpt \
+	  SPEF_PREFIX=$(ECO_FROZEN)/final/final_ FINAL_REPORT=$(ECO_FROZEN)/reports/final.rpt \
 	  $(PNR_RUN) flow/scripts/placement_facts.tcl)
 	@grep "^placement:" $(PLACEMENT)/frozen.log
 	@echo "== rlu_quad placement facts, ECO layout"
 	$(call logged,$(PLACEMENT)/eco.log,$(PLACEMENT_ENV) TITLE="ECO partition" APPEND=1 IN_DB=$(ECO_FINAL).odb \
-	  SPEF_FILE=$(ECO_FINAL).spef FINAL_REPORT=$(ECO_QUAD)/reports/final.rpt ECO_CELLS=$(ECO_QUAD)/reports/changed_cells.txt \
+	  SPEF_PREFIX=$(ECO_FINAL)_ FINAL_REPORT=$(ECO_QUAD)/reports/final.rpt ECO_CELLS=$(ECO_QUAD)/reports/changed_cells.txt \
 	  $(PNR_RUN) flow/scripts/placement_facts.tcl)
 	@grep "^placement:" $(PLACEMENT)/eco.log
 	@cp $(PLACEMENT)/table.rst $(PLACEMENT_TABLE)
@@ -233,7 +239,7 @@ placement-facts-fault: flow/scripts/placement_facts.tcl
 	  { cat $(ECO_QUAD)/reports/changed_cells.txt; echo "added $$far"; } > $(PLACEMENT)/fault/changed_cells.txt
 	@echo "== rlu_quad placement facts, ECO layout, with a register of the register block listed as added"
 	@! $(PLACEMENT_ENV) TITLE="ECO partition" IN_DB=$(ECO_FINAL).odb OUT_TABLE=$(PLACEMENT)/fault/table.rst \
-	  SPEF_FILE=$(ECO_FINAL).spef FINAL_REPORT=$(ECO_QUAD)/reports/final.rpt ECO_CELLS=$(PLACEMENT)/fault/changed_cells.txt \
+	  SPEF_PREFIX=$(ECO_FINAL)_ FINAL_REPORT=$(ECO_QUAD)/reports/final.rpt ECO_CELLS=$(PLACEMENT)/fault/changed_cells.txt \
 	  $(PNR_RUN) flow/scripts/placement_facts.tcl > $(PLACEMENT)/fault/eco.log 2>&1
 	@grep "^FAIL ECO's added cells" $(PLACEMENT)/fault/eco.log
 	@echo "the placement check failed on the far cell, as it must"
