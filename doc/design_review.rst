@@ -68,8 +68,10 @@ ports, in *Youngberry-RLU interface*.
        the core drops, and BVALID never comes. With the slave in reset alone,
        the data of a read issued before the reset is returned for a new read.
      - serious
-     - The slave holds its ready outputs low while either reset is asserted.
-       A transfer accepted before the core reset is answered with SLVERR. The
+     - The slave holds its ready outputs low while either reset is in
+       effect. The core reset reaches the core one ``clk`` cycle after the
+       ``axi_clk`` edge at which the readies fall. A transfer accepted before
+       the core reset is answered with SLVERR. The
        core drops the response of any request from before an AXI reset.
      - ``+test=core_reset`` and ``+test=axi_reset`` (each reset alone during
        a write and a read, and an access in the first cycle after it ends)

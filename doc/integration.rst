@@ -421,9 +421,12 @@ Resets
 the AXI4-Lite slave alone. Both are active low, and you can assert and
 release them at any time, because each one passes a two-stage synchronizer
 in its own domain for its assertion as well as its release. Hold each low
-for at least four cycles of its clock. A reset takes effect at the second
-rising edge of its domain's clock after the pin falls and ends at the
-second rising edge after it rises. The outcome of each reset at the ports is
+for at least four cycles of its clock. The AXI4-Lite reset takes effect at
+the second rising edge of ``axi_clk`` after the pin falls and ends at the
+second rising edge after it rises. The core reset takes effect four or five
+``clk`` edges after ``rst_n`` falls and ends the same number of edges after it
+rises, because it is passed to the core only after the AXI4-Lite slave has
+stopped taking transfers. The outcome of each reset at the ports is
 given in *Youngberry-RLU interface*, section Clocks and resets.
 
 The route tables are SRAMs without a reset, and a core reset keeps them.

@@ -35,10 +35,17 @@ Clocks and resets
      - AXI4-Lite reset, active low. Resets the AXI4-Lite slave alone.
 
 Each reset pin is synchronized in its own domain, for its assertion as well as
-its release. A reset therefore takes effect at the second rising edge of the
-domain's clock after the pin falls, and the logic leaves reset at the second
-rising edge after the pin rises. Hold a reset pin low for at least four cycles
-of its clock. In ``test_mode`` both synchronizers are bypassed.
+its release. The AXI4-Lite reset therefore takes effect at the second rising
+edge of ``axi_clk`` after ``axi_rst_n`` falls, and the slave leaves reset at
+the second rising edge after the pin rises. The core reset is synchronized on
+``clk`` in the same way and then reaches the core at the ``clk`` edge after
+the next ``axi_clk`` edge, so that the slave stops taking transfers first. If
+``rst_n`` falls in ``clk`` cycle n, the synchronizer holds the request from
+edge n + 2, the first ``axi_clk`` edge after that is edge n + 3 or n + 4, and
+the core reset takes effect at the edge after it, edge n + 4 or n + 5. The
+core leaves reset the same number of edges after ``rst_n`` rises. Hold a reset
+pin low for at least four cycles of its clock. In ``test_mode`` both
+synchronizers are bypassed, and the pins reach the flops directly.
 
 A core reset (``rst_n`` alone) has these effects:
 
@@ -50,12 +57,12 @@ A core reset (``rst_n`` alone) has these effects:
   because SRAMs are not reset.
 * The AXI4-Lite slave keeps running. Its ready outputs are registers on
   ``axi_clk``. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` fall
-  at the first ``axi_clk`` edge at which the core is in reset, which is up to
-  two ``clk`` cycles after the reset takes effect, and stay low until the
-  first ``axi_clk`` edge after the core leaves reset. A transfer that the
-  slave accepted before that first edge, or at it, and that has not been
-  answered is answered with SLVERR (read data 0), whether or not the core had
-  carried it out. A write of which only the address or only the data had been
+  at the ``axi_clk`` edge that sees the synchronized request, one ``clk``
+  cycle before the core reset takes effect, and stay low until the first
+  ``axi_clk`` edge after the core leaves reset. No transfer is therefore
+  accepted while the core is in reset. A transfer that the slave accepted at
+  that edge or before it and that has not been answered is answered with
+  SLVERR (read data 0), whether or not the core had carried it out. A write of which only the address or only the data had been
   accepted is answered with SLVERR once the other half has been accepted, and
   is not carried out.
 * The partitions drive no header response, lookup, dequeue response, status
@@ -329,8 +336,9 @@ reason 1, whether or not a descriptor is free.
 
 The header goes to queue ``{ingress port, priority}`` (queue number = 4 x port
 + priority) with the destination port of the lookup, or is reported on the
-discard port when the lookup misses or meets a table error. Headers that go to
-one queue enter it in the order in which they were accepted.
+discard port when the lookup misses or meets a table error, or when its queue
+is stopped (see Link errors). Headers that go to one queue enter it in the
+order in which they were accepted.
 
 An accepted header is in its queue, counted in its depth and linked as its
 tail, nine cycles after its response when nothing in the quad is ahead of it
@@ -510,15 +518,16 @@ report uses one credit. ``dsc<q>_data``:
      - Field
    * - 15:13
      - Reason. 0: aged, 1: route miss, 2: table error, 3: timestamp parity
-       error
+       error, 4: queue stopped
    * - 12:9
-     - Queue (for reasons 1 and 2, the queue that the header would have
+     - Queue (for reasons 1, 2 and 4, the queue that the header would have
        entered)
    * - 8:0
      - Descriptor
 
 A discarded descriptor is free again once its report has been given. A route
-miss or table error that finds no credit waits for one, and the lookup queue
+miss, table error or header for a stopped queue that finds no credit waits
+for one, and the lookup queue
 waits behind it. It also waits while a purge is being decided, or has been
 decided and not yet reported, since the purge holds a credit of its own.
 
@@ -593,8 +602,12 @@ corrected, counted in ``ERR_STAT`` and reported in the dequeue response's
 status. An uncorrectable entry met by a dequeue or purge stops that queue. The
 dequeue is answered with status 3 and no next pointer is taken from the entry.
 Every later command for the queue is answered with status 3, the queue is
-reported non-empty, and the queue's bit in ``QSTOP`` is set. Headers for a
-stopped queue are still accepted and queued behind the bad entry. The
+reported non-empty, and the queue's bit in ``QSTOP`` is set. A header for a
+stopped queue is still accepted, and once its lookup hits it is reported on
+the discard port with reason 4 (queue stopped) and its descriptor is freed.
+Only a header whose lookup ended no later than the stopping dequeue can still
+join the queue, so a stopped queue gains at most one descriptor after its
+stop. The descriptors that the queue held when it stopped stay in it. The
 scanner's inspection finds an uncorrectable head before any purge and then
 does not purge it (see Aging). A purge that meets one all the same stops the
 queue, gives no report and keeps its discard credit.

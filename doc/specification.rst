@@ -104,13 +104,29 @@ Resets
 ------
 
 ``rst_n`` resets the core and the four partitions, and ``axi_rst_n`` resets
-the AXI4-Lite slave alone. Each pin goes through a two-stage synchronizer
-(``rlu_reset_sync``) in its clock domain, which synchronizes the assertion as
-well as the release. A reset therefore reaches its logic just after an edge of
-that domain's clock, and its recovery and removal are timed like any other
-path. The ``rst_n`` synchronizer sits in the spine beside the lookup cluster
-and drives the top's ``clk`` logic and the ``rst_n`` pins of the four
-partitions. The ``axi_rst_n`` synchronizer sits beside the AXI4-Lite slave.
+the AXI4-Lite slave alone. Each pin goes through a two-stage synchronizer in
+its clock domain, which synchronizes the assertion as well as the release
+(``rlu_reset_sync`` for ``axi_rst_n``, and the first two stages of
+``rlu_core_reset`` for ``rst_n``). A reset therefore reaches its logic just
+after an edge of that domain's clock, and its recovery and removal are timed
+like any other path. The ``rst_n`` synchronizer sits in the spine beside the
+lookup cluster and drives the top's ``clk`` logic and the ``rst_n`` pins of
+the four partitions. The ``axi_rst_n`` synchronizer sits beside the
+AXI4-Lite slave.
+
+The core reset has two more stages behind its synchronizer. A register on
+``axi_clk`` samples the synchronized request, and a register on ``clk``
+passes that register's output to the core one ``clk`` cycle later. The
+slave's ready registers sample the synchronized request at the same
+``axi_clk`` edge as the first of these stages, so they fall one ``clk`` cycle
+before the core reset takes effect. A transfer can only be accepted at an
+``axi_clk`` edge, and the readies are loaded one ``axi_clk`` cycle ahead, so
+without these stages a reset that took effect between two ``axi_clk`` edges
+would meet a ready loaded before it. The readies could instead be gated by
+the core reset after their registers, but that path would start at a ``clk``
+edge between two ``axi_clk`` edges and leave no time for the 7.7 ns output
+budget at 130 MHz. The two stages delay the core reset by two or three
+``clk`` cycles.
 
 The slave and the core exchange register requests through registers that the
 other side samples, and each side reads the other's synchronized reset as
@@ -140,12 +156,12 @@ domain.
 
 A core reset alone empties the queues, frees all descriptors, clears the
 lookup pipeline, the registers on ``clk``, the error record and the timebase,
-and leaves the SRAM contents as they are. The slave's ready outputs are
-registers on ``axi_clk``. They fall at the first ``axi_clk`` edge that sees the
-core's reset, up to two ``clk`` cycles after it takes effect, and rise at the
-first ``axi_clk`` edge after the core leaves it. The slave answers with SLVERR
-each transfer that it accepted before or at that first edge and has not
-answered. A write of which only the address or the data had been accepted is
+and leaves the SRAM contents as they are. The slave's ready outputs fall at
+the ``axi_clk`` edge that sees the synchronized request, one ``clk`` cycle
+before the core reset takes effect, and rise at the first ``axi_clk`` edge
+after the core leaves it, so no transfer is accepted while the core is in
+reset. The slave answers with SLVERR each transfer that it accepted at or
+before the edge at which its readies fell and has not answered. A write of which only the address or the data had been accepted is
 answered with SLVERR once the other half arrives.
 
 An AXI reset alone clears the slave and leaves the core running. The core
@@ -601,7 +617,8 @@ header must not take its descriptor during that time.
      - header capture
    * - Looking up
      - header capture
-     - enqueue, or a discard report for a miss or table error
+     - enqueue, or a discard report for a miss, a table error or a stopped
+       queue
    * - Queued
      - enqueue
      - dequeue or purge
@@ -610,8 +627,9 @@ header must not take its descriptor during that time.
      - ``deq_done_valid`` with ``deq_done_desc`` naming it
    * - Stopped
      - an uncorrectable link entry ahead of it in its queue or in the free
-       list, an enqueue into a stopped queue, or a free while the free list
-       is stopped and its allocation cache is full
+       list, the one enqueue that can follow a queue's stop (see below), or
+       a free while the free list is stopped and its allocation cache is
+       full
      - core reset
 
 A descriptor is in exactly one of these states at any time. The free list
@@ -627,8 +645,20 @@ would cross-link two queues and free descriptors twice, and stopping the unit
 instead would hang the scheduler. A dequeue or purge that reads an
 uncorrectable head stops that queue. The dequeue is answered with status 3.
 Each later command for the queue is answered with status 3, the queue is
-reported non-empty, and its ``QSTOP`` bit is set. Enqueues into a stopped
-queue go on, and their descriptors stay behind the bad entry.
+reported non-empty, and its ``QSTOP`` bit is set. The descriptors that the
+queue held when it stopped stay behind the bad entry until the next core
+reset, because the list can't be followed past it.
+
+A header whose lookup hits a stopped queue is not enqueued. The enqueue reads
+the queue's stopped flag when it takes the lookup result and reports the
+header on the discard port with reason 4, like a route miss, so its
+descriptor is freed once the report is given. Headers that were already
+past capture when the queue stopped are turned away the same way. The flag is
+set at the edge that commits the stopping dequeue or purge, so a lookup
+result taken in that cycle or earlier can still join the queue, and the
+enqueue holds at most one such header. A stopped queue therefore gains at
+most one descriptor after its stop, and the other 15 queues of the quad keep
+their share of the 512 descriptors.
 
 The scanner meets an uncorrectable head first in its inspection read. The
 purge term is then false and no purge starts. The queue stays marked, the
