@@ -110,11 +110,14 @@ set shift_hold_repair 0
 set keep_port_buffers 1
 
 # Timing repair
-# Repairs keep 0.05 ns of hold slack at every end and 0.1 ns at the SRAMs,
+# Repairs keep 0.1 ns of hold slack at every end and 0.15 ns at the SRAMs,
 # whose hold times are long: their clock pins take the constraints' hold
-# uncertainty of 0.05 ns and 0.05 ns more while the repairs run
+# uncertainty of 0.05 ns and 0.05 ns more while the repairs run. Half of
+# the margin is for the fast corner's wires, which carry 12% less
+# capacitance than the repairs' estimates and took 0.01 to 0.05 ns of hold
+# between the nominal extraction and the fast corner's own
 set setup_margin 0.1
-set hold_margin 0.05
+set hold_margin 0.1
 set sram_hold_uncertainty 0.1
 set port_hold_margin {}
 
