@@ -48,7 +48,7 @@ $(ECO_PATCH): $(ECO_QUAD)/patch/patch.stamp
 # frozen fill and final scripts finish the layout unchanged
 define eco_stage_rules
 $(ECO_QUAD)/$(1).stamp: $(2) $(4) FORCE
-	$$(call stamp,flow/scripts/$(3).tcl flow/scripts/common.tcl flow/scripts/eco_common.tcl flow/rlu_quad/settings.tcl \
+	$$(call stamp,flow/scripts/$(3).tcl flow/scripts/common.tcl flow/scripts/eco_common.tcl flow/scripts/spef_corners.tcl flow/rlu_quad/settings.tcl \
 	  $(rlu_quad_SDCS))
 
 $(ECO_QUAD)/$(1).odb: $(ECO_QUAD)/$(1).stamp

@@ -10,9 +10,13 @@ foreach {layer adjustment} $layer_adjustments {
 set block [ord::get_db_block]
 
 # Keep the routed layout as it is unless a repair follows, since
-# extraction drops the router's patches
+# extraction drops the router's patches. Time each corner on its own
+# parasitics, as the final stage and the sign-off do
 save_checkpoint
-extract_parasitics -for_timing
+source flow/scripts/spef_corners.tcl
+lef_via_resistance
+set parasitics [file rootname $::env(OUT_DB)].parasitics_
+read_corner_parasitics $parasitics
 read_constraints
 
 # Cells of the patch
@@ -151,7 +155,7 @@ if {$violations > 0 || $antennas > 0} {
 save_checkpoint
 
 # Time the repaired layout
-extract_parasitics -for_timing
+read_corner_parasitics $parasitics
 read_constraints
 set figures [patch_figures]
 dict for {name value} $figures {

@@ -31,31 +31,15 @@ set messages [utl::teeStringEnd]
 regexp {check_drc: (\d+) violations} $messages -> violations
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/final.antenna.txt]
 
-# Give the vias the technology LEF's resistance, which the sign-off's
-# extraction takes. The platform's RC settings give them a tenth of it,
-# which left the parasitics, the partition's timing views and the flat
-# timing with under a quarter of the nets' resistance
-set lef [open $::env(TECH_LEF)]
-set layer ""
-set type ""
-foreach line [split [read $lef] \n] {
-  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-    set layer $name
-    set type ""
-  }
-  regexp {^\s*TYPE\s+(\S+)\s*;} $line -> type
-  if {$type eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
-    puts [format "via %s: %.1f ohm" $layer $ohms]
-  }
-}
-close $lef
+# Give the vias the technology LEF's resistance, as the sign-off's
+# extraction does
+source flow/scripts/spef_corners.tcl
+lef_via_resistance
 
 # Extract once with the flow platform's rules, which hold one model, and
 # scale the capacitance for each corner as the sign-off does
 extract_parasitics
 write_spef $out.spef
-source flow/scripts/spef_corners.tcl
 write_corner_spefs $out.spef ${out}_
 
 # Time each corner on its own parasitics

@@ -31,3 +31,36 @@ proc write_corner_spefs {nominal prefix} {
     puts "parasitics of the $corner corner, capacitance x $factor: $prefix$corner.spef"
   }
 }
+
+# Give the vias the technology LEF's resistance, which the sign-off's
+# extraction takes. The platform's RC settings give them a tenth of it,
+# which left the parasitics, the partition's timing views and the flat
+# timing with under a quarter of the nets' resistance
+proc lef_via_resistance {} {
+  set lef [open $::env(TECH_LEF)]
+  set layer ""
+  set type ""
+  foreach line [split [read $lef] \n] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set type ""
+    }
+    regexp {^\s*TYPE\s+(\S+)\s*;} $line -> type
+    if {$type eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+      puts [format "via %s: %.1f ohm" $layer $ohms]
+    }
+  }
+  close $lef
+}
+
+# Extract the routed layout once and time each corner on its own copy of
+# the parasitics, written as PREFIX<corner>.spef
+proc read_corner_parasitics {prefix} {
+  extract_parasitics
+  write_spef ${prefix}nominal.spef
+  write_corner_spefs ${prefix}nominal.spef $prefix
+  foreach corner {slow fast} {
+    read_spef -corner $corner $prefix$corner.spef
+  }
+}
