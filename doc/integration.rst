@@ -719,17 +719,17 @@ sign-off again. The base layers, and so the partition's abstract and
 outline, stay the same.
 
 The metal-only change was made this way, by ``make metal``, in release 1.2
-and again on the ECO partitions of releases 1.3 and 1.4:
+and again on the ECO partitions of releases 1.3, 1.4 and 1.6:
 
 #. The change was read off the ECO partition's netlist. The refused type's
-   decode is one NAND4, ``eco_cell_8``, and types 8 and 10 differ only in
+   decode is one NAND4, ``eco_cell_7``, and types 8 and 10 differ only in
    bit 1, so dropping that input is the whole change (see *Youngberry-RLU
    specification*, section Metal-only change: doorbell packets). No spare
    gate is needed. The nearest island is the scanner's, and its tie-high
    cell ``spare_scanner_28`` gives the constant.
 #. The edit list ``metal/edit.txt`` names each pin move: the NAND4's B input
-   from ``eco_net_4`` to ``spare_scanner_28_net``, and the register's Q_N,
-   which no longer has a load, off ``eco_net_4``. The edit stage applies it
+   from ``eco_net_3`` to ``spare_scanner_28_net``, and the register's Q_N,
+   which no longer has a load, off ``eco_net_3``. The edit stage applies it
    to the ECO's final database, fill included, lifting the spare net's
    don't-touch for the move alone, and removes the empty net with its
    wires.

@@ -2485,16 +2485,16 @@ cycles like any other purge.
 The change is made in metal and vias only, on the ECO partition's final
 database, whose base layers are taken as fixed. Types 8 and 10 differ only in
 bit 1, so the refusal's type decode needs no new gate: it drops bit 1. In the
-ECO's netlist the decode is ``eco_cell_8``, a NAND4 of type bit 3
+ECO's netlist the decode is ``eco_cell_7``, a NAND4 of type bit 3
 (``u_aging.inspected_entry[25]``) and the complements of bits 1, 2 and 0
-(``eco_net_4``, ``eco_net_5`` and ``eco_net_6``, the Q_N outputs of
+(``eco_net_3``, ``eco_net_4`` and ``eco_net_5``, the Q_N outputs of
 ``u_aging.inspected_entry[23]``, ``[24]`` and ``[22]``). Its output
-``eco_net_7`` is the complement of the refused type, and ``eco_cell_10``
+``eco_net_6`` is the complement of the refused type, and ``eco_cell_9``
 joins it with the uncorrectable flag's complement into the refusal
-``eco_net_9``, which feeds the exempt bits and the purge decision. The patch
+``eco_net_8``, which feeds the exempt bits and the purge decision. The patch
 numbers its cells and nets anew whenever the frozen netlist changes, and
-these names are those of release 1.4. The
-edit moves the NAND4's B input from ``eco_net_4`` to the tie-high cell of the
+these names are those of release 1.6. The
+edit moves the NAND4's B input from ``eco_net_3`` to the tie-high cell of the
 scanner's spare island (``spare_scanner_28``), and leaves the now unread Q_N
 of ``u_aging.inspected_entry[23]`` open. The edit list is
 ``metal/edit.txt``, and *Youngberry-RLU integration guide*, section Spare
