@@ -39,7 +39,8 @@ views written with them.
 
 You integrate ``rlu_top`` alone. The partition's views are handed off too,
 because the top's netlist instantiates ``rlu_quad``, and a flat timing run
-of both levels reads the partition's netlist and parasitics.
+of both levels reads the partition's netlist and its parasitics of each
+corner.
 
 Hand-off views
 --------------
@@ -94,7 +95,9 @@ The corners are the kit's. The SRAMs' fast corner is characterized at
 
 The parasitics are extracted once with the kit's OpenRCX rules and the
 technology LEF's via resistances, and the capacitance is then scaled for each
-corner as the sign-off does. Read the top's file for the top's nets and each
+corner as the sign-off does. The flow's own parasitics, from which the
+partition's timing views and the flat timing runs are made, are scaled in
+the same way from the flow platform's extraction. Read the top's file for the top's nets and each
 partition's file with ``-path u_quad<q>`` for its nets.
 
 Each timing view is written in a session that loads only its own corner,

@@ -497,7 +497,8 @@ Own checks
        and whose dequeue unit starts a purge on a changed head.
    * - ``make flat-timing``
      - Links both levels' final netlists with every partition's parasitics
-       and times both modes at the slow and the fast corner.
+       and times both modes at the slow and the fast corner, each corner on
+       both levels' parasitics of that corner.
      - ``make flat-timing-fault``: one net's parasitics cut.
    * - ``make check-floorplan``
      - Holds both placed levels to utilization, outline ratio, channel
