@@ -165,6 +165,8 @@ module rlu_tb;
   // Reset synchronizer mirrors
   bit core_stage1 = 0;
   bit core_stage2 = 0;
+  bit core_seen = 0;
+  bit core_aligned = 0;
   bit core_active = 0;
   int core_reset_edges = 0;
   int core_active_edges = 0;
@@ -357,7 +359,12 @@ module rlu_tb;
     end
 
     // Mirror the reset synchronizer
-    core_active = core_stage2;
+    // The request passes an axi_clk flop and then a clk flop, so the core
+    // reset follows the first axi_clk edge after the request by one edge
+    core_active = core_aligned;
+    core_aligned = core_seen;
+    if (axi_clk)
+      core_seen = core_stage2;
     core_stage2 = core_stage1;
     core_stage1 = rst_n;
     if (!was_active) begin

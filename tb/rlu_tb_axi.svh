@@ -45,7 +45,7 @@
         axi_write_pending = 0;
         axi_read_pending = 0;
       end
-      if (core_reset_edges >= 4 && !rst_n) begin
+      if (core_reset_edges >= 1 && !rst_n) begin
         if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)
           model_error($sformatf("AXI ready in core reset: awready %b wready %b arready %b", s_axi_awready,
                                 s_axi_wready, s_axi_arready));

@@ -350,12 +350,24 @@
   endtask
 
   // Core reset alone, in traffic and around AXI transfers
+  longint core_reset_first = 0;
+  longint core_reset_last = 0;
+
+  // First axi_clk edge to see a change of rst_n made 1 ns after the present edge n. The synchronizer passes it
+  // on after edge n + 2, and axi_clk is high here only when edge n was one of its edges
+  function automatic longint request_axi_edge();
+    return cycle + (axi_clk ? 4 : 3);
+  endfunction
+
+  // Pulse rst_n and note the first and last edges at which the core is in reset
   task automatic core_reset_pulse(input int low_cycles);
     #1;
     rst_n = 0;
+    core_reset_first = request_axi_edge() + 1;
     wait_cycles(low_cycles);
     #1;
     rst_n = 1;
+    core_reset_last = request_axi_edge() + 1;
   endtask
 
   task automatic check_reset_values();
@@ -382,7 +394,7 @@
     axi_result_t result;
     axi_acquire();
     wait (rst_n);
-    wait_cycles(2);
+    wait_cycles(core_reset_last + 1 - cycle);
     if (!axi_clk)
       @(posedge axi_clk);
     axi_read_raw(address, result);
@@ -398,7 +410,7 @@
     axi_result_t result;
     axi_acquire();
     wait (rst_n);
-    wait_cycles(2);
+    wait_cycles(core_reset_last + 1 - cycle);
     if (!axi_clk)
       @(posedge axi_clk);
     axi_write_raw(address, data, 4'hf, 0, result);
@@ -523,8 +535,8 @@
         begin
           wait (axi_write_pending > 0);
           wait_cycles(reset_delay(delay));
-          effect = cycle + 2;
           core_reset_pulse(6);
+          effect = core_reset_first;
         end
       join
       axi_release();
@@ -547,8 +559,8 @@
         begin
           wait (axi_read_pending > 0);
           wait_cycles(reset_delay(delay));
-          effect = cycle + 2;
           core_reset_pulse(6);
+          effect = core_reset_first;
         end
       join
       axi_release();
