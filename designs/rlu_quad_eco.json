@@ -58,7 +58,7 @@
     "plusargs": [
       "+test=workload",
       "+test=queues,deq_done",
-      "+test=core_reset,axi_reset,survivors",
+      "+test=core_reset,axi_reset,survivors,reset_handshakes",
       "+test=aging",
       "+test=sweep",
       "+test=errors",

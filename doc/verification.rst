@@ -79,6 +79,16 @@ accepted while it waits.
      - ``axi_rst_n`` alone during a read and a write, no stale read after
        it, an access in the first cycle after it.
      - R3, S3
+   * - ``+test=reset_handshakes``
+     - A core reset with a read and a write offered from each of the ten
+       edges after ``rst_n`` falls, with ``rst_n`` falling on either phase of
+       ``axi_clk``. The quads' header readies, high while idle, show the
+       edges at which the core is in reset, and no AW, W or AR handshake may
+       come at one of them. A transfer accepted as the readies fall is
+       answered SLVERR, and one held through the reset is accepted by the
+       fourth ``clk`` edge after the released request reaches ``axi_clk``,
+       answered OKAY and read back.
+     - R3
    * - ``+test=aging``
      - Purges by each priority's time-to-live and never early, an expired
        head without a credit that is still dequeued, with the packet behind
@@ -129,8 +139,8 @@ accepted while it waits.
 
 Sign-off allows 12 runs for each design, so related runs are chained. The
 frozen design's sign-off runs the 11 runs above, in the order of the table,
-with ``queues,deq_done``, ``core_reset,axi_reset`` and
-``link_reset,stamp_reset`` as chains, and ``make sim`` runs the same chains
+with ``queues,deq_done``, ``core_reset,axi_reset,survivors,reset_handshakes``
+and ``link_reset,stamp_reset`` as chains, and ``make sim`` runs the same chains
 in the simulator, four-state, with one seed of ``random``. In the ECO's
 bench ``link_traffic`` also sends maintenance packets, which are then never
 purged, and in the metal-only change's bench doorbells are never purged

@@ -350,6 +350,7 @@
   endtask
 
   // Core reset alone, in traffic and around AXI transfers
+  longint core_reset_fall = 0;
   longint core_reset_first = 0;
   longint core_reset_last = 0;
 
@@ -363,6 +364,7 @@
   task automatic core_reset_pulse(input int low_cycles);
     #1;
     rst_n = 0;
+    core_reset_fall = cycle;
     core_reset_first = request_axi_edge() + 1;
     wait_cycles(low_cycles);
     #1;
@@ -601,6 +603,158 @@
     end
     wait_cycles(1500);
     drain_and_check();
+  endtask
+
+  // AXI4-Lite handshakes against a core reset
+  // The quads' header readies are high while the quads are idle and fall right after the edge at which the core
+  // reset takes effect, so a cycle in which one reads low follows an edge at which the core is in reset. The
+  // pins are read between edges, where the bench's other outputs are sampled
+  bit watch_reset = 0;
+  bit [2:0] handshake_next = 0;
+  longint reset_seen_first = -1;
+  longint reset_seen_last = -1;
+
+  always @(negedge clk) begin
+    bit in_reset;
+    if (watch_reset) begin
+      in_reset = 0;
+      for (int q = 0; q < 4; q++)
+        if (hdr_in_ready_pin[q] !== 1'b1)
+          in_reset = 1;
+      if (in_reset) begin
+        if (reset_seen_first < 0)
+          reset_seen_first = cycle;
+        reset_seen_last = cycle;
+        if (handshake_next != 0)
+          model_error($sformatf("AXI handshake at edge %0d while the core is in reset (aw %b w %b ar %b)", cycle,
+                                handshake_next[2], handshake_next[1], handshake_next[0]));
+      end
+
+      // Note the handshakes of the next edge, when it is an axi_clk edge
+      if (axi_clk)
+        handshake_next = 0;
+      else
+        handshake_next = {s_axi_awvalid && s_axi_awready_pin === 1'b1, s_axi_wvalid && s_axi_wready_pin === 1'b1,
+                          s_axi_arvalid && s_axi_arready_pin === 1'b1};
+    end
+  end
+
+  // Judge one transfer by the edge at which it was accepted: at the last edge before the reset it must be
+  // refused, while the core is in reset there must be none, and one that waited through the reset must be
+  // accepted by the fourth edge after the request's release reaches axi_clk
+  function automatic void check_reset_transfer(axi_result_t result, string name);
+    longint last_before;
+    last_before = core_reset_first - 1;
+    if (result.dropped)
+      model_error($sformatf("%s dropped across a core reset", name));
+    else if (result.accepted == last_before && result.resp !== RESP_SLVERR)
+      model_error($sformatf("%s accepted at edge %0d, as the core reset began, answered %b, expected SLVERR", name,
+                            result.accepted, result.resp));
+    else if (result.accepted >= core_reset_first && result.accepted <= core_reset_last)
+      model_error($sformatf("%s accepted at edge %0d, with the core in reset from edge %0d to %0d", name,
+                            result.accepted, core_reset_first, core_reset_last));
+    else if (result.accepted > core_reset_last && result.resp !== RESP_OKAY)
+      model_error($sformatf("%s accepted at edge %0d, after the core reset, answered %b", name, result.accepted,
+                            result.resp));
+    else if (result.accepted > core_reset_last + 3)
+      model_error($sformatf("%s accepted at edge %0d, after the first handshake edge %0d", name, result.accepted,
+                            core_reset_last + 3));
+  endfunction
+
+  // Offer a read and a write from each edge after rst_n falls, at both phases of axi_clk, and hold them
+  // until accepted
+  task automatic test_reset_handshakes();
+    axi_result_t read_result;
+    axi_result_t write_result;
+    int refused;
+    int waited;
+    int read_quad;
+    int write_quad;
+    bit [13:0] earlier;
+    bit [13:0] written;
+    power_up_reset();
+    watch_reset = 1;
+    refused = 0;
+    waited = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int delay = 0; delay < 10; delay++) begin
+        read_quad = delay % 4;
+        write_quad = (delay + 1) % 4;
+        earlier = 14'h0100 + 14'(delay);
+        written = 14'h0200 + 14'(16 * phase + delay);
+        set_ttl(read_quad, 1, int'(earlier));
+
+        // Step to an edge n that is an axi_clk edge in phase 1 only, with every quad idle
+        axi_acquire();
+        @(posedge clk);
+        if (axi_clk !== (phase == 1))
+          @(posedge clk);
+        for (int q = 0; q < 4; q++)
+          if (hdr_in_ready[q] !== 1'b1)
+            model_error($sformatf("quad %0d: header ready %b before the core reset, expected idle", q,
+                                  hdr_in_ready[q]));
+        reset_seen_first = -1;
+        reset_seen_last = -1;
+
+        // Fall in cycle n, offer both transfers from edge n + 1 + delay
+        fork
+          core_reset_pulse(4);
+          begin
+            wait_cycles(1 + delay);
+            fork
+              axi_read_raw(quad_address(read_quad, REG_TTL + 1), read_result);
+              axi_write_raw(quad_address(write_quad, REG_TTL + 2), 32'(written), 4'hf, 0, write_result);
+            join
+          end
+        join
+        axi_release();
+        wait_credits();
+        $display("[%0d] reset_handshakes: phase %0d, offered after edge %0d; core in reset at edges %0d to %0d, seen %0d to %0d; read accepted %0d answered %b, write accepted %0d answered %b",
+                 cycle, phase, core_reset_fall + 1 + delay, core_reset_first, core_reset_last, reset_seen_first,
+                 reset_seen_last, read_result.accepted, read_result.resp, write_result.accepted, write_result.resp);
+
+        // The ports must show the reset at the edges the synchronizer gives
+        if (reset_seen_first != core_reset_first || reset_seen_last != core_reset_last)
+          model_error($sformatf("header readies show the core in reset at edges %0d to %0d, expected %0d to %0d",
+                                reset_seen_first, reset_seen_last, core_reset_first, core_reset_last));
+        check_reset_transfer(read_result, "read");
+        check_reset_transfer(write_result, "write");
+        if (read_result.accepted == core_reset_first - 1)
+          refused++;
+        if (write_result.accepted == core_reset_first - 1)
+          refused++;
+        if (read_result.accepted > core_reset_last)
+          waited++;
+        if (write_result.accepted > core_reset_last)
+          waited++;
+
+        // A read carried out after the reset returns the reset value, one refused returns zero
+        if (read_result.resp === RESP_SLVERR && read_result.data !== 0)
+          model_error($sformatf("refused read returned %08h", read_result.data));
+        if (read_result.resp === RESP_OKAY && read_result.accepted > core_reset_last &&
+            read_result.data !== 32'h3fff)
+          model_error($sformatf("read after the core reset returned %08h, expected 00003fff", read_result.data));
+        if (read_result.resp === RESP_OKAY && read_result.accepted < core_reset_first &&
+            read_result.data !== 32'(earlier))
+          model_error($sformatf("read before the core reset returned %08h, expected %08h", read_result.data,
+                                earlier));
+
+        // A write lands only when accepted after the reset
+        if (write_result.resp === RESP_OKAY && write_result.accepted > core_reset_last) begin
+          quads[write_quad].ttl[2] = written;
+          reg_check(quad_address(write_quad, REG_TTL + 2), 32'(written), 32'hffff_ffff,
+                    "TTL2 written across a core reset");
+        end else begin
+          reg_check(quad_address(write_quad, REG_TTL + 2), 32'h3fff, 32'hffff_ffff,
+                    "TTL2 after a write before the core reset");
+        end
+      end
+    end
+    watch_reset = 0;
+    $display("[%0d] reset_handshakes: %0d transfers accepted as the reset began, %0d accepted after it", cycle,
+             refused, waited);
+    if (refused == 0 || waited == 0)
+      model_error("reset_handshakes: the offers missed the edge at which the readies fall or the reset itself");
   endtask
 
   // AXI reset alone while the core goes on
@@ -1569,6 +1723,7 @@
       "deq_done": test_deq_done();
       "core_reset": test_core_reset();
       "axi_reset": test_axi_reset();
+      "reset_handshakes": test_reset_handshakes();
       "aging": test_aging();
       "sweep": test_sweep();
       "errors": test_errors();
