@@ -5,6 +5,7 @@
   int link_header_rate = 0;
   int link_command_rate = 0;
   longint link_hold_until[4][16];
+  bit link_alone[4][16];
 
   // Ticks that a packet may age while the one behind it settles into its queue
   function automatic int settle_ticks();
@@ -58,7 +59,7 @@
         if (link_paused[q] || header_queue[q].size() > 0 || $urandom_range(99) >= link_header_rate)
           continue;
         n = $urandom_range(15);
-        if (!follower_blocked(q, n))
+        if (!follower_blocked(q, n) && !(link_alone[q][n] && link_hold_until[q][n] > cycle))
           send_header(q, link_header(q, n, $urandom_range(99) < 85));
       end
     end
@@ -205,8 +206,10 @@
       set_ttl(q, 1, 90);
       set_ttl(q, 2, 250);
       link_paused[q] = 0;
-      for (n = 0; n < 16; n++)
+      for (n = 0; n < 16; n++) begin
         link_hold_until[q][n] = 0;
+        link_alone[q][n] = 0;
+      end
     end
     armed = '{0, 0, 0};
     link_header_rate = 25;
@@ -231,7 +234,16 @@
       mask = 6'd1 << bit_index;
       if (step % 3 == 1)
         mask |= 6'd1 << ((bit_index + 1 + $urandom_range(4)) % 6);
-      link_inject(q, n, mask, $urandom_range(3) == 0 ? 0 : $urandom_range(1200, 100), done);
+
+      // Leave a single flip alone at the tail of a priority 0 queue in some steps, so that aging is sure to
+      // remove it while its word is still flipped. Random traffic otherwise rewrites most such tails first
+      if (step % 8 == 3) begin
+        n = 4 * $urandom_range(3);
+        link_alone[q][n] = 1;
+        link_inject(q, n, mask, 1200, done);
+      end else begin
+        link_inject(q, n, mask, $urandom_range(3) == 0 ? 0 : $urandom_range(1200, 100), done);
+      end
       if (done)
         armed[$countones(mask)]++;
 
