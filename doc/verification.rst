@@ -125,7 +125,9 @@ accepted while it waits.
      - Random headers of every transaction type to every queue of all four
        quads, with 32 injections of one or two flipped check bits armed among
        them. Packets queue behind the flipped ones, and flipped words are
-       written clean by the enqueue behind them. The model checks every
+       written clean by the enqueue behind them. In three injections a
+       single flip is left alone at the tail of a priority 0 queue until
+       aging removes it. The model checks every
        dequeue, purge and status event, ``ERR_STAT`` exactly and ``QSTOP``. The
        run fails unless it armed at least 8 single and 4 double flips, read a
        word flipped, read one rewritten clean, purged a corrected entry and
