@@ -21,6 +21,7 @@ package rlu_model_pkg;
   localparam int REASON_MISS = 1;
   localparam int REASON_TABLE = 2;
   localparam int REASON_STAMP = 3;
+  localparam int REASON_STOPPED = 4;
 
   // Table error sources in TBL_ERR
   localparam int SOURCE_COPY0 = 0;
@@ -322,6 +323,8 @@ package rlu_model_pkg;
     int owner[NUM_DESC];
     longint queue_frontier[NUM_QUEUES];
     bit stopped[NUM_QUEUES];
+    longint stop_seen[NUM_QUEUES];
+    longint stop_visible[NUM_QUEUES];
     int stopped_count;
     bit free_stopped;
     int next_serial;
@@ -337,6 +340,7 @@ package rlu_model_pkg;
     int corrected_count;
     int stamp_error_count;
     int route_discard_count;
+    int stopped_discard_count;
     int empty_count;
     int table_error_count;
     int link_race_count;
@@ -358,6 +362,8 @@ package rlu_model_pkg;
         queue[q].delete();
         queue_frontier[q] = -1;
         stopped[q] = 0;
+        stop_seen[q] = -1;
+        stop_visible[q] = -1;
       end
       awaiting_response.delete();
       expected_discard.delete();
@@ -378,6 +384,7 @@ package rlu_model_pkg;
       corrected_count = 0;
       stamp_error_count = 0;
       route_discard_count = 0;
+      stopped_discard_count = 0;
       empty_count = 0;
       table_error_count = 0;
       link_race_count = 0;
@@ -482,7 +489,7 @@ package rlu_model_pkg;
       record.answered = cycle;
       accepted_count++;
 
-      // A packet that joins a stopped queue stays behind its bad entry
+      // Hold a packet for a stopped queue behind its bad entry until a stopped-queue discard frees it
       if (stopped[record.queue_number()] && find_in_queue(record.queue_number(), record.desc) >= 0) begin
         owner[record.desc] = OWN_STOPPED;
         stopped_count++;
@@ -642,6 +649,11 @@ package rlu_model_pkg;
                                 data));
       end
       if (status == 3) begin
+        // Note the stop, which the commit that started this response made visible
+        if (!stopped[q]) begin
+          stop_seen[q] = cycle;
+          stop_visible[q] = cycle;
+        end
         if (!stopped[q]) begin
           if (queue[q].size() > 0)
             settle_link_word(q, 0, cycle - REMOVAL_READ, status);
@@ -734,6 +746,17 @@ package rlu_model_pkg;
       q = data[12:9];
       desc = data[8:0];
       record = null;
+
+      // Take a stop by a purge, which gives no report, from the first discard that it causes
+      if (reason == REASON_STOPPED && !stopped[q]) begin
+        if (queue[q].size() > 0)
+          settle_link_word(q, 0, cycle - REMOVAL_READ, 3);
+        if (queue[q].size() > 0 && queue[q][0].link_error == 2) begin
+          stop_queue(q);
+          stop_seen[q] = cycle - 1;
+        end
+      end
+
       foreach (expected_discard[i]) begin
         if (expected_discard[i].desc == desc) begin
           record = expected_discard[i];
@@ -748,7 +771,7 @@ package rlu_model_pkg;
                                 desc));
           return;
         end
-        if (reason == REASON_MISS || reason == REASON_TABLE) begin
+        if (reason == REASON_MISS || reason == REASON_TABLE || reason == REASON_STOPPED) begin
           record = queue[q][position];
           queue[q].delete(position);
         end else begin
@@ -778,6 +801,19 @@ package rlu_model_pkg;
           route_discard_count++;
           table_error_count++;
         end
+        REASON_STOPPED: begin
+          if (!stopped[q] || cycle <= stop_seen[q])
+            model_error($sformatf("quad %0d: stopped-queue discard of %s, queue %0d not stopped before it", index,
+                                  record.describe(), q));
+          else if (stop_visible[q] >= 0 && record.answered >= 0 && record.answered + ENQUEUE_SETTLE < stop_visible[q])
+            model_error($sformatf("quad %0d: stopped-queue discard of %s answered at %0d, queued before the stop at %0d",
+                                  index, record.describe(), record.answered, stop_visible[q]));
+          if (outcome.port_mask == 0)
+            model_error($sformatf("quad %0d: stopped-queue discard of %s accepted at %0d, allowed %s (%s)", index,
+                                  record.describe(), record.accepted, outcome.describe(),
+                                  routes.history_text(record.destination)));
+          stopped_discard_count++;
+        end
         REASON_AGED: begin
           if (record.stamp_bad || record.link_error == 2 || !expirable(record, tick))
             model_error($sformatf("quad %0d: aged purge of %s at age %0d, time-to-live %0d", index,
@@ -802,6 +838,16 @@ package rlu_model_pkg;
       if (outcome.unprogrammed)
         model_error($sformatf("quad %0d: %s reached an unprogrammed table entry", index, record.describe()));
       release_desc(desc, cycle);
+    endfunction
+
+    // First packet of a stopped queue accepted after the stop was seen, whose lookup can't have let it join
+    function packet_record late_joiner(int q);
+      if (!stopped[q])
+        return null;
+      foreach (queue[q][i])
+        if (queue[q][i].accepted > stop_seen[q])
+          return queue[q][i];
+      return null;
     endfunction
 
     // Packets that the model holds in a queue

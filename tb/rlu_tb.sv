@@ -592,7 +592,8 @@ module rlu_tb;
       void'(east_events[q].pop_front());
       if (event_item.discard) begin
         quads[q].discard_report(event_item.data[15:0], event_item.tick, event_item.cycle);
-        discard_seen[q][event_item.data[15:13]]++;
+        if (event_item.data[15:13] < 4)
+          discard_seen[q][event_item.data[15:13]]++;
         last_discard[q] = event_item.data[15:0];
         continue;
       end

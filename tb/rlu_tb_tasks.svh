@@ -285,9 +285,9 @@
     for (int n = 0; n < 16; n++) begin
       reg_read(quad_address(q, REG_QDEPTH + n), data);
       depth_total += data[9:0];
-      if (!quads[q].stopped[n] && data[9:0] != quads[q].queue[n].size())
-        model_error($sformatf("%s: quad %0d QDEPTH%0d reads %0d, expected %0d", where, q, n, data[9:0],
-                              quads[q].queue[n].size()));
+      if (data[9:0] != quads[q].queue[n].size())
+        model_error($sformatf("%s: quad %0d QDEPTH%0d reads %0d, expected %0d%s", where, q, n, data[9:0],
+                              quads[q].queue[n].size(), quads[q].stopped[n] ? " (stopped)" : ""));
       if (data[31:10] != 0)
         model_error($sformatf("%s: quad %0d QDEPTH%0d unused bits %08h", where, q, n, data));
     end
@@ -395,10 +395,14 @@
 
     // Status flags, credits and descriptors
     for (int q = 0; q < 4; q++) begin
-      for (int n = 0; n < 16; n++)
+      for (int n = 0; n < 16; n++) begin
         if (status_flag[q][n] != quads[q].stopped[n])
           model_error($sformatf("drain: quad %0d queue %0d last status event says nonempty %0d", q, n,
                                 status_flag[q][n]));
+        if (quads[q].late_joiner(n) != null)
+          model_error($sformatf("drain: stopped queue %0d of quad %0d took %s after the stop at %0d", n, q,
+                                quads[q].late_joiner(n).describe(), quads[q].stop_seen[n]));
+      end
       if (command_credits[q] != 4)
         model_error($sformatf("drain: quad %0d holds %0d command credits, expected 4", q, command_credits[q]));
       if (quads[q].flight_count() != 0)
