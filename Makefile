@@ -356,7 +356,7 @@ doc/images/%_placed.png: $(BUILD)/%/dplace.odb flow/scripts/picture.tcl
 # Testbench runs in the simulator, four-state, outside sign-off. The RTL
 # instantiates two kit cells, whose models are the project's own
 CELL_MODELS = tb/cells/sg13g2_slgcp_1.v model/cells/sg13g2_mux2_1.v
-SIM_RUNS = workload queues,deq_done core_reset,axi_reset,survivors aging sweep errors tables link_reset,stamp_reset link_traffic random
+SIM_RUNS = workload queues,deq_done core_reset,axi_reset,survivors aging sweep errors tables link_reset,stamp_reset link_traffic,stopped_queue random
 SIM_SRAM = $(foreach model,$(TABLE_SRAM) $(STAMP_SRAM) $(LINK_SRAM) RM_IHPSG13_1P_core_behavioral_bm_bist \
   RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(KIT)/sg13g2_sram/verilog/$(model).v)
 SIM_FILES = $(SIM_SRAM) $(CELL_MODELS) $(sort $(wildcard rtl/common/*.v)) \

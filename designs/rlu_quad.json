@@ -64,7 +64,7 @@
       "+test=errors",
       "+test=tables",
       "+test=link_reset,stamp_reset",
-      "+test=link_traffic",
+      "+test=link_traffic,stopped_queue",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

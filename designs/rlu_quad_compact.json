@@ -64,7 +64,7 @@
       "+test=errors",
       "+test=tables",
       "+test=link_reset,stamp_reset",
-      "+test=link_traffic",
+      "+test=link_traffic,stopped_queue",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=maint_errors,maintenance,maint_traffic,maint_errors,maintenance,maint_errors,maint_traffic,maintenance,maint_errors,doorbell,doorbell_traffic,doorbell,doorbell_wrap"

@@ -284,3 +284,114 @@
       reg_check(quad_address(q, REG_ERR_STAT), 0, 32'hffff_ffff, $sformatf("quad %0d ERR_STAT after reset", q));
     end
   endtask
+
+  bit stopped_feed_on = 0;
+  bit stopped_capture_on = 0;
+  packet_record stopped_feed[$];
+
+  // Offer quad 0 headers at the four ports' rate, for queues 5 and 0 in turn, all hits, and keep the record
+  // of each one accepted
+  task automatic stopped_queue_feed();
+    bit for_stopped;
+    packet_record seen;
+    seen = last_record[0];
+    for_stopped = 1;
+    while (stopped_capture_on) begin
+      @(posedge clk);
+      if (last_record[0] != seen) begin
+        seen = last_record[0];
+        stopped_feed.push_back(seen);
+      end
+      if (stopped_feed_on && header_queue[0].size() < 2 && $urandom_range(99) < 45) begin
+        send_header(0, header_for(0, for_stopped, for_stopped, hit_id($urandom_range(15))));
+        for_stopped = !for_stopped;
+      end
+    end
+  endtask
+
+  // An uncorrectable entry stops queue 5 of quad 0, and headers for it and for queue 0 keep coming
+  task automatic test_stopped_queue();
+    int waited;
+    int sent[16];
+    int refused[16];
+    int joined;
+    int depth_peak;
+    bit [31:0] data;
+    power_up_reset();
+    program_small_routes();
+
+    // Stop queue 5 with two flipped check bits in its only entry
+    $display("[%0d] stopped_queue: stopping queue 5 of quad 0", cycle);
+    reg_write(quad_address(0, REG_ERR_INJ), 32'h0000_0043);
+    link_inject_next[0] = 2;
+    send_header(0, header_for(0, 1, 1, hit_id(1)));
+    waited = 0;
+    while (!status_flag[0][5] && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!status_flag[0][5])
+      model_error("stopped_queue: queue 5 not reported non-empty");
+    send_command(0, 5);
+    wait_quiet(400, "stop");
+    if (last_response[0] != 28'hc00_0000)
+      model_error($sformatf("stopped_queue: queue 5 answered %07h, expected status 3", last_response[0]));
+    reg_check(quad_address(0, REG_QSTOP), 32'h0000_0020, 32'hffff_ffff, "stopped_queue: quad 0 QSTOP");
+
+    // Dequeue queue 0 as it fills and report done a cycle later, with every discard credit returned at once
+    $display("[%0d] stopped_queue: traffic for queues 0 and 5", cycle);
+    scheduler_auto[0] = 1;
+    done_delay_min = 1;
+    done_delay_max = 1;
+    discard_delay = 1;
+    stopped_feed.delete();
+    stopped_feed_on = 1;
+    stopped_capture_on = 1;
+    fork
+      stopped_queue_feed();
+    join_none
+
+    // Sample QDEPTH5 through the traffic, which fills the quad within 2,300 cycles if the stopped queue takes it
+    depth_peak = 0;
+    for (int step = 0; step < 12; step++) begin
+      wait_cycles(250);
+      reg_read(quad_address(0, REG_QDEPTH + 5), data);
+      if (data[9:0] > depth_peak)
+        depth_peak = data[9:0];
+    end
+    stopped_feed_on = 0;
+    wait_quiet(2000, "stopped_queue traffic");
+    wait_cycles(40);
+    stopped_capture_on = 0;
+
+    // Count the outcomes of the headers by queue
+    for (int n = 0; n < 16; n++) begin
+      sent[n] = 0;
+      refused[n] = 0;
+    end
+    joined = 0;
+    foreach (stopped_feed[i]) begin
+      sent[stopped_feed[i].queue_number()]++;
+      if (stopped_feed[i].answered < 0)
+        refused[stopped_feed[i].queue_number()]++;
+      else if (stopped_feed[i].queue_number() == 5 && quads[0].find_in_queue(5, stopped_feed[i].desc) >= 0)
+        joined++;
+    end
+    $display("[%0d] stopped_queue: queue 0 %0d headers, %0d refused; queue 5 %0d headers, %0d discarded as stopped, %0d queued; QDEPTH5 at most %0d",
+             cycle, sent[0], refused[0], sent[5], quads[0].stopped_discard_count, joined, depth_peak);
+    if (sent[0] < 400 || sent[5] < 400)
+      model_error($sformatf("stopped_queue: %0d and %0d headers for queues 0 and 5, expected 400 each", sent[0],
+                            sent[5]));
+    if (refused[0] != 0)
+      model_error($sformatf("stopped_queue: %0d headers for queue 0 refused beside stopped queue 5", refused[0]));
+    if (joined != 0 || quads[0].stopped_discard_count != sent[5] - refused[5])
+      model_error($sformatf("stopped_queue: %0d of %0d headers for stopped queue 5 discarded, %0d queued",
+                            quads[0].stopped_discard_count, sent[5] - refused[5], joined));
+    if (depth_peak > 2)
+      model_error($sformatf("stopped_queue: QDEPTH5 reached %0d after the stop", depth_peak));
+
+    // Drain, then every descriptor but the stopped head is free
+    drain_and_check();
+    reg_check(quad_address(0, REG_FREE), NUM_DESC - 1, 32'hffff_ffff, "stopped_queue: quad 0 FREE after drain");
+    reg_check(quad_address(0, REG_QDEPTH + 5), 1, 32'hffff_ffff, "stopped_queue: quad 0 QDEPTH5 after drain");
+  endtask

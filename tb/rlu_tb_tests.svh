@@ -1562,6 +1562,7 @@
       "errors": test_errors();
       "tables": test_tables();
       "random": test_random();
+      "stopped_queue": test_stopped_queue();
       "link_reset": test_link_reset();
       "stamp_reset": test_stamp_reset();
       "link_traffic": test_link_traffic();
