@@ -122,6 +122,15 @@ accepted while it waits.
        stopped a queue. It ends with a drain, and a core reset that frees the
        stopped queues.
      - S5
+   * - ``+test=stopped_queue``
+     - Queue 5 of quad 0 is stopped by an uncorrectable entry, and for 3,000
+       cycles headers that hit arrive at 0.45 a cycle, half for queue 5 and
+       half for queue 0, which the scheduler dequeues as it fills. No header
+       for queue 0 may be refused, every header for queue 5 must be
+       discarded with reason 4, ``QDEPTH5`` must stay at most 2, and
+       ``FREE`` must read 511 after the drain. A stopped queue that kept
+       taking descriptors would hold all 512 after about 2,300 cycles.
+     - S5
    * - ``+test=random +seed=1`` and ``+seed=2``
      - Mixed random traffic with back-pressure, credits switched on and off,
        held done reports, table changes and random AXI ready signals.
@@ -129,9 +138,10 @@ accepted while it waits.
 
 Sign-off allows 12 runs for each design, so related runs are chained. The
 frozen design's sign-off runs the 11 runs above, in the order of the table,
-with ``queues,deq_done``, ``core_reset,axi_reset`` and
-``link_reset,stamp_reset`` as chains, and ``make sim`` runs the same chains
-in the simulator, four-state, with one seed of ``random``. In the ECO's
+with ``queues,deq_done``, ``core_reset,axi_reset``,
+``link_reset,stamp_reset`` and ``link_traffic,stopped_queue`` as chains,
+and ``make sim`` runs the same chains in the simulator, four-state, with
+one seed of ``random``. In the ECO's
 bench ``link_traffic`` also sends maintenance packets, which are then never
 purged, and in the metal-only change's bench doorbells are never purged
 either. Sign-off's ``rtl_simulation_s``, the Verilator time of all runs
