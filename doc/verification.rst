@@ -149,8 +149,8 @@ accepted while it waits.
      -
 
 Sign-off allows 12 runs for each design, so related runs are chained. The
-frozen design's sign-off runs the 11 runs above, in the order of the table,
-with ``queues,deq_done``, ``core_reset,axi_reset,survivors,reset_handshakes``,
+frozen design's sign-off runs the table's runs as 11 simulations, in the
+order of the table, with ``queues,deq_done``, ``core_reset,axi_reset,survivors,reset_handshakes``,
 ``link_reset,stamp_reset`` and ``link_traffic,stopped_queue`` as chains, and
 ``make sim`` runs the same chains in the simulator, four-state, with one seed
 of ``random``. In the ECO's
