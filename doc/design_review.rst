@@ -74,7 +74,9 @@ ports, in *Youngberry-RLU interface*.
        the core reset is answered with SLVERR. The
        core drops the response of any request from before an AXI reset.
      - ``+test=core_reset`` and ``+test=axi_reset`` (each reset alone during
-       a write and a read, and an access in the first cycle after it ends)
+       a write and a read, and an access in the first cycle after it ends),
+       ``+test=reset_handshakes`` (no handshake at an edge at which the
+       core is in reset, from release 1.6)
    * - R4
      - After the ECO a maintenance-type head is never purged. Because only
        heads are checked, the packets behind it are not aged while it stays,
@@ -217,8 +219,12 @@ ports, in *Youngberry-RLU interface*.
      - serious
      - A next pointer is not taken from an uncorrectable word. The queue or
        the free list stops, its commands are answered with status 3 and it
-       is recorded in ``QSTOP``. A core reset recovers its descriptors.
-     - ``+test=errors``
+       is recorded in ``QSTOP``. A core reset recovers its descriptors. A
+       header that hits a stopped queue is discarded with reason 4, so the
+       stopped queue gains at most one descriptor after its stop and the
+       quad's other queues keep their descriptors (release 1.6; before it,
+       one uncorrectable entry let its queue take all 512).
+     - ``+test=errors``, ``+test=stopped_queue``
    * - F1
      - The first placement stepped the partitions down by whole rows and
        rounded the channel up, to 41.58 um against the 40 um limit, and the
