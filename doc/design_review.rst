@@ -76,7 +76,7 @@ ports, in *Youngberry-RLU interface*.
      - ``+test=core_reset`` and ``+test=axi_reset`` (each reset alone during
        a write and a read, and an access in the first cycle after it ends),
        ``+test=reset_handshakes`` (no handshake at an edge at which the
-       core is in reset, from release 1.6)
+       core is in reset)
    * - R4
      - After the ECO a maintenance-type head is never purged. Because only
        heads are checked, the packets behind it are not aged while it stays,
@@ -222,8 +222,7 @@ ports, in *Youngberry-RLU interface*.
        is recorded in ``QSTOP``. A core reset recovers its descriptors. A
        header that hits a stopped queue is discarded with reason 4, so the
        stopped queue gains at most one descriptor after its stop and the
-       quad's other queues keep their descriptors (release 1.6; before it,
-       one uncorrectable entry let its queue take all 512).
+       quad's other queues keep their descriptors.
      - ``+test=errors``, ``+test=stopped_queue``
    * - F1
      - The first placement stepped the partitions down by whole rows and
