@@ -99,3 +99,9 @@ names = ["cfg_req_wdata[14]", "cfg_req_wdata[15]", "cfg_req_wdata[16]", "cfg_req
   "cfg_req_wdata[26]", "cfg_req_wdata[27]", "cfg_req_wdata[28]", "cfg_req_wdata[29]",
   "cfg_req_wdata[30]", "cfg_req_wdata[31]"]
 reason = "partition registers use write data bits 13:0 at most, so bits 31:14 of the 32-bit register bus are not stored"
+
+# Workload power from the point where 512 of the run's 1,280 table writes
+# are left, so that the window holds the writes and the traffic that the
+# workload held when the power targets were set, in release 1.3
+[power]
+from_ns = "power_window_ns"

@@ -111,3 +111,9 @@ reason = "in test mode the synchronizers are bypassed, so that the tester drives
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers with OKAY or SLVERR alone, both of which have bit 0 low; AXI4-Lite has no EXOKAY and the design decodes no address as DECERR"
+
+# Workload power from the point where 512 of the run's 1,280 table writes
+# are left, so that the window holds the writes and the traffic that the
+# workload held when the power targets were set, in release 1.3
+[power]
+from_ns = "power_window_ns"

@@ -243,7 +243,7 @@
   // the first header. The register block starts one table access in 32 cycles, so the 1,280 writes take
   // about 41,000 cycles. Like the SRAMs, the tables outlive a power-up reset, so the writes are left out when
   // an earlier run of the simulation wrote every entry and no table write has been lost since
-  task automatic program_full_routes();
+  task automatic program_full_routes(input bit power_window = 0);
     bit [14:0] entry;
     int pick;
     longint start;
@@ -266,6 +266,10 @@
       write_l0(i, entry);
     end
     for (int j = 0; j < 1024; j++) begin
+      // Open the power window with 512 writes left, as many as the workload made before every entry was
+      // written, so that power stays measured on the run that its targets were set on
+      if (power_window && j == 512)
+        $display("FIGURE power_window_ns %0.3f", $realtime);
       entry = {$urandom_range(99) < 94, 10'($urandom), 4'($urandom)};
       write_l1(j, entry);
     end

@@ -84,7 +84,7 @@
 
   task automatic test_workload();
     power_up_reset();
-    program_full_routes();
+    program_full_routes(1);
     run_workload("lookup_rate", 8000);
     drain_and_check();
   endtask
