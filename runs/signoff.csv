@@ -51,7 +51,7 @@ rlu_quad_eco,bench_power_window_ns,209107
 rlu_quad_eco,cell_area_um2,300383
 rlu_quad_eco,core_area_um2,881134
 rlu_quad_eco,die_area_um2,925888
-rlu_quad_eco,eco_changed_cells,103
+rlu_quad_eco,eco_changed_cells,120
 rlu_quad_eco,excepted_endpoints,3
 rlu_quad_eco,exceptions,3
 rlu_quad_eco,hold_slack_ns,0.083934
@@ -87,7 +87,7 @@ rlu_top,exceptions,5
 rlu_top,hold_slack_ns,0.052025
 rlu_top,max_delays_ns,24
 rlu_top,period_ns,8.503
-rlu_top,power_mw,24.3561
+rlu_top,power_mw,61.4682
 rlu_top,setup_slack_ns,1.60864
 rlu_top,synth_cells,3030
 rlu_top,timed_endpoints,9085
@@ -104,7 +104,7 @@ rlu_top_130,exceptions,5
 rlu_top_130,hold_slack_ns,0.052025
 rlu_top_130,max_delays_ns,24
 rlu_top_130,period_ns,7.692
-rlu_top_130,power_mw,26.9237
+rlu_top_130,power_mw,68.4537
 rlu_top_130,setup_slack_ns,0.797639
 rlu_top_130,synth_cells,3030
 rlu_top_130,timed_endpoints,9085
@@ -121,7 +121,7 @@ rlu_top_compact,exceptions,5
 rlu_top_compact,hold_slack_ns,0.076003
 rlu_top_compact,max_delays_ns,24
 rlu_top_compact,period_ns,8.503
-rlu_top_compact,power_mw,23.9608
+rlu_top_compact,power_mw,60.1818
 rlu_top_compact,setup_slack_ns,1.31199
 rlu_top_compact,synth_cells,3030
 rlu_top_compact,timed_endpoints,9085
@@ -137,7 +137,7 @@ rlu_top_eco,exceptions,5
 rlu_top_eco,hold_slack_ns,0.052025
 rlu_top_eco,max_delays_ns,24
 rlu_top_eco,period_ns,8.503
-rlu_top_eco,power_mw,24.3561
+rlu_top_eco,power_mw,61.9266
 rlu_top_eco,setup_slack_ns,1.60864
 rlu_top_eco,synth_cells,3030
 rlu_top_eco,timed_endpoints,9085
@@ -154,7 +154,7 @@ rlu_top_metal,exceptions,5
 rlu_top_metal,hold_slack_ns,0.052025
 rlu_top_metal,max_delays_ns,24
 rlu_top_metal,period_ns,8.503
-rlu_top_metal,power_mw,24.3561
+rlu_top_metal,power_mw,61.9267
 rlu_top_metal,setup_slack_ns,1.60864
 rlu_top_metal,synth_cells,3030
 rlu_top_metal,timed_endpoints,9085
