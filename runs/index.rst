@@ -401,3 +401,15 @@ reached. Runs that decided something have a record of their own.
      - \-
      - \-
      - ``029-bench-strengthening.rst``
+   * - 030
+     - both
+     - release 1.6: stopped-queue discards and the aligned core reset in the
+       RTL, each corner's own parasitics, every configuration laid out
+       again and signed off at the release bars
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - 298,139 / 176,895; 300,383 ECO; 300,009 / 180,899 compact
+     - ``030-release-1.6.rst``
